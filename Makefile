@@ -1,0 +1,33 @@
+# Reconciler build: flow stages, protocol models, testbench and sign-off
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+BUILD := build/reconciler
+SIGNOFF_CONFIG := signoff/reconciler.toml
+
+.PHONY: all ci bench early floorplan-check model signoff lint clean
+
+all: place
+
+include flow.mk
+-include model/model.mk
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module reconciler scripts/lint.vlt \
+	  rtl/reconciler_pkg.sv $(filter-out rtl/reconciler_pkg.sv,$(wildcard rtl/*.sv)) models/*.v
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.odb
+
+floorplan-check: place
+	openroad -exit -no_init scripts/check_floorplan.tcl
+
+ci:
+	bash scripts/ci_checks.sh
+
+clean:
+	rm -rf build/reconciler build/signoff

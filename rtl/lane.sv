@@ -1,0 +1,560 @@
+// Lane: pairs each header with its value, maps it to a ring slot and keeps the lane's grant allowance
+// A header leaves the read register into three mapping stages: the difference to its domain's
+// next edge, then two quotient bits per stage, each pair found by comparing against 4, 8 and 12
+// periods (then 1, 2 and 3) in parallel. Its value waits beside it, and both leave through the
+// output register to the write crossbar. A head whose quotient reaches 15 waits in the second
+// stage and goes back through the first whenever its domain's table entry has moved.
+module lane
+  import reconciler_pkg::*;
+#(
+  parameter int DOMAINS = 16
+) (
+  input  logic                                  clk,
+  input  logic                                  reset,
+  input  logic                                  flush,
+
+  // lane FIFO
+  output logic                                  fifo_read,
+  input  logic [63:0]                           fifo_data,
+  input  logic                                  fifo_ready,
+  input  logic [6:0]                            fifo_write_pointer,
+  output logic                                  fifo_clear,
+  output logic                                  flush_ack,
+
+  // mapper table and configuration
+  input  logic                                  table_ready,
+  input  logic [DOMAINS_MAX-1:0][TIME_BITS-1:0] edge_time,
+  input  logic [DOMAINS_MAX-1:0][15:0]          period,
+  input  logic [DOMAINS_MAX-1:0][3:0]           edge_index,
+  input  logic                                  table_change,
+  input  logic [DOMAINS_MAX-1:0]                change_mask,
+  input  logic                                  change_remap,
+  input  logic                                  link_enable,
+  input  logic [DOMAINS_MAX-1:0]                domain_enable,
+
+  // grant and this lane's bank writes
+  input  logic                                  grant_valid,
+  input  logic [TIME_BITS-1:0]                  grant_time,
+  input  logic [TIME_BITS-1:0]                  newest_time,
+  input  logic [BANKS-1:0]                      bank_written,
+
+  // write crossbar
+  output logic                                  lane_valid,
+  output logic [2:0]                            lane_bank,
+  output logic [7:0]                            lane_address,
+  output logic [63:0]                           lane_value,
+  input  logic                                  lane_accept,
+
+  output logic                                  allow_valid,
+  output logic [TIME_BITS-1:0]                  allow_time,
+  output logic                                  order_error,
+  output logic                                  late_drop,
+  output logic                                  bad_domain_drop,
+  output logic                                  work_next
+);
+
+  // The snapshot is taken seven core edges after the grant capture edge. A flit at the pins
+  // before the grant needs at most 7.3 ns to reach the pointer copy: pin register and FIFO
+  // write (two link cycles), synchronizer (three core cycles) and the copy (one core cycle).
+  localparam logic [2:0] SETTLE_CYCLES = 3'd5;
+
+  // read register
+  logic        macro_valid;
+  logic        flit_valid;
+  logic [63:0] flit;
+  logic        flit_is_header;
+  logic        next_is_header;
+  logic        macro_to_flit;
+  logic        flit_to_map;
+  logic        flit_to_value;
+  logic        flit_leaves;
+
+  // value waiting for its header
+  logic        value_valid;
+  logic [63:0] value;
+
+  // first mapping stage
+  logic                 map1_valid;
+  logic [TIME_BITS-1:0] map1_time;
+  logic [3:0]           map1_domain;
+  logic [2:0]           map1_group;
+  logic                 map1_negative;
+  logic                 map1_near;
+  logic                 map1_far;
+  logic [19:0]          map1_remainder;
+  logic [15:0]          map1_period;
+  logic [17:0]          map1_period3;
+  logic [3:0]           map1_index;
+  logic                 map1_bad;
+  logic                 map1_link_off;
+  logic                 map1_stale;
+  logic                 map1_remap;
+  logic                 map1_load;
+  logic                 map1_to_map2;
+
+  // second mapping stage
+  logic                 map2_valid;
+  logic [TIME_BITS-1:0] map2_time;
+  logic [3:0]           map2_domain;
+  logic [2:0]           map2_group;
+  logic [15:0]          map2_period;
+  logic [17:0]          map2_period3;
+  logic [19:0]          map2_remainder;
+  logic [1:0]           map2_quotient;
+  logic [3:0]           map2_index;
+  logic                 map2_current;
+  logic                 map2_late;
+  logic                 map2_wait;
+  logic                 map2_bad;
+  logic                 map2_link_off;
+  logic                 map2_stale;
+  logic                 map2_remap;
+  logic                 map2_retry_needed;
+  logic                 map2_to_out;
+  logic                 retry;
+
+  // output register
+  logic        out_valid;
+  logic        out_drop;
+  logic [3:0]  out_domain;
+  logic [3:0]  out_slot;
+  logic [2:0]  out_group;
+  logic [63:0] out_value;
+  logic        out_leaves;
+  logic        late_pulse;
+  logic        bad_pulse;
+
+  // read control
+
+  // A mapping made before the table moved keeps its slot as long as the quotient is not
+  // negative, because the index and the quotient move together. So only a waiting head is
+  // mapped again, and after a run start every header still in the stages.
+  assign map2_retry_needed = map2_valid && ((map2_wait && map2_stale) || map2_remap);
+  assign retry = map2_retry_needed && !map1_valid && !flush;
+
+  // A header enters the first stage only behind an empty one and never behind a waiting
+  // head, so a head that has to be mapped again always finds the first stage free.
+  assign flit_to_map = flit_valid && flit_is_header && !map1_valid && !(map2_valid && map2_wait) && !map2_retry_needed && !flush;
+  assign flit_to_value = flit_valid && !flit_is_header && !value_valid && !flush;
+  assign flit_leaves = flit_to_map || flit_to_value;
+  assign macro_to_flit = macro_valid && (!flit_valid || flit_leaves) && !flush;
+  assign fifo_read = table_ready && fifo_ready && (!macro_valid || macro_to_flit) && !flush && !reset;
+  assign fifo_clear = reset || flush;
+
+  always_ff @(posedge clk) begin
+    if (macro_to_flit) begin
+      flit <= fifo_data;
+      flit_is_header <= next_is_header;
+    end
+    if (reset || flush) begin
+      macro_valid <= 1'b0;
+      flit_valid <= 1'b0;
+      next_is_header <= 1'b1;
+    end else begin
+      macro_valid <= fifo_read || (macro_valid && !macro_to_flit);
+      flit_valid <= macro_to_flit || (flit_valid && !flit_leaves);
+      if (macro_to_flit)
+        next_is_header <= !next_is_header;
+    end
+  end
+
+  // value register
+  always_ff @(posedge clk) begin
+    if (flit_to_value)
+      value <= flit;
+    if (reset || flush)
+      value_valid <= 1'b0;
+    else
+      value_valid <= flit_to_value || (value_valid && !map2_to_out);
+  end
+
+  // first stage: table lookup and delta
+  logic [TIME_BITS-1:0]   source_time;
+  logic [3:0]             source_domain;
+  logic [2:0]             source_group;
+  logic [DOMAINS_MAX-1:0] source_select;
+  logic [TIME_BITS-1:0]   source_edge;
+  logic [15:0]            source_period;
+  logic [3:0]             source_index;
+  logic                   source_enabled;
+  logic                   source_changed;
+  logic                   source_bad;
+  logic [TIME_BITS-1:0]   source_delta;
+
+  assign source_time = retry ? map2_time : flit[TIME_BITS-1:0];
+  assign source_domain = retry ? map2_domain : flit[63:60];
+  assign source_group = retry ? map2_group : flit[59:57];
+
+  // The table is read as an AND-OR of the decoded domain, which is shallower and smaller
+  // than a binary mux of sixteen entries. Untracked domains select nothing and read zero.
+  always_comb begin
+    source_edge = '0;
+    source_period = '0;
+    source_index = '0;
+    source_enabled = 1'b0;
+    source_changed = 1'b0;
+    for (int d = 0; d < DOMAINS; d++) begin
+      source_select[d] = source_domain == 4'(d);
+      source_edge = source_edge | (edge_time[d] & {TIME_BITS{source_select[d]}});
+      source_period = source_period | (period[d] & {16{source_select[d]}});
+      source_index = source_index | (edge_index[d] & {4{source_select[d]}});
+      source_enabled = source_enabled | (domain_enable[d] && source_select[d]);
+      source_changed = source_changed | (change_mask[d] && source_select[d]);
+    end
+    for (int d = DOMAINS; d < DOMAINS_MAX; d++)
+      source_select[d] = 1'b0;
+  end
+
+  assign source_bad = !source_enabled || (source_period == 16'd0);
+  assign source_delta = source_time - source_edge;
+
+  assign map1_load = flit_to_map || retry;
+  assign map1_to_map2 = map1_valid && !map2_valid && !flush;
+
+  always_ff @(posedge clk) begin
+    if (map1_load) begin
+      map1_time <= source_time;
+      map1_domain <= source_domain;
+      map1_group <= source_group;
+      // delta is kept only as its sign, two range flags and the bits the division uses
+      map1_negative <= source_delta[TIME_BITS-1];
+      map1_near <= &source_delta[TIME_BITS-1:17];
+      map1_far <= |source_delta[TIME_BITS-2:20];
+      map1_remainder <= source_delta[19:0];
+      map1_period <= source_period;
+      map1_period3 <= {1'b0, source_period, 1'b0} + {2'b00, source_period};
+      map1_index <= source_index;
+      map1_bad <= source_bad;
+      map1_link_off <= !link_enable;
+    end
+    if (reset || flush)
+      map1_valid <= 1'b0;
+    else
+      map1_valid <= map1_load || (map1_valid && !map1_to_map2);
+  end
+
+  // The table moves at the edge after table_change, so a lookup made in that cycle is stale.
+  always_ff @(posedge clk) begin
+    if (map1_load) begin
+      map1_stale <= table_change && source_changed;
+      map1_remap <= table_change && change_remap;
+    end else begin
+      map1_stale <= map1_stale || (table_change && change_mask[map1_domain]);
+      map1_remap <= map1_remap || (table_change && change_remap);
+    end
+  end
+
+  // second stage: window checks and quotient bits 3 and 2
+  logic        negative;
+  logic        current;
+  logic [19:0] remainder;
+  logic [20:0] less4;
+  logic [20:0] less8;
+  logic [20:0] less12;
+  logic [20:0] beyond_sum;
+  logic        beyond;
+  logic        good;
+
+  assign negative = map1_negative;
+  assign remainder = map1_remainder;
+  // -P <= delta < 0, with delta known to be within 2^17 below zero
+  assign current = negative && map1_near && (({1'b0, remainder[17:0]} + {3'b000, map1_period}) >= 19'h40000);
+  assign less4 = {1'b0, remainder} - {3'b000, map1_period, 2'b00};
+  assign less8 = {1'b0, remainder} - {2'b00, map1_period, 3'b000};
+  assign less12 = {1'b0, remainder} - {1'b0, map1_period3, 2'b00};
+  // remainder >= 15 P, tested as remainder + P >= 16 P
+  assign beyond_sum = {1'b0, remainder} + {5'd0, map1_period};
+  assign beyond = beyond_sum >= {1'b0, map1_period, 4'b0000};
+  assign good = !map1_bad && !map1_link_off;
+
+  always_ff @(posedge clk) begin
+    if (map1_to_map2) begin
+      map2_time <= map1_time;
+      map2_domain <= map1_domain;
+      map2_group <= map1_group;
+      map2_period <= map1_period;
+      map2_period3 <= map1_period3;
+      map2_index <= map1_index;
+      map2_current <= current;
+      map2_late <= negative && !current;
+      map2_wait <= good && !negative && (map1_far || beyond);
+      map2_bad <= map1_bad;
+      map2_link_off <= map1_link_off;
+      if (!less12[20]) begin
+        map2_quotient <= 2'd3;
+        map2_remainder <= less12[19:0];
+      end else if (!less8[20]) begin
+        map2_quotient <= 2'd2;
+        map2_remainder <= less8[19:0];
+      end else if (!less4[20]) begin
+        map2_quotient <= 2'd1;
+        map2_remainder <= less4[19:0];
+      end else begin
+        map2_quotient <= 2'd0;
+        map2_remainder <= remainder;
+      end
+    end
+    if (reset || flush)
+      map2_valid <= 1'b0;
+    else
+      map2_valid <= map1_to_map2 || (map2_valid && !map2_to_out && !retry);
+  end
+
+  always_ff @(posedge clk) begin
+    if (map1_to_map2) begin
+      map2_stale <= map1_stale || (table_change && change_mask[map1_domain]);
+      map2_remap <= map1_remap || (table_change && change_remap);
+    end else begin
+      map2_stale <= map2_stale || (table_change && change_mask[map2_domain]);
+      map2_remap <= map2_remap || (table_change && change_remap);
+    end
+  end
+
+  // third stage: quotient bits 1 and 0 and the slot
+  logic        above1;
+  logic        above2;
+  logic        above3;
+  logic [3:0]  slot_base;
+  logic [3:0]  slot_future;
+  logic [3:0]  slot;
+  logic        drop;
+
+  assign above1 = map2_remainder >= {4'h0, map2_period};
+  assign above2 = map2_remainder >= {3'b000, map2_period, 1'b0};
+  assign above3 = map2_remainder >= {2'b00, map2_period3};
+
+  // slot = index + 1 + quotient, with the last two quotient bits chosen at the end
+  assign slot_base = map2_index + {map2_quotient, 2'b01};
+
+  always_comb begin
+    if (above3)
+      slot_future = slot_base + 4'd3;
+    else if (above2)
+      slot_future = slot_base + 4'd2;
+    else if (above1)
+      slot_future = slot_base + 4'd1;
+    else
+      slot_future = slot_base;
+  end
+
+  assign slot = map2_current ? map2_index : slot_future;
+  assign drop = map2_bad || map2_link_off || map2_late;
+
+  assign out_leaves = out_valid && (out_drop || lane_accept);
+  assign map2_to_out = map2_valid && !map2_wait && !map2_retry_needed && value_valid && (!out_valid || out_leaves) && !flush;
+
+  always_ff @(posedge clk) begin
+    if (map2_to_out) begin
+      out_drop <= drop;
+      out_domain <= map2_domain;
+      out_slot <= slot;
+      out_group <= map2_group;
+      out_value <= value;
+    end
+    if (reset || flush) begin
+      out_valid <= 1'b0;
+      late_pulse <= 1'b0;
+      bad_pulse <= 1'b0;
+    end else begin
+      out_valid <= map2_to_out || (out_valid && !out_leaves);
+      late_pulse <= map2_to_out && map2_late && !map2_bad && !map2_link_off;
+      bad_pulse <= map2_to_out && map2_bad && !map2_link_off;
+    end
+  end
+
+  assign lane_valid = out_valid && !out_drop;
+  assign lane_bank = out_domain[2:0];
+  assign lane_address = {out_domain[3], out_slot, out_group};
+  assign lane_value = out_value;
+  assign late_drop = late_pulse;
+  assign bad_domain_drop = bad_pulse;
+
+  // A header enters the first stage only once the one before it has moved on to the second,
+  // so map2_time holds the previous header's timestamp whenever a new one enters.
+  logic                 previous_valid;
+  logic [TIME_BITS-1:0] order_lead;
+  logic                 order_pulse;
+
+  assign order_lead = flit[TIME_BITS-1:0] - map2_time;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      previous_valid <= 1'b0;
+      order_pulse <= 1'b0;
+    end else begin
+      order_pulse <= flit_to_map && previous_valid && order_lead[TIME_BITS-1];
+      if (flit_to_map)
+        previous_valid <= 1'b1;
+    end
+  end
+
+  assign order_error = order_pulse;
+
+  // Every update leaves the output register in FIFO order, two flits each, so the count of
+  // retired flits tells how far the lane has come against a write pointer snapshot.
+  logic [6:0] retired;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush)
+      retired <= '0;
+    else if (out_leaves)
+      retired <= retired + 7'd2;
+  end
+
+  // updates of this lane between the crossbar and their bank write, per bank
+  logic [BANKS-1:0][2:0] in_flight;
+  logic [BANKS-1:0][2:0] owed;
+  logic                  in_flight_clear;
+  logic                  owed_clear;
+
+  always_comb begin
+    in_flight_clear = 1'b1;
+    owed_clear = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      if (in_flight[b] != 3'd0)
+        in_flight_clear = 1'b0;
+      if (owed[b] != 3'd0)
+        owed_clear = 1'b0;
+    end
+  end
+
+  // grant settling
+  logic                 settle_active;
+  logic [2:0]           settle_count;
+  logic [TIME_BITS-1:0] settle_time;
+  logic                 newest_valid;
+  logic                 settle_done;
+
+  // grant tracked against its snapshot
+  logic                 tracked_valid;
+  logic [TIME_BITS-1:0] tracked_time;
+  logic [6:0]           tracked_pointer;
+  logic                 tracked_passed;
+  logic [6:0]           distance;
+  logic                 pass;
+  logic                 full_allow;
+  logic                 head_allow;
+  logic                 take_snapshot;
+  logic [TIME_BITS-1:0] head_lead;
+
+  // allowance
+  logic                 candidate_valid;
+  logic [TIME_BITS-1:0] candidate_time;
+  logic [TIME_BITS-1:0] allow_lead;
+
+  assign settle_done = settle_active && settle_count == 3'd0;
+  assign full_allow = tracked_valid && tracked_passed && owed_clear;
+  assign take_snapshot = settle_done && (!tracked_valid || full_allow);
+  assign distance = tracked_pointer - retired;
+
+  // A write pointer snapshot may end on a header whose value had not arrived, so one flit
+  // short of it is far enough.
+  assign pass = tracked_valid && !tracked_passed && (flush || distance <= 7'd1);
+
+  // While the head waits on the window, everything older must have reached its bank, and
+  // then the lane allows at most the head's own timestamp.
+  assign head_allow = tracked_valid && map2_valid && map2_wait && !out_valid && in_flight_clear;
+  assign head_lead = map2_time - tracked_time;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settle_active <= 1'b0;
+      settle_count <= '0;
+      newest_valid <= 1'b0;
+    end else if (take_snapshot) begin
+      settle_active <= grant_valid || newest_valid;
+      settle_count <= SETTLE_CYCLES;
+      newest_valid <= 1'b0;
+    end else if (!settle_active) begin
+      settle_active <= grant_valid;
+      settle_count <= SETTLE_CYCLES;
+    end else begin
+      if (settle_count != 3'd0)
+        settle_count <= settle_count - 3'd1;
+      if (grant_valid)
+        newest_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_snapshot)
+      settle_time <= grant_valid ? grant_time : newest_time;
+    else if (!settle_active)
+      settle_time <= grant_time;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_snapshot) begin
+      tracked_time <= settle_time;
+      tracked_pointer <= flush ? 7'd0 : fifo_write_pointer;
+    end
+    if (reset) begin
+      tracked_valid <= 1'b0;
+      tracked_passed <= 1'b0;
+    end else if (take_snapshot) begin
+      tracked_valid <= 1'b1;
+      tracked_passed <= 1'b0;
+    end else if (full_allow) begin
+      tracked_valid <= 1'b0;
+    end else if (pass) begin
+      tracked_passed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (reset) begin
+        in_flight[b] <= '0;
+        owed[b] <= '0;
+      end else begin
+        if (lane_accept && out_domain[2:0] == 3'(b) && !bank_written[b])
+          in_flight[b] <= in_flight[b] + 3'd1;
+        else if (!(lane_accept && out_domain[2:0] == 3'(b)) && bank_written[b])
+          in_flight[b] <= in_flight[b] - 3'd1;
+        if (pass)
+          owed[b] <= in_flight[b] - {2'b00, bank_written[b]};
+        else if (bank_written[b] && owed[b] != 3'd0)
+          owed[b] <= owed[b] - 3'd1;
+      end
+    end
+  end
+
+  // allowance candidate, then the monotonic allowance
+  always_ff @(posedge clk) begin
+    if (full_allow)
+      candidate_time <= tracked_time;
+    else if (head_lead[TIME_BITS-1])
+      candidate_time <= map2_time;
+    else
+      candidate_time <= tracked_time;
+    if (reset)
+      candidate_valid <= 1'b0;
+    else
+      candidate_valid <= full_allow || head_allow;
+  end
+
+  assign allow_lead = candidate_time - allow_time;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      allow_valid <= 1'b0;
+      allow_time <= '0;
+    end else if (candidate_valid && (!allow_valid || !allow_lead[TIME_BITS-1])) begin
+      allow_valid <= 1'b1;
+      allow_time <= candidate_time;
+    end
+  end
+
+  // link reset confirmation, high through a core reset as well
+  always_ff @(posedge clk) begin
+    if (reset)
+      flush_ack <= 1'b1;
+    else
+      flush_ack <= flush;
+  end
+
+  assign work_next = flush || flush_ack || macro_valid || flit_valid || value_valid || map1_valid || map2_valid || out_valid
+                   || (fifo_ready && table_ready) || settle_active || tracked_valid || candidate_valid
+                   || !in_flight_clear || !owed_clear || order_pulse || late_pulse || bad_pulse;
+
+endmodule

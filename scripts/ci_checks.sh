@@ -1,0 +1,29 @@
+#!/usr/bin/env bash
+# Landing checks: lock, design, bench and mutants; the flow through placement; early sign-off; floorplan targets
+set -uo pipefail
+
+passed=0
+failed=0
+mkdir -p build/ci
+
+run_check() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name (build/ci/$name.log)"
+  fi
+  tail -n 25 "build/ci/$name.log"
+}
+
+run_check function signoff run signoff/reconciler.toml --only lock,design,bench,mutants
+run_check flow make place
+run_check early signoff run signoff/reconciler.toml --early build/reconciler/5_place.odb
+run_check floorplan openroad -exit -no_init scripts/check_floorplan.tcl
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,42 @@
+# Sign-off configuration of the reconciler, flat block
+include = "signoff/reconciler.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/reconciler/1_synth.v"
+odb = "build/reconciler/6_final.odb"
+gds = "build/reconciler/6_final.gds"
+
+# Functional mode first, then scan shift
+[[mode]]
+name = "func"
+sdc = ["constraints/reconciler_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/reconciler_shift.sdc"]
+
+# Macro models with the LEF pins
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are swapped and stitched by the flow after placement"
