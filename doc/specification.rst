@@ -436,7 +436,11 @@ table (16 x 68 bits), the tag FIFOs (2 x 128 x 9 bits) and the eight bank queues
 The sizing parameter DOMAINS is the number of tracked domains, from 12 to 16, and every unit and macro exists at every legal
 value. It is chosen from the cell count at the first synthesis.
 
-**[Set at the first synthesis]** DOMAINS = ____, with ____ synthesized cells.
+The first full synthesis (the RTL of commit 219a29b through the flow's synthesis script) gave 95,871 cells
+(12,235 um2 of standard cells) at DOMAINS = 16 and 87,765 cells (11,262 um2) at DOMAINS = 12. Both are well above the
+estimate, so DOMAINS is set to 12, the legal value nearest to it. The remaining excess is listed as an open item in the
+README, with its cause: the ingress lanes and mapper table (30,200 cells), the release (22,700) and the two egress tag
+FIFOs (7,700 each) are each larger than the plan assumed.
 
 Verification
 ------------

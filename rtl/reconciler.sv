@@ -5,7 +5,7 @@
 module reconciler
   import reconciler_pkg::*;
 #(
-  parameter int DOMAINS = 16
+  parameter int DOMAINS = 12
 ) (
   input  logic        core_clk,
   input  logic        scan_clk,
