@@ -108,8 +108,7 @@
  "flow": {
   "config": "flow.mk",
   "sdc": [
-   "constraints/reconciler_func.sdc",
-   "constraints/reconciler_shift.sdc"
+   "constraints/reconciler_func.sdc"
   ]
  },
  "goal": null,

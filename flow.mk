@@ -1,0 +1,72 @@
+# Flow stages through placement, each from the previous checkpoint in $(BUILD)
+# A stage depends only on its stamp, which holds the checksums of its inputs and is rewritten
+# only when they differ. Its date so moves with the content and never with a rewrite.
+
+FLOW := flow
+RTL_FILES ?= rtl/reconciler_pkg.sv $(filter-out rtl/reconciler_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC ?= constraints/reconciler_func.sdc
+SDC_SHIFT ?= constraints/reconciler_shift.sdc
+STAMPS := $(BUILD)/stamps
+PYTHON_EXE ?= python3
+LOGS := $(BUILD)/logs
+
+SYNTH_INPUTS := $(RTL_FILES) $(FLOW)/synth.tcl $(FLOW)/settings/synth.tcl $(FLOW)/platform.tcl
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(FLOW)/floorplan.tcl $(FLOW)/settings/floorplan.tcl $(FLOW)/platform.tcl
+PDN_INPUTS := $(BUILD)/2_floorplan.odb $(FLOW)/pdn.tcl $(FLOW)/settings/pdn.tcl $(FLOW)/platform.tcl
+SCAN_INPUTS := $(BUILD)/3_pdn.odb $(FLOW)/scan.tcl $(FLOW)/settings/scan.tcl $(FLOW)/settings/floorplan.tcl $(FLOW)/platform.tcl
+PLACE_INPUTS := $(BUILD)/4_scan.odb $(FLOW)/global_place.tcl $(FLOW)/detail_place.tcl $(FLOW)/settings/global_place.tcl \
+  $(FLOW)/settings/detail_place.tcl $(FLOW)/settings/floorplan.tcl $(FLOW)/platform.tcl $(FLOW)/placement_image.py $(SDC_FUNC) $(SDC_SHIFT)
+
+.PHONY: synth floorplan pdn scan place FORCE
+FORCE:
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+scan: $(BUILD)/4_scan.odb
+place: $(BUILD)/5_place.odb
+
+# Stamp of the listed inputs: file names and contents
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Run one tool with its log and elapsed time; the stage fails with the tool.
+define run_stage
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	RESULTS=$(BUILD) RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) $(2) > $(LOGS)/$(1).log 2>&1; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(LOGS)/$(1).time; cat $(LOGS)/$(1).time; \
+	if [ $$status -ne 0 ]; then tail -n 30 $(LOGS)/$(1).log; exit $$status; fi
+endef
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+$(STAMPS)/floorplan.sha: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+$(STAMPS)/pdn.sha: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(PDN_INPUTS))
+$(STAMPS)/scan.sha: $(BUILD)/3_pdn.odb FORCE
+	$(call stamp,$(SCAN_INPUTS))
+$(STAMPS)/place.sha: $(BUILD)/4_scan.odb FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
+	$(call run_stage,1_synth,yosys -c $(FLOW)/synth.tcl)
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call run_stage,2_floorplan,openroad -exit -no_init -threads 4 $(FLOW)/floorplan.tcl)
+
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn.sha
+	$(call run_stage,3_pdn,openroad -exit -no_init -threads 4 $(FLOW)/pdn.tcl)
+
+$(BUILD)/4_scan.odb: $(STAMPS)/scan.sha
+	$(call run_stage,4_scan,openroad -exit -no_init -threads 4 $(FLOW)/scan.tcl)
+
+$(BUILD)/5_place.odb: $(STAMPS)/place.sha
+	$(call run_stage,5_1_global_place,openroad -exit -no_init -threads 4 $(FLOW)/global_place.tcl)
+	$(call run_stage,5_2_detail_place,openroad -exit -no_init -threads 4 $(FLOW)/detail_place.tcl)
+	$(call run_stage,5_3_image,$(PYTHON_EXE) $(FLOW)/placement_image.py)

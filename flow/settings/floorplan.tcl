@@ -1,0 +1,42 @@
+# Floorplan settings, lengths in um
+
+# Core outline
+set target_utilization 0.52
+set aspect_ratio 1.08
+set architecture_core {178.0 193.0}
+
+# Placed area beyond the synthesized cells: the scan swap is counted from the flop count, the
+# macro and shift hold buffers as a fixed area, and the tree, taps and repair as a share of the cells.
+set hold_buffer_area 490.0
+set tree_and_repair_share 0.04
+
+set die_margin 2.16
+
+# Row keep-out around every macro
+set macro_halo 2.0
+
+# Macro arrangement. A macro touches the core edge or a neighbour, or keeps a 10 um channel.
+set minimum_channel 10.0
+set fifo_top_gap 0.0
+set calendar_channel 12.0
+set calendar_bottom 22.0
+set pair_channel 12.0
+set pair_gap_x 12.0
+set pair_gap_y 14.0
+set pair_bottom 26.0
+set egress_channel 24.0
+set release_gap 10.0
+
+# Pin layers and slots
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set link_slot_margin 0.04
+set clock_pin_offset 1.0
+
+# Taps
+set tap_distance 25
+
+# Signal routing layers (M1 carries pins and rails only)
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_routing_layer M4
