@@ -76,6 +76,7 @@
    "models/fakeregfile_64x64.v",
    "models/fakeregfile_128x64.v",
    "tb/reconciler_model.sv",
+   "tb/reconciler_stimulus.sv",
    "tb/reconciler_tb.sv"
   ],
   "inc": [],

@@ -1,7 +1,8 @@
 // Bank write queue: four entries written straight from the crossbar
 // An arrival is written into the entry at the tail at the edge that ends its cycle on the
-// crossbar wire, and the oldest entry is offered to the bank from the next cycle on. The
-// crossbar's credits keep the queue at four entries or fewer.
+// crossbar wire, and the oldest entry is offered to the bank from the next cycle on. An arrival
+// at an empty queue is offered to the bank in its own cycle, and it is kept only if the bank
+// does not take it. The crossbar's credits keep the queue at four entries or fewer.
 module bank_queue
   import reconciler_pkg::*;
 (
@@ -29,7 +30,10 @@ module bank_queue
   logic [2:0]                   count;
   logic                         pop;
 
-  assign offer_valid = count != 3'd0;
+  logic                         empty;
+
+  assign empty = count == 3'd0;
+  assign offer_valid = !empty || arrival_valid;
   assign pop = offer_taken && offer_valid;
 
   // entries
@@ -43,7 +47,7 @@ module bank_queue
     end
   end
 
-  // oldest entry, selected as an AND-OR of the decoded head
+  // oldest entry, selected as an AND-OR of the decoded head, or the arrival when empty
   always_comb begin
     offer_address = '0;
     offer_value = '0;
@@ -54,6 +58,11 @@ module bank_queue
         offer_value = offer_value | entry_value[e];
         offer_lane = offer_lane | entry_lane[e];
       end
+    end
+    if (empty) begin
+      offer_address = arrival_address;
+      offer_value = arrival_value;
+      offer_lane = arrival_lane;
     end
   end
 

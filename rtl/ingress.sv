@@ -110,7 +110,6 @@ module ingress
   logic [LANES-1:0][63:0]   lane_value;
   logic [LANES-1:0]         lane_accept;
   logic [LANES-1:0]         lane_work;
-  logic [LANES-1:0]         fifo_wake;
 
   for (genvar n = 0; n < LANES; n++) begin : g_lane
     logic        write_valid;
@@ -152,8 +151,7 @@ module ingress
       .read_valid    (fifo_read),
       .read_data     (fifo_data),
       .read_ready    (fifo_ready),
-      .write_pointer (fifo_write_pointer),
-      .wake          (fifo_wake[n])
+      .write_pointer (fifo_write_pointer)
     );
 
     for (genvar b = 0; b < BANKS; b++) begin : g_written
@@ -221,7 +219,7 @@ module ingress
 
   // Run keeps the region clocked, because the release's advances and the grant pulses
   // arrive without notice one cycle ahead.
-  assign work_next = cfg_run || table_work || crossbar_work || (|lane_work) || (|fifo_wake)
+  assign work_next = cfg_run || table_work || crossbar_work || (|lane_work)
                    || grant_capture_valid || grant_valid || advance_valid
                    || (|bank_write_valid) || (|written_valid) || core_link_reset;
 

@@ -53,10 +53,12 @@ module lane
   output logic                                  work_next
 );
 
-  // The snapshot is taken seven core edges after the grant capture edge. A flit at the pins
-  // before the grant needs at most 7.3 ns to reach the pointer copy: pin register and FIFO
-  // write (two link cycles), synchronizer (three core cycles) and the copy (one core cycle).
-  localparam logic [2:0] SETTLE_CYCLES = 3'd5;
+  // The snapshot register loads six core edges after the edge that samples grant_valid, from
+  // the pointer that the synchronizer held after the fifth. A flit at the pins by that edge
+  // changes the Gray pointer within 2.6 ns (pin register and FIFO write, two link cycles), so
+  // the first synchronizer stage has it by the third edge and the second by the fourth. The
+  // grant takes three edges to reach the count (pin, capture and the ingress register).
+  localparam logic [2:0] SETTLE_CYCLES = 3'd2;
 
   // read register
   logic        macro_valid;
@@ -406,15 +408,24 @@ module lane
   logic [BANKS-1:0][2:0] owed;
   logic                  in_flight_clear;
   logic                  owed_clear;
+  logic                  in_flight_settled;
+  logic                  owed_settled;
 
+  // settled: clear once this cycle's bank writes are counted
   always_comb begin
     in_flight_clear = 1'b1;
     owed_clear = 1'b1;
+    in_flight_settled = 1'b1;
+    owed_settled = 1'b1;
     for (int b = 0; b < BANKS; b++) begin
       if (in_flight[b] != 3'd0)
         in_flight_clear = 1'b0;
       if (owed[b] != 3'd0)
         owed_clear = 1'b0;
+      if (in_flight[b] != 3'd0 && !(in_flight[b] == 3'd1 && bank_written[b]))
+        in_flight_settled = 1'b0;
+      if (owed[b] != 3'd0 && !(owed[b] == 3'd1 && bank_written[b]))
+        owed_settled = 1'b0;
     end
   end
 
@@ -440,16 +451,20 @@ module lane
   // allowance
   logic                 candidate_valid;
   logic [TIME_BITS-1:0] candidate_time;
-  logic [TIME_BITS-1:0] allow_lead;
+  logic [TIME_BITS-1:0] candidate_lead;
+  logic [TIME_BITS-1:0] tracked_lead;
 
   assign settle_done = settle_active && settle_count == 3'd0;
-  assign full_allow = tracked_valid && tracked_passed && owed_clear;
   assign take_snapshot = settle_done && (!tracked_valid || full_allow);
   assign distance = tracked_pointer - retired;
 
   // A write pointer snapshot may end on a header whose value had not arrived, so one flit
   // short of it is far enough.
   assign pass = tracked_valid && !tracked_passed && (flush || distance <= 7'd1);
+
+  // The grant is allowed in the cycle whose bank writes settle the last update it waits for,
+  // or in the passing cycle itself when nothing of the snapshot is still in flight.
+  assign full_allow = tracked_valid && ((tracked_passed && owed_settled) || (pass && in_flight_settled));
 
   // While the head waits on the window, everything older must have reached its bank, and
   // then the lane allows at most the head's own timestamp.
@@ -519,27 +534,33 @@ module lane
     end
   end
 
-  // allowance candidate, then the monotonic allowance
+  // head candidate, then the monotonic allowance
+  // A full allowance goes straight to the allowance register, since its time is a register.
+  // The head's time is chosen first, because that takes a subtraction of its own.
   always_ff @(posedge clk) begin
-    if (full_allow)
-      candidate_time <= tracked_time;
-    else if (head_lead[TIME_BITS-1])
+    if (head_lead[TIME_BITS-1])
       candidate_time <= map2_time;
     else
       candidate_time <= tracked_time;
     if (reset)
       candidate_valid <= 1'b0;
     else
-      candidate_valid <= full_allow || head_allow;
+      candidate_valid <= head_allow && !full_allow;
   end
 
-  assign allow_lead = candidate_time - allow_time;
+  assign tracked_lead = tracked_time - allow_time;
+  assign candidate_lead = candidate_time - allow_time;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       allow_valid <= 1'b0;
       allow_time <= '0;
-    end else if (candidate_valid && (!allow_valid || !allow_lead[TIME_BITS-1])) begin
+    end else if (full_allow) begin
+      if (!allow_valid || !tracked_lead[TIME_BITS-1]) begin
+        allow_valid <= 1'b1;
+        allow_time <= tracked_time;
+      end
+    end else if (candidate_valid && (!allow_valid || !candidate_lead[TIME_BITS-1])) begin
       allow_valid <= 1'b1;
       allow_time <= candidate_time;
     end

@@ -14,8 +14,7 @@ module lane_fifo (
   input  logic        read_valid,
   output logic [63:0] read_data,
   output logic        read_ready,
-  output logic [6:0]  write_pointer,
-  output logic        wake
+  output logic [6:0]  write_pointer
 );
 
   function automatic logic [6:0] to_gray(input logic [6:0] value);
@@ -37,7 +36,6 @@ module lane_fifo (
   logic [6:0] read_binary_link;
 
   logic [6:0] write_gray_core;
-  logic [6:0] write_gray_copy;
   logic [6:0] read_binary;
   logic [6:0] read_gray;
   logic [6:0] read_binary_next;
@@ -84,15 +82,9 @@ module lane_fifo (
     );
   end
 
-  always_ff @(posedge clk) begin
-    if (core_clear)
-      write_gray_copy <= '0;
-    else
-      write_gray_copy <= write_gray_core;
-  end
-
-  assign write_pointer = from_gray(write_gray_copy);
-  assign wake = write_gray_core != write_gray_copy;
+  // The second synchronizer stage feeds the read side directly. A clear from either side has
+  // emptied the link pointer well before the core clear ends, so no copy is cleared with it.
+  assign write_pointer = from_gray(write_gray_core);
 
   // read pointer
   assign read_binary_next = read_binary + 7'd1;

@@ -12,8 +12,11 @@ module mapper_table
 
   input  logic                                  cfg_run,
   input  logic                                  cfg_run_start,
+  // Entries of untracked domains are not read.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [DOMAINS_MAX-1:0][15:0]          cfg_period,
   input  logic [DOMAINS_MAX-1:0][TIME_BITS-1:0] cfg_first_edge,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                                  advance_valid,
   input  logic [DOMAINS_MAX-1:0]                advance_mask,
