@@ -1,0 +1,548 @@
+-- Reconciler messages: links, lanes, mapper table, bank queues, release and grants
+
+const
+  LINKS: 2;
+  DOMAINS: 2;
+  SLOTS: 3;
+  GROUPS: 2;
+  CREDIT_LIMIT: 2;
+  UPDATES_PER_LINK: 2;
+  UPDATES: 2;
+  QUEUE_DEPTH: 2;
+  LAST: 4;
+
+  -- A waiting head raises the allowance only once every update ahead of it
+  -- has passed its bank write. Set it false to replay the plan as written.
+  HEAD_WAIT_NEEDS_WRITES: true;
+
+type
+  Link: 0..LINKS-1;
+  Domain: 0..DOMAINS-1;
+  Slot: 0..SLOTS-1;
+  Group: 0..GROUPS-1;
+  Time: 0..LAST+1;
+  EdgeIndex: 0..LAST+2;
+  Position: 0..UPDATES_PER_LINK-1;
+  UpdateId: 0..LINKS*UPDATES_PER_LINK-1;
+  FlitCount: 0..2*UPDATES_PER_LINK;
+
+  FlitKind: enum {HEADER, VALUE};
+  Flit: record
+    kind: FlitKind;
+    id: UpdateId;
+  end;
+  FlitQueue: record
+    entry: array[0..CREDIT_LIMIT-1] of Flit;
+    count: 0..CREDIT_LIMIT;
+  end;
+
+  UpdateState: enum {SENDING, SENT, QUEUED, WRITTEN, DONE};
+  Update: record
+    made: boolean;
+    state: UpdateState;
+    domain: Domain;
+    group: Group;
+    stamp: Time;
+    edge: EdgeIndex;
+    released: 0..2;
+    replaced: boolean;
+  end;
+
+  Sender: record
+    credits: 0..CREDIT_LIMIT;
+    made: 0..UPDATES_PER_LINK;
+    valuePending: boolean;
+    lastStamp: Time;
+    flitsSent: FlitCount;
+  end;
+
+  HeadState: enum {EMPTY, MAPPED, WAITING};
+  Lane: record
+    head: HeadState;
+    headEdge: EdgeIndex;
+    waitTable: EdgeIndex;
+    arrived: Time;
+    settling: Time;
+    snapshotMark: FlitCount;
+    allowed: Time;
+  end;
+
+  WriteRequest: record
+    id: UpdateId;
+    slot: Slot;
+  end;
+  BankQueue: record
+    entry: array[0..QUEUE_DEPTH-1] of WriteRequest;
+    count: 0..QUEUE_DEPTH;
+  end;
+
+var
+  grantSent: Time;
+  sender: array[Link] of Sender;
+  fifo: array[Link] of FlitQueue;
+  update: array[UpdateId] of Update;
+  lane: array[Link] of Lane;
+  mapperTable: array[Domain] of EdgeIndex;
+  advanceWire: array[0..1] of Time;
+  advanceCount: 0..2;
+  bankQueue: array[Domain] of BankQueue;
+  word: array[Domain] of array[Slot] of array[Group] of UpdateId;
+  instant: 1..LAST+1;
+  released: array[Domain] of EdgeIndex;
+
+-- calendar and periods
+
+function Period(d: Domain): Time;
+begin
+  if d = 0 then return 1; else return 2; end;
+end;
+
+function FirstEdge(d: Domain): Time;
+begin
+  if d = 0 then return 1; else return 2; end;
+end;
+
+function EdgeTime(d: Domain; k: EdgeIndex): 0..3*LAST;
+begin
+  return FirstEdge(d) + k * Period(d);
+end;
+
+function Due(d: Domain; i: Time): boolean;
+begin
+  return i >= FirstEdge(d) & (i - FirstEdge(d)) % Period(d) = 0;
+end;
+
+function LandingEdge(d: Domain; t: Time): EdgeIndex;
+var k: 0..LAST+1;
+begin
+  k := 0;
+  while EdgeTime(d, k) <= t do
+    k := k + 1;
+  end;
+  return k;
+end;
+
+function Id(l: Link; k: Position): UpdateId;
+begin
+  return l * UPDATES_PER_LINK + k;
+end;
+
+function Newest(l: Link): Time;
+begin
+  if lane[l].arrived > 0 then return lane[l].arrived; end;
+  if lane[l].settling > 0 then return lane[l].settling; end;
+  return lane[l].allowed;
+end;
+
+function LeastAllowance(): Time;
+var g: Time;
+begin
+  g := LAST + 1;
+  for l: Link do
+    if lane[l].allowed < g then g := lane[l].allowed; end;
+  end;
+  return g;
+end;
+
+procedure Retire(u: UpdateId);
+begin
+  update[u].state := DONE;
+  undefine update[u].domain;
+  undefine update[u].group;
+  undefine update[u].stamp;
+  undefine update[u].edge;
+end;
+
+-- queues
+
+procedure Push(var q: FlitQueue; f: Flit);
+begin
+  if q.count = CREDIT_LIMIT then
+    error "flit arrived with no FIFO entry free";
+  end;
+  q.entry[q.count] := f;
+  q.count := q.count + 1;
+end;
+
+procedure Pop(var q: FlitQueue);
+begin
+  for i: 0..CREDIT_LIMIT-2 do
+    if i + 1 < q.count then
+      q.entry[i] := q.entry[i+1];
+    end;
+  end;
+  undefine q.entry[q.count-1];
+  q.count := q.count - 1;
+end;
+
+-- rack master and senders
+
+ruleset l: Link; d: Domain; g: Group; t: 0..LAST-1 do
+  rule "sender starts an update"
+    sender[l].made < UPDATES_PER_LINK
+    & sender[0].made + sender[1].made < UPDATES
+    & !sender[l].valuePending
+    & sender[l].credits > 0
+    & t >= sender[l].lastStamp
+    & EdgeTime(d, LandingEdge(d, t)) >= grantSent
+    & EdgeTime(d, LandingEdge(d, t)) <= LAST
+  ==>
+  var u: UpdateId;
+      f: Flit;
+  begin
+    u := Id(l, sender[l].made);
+    update[u].made := true;
+    update[u].state := SENDING;
+    update[u].domain := d;
+    update[u].group := g;
+    update[u].stamp := t;
+    update[u].edge := LandingEdge(d, t);
+    update[u].released := 0;
+    update[u].replaced := false;
+    f.kind := HEADER;
+    f.id := u;
+    Push(fifo[l], f);
+    sender[l].credits := sender[l].credits - 1;
+    sender[l].valuePending := true;
+    sender[l].lastStamp := t;
+    sender[l].flitsSent := sender[l].flitsSent + 1;
+  end;
+end;
+
+ruleset l: Link do
+  rule "sender sends the value flit"
+    sender[l].valuePending & sender[l].credits > 0
+  ==>
+  var f: Flit;
+  begin
+    f.kind := VALUE;
+    f.id := Id(l, sender[l].made);
+    update[f.id].state := SENT;
+    Push(fifo[l], f);
+    sender[l].credits := sender[l].credits - 1;
+    sender[l].valuePending := false;
+    sender[l].made := sender[l].made + 1;
+    sender[l].flitsSent := sender[l].flitsSent + 1;
+  end;
+
+end;
+
+function WrittenBefore(l: Link; n: 0..UPDATES_PER_LINK): boolean;
+begin
+  return forall k: Position do
+    k >= n | (update[Id(l, k)].made & (update[Id(l, k)].state = WRITTEN | update[Id(l, k)].state = DONE))
+  end;
+end;
+
+-- Allowances are taken as soon as their condition holds. A later allowance
+-- only holds the release back, so this is the hardest case for the checks.
+procedure Allow();
+var a: Time;
+begin
+  for l: Link do
+    while lane[l].settling > 0 & WrittenBefore(l, lane[l].snapshotMark / 2) do
+      if lane[l].settling > lane[l].allowed then
+        lane[l].allowed := lane[l].settling;
+      end;
+      if lane[l].arrived > 0 then
+        lane[l].settling := lane[l].arrived;
+        lane[l].snapshotMark := sender[l].flitsSent;
+        lane[l].arrived := 0;
+      else
+        lane[l].settling := 0;
+        lane[l].snapshotMark := 0;
+      end;
+    end;
+    if lane[l].head = WAITING
+       & (!HEAD_WAIT_NEEDS_WRITES
+          | WrittenBefore(l, fifo[l].entry[0].id - l * UPDATES_PER_LINK)) then
+      a := update[fifo[l].entry[0].id].stamp;
+      if Newest(l) < a then a := Newest(l); end;
+      if a > lane[l].allowed then
+        lane[l].allowed := a;
+      end;
+    end;
+  end;
+end;
+
+-- The promise: every update landing on an edge before G is at the pins.
+ruleset g: 1..LAST+1 do
+  rule "rack master sends a grant"
+    g > grantSent
+    & forall u: UpdateId do
+        !(update[u].made & update[u].state = SENDING
+          & EdgeTime(update[u].domain, update[u].edge) < g)
+      end
+  ==>
+  begin
+    grantSent := g;
+    for l: Link do
+      if g <= Newest(l) then
+        error "grant did not increase";
+      end;
+      if lane[l].settling = 0 then
+        lane[l].settling := g;
+        lane[l].snapshotMark := sender[l].flitsSent;
+      else
+        lane[l].arrived := g;
+      end;
+    end;
+    Allow();
+  end;
+end;
+
+-- lanes
+
+procedure MapHead(l: Link);
+var u: UpdateId;
+    d: Domain;
+    e: 0..3*LAST;
+    delta: -3*LAST..LAST;
+    q: 0..LAST;
+begin
+  u := fifo[l].entry[0].id;
+  d := update[u].domain;
+  e := EdgeTime(d, mapperTable[d]);
+  delta := update[u].stamp - e;
+  if delta < -Period(d) then
+    error "update dropped as late although the grant promise held";
+  elsif delta < 0 then
+    lane[l].head := MAPPED;
+    lane[l].headEdge := mapperTable[d];
+    undefine lane[l].waitTable;
+  else
+    q := delta / Period(d);
+    if q <= SLOTS - 2 then
+      lane[l].head := MAPPED;
+      lane[l].headEdge := mapperTable[d] + q + 1;
+      undefine lane[l].waitTable;
+    else
+      lane[l].head := WAITING;
+      lane[l].waitTable := mapperTable[d];
+      undefine lane[l].headEdge;
+    end;
+  end;
+end;
+
+
+ruleset l: Link do
+  rule "lane maps its head"
+    lane[l].head = EMPTY & fifo[l].count = 2
+  ==>
+  begin
+    if fifo[l].entry[0].kind != HEADER then
+      error "value flit where a header was expected";
+    end;
+    if fifo[l].entry[1].kind != VALUE | fifo[l].entry[1].id != fifo[l].entry[0].id then
+      error "header not followed by its value";
+    end;
+    MapHead(l);
+    Allow();
+  end;
+
+  rule "waiting head maps again after a table update"
+    lane[l].head = WAITING
+    & mapperTable[update[fifo[l].entry[0].id].domain] != lane[l].waitTable
+  ==>
+  begin
+    MapHead(l);
+    Allow();
+  end;
+
+  rule "lane issues its head to the bank queue"
+    lane[l].head = MAPPED
+    & bankQueue[update[fifo[l].entry[0].id].domain].count < QUEUE_DEPTH
+  ==>
+  var u: UpdateId;
+      d: Domain;
+      r: WriteRequest;
+  begin
+    u := fifo[l].entry[0].id;
+    d := update[u].domain;
+    if lane[l].headEdge != update[u].edge then
+      error "update mapped to a slot of another edge";
+    end;
+    r.id := u;
+    r.slot := lane[l].headEdge % SLOTS;
+    bankQueue[d].entry[bankQueue[d].count] := r;
+    bankQueue[d].count := bankQueue[d].count + 1;
+    update[u].state := QUEUED;
+    undefine update[u].stamp;
+    Pop(fifo[l]);
+    Pop(fifo[l]);
+    if sender[l].credits + 2 > CREDIT_LIMIT then
+      error "credit returned beyond the link's limit";
+    end;
+    sender[l].credits := sender[l].credits + 2;
+    lane[l].head := EMPTY;
+    undefine lane[l].headEdge;
+  end;
+
+end;
+
+-- banks
+
+ruleset d: Domain do
+  rule "bank writes the head of its queue"
+    bankQueue[d].count > 0
+  ==>
+  var r: WriteRequest;
+      u: UpdateId;
+      v: UpdateId;
+  begin
+    r := bankQueue[d].entry[0];
+    u := r.id;
+    for i: 0..QUEUE_DEPTH-2 do
+      if i + 1 < bankQueue[d].count then
+        bankQueue[d].entry[i] := bankQueue[d].entry[i+1];
+      end;
+    end;
+    undefine bankQueue[d].entry[bankQueue[d].count-1];
+    bankQueue[d].count := bankQueue[d].count - 1;
+
+    if update[u].edge < released[d] then
+      error "bank write after its edge was released";
+    end;
+    if update[u].edge > released[d] + SLOTS - 1 then
+      error "bank write beyond the ring";
+    end;
+    if !isundefined(word[d][r.slot][update[u].group]) then
+      v := word[d][r.slot][update[u].group];
+      if update[v].edge != update[u].edge then
+        error "slot overwritten by a word of another edge";
+      end;
+      Retire(v);
+      update[v].replaced := true;
+    end;
+    word[d][r.slot][update[u].group] := u;
+    update[u].state := WRITTEN;
+    Allow();
+  end;
+end;
+
+-- release
+
+ruleset d: Domain; g: Group do
+  rule "release picks a word"
+    instant <= LAST & Due(d, instant)
+    & !isundefined(word[d][released[d] % SLOTS][g])
+  ==>
+  var u: UpdateId;
+  begin
+    u := word[d][released[d] % SLOTS][g];
+    if update[u].edge != released[d] | EdgeTime(d, update[u].edge) != instant then
+      error "word released at another edge";
+    end;
+    if update[u].released > 0 then
+      error "update released twice";
+    end;
+    Retire(u);
+    update[u].released := 1;
+    undefine word[d][released[d] % SLOTS][g];
+  end;
+end;
+
+-- The table lags by one or two cycles, so at most two advances are in flight.
+rule "release advances the instant"
+  instant <= LAST
+  & advanceCount < 2
+  & instant + 1 <= LeastAllowance()
+  & forall d: Domain do forall g: Group do
+      !Due(d, instant) | isundefined(word[d][released[d] % SLOTS][g])
+    end end
+==>
+begin
+  for d: Domain do
+    if Due(d, instant) then
+      released[d] := released[d] + 1;
+    end;
+  end;
+  advanceWire[advanceCount] := instant;
+  advanceCount := advanceCount + 1;
+  instant := instant + 1;
+end;
+
+rule "mapper table takes an advance"
+  advanceCount > 0
+==>
+begin
+  for d: Domain do
+    if Due(d, advanceWire[0]) then
+      mapperTable[d] := mapperTable[d] + 1;
+    end;
+  end;
+  for i: 0..0 do
+    if i + 1 < advanceCount then
+      advanceWire[i] := advanceWire[i+1];
+    end;
+  end;
+  undefine advanceWire[advanceCount-1];
+  advanceCount := advanceCount - 1;
+end;
+
+-- end of a run
+
+function Quiet(): boolean;
+begin
+  return instant = LAST + 1
+    & advanceCount = 0
+    & forall l: Link do
+        fifo[l].count = 0
+        & !sender[l].valuePending
+      end
+    & forall d: Domain do bankQueue[d].count = 0 end
+    & forall u: UpdateId do !update[u].made | update[u].state = DONE end;
+end;
+
+procedure Reset();
+begin
+  grantSent := 0;
+  for l: Link do
+    sender[l].credits := CREDIT_LIMIT;
+    sender[l].made := 0;
+    sender[l].valuePending := false;
+    sender[l].lastStamp := 0;
+    sender[l].flitsSent := 0;
+    undefine fifo[l];
+    fifo[l].count := 0;
+    lane[l].head := EMPTY;
+    undefine lane[l].headEdge;
+    undefine lane[l].waitTable;
+    lane[l].arrived := 0;
+    lane[l].settling := 0;
+    lane[l].snapshotMark := 0;
+    lane[l].allowed := 0;
+  end;
+  for u: UpdateId do
+    undefine update[u];
+    update[u].made := false;
+  end;
+  for d: Domain do
+    mapperTable[d] := 0;
+    released[d] := 0;
+    undefine bankQueue[d];
+    bankQueue[d].count := 0;
+  end;
+  undefine word;
+  undefine advanceWire;
+  advanceCount := 0;
+  instant := 1;
+end;
+
+startstate "run start"
+begin
+  Reset();
+end;
+
+rule "run ends and restarts"
+  Quiet()
+==>
+begin
+  for u: UpdateId do
+    if update[u].made & update[u].released != 1 & !update[u].replaced then
+      error "update never released";
+    end;
+  end;
+  Reset();
+end;
+

@@ -1,0 +1,754 @@
+-- Reconciler release pipeline, one rule firing per core cycle
+
+const
+  LANES: 2;
+  DOMAINS: 2;
+  SLOTS: 3;
+  GROUPS: 2;
+  PORTS: 2;
+  UPDATES: 2;
+  FIFO_DEPTH: 2;
+  QUEUE_DEPTH: 2;
+  PORT_CREDITS: 1;
+  MAPPER_LAG: 2;
+  LAST: 4;
+
+  -- A registered bank write that meets a pick of the same word in this or the
+  -- previous cycle sets no occupancy bit, because that pick's read returns the
+  -- new word. Set it false to replay the plan as written.
+  PICK_TAKES_LATE_WRITE: true;
+
+  -- The lane counts a bank write one cycle after it happens, so the allowance
+  -- reaches the advance test in the same cycle as the occupancy bit. Set it
+  -- true to let the allowance see the write one cycle earlier.
+  ALLOW_SEES_WRITE_EARLY: false;
+
+  -- A waiting head maps again once its domain's table entry differs from the
+  -- one it was mapped with. Set it false to map again only on an advance.
+  WAIT_COMPARES_TABLE: true;
+
+type
+  Lane: 0..LANES-1;
+  Domain: 0..DOMAINS-1;
+  Slot: 0..SLOTS-1;
+  Group: 0..GROUPS-1;
+  Port: 0..PORTS-1;
+  Time: 0..LAST+1;
+  Instant: 1..LAST+1;
+  EdgeIndex: 0..LAST+2;
+  UpdateId: 0..UPDATES-1;
+  Count: 0..UPDATES;
+
+  Update: record
+    made: boolean;
+    done: boolean;
+    domain: Domain;
+    group: Group;
+    stamp: Time;
+    edge: EdgeIndex;
+    released: 0..1;
+    replaced: boolean;
+  end;
+
+  Result: enum {TO_SLOT, WAIT, LATE};
+  Stage: record
+    valid: boolean;
+    id: UpdateId;
+    result: Result;
+    edge: EdgeIndex;
+    tableEdge: EdgeIndex;
+  end;
+
+  LaneState: record
+    fifo: array[0..FIFO_DEPTH-1] of UpdateId;
+    count: 0..FIFO_DEPTH;
+    read: 0..FIFO_DEPTH;
+    stage: array[1..3] of Stage;
+    headWait: boolean;
+    entered: Count;
+    retired: Count;
+    outstanding: Count;
+    lastStamp: Time;
+    newest: Time;
+    settling: Time;
+    mark: Count;
+    pending: Time;
+    allowed: Time;
+  end;
+
+  Write: record
+    valid: boolean;
+    id: UpdateId;
+    lane: Lane;
+    slot: Slot;
+    group: Group;
+  end;
+
+  Queue: record
+    entry: array[0..QUEUE_DEPTH-1] of Write;
+    count: 0..QUEUE_DEPTH;
+  end;
+
+  Beat: record
+    valid: boolean;
+    empty: boolean;
+    last: boolean;
+    domain: Domain;
+    slot: Slot;
+    group: Group;
+    instant: Instant;
+  end;
+
+  Bits: array[Domain] of array[Group] of boolean;
+  PortRecord: array[Domain] of array[Group] of Port;
+
+  State: record
+    update: array[UpdateId] of Update;
+    made: Count;
+    grantSent: Time;
+    grantCapture: Time;
+    lane: array[Lane] of LaneState;
+    table: array[Domain] of EdgeIndex;
+    advancePipe: array[1..MAPPER_LAG] of Instant;
+    hop: array[Domain] of Write;
+    credit: array[Domain] of 0..QUEUE_DEPTH;
+    creditReturn: array[Domain] of boolean;
+    queue: array[Domain] of Queue;
+    word: array[Domain] of array[Slot] of array[Group] of UpdateId;
+    bankWrite: array[Domain] of Write;
+    instant: Instant;
+    edge: array[Domain] of EdgeIndex;
+    current: Bits;
+    prepared: Bits;
+    ring: array[Domain] of array[Slot] of array[Group] of boolean;
+    portOf: PortRecord;
+    portCredit: array[Port] of 0..PORT_CREDITS;
+    read: array[Port] of Beat;
+    fabricInstant: array[Port] of Instant;
+    fabricPort: PortRecord;
+  end;
+
+var
+  s: State;
+
+-- calendar
+
+function Period(d: Domain): Time;
+begin
+  if d = 0 then return 1; else return 2; end;
+end;
+
+function FirstEdge(d: Domain): Time;
+begin
+  if d = 0 then return 1; else return 2; end;
+end;
+
+function EdgeTime(d: Domain; k: EdgeIndex): 0..4*LAST;
+begin
+  return FirstEdge(d) + k * Period(d);
+end;
+
+function Due(d: Domain; i: 0..LAST+2): boolean;
+begin
+  return i <= LAST & i >= FirstEdge(d) & (i - FirstEdge(d)) % Period(d) = 0;
+end;
+
+function LandingEdge(d: Domain; t: Time): EdgeIndex;
+var k: EdgeIndex;
+begin
+  k := 0;
+  while EdgeTime(d, k) <= t do
+    k := k + 1;
+  end;
+  return k;
+end;
+
+function SlotOf(k: EdgeIndex): Slot;
+begin
+  return k % SLOTS;
+end;
+
+-- mapper: the first stage takes E_d and n_d together from the table
+
+function Map(o: State; u: UpdateId): Stage;
+var r: Stage;
+    d: Domain;
+    delta: -4*LAST..LAST;
+    q: 0..LAST;
+begin
+  d := o.update[u].domain;
+  r.valid := true;
+  r.id := u;
+  r.tableEdge := o.table[d];
+  delta := o.update[u].stamp - EdgeTime(d, o.table[d]);
+  if delta < -Period(d) then
+    r.result := LATE;
+    undefine r.edge;
+  elsif delta < 0 then
+    r.result := TO_SLOT;
+    r.edge := o.table[d];
+  else
+    q := delta / Period(d);
+    if q <= SLOTS - 2 then
+      r.result := TO_SLOT;
+      r.edge := o.table[d] + q + 1;
+    else
+      r.result := WAIT;
+      undefine r.edge;
+    end;
+  end;
+  return r;
+end;
+
+procedure ClearStage(var x: Stage);
+begin
+  undefine x;
+  x.valid := false;
+end;
+
+procedure ClearWrite(var x: Write);
+begin
+  undefine x;
+  x.valid := false;
+end;
+
+procedure ClearBeat(var x: Beat);
+begin
+  undefine x;
+  x.valid := false;
+end;
+
+function Least(a: Time; b: Time): Time;
+begin
+  if a < b then return a; else return b; end;
+end;
+
+function GrantEffective(o: State): Time;
+var g: Time;
+begin
+  g := LAST + 1;
+  for l: Lane do
+    g := Least(g, o.lane[l].allowed);
+  end;
+  return g;
+end;
+
+-- fabric side checks
+
+procedure Deliver(p: Port; b: Beat; u: UpdateId; hasWord: boolean);
+var d: Domain;
+    g: Group;
+begin
+  if b.instant != s.fabricInstant[p] then
+    error "beat of another instant after the port's last beat";
+  end;
+  if hasWord then
+    d := b.domain;
+    g := b.group;
+    if s.update[u].done then
+      error "update released twice";
+    end;
+    if !Due(d, b.instant) | EdgeTime(d, s.update[u].edge) != b.instant then
+      error "word released at another edge";
+    end;
+    if !isundefined(s.fabricPort[d][g]) & s.fabricPort[d][g] != p then
+      error "repeat of a domain and group on the other port";
+    end;
+    s.fabricPort[d][g] := p;
+    s.update[u].released := 1;
+    s.update[u].done := true;
+    undefine s.update[u].domain;
+    undefine s.update[u].group;
+    undefine s.update[u].stamp;
+    undefine s.update[u].edge;
+  end;
+  if b.last then
+    s.fabricInstant[p] := s.fabricInstant[p] + 1;
+    if forall q: Port do s.fabricInstant[q] = s.fabricInstant[p] end then
+      undefine s.fabricPort;
+    end;
+  end;
+end;
+
+-- environment
+
+ruleset l: Lane; d: Domain; g: Group; t: 0..LAST-1 do
+  rule "link delivers an update into the lane FIFO"
+    s.made < UPDATES
+    & s.lane[l].count < FIFO_DEPTH
+    & t >= s.lane[l].lastStamp
+    & EdgeTime(d, LandingEdge(d, t)) >= s.grantSent
+    & EdgeTime(d, LandingEdge(d, t)) <= LAST
+  ==>
+  var u: UpdateId;
+  begin
+    u := s.made;
+    s.made := s.made + 1;
+    s.update[u].made := true;
+    s.update[u].done := false;
+    s.update[u].domain := d;
+    s.update[u].group := g;
+    s.update[u].stamp := t;
+    s.update[u].edge := LandingEdge(d, t);
+    s.update[u].released := 0;
+    s.update[u].replaced := false;
+    s.lane[l].fifo[s.lane[l].count] := u;
+    s.lane[l].count := s.lane[l].count + 1;
+    s.lane[l].entered := s.lane[l].entered + 1;
+    s.lane[l].lastStamp := t;
+  end;
+end;
+
+-- The promise: every update landing on an edge before G is already in a FIFO.
+ruleset g: 1..LAST+1 do
+  rule "rack master sends a grant"
+    g > s.grantSent & s.grantCapture = 0
+  ==>
+  begin
+    s.grantSent := g;
+    s.grantCapture := g;
+  end;
+end;
+
+ruleset p: Port do
+  rule "fabric takes a beat"
+    s.portCredit[p] < PORT_CREDITS & !s.read[p].valid
+  ==>
+  begin
+    s.portCredit[p] := s.portCredit[p] + 1;
+  end;
+end;
+
+-- one core cycle
+
+rule "clock"
+  true
+==>
+var o: State;
+    readBusy: array[Domain] of boolean;
+    written: array[Lane] of Count;
+    accepted: array[Lane] of boolean;
+    w: Write;
+    v: UpdateId;
+    tableMoves: boolean;
+    hold: boolean;
+    picked: array[Port] of boolean;
+    pickDomain: array[Port] of Domain;
+    pickGroup: array[Port] of Group;
+    left: Bits;
+    due: array[Domain] of 0..GROUPS;
+    first: Domain;
+    second: Domain;
+    groupOf: array[Domain] of Group;
+    want: array[Domain] of 0..PORTS;
+    advance: boolean;
+    slot: Slot;
+    g0: Group;
+    a: Time;
+    late: boolean;
+    stage: 1..MAPPER_LAG;
+begin
+  o := s;
+
+  -- bank reads and fabric checks
+  for d: Domain do
+    readBusy[d] := false;
+  end;
+  for p: Port do
+    if o.read[p].valid then
+      if o.read[p].empty then
+        Deliver(p, o.read[p], 0, false);
+      else
+        readBusy[o.read[p].domain] := true;
+        if isundefined(o.word[o.read[p].domain][o.read[p].slot][o.read[p].group]) then
+          error "pick read a word that was never written";
+        end;
+        v := o.word[o.read[p].domain][o.read[p].slot][o.read[p].group];
+        Deliver(p, o.read[p], v, true);
+        undefine s.word[o.read[p].domain][o.read[p].slot][o.read[p].group];
+      end;
+    end;
+    ClearBeat(s.read[p]);
+  end;
+
+  -- bank writes, a read wins
+  for l: Lane do
+    written[l] := 0;
+  end;
+  for d: Domain do
+    ClearWrite(s.bankWrite[d]);
+    s.creditReturn[d] := false;
+    if !readBusy[d] & o.queue[d].count > 0 then
+      w := o.queue[d].entry[0];
+      if o.update[w.id].edge < o.edge[d] then
+        error "bank write after its edge was released";
+      end;
+      if !isundefined(o.word[d][w.slot][w.group]) then
+        v := o.word[d][w.slot][w.group];
+        if o.update[v].edge != o.update[w.id].edge then
+          error "slot overwritten by a word of another edge";
+        end;
+        s.update[v].replaced := true;
+        s.update[v].done := true;
+        undefine s.update[v].domain;
+        undefine s.update[v].group;
+        undefine s.update[v].stamp;
+        undefine s.update[v].edge;
+      end;
+      s.word[d][w.slot][w.group] := w.id;
+      s.bankWrite[d] := w;
+      s.creditReturn[d] := true;
+      written[w.lane] := written[w.lane] + 1;
+      for i: 0..QUEUE_DEPTH-2 do
+        if i + 1 < o.queue[d].count then
+          s.queue[d].entry[i] := o.queue[d].entry[i+1];
+        end;
+      end;
+      undefine s.queue[d].entry[o.queue[d].count-1];
+      s.queue[d].count := o.queue[d].count - 1;
+    end;
+  end;
+
+  -- crossbar hop into the queues
+  for d: Domain do
+    if o.hop[d].valid then
+      if s.queue[d].count = QUEUE_DEPTH then
+        error "crossbar wrote a full bank queue";
+      end;
+      s.queue[d].entry[s.queue[d].count] := o.hop[d];
+      s.queue[d].count := s.queue[d].count + 1;
+    end;
+    ClearWrite(s.hop[d]);
+    if o.creditReturn[d] then
+      s.credit[d] := o.credit[d] + 1;
+    end;
+  end;
+
+  -- crossbar grants, lower lane first
+  for l: Lane do
+    accepted[l] := false;
+  end;
+  for d: Domain do
+    if o.credit[d] > 0 then
+      for l: Lane do
+        if !s.hop[d].valid & o.lane[l].stage[3].valid & o.lane[l].stage[3].result = TO_SLOT
+           & o.update[o.lane[l].stage[3].id].domain = d then
+          s.hop[d].valid := true;
+          s.hop[d].id := o.lane[l].stage[3].id;
+          s.hop[d].lane := l;
+          s.hop[d].slot := SlotOf(o.lane[l].stage[3].edge);
+          s.hop[d].group := o.update[o.lane[l].stage[3].id].group;
+          s.credit[d] := s.credit[d] - 1;
+          accepted[l] := true;
+        end;
+      end;
+    end;
+  end;
+
+  -- lanes: mapper stages, replay, counts and allowance
+  tableMoves := !isundefined(o.advancePipe[MAPPER_LAG]);
+  for l: Lane do
+    late := o.lane[l].stage[3].valid & o.lane[l].stage[3].result = LATE;
+    if late then
+      error "update dropped as late although the grant promise held";
+    end;
+    hold := o.lane[l].stage[3].valid & !accepted[l];
+    if accepted[l] then
+      s.lane[l].outstanding := s.lane[l].outstanding + 1;
+      s.lane[l].retired := o.lane[l].retired + 1;
+      s.lane[l].headWait := false;
+      for i: 0..FIFO_DEPTH-2 do
+        if i + 1 < o.lane[l].count then
+          s.lane[l].fifo[i] := o.lane[l].fifo[i+1];
+        end;
+      end;
+      undefine s.lane[l].fifo[o.lane[l].count-1];
+      s.lane[l].count := o.lane[l].count - 1;
+      s.lane[l].read := o.lane[l].read - 1;
+    end;
+    if o.lane[l].stage[3].valid & o.lane[l].stage[3].result = WAIT then
+      s.lane[l].headWait := true;
+    end;
+    -- a waiting head maps again once its table entry has moved
+    if hold then
+      if o.lane[l].stage[3].result = WAIT
+         & (WAIT_COMPARES_TABLE
+              ? o.table[o.update[o.lane[l].stage[3].id].domain] != o.lane[l].stage[3].tableEdge
+              : tableMoves) then
+        for i: 1..3 do
+          ClearStage(s.lane[l].stage[i]);
+        end;
+        s.lane[l].read := 0;
+      end;
+    else
+      s.lane[l].stage[3] := o.lane[l].stage[2];
+      s.lane[l].stage[2] := o.lane[l].stage[1];
+      if s.lane[l].read < s.lane[l].count then
+        s.lane[l].stage[1] := Map(o, s.lane[l].fifo[s.lane[l].read]);
+        s.lane[l].read := s.lane[l].read + 1;
+      else
+        ClearStage(s.lane[l].stage[1]);
+      end;
+    end;
+    s.lane[l].outstanding := s.lane[l].outstanding - written[l];
+
+    -- allowance, registered
+    a := o.lane[l].allowed;
+    if o.lane[l].settling > 0 & o.lane[l].retired >= o.lane[l].mark
+       & (ALLOW_SEES_WRITE_EARLY ? o.lane[l].outstanding - written[l] = 0
+                                 : o.lane[l].outstanding = 0) then
+      if o.lane[l].settling > a then a := o.lane[l].settling; end;
+      s.lane[l].settling := o.lane[l].pending;
+      s.lane[l].mark := (o.lane[l].pending > 0 ? o.lane[l].entered : 0);
+      s.lane[l].pending := 0;
+    end;
+    if o.lane[l].headWait & o.lane[l].count > 0
+       & (ALLOW_SEES_WRITE_EARLY ? o.lane[l].outstanding - written[l] = 0
+                                 : o.lane[l].outstanding = 0) then
+      if Least(o.lane[l].newest, o.update[o.lane[l].fifo[0]].stamp) > a then
+        a := Least(o.lane[l].newest, o.update[o.lane[l].fifo[0]].stamp);
+      end;
+    end;
+    s.lane[l].allowed := a;
+
+    -- grant capture, snapshot one cycle later
+    if o.grantCapture > 0 then
+      s.lane[l].newest := o.grantCapture;
+      if s.lane[l].settling = 0 then
+        s.lane[l].settling := o.grantCapture;
+        s.lane[l].mark := o.lane[l].entered;
+      else
+        s.lane[l].pending := o.grantCapture;
+      end;
+    end;
+  end;
+  s.grantCapture := 0;
+
+  -- mapper table, one or two cycles behind the advance
+  if tableMoves then
+    for d: Domain do
+      if Due(d, o.advancePipe[MAPPER_LAG]) then
+        s.table[d] := o.table[d] + 1;
+      end;
+    end;
+  end;
+  stage := MAPPER_LAG;
+  while stage > 1 do
+    if isundefined(o.advancePipe[stage-1]) then
+      undefine s.advancePipe[stage];
+    else
+      s.advancePipe[stage] := o.advancePipe[stage-1];
+    end;
+    stage := stage - 1;
+  end;
+  undefine s.advancePipe[1];
+
+  -- release: pick up to two banks, the fuller first
+  for d: Domain do
+    due[d] := 0;
+    for g: Group do
+      if o.current[d][g] then
+        due[d] := due[d] + 1;
+      end;
+    end;
+    if due[d] > 0 then
+      g0 := GROUPS - 1;
+      for g: Group do
+        if o.current[d][GROUPS-1-g] then g0 := GROUPS-1-g; end;
+      end;
+      groupOf[d] := g0;
+    end;
+  end;
+  if due[1] > due[0] then first := 1; second := 0; else first := 0; second := 1; end;
+
+  for p: Port do
+    picked[p] := false;
+  end;
+  for d: Domain do
+    want[d] := PORTS;
+    if due[d] > 0 & !isundefined(o.portOf[d][groupOf[d]]) then
+      want[d] := o.portOf[d][groupOf[d]];
+    end;
+  end;
+  -- a repeat goes to the port of its first word, and the fuller bank wins a clash
+  if due[first] > 0 then
+    if want[first] = PORTS then
+      if want[second] = 0 & due[second] > 0 then want[first] := 1; else want[first] := 0; end;
+    end;
+    if o.portCredit[want[first]] > 0 then
+      picked[want[first]] := true;
+      pickDomain[want[first]] := first;
+      pickGroup[want[first]] := groupOf[first];
+    end;
+  end;
+  if due[second] > 0 then
+    if want[second] = PORTS then
+      if due[first] > 0 & want[first] = 0 then want[second] := 1; else want[second] := 0; end;
+    end;
+    if !picked[want[second]] & o.portCredit[want[second]] > 0
+       & !(due[first] > 0 & want[first] = want[second]) then
+      picked[want[second]] := true;
+      pickDomain[want[second]] := second;
+      pickGroup[want[second]] := groupOf[second];
+    end;
+  end;
+
+  left := o.current;
+  for p: Port do
+    if picked[p] then
+      left[pickDomain[p]][pickGroup[p]] := false;
+    end;
+  end;
+
+  -- advance: slots drained, grant reached, a credit for every closing beat
+  advance := o.instant <= LAST
+    & (forall d: Domain do forall g: Group do !left[d][g] end end)
+    & o.instant + 1 <= GrantEffective(o)
+    & (forall p: Port do picked[p] | o.portCredit[p] > 0 end);
+
+  for p: Port do
+    if picked[p] then
+      s.read[p].valid := true;
+      s.read[p].empty := false;
+      s.read[p].last := advance;
+      s.read[p].domain := pickDomain[p];
+      s.read[p].slot := SlotOf(o.edge[pickDomain[p]]);
+      s.read[p].group := pickGroup[p];
+      s.read[p].instant := o.instant;
+      s.portCredit[p] := s.portCredit[p] - 1;
+      s.portOf[pickDomain[p]][pickGroup[p]] := p;
+    elsif advance then
+      s.read[p].valid := true;
+      s.read[p].empty := true;
+      s.read[p].last := true;
+      s.read[p].instant := o.instant;
+      s.portCredit[p] := s.portCredit[p] - 1;
+    end;
+  end;
+
+  -- occupancy set from last cycle's bank writes, with bypasses
+  s.ring := o.ring;
+  if advance then
+    for d: Domain do
+      if Due(d, o.instant) then
+        for g: Group do
+          s.ring[d][SlotOf(o.edge[d])][g] := false;
+        end;
+        s.edge[d] := o.edge[d] + 1;
+      end;
+    end;
+    s.instant := o.instant + 1;
+    undefine s.portOf;
+    s.advancePipe[1] := o.instant;
+    s.current := o.prepared;
+    for d: Domain do
+      for g: Group do
+        s.prepared[d][g] := Due(d, o.instant + 2)
+          & o.ring[d][SlotOf(s.edge[d] + (Due(d, o.instant + 1) ? 1 : 0))][g];
+      end;
+    end;
+  else
+    s.current := left;
+  end;
+
+  for d: Domain do
+    w := o.bankWrite[d];
+    if w.valid then
+      if PICK_TAKES_LATE_WRITE
+         & (exists p: Port do
+              (picked[p] & pickDomain[p] = d & pickGroup[p] = w.group
+               & SlotOf(o.edge[d]) = w.slot)
+              | (o.read[p].valid & !o.read[p].empty & o.read[p].domain = d
+                 & o.read[p].group = w.group & o.read[p].slot = w.slot)
+            end) then
+        -- the write left with that pick's read
+      else
+        s.ring[d][w.slot][w.group] := true;
+        if Due(d, s.instant) & SlotOf(s.edge[d]) = w.slot then
+          s.current[d][w.group] := true;
+        end;
+        if Due(d, s.instant + 1)
+           & SlotOf(s.edge[d] + (Due(d, s.instant) ? 1 : 0)) = w.slot then
+          s.prepared[d][w.group] := true;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- end of a run
+
+procedure Reset();
+begin
+  undefine s;
+  for u: UpdateId do
+    s.update[u].made := false;
+  end;
+  s.made := 0;
+  s.grantSent := 0;
+  s.grantCapture := 0;
+  for l: Lane do
+    s.lane[l].count := 0;
+    s.lane[l].read := 0;
+    for i: 1..3 do
+      ClearStage(s.lane[l].stage[i]);
+    end;
+    s.lane[l].headWait := false;
+    s.lane[l].entered := 0;
+    s.lane[l].retired := 0;
+    s.lane[l].outstanding := 0;
+    s.lane[l].lastStamp := 0;
+    s.lane[l].newest := 0;
+    s.lane[l].settling := 0;
+    s.lane[l].mark := 0;
+    s.lane[l].pending := 0;
+    s.lane[l].allowed := 0;
+  end;
+  for d: Domain do
+    s.table[d] := 0;
+    ClearWrite(s.hop[d]);
+    s.credit[d] := QUEUE_DEPTH;
+    s.creditReturn[d] := false;
+    s.queue[d].count := 0;
+    ClearWrite(s.bankWrite[d]);
+    s.edge[d] := 0;
+    for g: Group do
+      s.current[d][g] := false;
+      s.prepared[d][g] := false;
+      for k: Slot do
+        s.ring[d][k][g] := false;
+      end;
+    end;
+  end;
+  s.instant := 1;
+  for p: Port do
+    s.portCredit[p] := PORT_CREDITS;
+    ClearBeat(s.read[p]);
+    s.fabricInstant[p] := 1;
+  end;
+end;
+
+startstate "run start"
+begin
+  Reset();
+end;
+
+rule "run ends and restarts"
+  s.instant = LAST + 1
+  & (forall l: Lane do s.lane[l].count = 0 end)
+  & (forall p: Port do !s.read[p].valid end)
+  & (forall d: Domain do !s.bankWrite[d].valid & s.queue[d].count = 0 & !s.hop[d].valid end)
+==>
+begin
+  for u: UpdateId do
+    if s.update[u].made & !s.update[u].done then
+      error "update never released";
+    end;
+  end;
+  for p: Port do
+    if s.fabricInstant[p] != LAST + 1 then
+      error "port missed the last beat of an instant";
+    end;
+  end;
+  Reset();
+end;
