@@ -2,18 +2,20 @@ Design review
 =============
 
 Each row is a fault found in the plan before design work, with a case that fails, its severity, and the fix that is now
-part of the design. Rows R1 to R12 come from the first pass over the plan, and cases 1 to 3 from the second. Testbench runs
-are ``+test=NAME`` of the top-level testbench. None of the tests and checks below exists yet, so every entry is planned.
+part of the design. Rows R1 to R12 come from the first pass over the plan, cases 1 to 3 from the second, and the last two
+rows from the protocol models, which found them after the plan was fixed. The last column names the test or run for each
+row and its state at commit ed7e160. Testbench runs are ``+test=NAME`` of the top-level testbench, and the models run
+with ``make model``. A row whose test fails or does not exist yet is not covered.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 32 7 28 27
 
    * - Finding
      - Failing case
      - Severity
      - Fix or reason
-     - Covered by
+     - Test or run, state at ed7e160
    * - R1
      - All periods 10 and the release at 990. Link 0 waits on a head for edge 1160 (t = 1150) with 31 more updates for 1160
        behind it. G = 1200 counts the waiting head as settled, the release runs on to 1170, and the queued updates are
@@ -21,97 +23,119 @@ are ``+test=NAME`` of the top-level testbench. None of the tests and checks belo
      - high
      - A lane allows a grant only once every update shown at its settled snapshot has passed its bank write. A waiting
        head allows at most its own timestamp, and G_eff is the least of the lanes. The grant promise is per edge.
-     - release_pipeline model, +test=window (planned)
+     - Both models pass. window fails: the release deadlocks when a head beyond the window arrives just before a grant
+       that later moves past it.
    * - R2
      - The last word of slot 5 is picked while the vector for the next instant is read from the ring, and a bank write
        for slot 6 lands in that cycle. Slot 6 looks empty, and the word leaves 16 edges late or is overwritten.
      - high
      - A bank write that matches the current or the prepared vector sets its bit there in the same cycle.
-     - release_pipeline model, +test=window (planned)
+     - release_pipeline model passes, and fails with ``update never released`` without the bypass. ratioed passes with
+       its write in the advance cycle. window has the same case and fails on the R1 deadlock.
    * - R3
      - With fabP_ready registered, ready low in one cycle and high in the next sends a word twice, or loses one when
        ready falls. Only one word every other cycle is safe.
      - high
      - fabP_ready drives the output register's load enable directly. A registered copy steers staging and the pick.
-     - +test=stalls (planned)
+     - stalls passes (full staging drains at one word a cycle, random ready with every word once and in order).
    * - R4
      - With even domains on one port and odd on the other, 13 full domains give 1.86 words a cycle, and periods 2 and 3
        give 1.25.
      - high
      - Either port reads any bank, and the pick takes the two fullest banks. Two a cycle holds unless one bank has more
        than half of an instant's words.
-     - +test=workload, +test=ratioed (planned)
+     - workload passes at 2.000 updates per cycle (DOMAINS 12). ratioed passes.
    * - R5
      - A 4-bit slot tag cannot tell edge 1000 from edge 2600 of one domain, and the fabric never learns that an instant
        is complete.
      - medium
      - Beats leave each port in instant order. The final beat of each instant has fabP_last, and a port without words
        sends one empty beat with last.
-     - framing checks of the scoreboard in every run, +test=wrap (planned)
+     - The scoreboard checks framing in every run. wrap and ratioed pass, and the release_pipeline model checks framing
+       and passes.
    * - R6
      - A core reset in mid-stream makes the receiver resume on a value flit and take it as a header, and flits refused
        during the reset never return their credits.
      - high
      - Flit position counts from link reset only, and the partner restarts with a header. During a core reset the link
        side discards whole updates and returns their credits when it ends.
-     - messages model, +test=resets, +test=reset_min (planned)
+     - resets and reset_min fail: flit framing is lost after a core reset of minimum length. The models have no resets.
    * - R7
      - A header for a domain that is not tracked, or that has no period, waits at the lane head for good, and the
        link's credits stop without an error.
      - high
      - Each domain has an enable bit that needs a nonzero period. Updates for a disabled or untracked domain are dropped
        and counted, and their credits return.
-     - +test=errors, +test=registers (planned)
+     - errors and registers pass.
    * - R8
      - The release is idle with its gate shut and 40 occupancy bits set when core_rst_n falls. The gated flops get no edge
        and keep their state, and old words are released after the reset.
      - high
      - Every enable flop ORs in the synchronized core reset, and the core reset's minimum length counts that cycle.
-     - +test=gates, +test=resets, four-state reset simulation (planned)
+     - gates fails on the same framing fault as R6, and resets fails. The four-state reset simulation does not exist yet.
    * - R9
      - Enable flops on the trunk tap are clocked at 170 ps while the leaves are at 330 ps, a skew of 160 ps against 80.
      - high
      - Enable flops, synchronizers and the reset chain hang on a branch padded to within 40 ps of the leaf latency. The
        enable path keeps ample slack to the gate's early clock.
-     - skew and enable timing scripts on the routed design (planned)
+     - The skew and enable-timing scripts do not exist yet, because the clock tree is not built.
    * - R10
      - A core of (7,500 + 8,520) / 0.52 = 30,800 um2 places at 55% to 61% once scan flops, hold buffers and the tree are
        in.
      - high
-     - The core is sized from the placed area, about 34,300 um2 (178 by 193 um), and derived again after the first
-       placement with scan flops.
-     - utilization check of the floorplan check script in CI (planned)
+     - The core is derived from the placed area, including scan flops, hold buffers, the tree and repair, and derived
+       again from each synthesis.
+     - The CI floorplan check exists and passes on the placed design: 52.9% at the placement of commit f3a848e.
    * - R11
      - The egress gate clocks about 3,300 flops along the east edge, about 190 ps below its tap against 160 budgeted, 360
        ps in all.
      - medium
      - LVT clock cells, M7 spines for the egress and ingress regions, each region budgeted from its sink count, and 330
        ps nominal so the derated figure stays under 350 ps.
-     - trunk report and insertion check at SS on the routed design (planned)
+     - The trunk report and insertion script do not exist yet, because the clock tree is not built.
    * - R12
      - Four calendar banks stacked in one column take 168 um of the west edge, where FIFO0 and the register port also
        sit.
      - medium
      - The calendar is a two-by-two block in the south-west, two columns facing across a channel.
-     - macro legality, channel and orientation checks of the floorplan check script in CI (planned)
+     - The CI floorplan check (macro legality, channels, orientation, calendar in the south-west quarter) exists and
+       passes on the placed design.
    * - Case 1
      - The pick empties instant 1000 while the grant is still 1000, and the word carries last. An update for edge 1000
        then arrives, which is allowed, and leaves after the beat that closed the instant.
      - high
      - A word carries last only if the advance happens in its pick cycle. Otherwise each port closes the instant with an
        empty beat with last at the advance, even after words.
-     - framing checks of the scoreboard, +test=window (planned)
+     - The scoreboard checks framing in every run, and the release_pipeline model passes. The case itself is in window,
+       which fails on the R1 deadlock.
    * - Case 2
      - A word of (domain 3, group 5) leaves on port 0, and its repeat in the same instant is picked for port 1. With port
        0 stalled, the fabric sees the new value before the old one.
      - high
      - The release records the releasing port of each (domain, group) in the current instant, and a repeat goes only to
        that port. If both picks need one port, only the fuller bank's pick goes.
-     - +test=stalls with repeats, release_pipeline model (planned)
+     - stalls (repeats with the first port stalled) and ratioed pass. The release_pipeline model passes.
    * - Case 3
      - After a core reset alone, the entries dropped with the pointers and the entries freed but not yet credited are
        never credited, so the sender holds fewer credits after each reset.
      - high
      - When the core reset ends, the link side returns every credit the sender lacks, the limit minus the credits
        outstanding.
-     - +test=resets, +test=credits, +test=reset_min (planned)
+     - resets and reset_min fail (see R6, and the register port stops after a register port reset during an access).
+       credits fails on credits past the limit after a limit change in traffic.
+   * - Head wait
+     - Found by the message model. U0 for edge 1 waits in a bank queue while the head behind it waits beyond the window.
+       The head allows min(G, t_head) = 2 at once, the release leaves instant 1 with its slot still empty, and U0 is
+       written after its edge was released.
+     - high
+     - A waiting head allows min(G, t_head) only while its lane's count of issued but unwritten updates is zero.
+     - messages model passes, and ``make model-faults`` shows the trace without the rule. No testbench case of this
+       trace yet. window, which has the nearest cases, fails on the R1 deadlock.
+   * - Late write
+     - Found by the pipeline model. The second of two writes of one word lands in the cycle of the first word's pick. Its
+       bit is set again after the pick clears it, the read already returns the new value, and the word leaves twice.
+     - high
+     - A registered write that matches a pick of the same cycle or the read register of the previous cycle sets no bit
+       and counts one duplicate.
+     - release_pipeline model passes, and ``make model-faults`` shows the trace without the rule. errors passes with
+       duplicates, but no testbench case sweeps the second write across the pick yet.

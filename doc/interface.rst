@@ -237,14 +237,15 @@ Time
 ----
 
 Times are 48-bit and compare modulo 2^48. We write a <= b when (b - a), taken as a signed 48-bit number, is at least 0.
-This holds for timestamps, edge times, instant times and grants alike.
+This holds for timestamps, edge times, instant times and grants alike. The compare is only meaningful between times
+less than 2^47 apart, so every time in use at once must lie within that distance of the others.
 
 The calendar lists L instants (CALENDAR_LENGTH). Entry i holds a 16-bit delta and a 16-bit domain mask. Instant 0 after the
 run starts is at T = START_TIME, and each later instant is at the previous instant's time plus the delta of its own entry.
 After entry L-1 the calendar wraps to entry 0, whose delta is used from the first wrap on. Domain d is due at every instant
-whose mask has bit d, and these instants are the edges of d. Software must program FIRST_EDGE[d], PERIOD[d] and the
-calendar so that the k-th edge of d after the run start is at FIRST_EDGE[d] + k x PERIOD[d], because the links are mapped
-with the period and the words are released with the calendar.
+whose mask has bit d, and these instants are the edges of d. Mask bits of d = DOMAINS and above are ignored. Software must
+program FIRST_EDGE[d], PERIOD[d] and the calendar so that the k-th edge of d after the run start is at
+FIRST_EDGE[d] + k x PERIOD[d], because the links are mapped with the period and the words are released with the calendar.
 
 Links
 -----
@@ -270,12 +271,18 @@ header and positions then alternate. No other event (core reset, run, link enabl
 
 The value flit is the 64-bit word, carried to the fabric unchanged.
 
-**Credits.** The sender may send a flit only while it holds a credit, and each flit uses one. A cycle with linkN_credit high
-returns one credit. After a link reset the sender holds none, and the receiver issues one credit per link_clk cycle until
-the sender holds CREDIT_LIMIT[N]. From then on the receiver keeps the credits outstanding plus the lane FIFO entries in use
-equal to CREDIT_LIMIT[N], so every FIFO entry that the core side frees returns one credit. When the limit is lowered, no
-credit is returned until the sum has fallen below the new limit. When it is raised, the difference is issued at one credit
-per cycle. A flit sent without a credit breaks the protocol, and its outcome is not defined.
+**Credits.** The sender may send a flit only while it holds a credit, and each flit uses one. A cycle with linkN_credit
+high returns one credit, and the receiver returns at most one per link_clk cycle. It issues a credit whenever the credits
+that the sender holds plus the lane FIFO entries in use are below CREDIT_LIMIT[N]. So after a link reset the credits come
+in consecutive cycles until the sender holds the limit, every entry that the core side frees returns one credit, and
+after a core reset every credit that the sender lacks comes back. The link side sees freed entries through a synchronizer,
+so a credit follows its entry by a few cycles. A flit sent without a credit breaks the protocol, and its outcome is not
+defined.
+
+A new CREDIT_LIMIT[N] is in use on the link side at most 40 link_clk cycles after the cfg_ack of its write. Until then
+credits are issued against the old limit or the new one, and the sender never holds more than the larger of the two.
+Credits already held are never taken back, so after the limit is lowered the sender uses up its extra credits before it
+gets another one.
 
 **Mapping.** The lanes read their FIFOs only while CONTROL.run is 1. An update (d, g, t) lands on the first edge of domain d
 later than t. With E_d the earliest edge of d not yet released and delta = t - E_d, the lane decides as follows:
@@ -292,12 +299,13 @@ t = 995 lands on 1000, t = 1000 on 1010, t = 1149 on 1150, t = 1150 waits, and t
 **Drops and errors.** Each update that a lane reads is checked in this order:
 
 1. A link with its bit of CONTROL.link_enable clear still takes flits into its FIFO and returns their credits, but its
-   lane drops every update whole. These drops are not counted.
+   lane drops every update whole. These drops are not counted and not order-checked, and such an update does not become
+   the previous update of the order check.
 2. The timestamp is compared with that of the previous update read on the same link since the last core reset, link reset
    or run start. A lower timestamp is an order error (COUNT_ORDER, ERROR[0]), and the update is still handled by its own
-   timestamp.
+   timestamp. Updates dropped in steps 3 and 4 are order-checked as well.
 3. A domain of DOMAINS or more, or a domain with its DOMAIN_ENABLE bit clear, drops the update (COUNT_BAD_DOMAIN,
-   ERROR[2]).
+   ERROR[2]). A domain with PERIOD[d] = 0 always falls here, because it cannot be enabled.
 4. A late update is dropped (COUNT_LATE, ERROR[1]).
 
 Every dropped update frees both of its FIFO entries, so its two credits return.
@@ -308,18 +316,40 @@ Time grant
 A core_clk cycle with grant_valid high delivers the grant G = grant_time. The rack master must keep its promise: G is sent
 only once the last flit of every update that lands on an edge earlier than G has been at this chip's link pins, no later
 than the core_clk edge that samples grant_valid. The master must never send a lower grant than the one before. Grants are
-taken while the run bit is clear as well, and a grant during a core reset is ignored.
+taken while the run bit is clear as well, a grant stays in force across a run start, and a grant during a core reset is
+ignored. Grants arrive with no acknowledge.
 
-The release enters an instant only when its time is at most the latest grant, and it leaves instant I for I + 1 only once
-every word of I has gone, time(I + 1) <= G and every lane has passed its bank writes for the updates that were at its pins
-with G. An update for the instant being released is released whenever it arrives. Grants arrive with no acknowledge.
+The release uses G_eff, the least of four lane allowances, and a lane allows a grant as follows:
+
+- Lane N allows G once every update whose last flit was at its link pins by the edge that sampled grant_valid has been
+  written to its bank or dropped. A lane with no such update allows G a few cycles after it arrives.
+- While the lane's head waits beyond the window, the lane allows min(G, t_head) as soon as every update it read ahead of
+  the head has been written or dropped. Updates behind the head need not be mapped, because per-link order puts them on
+  later edges. While an update ahead of the head is still on its way to its bank, the head allows nothing.
+- An allowance never decreases. G_eff exists once every lane has allowed a grant.
+
+The release enters instant I + 1 only when time(I + 1) <= G_eff and every word of instant I has been picked. An update for
+the instant being released is released whenever it arrives.
+
+Runs
+----
+
+Setting CONTROL.run (0 to 1) starts a run: E_d = FIRST_EDGE[d] and the ring index of every domain returns to 0, every
+stored word is discarded, and the release stands before instant 0. It enters instant 0 like any other, once
+START_TIME <= G_eff, and sends no beat before that. STATUS reads instant 0 both before and after that entry. The fabric
+counts instants from instant 0, so the first beats with fabP_last close instant 0.
+
+Clearing run stops the lanes, which leave their FIFOs unread, and the release, which stops picking and advancing. The
+instant being released is not closed on the ports. Beats already picked still leave the fabric ports, and words still
+stored wait for the next run start, which discards them. A run may be started again only once both ports have handed
+over every beat of the previous run. The outcome of a run start with beats still waiting at a port is not defined.
 
 Fabric ports
 ------------
 
 A beat is transferred in every core_clk cycle in which fabP_valid and fabP_ready are both high. Once fabP_valid is high,
-the beat and fabP_valid stay as they are until the transfer, except that a core reset drops fabP_valid at once. fabP_ready
-can change in any cycle and needs no relation to fabP_valid.
+the beat and fabP_valid stay as they are until the transfer, except that a core reset drops fabP_valid. fabP_ready can
+change in any cycle and needs no relation to fabP_valid.
 
 Each port gives its beats in instant order, and each instant that the release passes ends on each port with exactly one
 beat that has fabP_last set:
@@ -329,13 +359,22 @@ beat that has fabP_last set:
 - Otherwise the port closes the instant with one beat that has fabP_empty and fabP_last set, even after words of that
   instant. An instant with no word on a port gives only this beat there.
 
-fabP_data, fabP_domain and fabP_group carry no meaning on an empty beat. The fabric counts instants on each port by their
-last beats, starting from instant 0 at the run start, and merges the two ports by instant. The instant being released when
-run is cleared is not closed.
+An empty beat has fabP_data, fabP_domain and fabP_group at 0. After a core reset, fabP_domain, fabP_group, fabP_last and
+fabP_empty are 0, and fabP_data has no defined value until the first beat. The fabric merges the two ports by instant.
 
 Any word of an instant can leave on either port, and the order of words within one instant on one port is free, with one
 exception. Two words of one (domain, group) in one instant leave on the same port, in the order of their bank writes (a
-repeat, see below).
+repeat, below).
+
+**Duplicates and repeats.** Two updates of one word (domain, group and edge) are either a duplicate or a repeat. The
+second update replaces the first if its bank write comes no later than the core cycle in which the first word is picked,
+because that pick's bank read then returns the newer value. This includes a write in the pick's cycle or the cycle
+before, whose occupancy update comes too late for the pick. The word leaves once with the newer value, and
+COUNT_DUPLICATE counts 1 (ERROR[3]). A later bank write is a repeat. The second word is stored and released again in the
+same instant, on the port of the first word and after it, and it is not counted. The pick is not seen at the pins, so a
+testbench checks the outcome: every beat carries the newest value written before its read, no update leaves twice, two
+beats of one word in one instant are on one port in write order, and COUNT_DUPLICATE equals the number of updates that
+never left. When the two updates come on different links, the order of their bank writes is free.
 
 Register port
 -------------
@@ -347,10 +386,15 @@ The register port is a four-phase handshake on cfg_clk:
 3. The requester drops cfg_req.
 4. cfg_ack falls. The next request can then begin.
 
-cfg_rdata carries no meaning after a write. Inside the core an access takes at most 16 core cycles from the synchronized
-request to the acknowledge level, and the register port reset length below is derived from that figure. Addresses are byte
-addresses of 32-bit registers, and cfg_addr[1:0] is ignored. Unmapped reads return 0, and unmapped writes are ignored and not
-counted. Bits not listed read 0 and ignore writes. The registers are reset by a core reset only.
+cfg_rdata is 0 after a write and stays unchanged while cfg_ack is high after a read. Counted from the cfg_clk edge that
+first samples cfg_req high, cfg_ack is high at most 4 cfg_clk cycles plus 19 core_clk cycles later. The cfg cycles are the
+request register, the acknowledge synchronizer and the cfg_ack register, and the core cycles are the request synchronizer
+(3) and the access inside the core (at most 16, of which a register takes 4 and a calendar entry 7). For a request driven
+at the falling edge of cfg_clk that is 4.5 cfg_clk cycles plus 19 core_clk cycles from cfg_req. A new request is taken
+only after cfg_ack has fallen.
+
+Addresses are byte addresses of 32-bit registers, and cfg_addr[1:0] is ignored. Unmapped reads return 0, and unmapped
+writes are ignored and not counted. Bits not listed read 0 and ignore writes. The registers are reset by a core reset only.
 
 .. list-table::
    :header-rows: 1
@@ -450,49 +494,54 @@ counted. Bits not listed read 0 and ignore writes. The registers are reset by a 
 "Held while running" means that a write while CONTROL.run is 1 is ignored, counted in COUNT_IGNORED_WRITE and sets
 ERROR[4]. A CALENDAR read while running returns 0. The other rules of the map:
 
-- Setting run (0 to 1) starts a run: E_d = FIRST_EDGE[d] and the ring index of every domain returns to 0, the release
-  stands before instant 0 at START_TIME, and every stored word is discarded. Clearing run stops the lanes and the release.
-  Beats already picked still leave the fabric ports, and words still stored wait for the next run start, which discards
-  them.
 - DOMAIN_ENABLE bit d can be set only while PERIOD[d] is not 0, otherwise it stays 0. Bits of d = DOMAINS and above read 0
   and cannot be set. Writing 0 to PERIOD[d] also clears DOMAIN_ENABLE bit d, so an enabled domain never has period 0.
   DOMAIN_ENABLE can be written while running. Disabling a domain drops its later updates, and its stored words are still
   released at their edges.
 - PERIOD[d], FIRST_EDGE_LO[d] and FIRST_EDGE_HI[d] for d = DOMAINS and above are unmapped, so they read 0, ignore
   writes and never count a write while running.
-- CALENDAR_LENGTH and CREDIT_LIMIT read back the value in use: a written 0 reads back as 1, and a value above the maximum
-  reads back as the maximum (1024 and 64).
-- STATUS.running follows CONTROL.run once the release has taken it. STATUS.grant seen is set by the first grant after a
-  core reset.
-- The counters saturate at 0xFFFF. Several events in one cycle add up, so two duplicates in one cycle count 2.
+- CALENDAR_LENGTH and CREDIT_LIMIT are stored as used: a written 0 reads back as 1, and a value above the maximum reads
+  back as the maximum (1024 and 64).
+- STATUS.running is CONTROL.run as the release has registered it. STATUS.grant seen is 1 while G_eff exists. A run start clears it, and it returns a few cycles later when every lane still holds an allowance.
+- The counters saturate at 0xFFFF. Several events in one cycle add up, so two duplicates in one cycle count 2. An event
+  in the core cycle of a write that clears its counter or ERROR bit is counted after the clear.
 - The calendar macros are not cleared by a reset and keep their contents across one.
 
 Resets
 ------
 
-Each reset pin is asynchronous and is synchronized by two flops in its own clock. A reset ends, as seen from inside, at the
-latest on the third rising edge of its clock after the pin rises. No port accepts a transfer while the logic behind it is
-in reset.
+Each reset pin is asynchronous and is synchronized by two flops in its own clock. A reset takes effect at the latest on
+the third rising edge of its clock after the pin falls, and it ends, as seen from inside, at the latest on the third
+rising edge after the pin rises. From the fourth edge on, the outputs behind it are at rest: fabP_valid is low after
+core_rst_n falls, every linkN_credit is low after link_rst_n falls, and cfg_ack is low after cfg_rst_n falls. No port
+accepts a transfer while the logic behind it is in reset.
 
 **Core reset alone.** Every core register, the occupancy, the lane state, the mapper table and the staging buffers are
 cleared, so every stored word and every beat not yet taken is lost. Every regional clock gate is held open through the
 reset, so the gated flops see it. fabP_valid is low throughout, grants are ignored, and the registers return to their reset
-values (run is clear afterwards). The link side drops its FIFO pointers, withholds credits and discards arriving flits in
-whole updates, keeping the flit position count. Once it sees the core reset end, it stores again from the next header and
-returns every credit the sender lacks, which covers the entries dropped with the pointers and those freed but not yet
-credited. The sender then holds CREDIT_LIMIT[N] credits (64 after the reset). An update whose header reaches the pins at
-least 9 ns after core_rst_n rises is stored, and one before that may be discarded.
+values (run is clear afterwards). The link side sees the reset through two synchronizers and returns no credit from 10 ns
+after core_rst_n falls (3 core_clk cycles, 3 link_clk cycles and the credit register). It drops its FIFO pointers and
+discards arriving flits while the reset lasts and after it up to the next header, keeping the flit position count. Once
+it sees the core reset end, it stores again from the next header and returns every credit the sender lacks, which covers
+the entries dropped with the pointers and those freed but not yet credited. The sender then holds CREDIT_LIMIT[N] credits
+(64 after the reset). An update whose header reaches the pins at least 9 ns after core_rst_n rises is stored, and one
+before that may be discarded. The register port side holds back the rise of cfg_ack from 3 core_clk cycles plus 3 cfg_clk
+cycles after core_rst_n falls until the reset has ended, but an acknowledge already high stays high.
 
 **Link reset alone.** The link side is cleared: FIFO pointers, flit position, credit count. The core side flushes the four
 lanes, including a header waiting for its value, and returns its FIFO pointers to zero. Flits in the FIFOs are lost, and
-words already in the banks stay and are released as usual. linkN_credit stays low through the reset, and flits that arrive
-during it are ignored. The link partner's transmitter is reset by the same pin and must restart with a header and no
-credits, counting credits from the third link_clk edge after link_rst_n rises, which is the earliest that the receiver
-issues the first one. The registers, including CREDIT_LIMIT, keep their values.
+words already in the banks stay and are released as usual. linkN_credit stays low through the reset, and flits that
+arrive during it are ignored. The link side issues no credit until it has seen the core's flush acknowledge go high and
+fall again, so the first credit comes at the earliest on the third link_clk edge after link_rst_n rises and at the latest
+8 link_clk cycles plus 4 core_clk cycles (15 ns) after it. Flits that arrive before that first credit are not stored but
+count for the flit position. The link partner's transmitter is reset by the same pin and must restart with a header and
+no credits, counting credits from the third link_clk edge after link_rst_n rises. The registers, including CREDIT_LIMIT,
+keep their values.
 
 **Register port reset alone.** Both sides of the handshake return to idle, and cfg_ack is low through the reset. An access
-in progress when cfg_rst_n falls is never acknowledged, and it may or may not have been performed. A request raised after
-cfg_rst_n rises is performed once, when the reset has ended. The registers keep their values.
+in progress when cfg_rst_n falls is never acknowledged, and it may or may not have been performed. A request that is
+still high when the reset ends belongs to that access, so it must fall before a new request is taken. A request raised
+after cfg_rst_n rises is performed once, when the reset has ended. The registers keep their values.
 
 **Minimum lengths.** Each reset pin must stay low long enough for every crossing it must clear. We count a level change as
 seen by a two-flop synchronizer at most three destination cycles later, and a level as seen for certain when it lasts two
@@ -509,13 +558,16 @@ added last. With T_core = 1.176 ns, T_link = 1.28 ns and T_cfg = 10 ns:
      - Pin low at least
    * - core_rst_n
      - The reset level must last 2 cfg cycles for the register port side to see it and hold cfg_ack. This is longer than
-       the link side's round trip (3 link cycles to see the reset, 1 to drop the pointers, 3 core cycles for the zero
-       write pointer to come back, 4 x 1.28 + 3 x 1.176 = 8.65 ns) and the regional gates' 2 core cycles.
+       the 10 core cycles (11.8 ns) that the ingress needs, which cover the link side's round trip (3 link cycles to see
+       the reset, 1 to drop the pointers, 3 core cycles for the zero write pointer to come back,
+       4 x 1.28 + 3 x 1.176 = 8.65 ns), and longer than the regional gates' 2 core cycles.
      - 2 x 10 = 20 ns
      - 20 + 2 x 1.176 = 22.4 ns, taken as **24 ns**
    * - link_rst_n
-     - 3 core cycles for the core side to see the reset, 1 for its enable flop, 1 for the gated flush edge, then 3 link
-       cycles for the zero read pointer to reach the link side: 5 x 1.176 + 3 x 1.28.
+     - The core side must see the reset and flush the lanes: 3 core cycles to see it, 1 for the ingress enable flop and 1
+       for the gated flush edge. The flush handshake holds the credits until the core confirms, so the zero read pointer
+       need not reach the link side inside the reset, but we keep the time for it, 3 link cycles:
+       5 x 1.176 + 3 x 1.28.
      - 9.72 ns
      - 9.72 + 2 x 1.28 = 12.3 ns, taken as **13 ns**
    * - cfg_rst_n
@@ -540,18 +592,13 @@ Requests that meet
        free and not visible beyond latency.
    * - A release read and a bank write on one bank in one cycle
      - The read goes first and the write waits in the bank's four-entry queue. Not visible beyond latency.
-   * - Two updates of one word (domain, group and edge) on the same link
-     - If the first is not yet released when the second is written, the second replaces it, only the second value leaves,
-       and COUNT_DUPLICATE counts 1 (ERROR[3]). If the first has already left, this is a repeat.
-   * - The same on two links
-     - As on one link, but the order of the two bank writes is free, so either value can be the one that leaves. If the
-       word being replaced has already left, both leave as a repeat, in bank-write order.
-   * - A repeat after release: an update for a (domain, group) already released in the current instant
-     - It is stored and released again in the same instant, on the port that released the first, after it. It is not a
-       duplicate.
+   * - Two updates of one word (domain, group and edge), on one link or on two
+     - A duplicate or a repeat, as in Fabric ports (Duplicates and repeats). On two links the order of the bank writes
+       is free, so either value can be the one that leaves.
    * - A register access during a core reset
-     - Performed either before the reset (and then cleared by it) or after it on the reset registers, which one is free.
-       It is acknowledged once, and the four-phase order holds at the pins. A request raised after the reset is
+     - Performed before the reset (and then undone by it), after it on the reset registers, or both. Which one is free.
+       It is acknowledged once, cfg_ack does not rise during the reset, and the four-phase order holds at the pins. A
+       read returns the value after the reset when it is performed after it. A request raised after the reset is
        performed normally.
    * - A register access during a link reset
      - Not affected.
@@ -564,9 +611,9 @@ Requests that meet
    * - A write to STATUS
      - Ignored, not counted.
    * - An event and a register write that clears its counter or ERROR bit, at about the same time
-     - The event can be counted before the clear or after it, which one is free.
+     - The event can be counted before the clear or after it, which one is free at the pins.
    * - A CREDIT_LIMIT write during traffic
-     - Takes effect as in Links, Credits. Credits already outstanding are never taken back.
+     - Takes effect as in Links (Credits). Credits already held are never taken back.
    * - A grant during a core reset
      - Ignored.
 
@@ -574,7 +621,11 @@ Performance at the ports
 ------------------------
 
 Latency is at most 18 core cycles from an update's last flit at the link pins to its word at a fabric port, with the edge
-already granted, fabP_ready high and no other traffic queued. The testbench prints it as ``FIGURE latency_cycles N``.
+already granted, fabP_ready high and no other traffic queued. It is counted from the first core_clk edge at which the
+value flit is at the link pins to the core_clk edge of the transfer. "Already granted" means that the release is in the
+instant of the update's edge when the value flit arrives. If the grant that lets the release enter the instant is
+sampled less than 6 core cycles before the value flit arrives, the lane may count the update in that grant's snapshot,
+and the release then enters the instant only after the update's bank write. The bound does not apply to that case. The testbench prints the latency as ``FIGURE latency_cycles N``.
 
 Throughput is two updates per core cycle sustained, one per fabric port, while no bank holds more than half of an
 instant's due words and fabP_ready is high. It is measured at the fabric ports over the drain of a backlog of full slots

@@ -5,7 +5,7 @@ The reconciler sits between the board links and the local emulation fabric of th
 16 ratioed design clocks on one virtual timeline, and a net that crosses from one board to another arrives as an update
 with a source timestamp. The reconciler holds each update until the edge of its destination domain that follows the
 timestamp, and then releases the updates to the fabric in the order of the edge instants, so that runs are deterministic.
-It is one flat block, ``reconciler``, in ASAP7 at 850 MHz (SS 0.63 V 100 C), sized for about 50,000 placed cells and 18
+It is one flat block, ``reconciler``, in ASAP7 at 850 MHz (SS 0.63 V 100 C), planned for about 50,000 placed cells and 18
 SRAM macros, and signed off in the modes func and shift. What is seen at the pins and registers is given in Interface.
 
 Dataflow
@@ -19,51 +19,34 @@ The release steps through the calendar's edge instants. At each instant it picks
 are due, two a cycle, and sends each read to one of the two egress ports, which stage the words and hand them to the
 fabric.
 
+Each module has its own file of the same name in the RTL directory. The release module is ``release_unit``, because
+``release`` is a reserved word in SystemVerilog.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 20 20 22
+   :widths: 20 14 16 22 28
 
    * - Unit
      - Clock
      - Region
      - Macros
-     - Module
-   * - Link receiver (4)
-     - link_clk
+     - Modules
+   * - Ingress (instance u_ingress)
+     - link_clk, core_clk
      - ingress
-     -
-     - link_receiver
-   * - Lane FIFO (4)
-     - both
-     - ingress
-     - fakeregfile_64x64
-     - lane_fifo
-   * - Lane and slot mapper (4)
+     - 4 x fakeregfile_64x64
+     - ingress, link_receiver (4), lane_fifo (4), lane (4), mapper_table, write_crossbar
+   * - Value pair r = 0 to 3
      - core_clk
-     - ingress
-     -
-     - lane, mapper_table
-   * - Write crossbar
-     - core_clk
-     - ingress
-     -
-     - write_crossbar
-   * - Value pair (4, two banks each)
-     - core_clk
-     - pair 0 to 3
-     - fakeram_256x64
-     - value_pair
-   * - Edge calendar
-     - core_clk
-     - release
-     - 4 x fakeram7_256x32
-     - calendar
+     - pair r
+     - 2 x fakeram_256x64
+     - value_pair, bank_queue (2)
    * - Release
      - core_clk
      - release
-     -
-     - release, g_eff
-   * - Egress port (2)
+     - 4 x fakeram7_256x32
+     - release_unit, release_pick, bank_census, occupancy_ring, g_eff, calendar
+   * - Egress port p = 0, 1
      - core_clk
      - egress
      - fakeregfile_128x64
@@ -71,71 +54,126 @@ fabric.
    * - Register port
      - cfg_clk, core_clk
      - release (core side)
-     -
+     - 
      - cfg_port, config_registers
+   * - Top
+     - all
+     - ungated
+     - 
+     - reconciler (clock muxes, reset synchronizers, grant capture, regional gates and their enable flops)
 
 Every macro, clock gate, clock mux and synchronizer sits behind its wrapper (sram_2clk_64x64, sram_1rw_256x32,
-sram_1rw_256x64, sram_2p_128x64, clock_gate, clock_mux, sync_cell), so no other module names a kit cell.
+sram_1rw_256x64, sram_2p_128x64, clock_gate, clock_mux, sync_cell), so no other module names a kit cell. The shared sizes
+are in the package reconciler_pkg.
 
 Units
 -----
 
-**Link receiver and lane FIFO.** The receiver counts flit positions from link reset, writes every flit into the FIFO and
-keeps the sender's credits, as given in Interface. Its write pointer crosses into core_clk through two flops per bit on the
+**Link receiver and lane FIFO.** The receiver counts flit positions from link reset, writes the flits into the FIFO and
+keeps the sender's credit count. It issues a credit whenever the sender's credits plus the FIFO entries in use (its write
+pointer minus the synchronized read pointer) are below the limit, at most one a link cycle. That one rule gives the first
+credits after a link reset, one credit per freed entry, the response to a limit change, and the return of every missing
+credit after a core reset. The credit limit reaches link_clk through seven sync_cells, and a new value is taken after two
+equal samples. The value is 1 during a link reset. After a link reset the receiver starts issuing credits only once it has
+seen the core's flush acknowledge high and then low. That flop is high during a core reset and during the flush, and it
+crosses to link_clk through a sync_cell. While the synchronized core reset is high, and after it until the next flit is a
+header, the receiver discards flits. The FIFO's write pointer crosses into core_clk through two flops per bit on the
 ungated core clock, and the lane's read pointer crosses back the same way.
 
-**Lane.** The lane reads one flit a cycle into its read register. A header starts the mapping, and its value follows one
-cycle later. The lane checks the link enable, the timestamp order, the domain and the late bound, in that order, and drops
-a failing update whole, freeing both entries. A mapped update is offered to the crossbar with its bank (d[2:0]) and bank
-address {d[3], slot[3:0], group[2:0]}, and it stays at the head until the crossbar takes it. An update beyond the window
-waits at the head, and the lane stops reading until the release moves on.
+**Lane.** The lane reads one flit a cycle into its read register. A header goes into three mapping stages and its value
+waits beside it. The lane drops a disabled link's updates silently. It order-checks every other header, including those
+it then drops, and checks the domain (bad domain covers d >= DOMAINS, a disabled domain and P = 0) before the late bound.
+A failing update is dropped whole and frees both entries. A mapped update leaves through the output register to the
+crossbar with its bank (d[2:0]) and bank address {d[3], slot[3:0], group[2:0]}, and it stays there until the crossbar
+takes it. An update beyond the window waits in the second stage, and the lane stops reading. The previous timestamp is
+forgotten on a core or link reset and at a run start.
 
-**Mapper table.** The table holds P_d (16 bits), E_d (48 bits) and n_d (4 bits) for every domain, 68 bits each, shared by
-the four lanes. It is loaded at the run start (E_d = FIRST_EDGE[d], n_d = 0). At each advance the release sends the mask
-of the domains whose edge it has passed, and the table adds P_d to E_d and one to n_d for each of them.
+**Mapper table.** The table holds P_d (16 bits), E_d (48 bits) and n_d (4 bits) for every domain, shared by the four lanes.
+It loads when it sees run (or the run start pulse) and is not yet loaded, and the lanes read their FIFOs only while it is
+loaded. At each advance the release sends the mask of the domains whose edge it has passed, and the table adds P_d to E_d
+and one to n_d for each of them. It gives the lanes a one-cycle notice with the mask of every change. The period is read
+live from the PERIOD register, which can be written only while run is clear.
 
 **Write crossbar and value pairs.** Each bank has a four-entry write queue, and the crossbar keeps a credit count for each
-queue beside the lanes, so a grant never crosses the block within one cycle. Lanes that want the same bank queue in one
-cycle are served round-robin. Bank b holds domains b and b + 8. The banks are single-port, and a release read wins over a
-write in the same cycle, so the write waits in its queue. Each pair's read registers feed both egress ports.
+queue beside the lanes, so no grant crosses the block within one cycle. Lanes that want the same bank queue in one cycle
+are served round-robin. An update is registered in the crossbar and written into its queue at the end of the next cycle.
+An empty queue offers an arrival to its bank in the arrival's own cycle and keeps it only if a read takes the bank.
+Bank b holds domains b and b + 8. The banks are single-port, and a release read wins over a write in the same cycle, so the
+write waits in its queue. A read leaves the release register in cycle k, the macro captures it at the end of k, and the
+pair's read register holds the word in cycle k + 2 (READ_LATENCY). Each pair's read registers feed both egress ports.
 
-**Edge calendar.** Instant i is at bank i mod 4, address i / 4. A prefetch queue holds the next two instants with their
-absolute times, computed as in Interface (Time), so the release never waits on a macro read at an advance.
+**Edge calendar.** Instant i is at bank i mod 4, address i / 4, as {domain mask, time delta}. While running, the calendar
+reads one entry a cycle ahead into a four-entry queue and turns the head into an absolute time for the queue of the next
+two instants (next and after), so the release never waits on a macro read at an advance. The masks are ANDed with the
+present domains (d < DOMAINS). A length of 0 counts as 1 and one above 1024 as 1024. A register access is answered two
+cycles after its request. While running, the banks are not touched by the register port, and a read returns 0.
 
-**Release.** The occupancy ring has one bit for each (domain, slot, group), 2,048 bits. The bank write sets the bit, never
-earlier. For the instant being released, a 128-bit current-occupancy register holds the bits of the current slots of the
-due domains (16 per bank), with a 5-bit count of due words for each bank. Each cycle the pick takes the two banks with the
-most words left (ties to the lower bank), in each the lowest occupied (domain, group), clears both bits and sends one read
-to each port. Pick, clear and the zero test that allows the advance close in one cycle. The vector of the next instant is
-prepared one cycle ahead from the ring. A bank write whose (domain, slot) matches the current or the prepared vector sets
-its bit there in the same cycle as in the ring, so no write falls between the ring and those copies.
+**Release.** The occupancy ring has one bit for each (domain, slot, group), 2,048 bits at the largest DOMAINS. For the
+instant being released, a current-occupancy vector holds the bits of the current slots of the due domains (16 per bank)
+with a count of due words for each bank, and the next instant's vector is held beside it. Each cycle the pick takes the
+two banks with the most words left (ties to the lower bank) and in each the lowest occupied word, sends one read to each
+port and clears both bits in the current vector. Within a bank the lowest word is the lowest {d[3], group}, so domain b
+comes before domain b + 8. The rules as built:
 
-**Egress port.** Each port writes its released words into its 128x64 staging buffer and a 9-bit tag (domain, group, last,
-empty) into a flop FIFO of the same depth. The read data comes two cycles after the pick (READ_LATENCY). fabP_ready drives
-the load enable of the output register directly, and a registered copy steers the staging reads. An empty staging buffer
-is bypassed. The release holds a credit count of EGRESS_CAPACITY (128) beats per port, and the pick stops for a port that
-has no credit.
+- bank_write_valid[b] is high in the cycle whose closing edge writes the macro, and the release registers it once, so
+  the bit is set one cycle after the bank write. A registered write whose (domain, slot) matches the current or the next
+  vector sets its bit there in the same cycle as in the ring.
+- A pick clears its ring bit one cycle late, from the registered read, and its current-vector bit at once.
+- A registered write to a set bit counts one duplicate. A write that matches a pick of the same cycle or the read
+  register of the cycle before sets no bit and counts one duplicate, because that pick's read returns the new word. A
+  write two or more cycles after the pick is a repeat.
+- Any bank write into the current instant holds the advance for that cycle, except one matched to the previous pick.
+- The advance needs both queue entries (next and after) present, the registered ready bit (time of the next instant
+  <= G_eff, from the cycle before) and, for a real instant, a credit on both ports.
+- At run start the queue starts with two virtual instants with no domains, so instant 0 is entered by an ordinary advance
+  once T(0) <= G_eff. Virtual instants produce no beats and no advance event.
+- The fuller bank's word goes to port 0 and the other to port 1. They swap if the repeat rule or the credits require it,
+  and if only one word can go, the fuller bank's goes. Empty beats carry domain 0 and group 0.
+- The repeat table is cleared in the cycle after each advance, and its lookup is masked in that cycle.
+- The port credit counters start at EGRESS_CAPACITY (128) on reset only, not at run start.
+- DOMAIN_ENABLE is not used by the release, so stored words of a disabled domain still leave at their edges.
+- Clearing run stops picks, advances and calendar fetches, and the current instant is not closed on the ports. Run start
+  clears the ring, the vectors and the queue, and drops calendar reads in flight.
 
-**Register port.** cfg_port runs the four-phase handshake on cfg_clk and passes the request into core_clk through a
-synchronizer. config_registers performs the access in the release region and answers, and the acknowledge crosses back.
-The configuration values cross into link_clk as static values qualified by the handshake.
+STATUS.running is the registered run bit. STATUS.grant seen is set while G_eff is valid and cleared at run start.
+
+**Egress port.** Each port delays a beat's 9-bit tag (domain, group, last, empty) by READ_LATENCY cycles so that it meets
+its word from the pairs. Every beat then passes through a two-entry flop queue in front of the output register, straight
+in when the staging buffer (128x64) is empty and through staging otherwise, with the tags in a flop FIFO of the same
+depth. fabP_ready drives only the output register's load enable (load when fabP_valid is low or fabP_ready is high), and
+a registered copy of that load retires the queue head one cycle later. egress_credit pulses one cycle after each transfer.
+With an empty port, a beat that leaves the release register in cycle k gives fabP_valid in cycle k + 3. An empty beat has
+fab_data 0. The tag outputs are reset to 0, and fab_data is not reset.
+
+**Register port.** cfg_port registers the pins on cfg_clk, holds the access in cfg-side registers and raises one request
+level, which crosses into core_clk through a sync_cell. Its core-side flops run on the ungated clock, so that the release
+gate can open a cycle before config_registers sees the access. config_registers performs it, 4 core cycles from the
+synchronized request to the acknowledge level for a register and 7 for a calendar entry. The acknowledge level crosses
+back through a sync_cell. A new request is taken only once the acknowledge has fallen, and a request that is high when a
+register port reset begins must fall before it is taken again. A core reset holds back the rise of cfg_ack but never drops an
+acknowledge already high, and a request in flight at a core reset is performed after it, possibly a second time. A write
+answers with cfg_rdata = 0. An event in the cycle of a clearing write is counted after the clear. The configuration
+values reach link_clk only as the credit limits above.
 
 Slot mapping
 ------------
 
 The lane computes delta = t - E_d and decides late, current edge, mapped or waiting as in Interface (Links, Mapping). The
-quotient q = floor(delta / P_d) only matters up to 14, so it has four bits, and the lane uses a four-step restoring
-division instead of a full-width divider. Stage 1 forms delta and the range checks (delta < -P_d, delta >= 15 x P_d).
-Stage 2 runs steps 3 and 2, and stage 3 runs steps 1 and 0 and adds n_d + q + 1 modulo 16. Each step compares the
-remainder with P_d shifted left by the step number, a 20-bit compare.
+quotient q = floor(delta / P_d) only matters up to 14, so it has four bits, and the lane finds it without a full-width
+divider. Stage 1 reads the table and forms delta and its range bits. Stage 2 decides late, current and wait (delta >= 15 x
+P_d) and finds quotient bits 3 and 2 by comparing the remainder with 4, 8 and 12 periods in parallel. The output stage
+finds bits 1 and 0 against 1, 2 and 3 periods and adds n_d + q + 1 modulo 16. Since 16 x P_d < 2^20, only delta[19:0]
+enters the compares.
 
 For example, take P_d = 10, E_d = 1000 and n_d = 5, and an update with t = 1047. Then delta = 47 and 47 < 150, so it is in
-the window. The steps compare 47 with 80 (q3 = 0), 47 with 40 (q2 = 1, remainder 7), 7 with 20 (q1 = 0) and 7 with 10
-(q0 = 0), so q = 4. The update goes to slot 5 + 4 + 1 = 10, which is the edge at 1050.
+the window. Stage 2 compares 47 with 40, 80 and 120, so bits 3 and 2 give 4 and the remainder is 7. The output stage
+compares 7 with 10, 20 and 30, so bits 1 and 0 give 0 and q = 4. The update goes to slot 5 + 4 + 1 = 10, which is the edge
+at 1050.
 
 The lane uses the E_d and n_d that it read in stage 1. An advance of d while the update is in stages 2 and 3 does not
-change its slot, because the slot index names an absolute edge in the ring. The grant rule below makes sure that the
-release never passes that edge before the word is written.
+change its slot when q >= 0, because the slot index names an absolute edge in the ring. The grant rule below makes sure
+that the release never passes that edge before the word is written. A waiting head is the exception. It goes back through
+stage 1 as soon as its domain's table entry differs from the one it read, or after a run start.
 
 Release and grant
 -----------------
@@ -143,27 +181,43 @@ Release and grant
 The release moves from instant I to I + 1 when every due slot of I is empty, time(I + 1) <= G_eff, and each port has a
 credit for its closing beat. The advance costs no cycle, and the picks of I + 1 start in the next cycle.
 
-G_eff is the least of the four lanes' allowances. A lane takes a grant G from the grant capture register, waits a settling
-time, and takes a snapshot of its synchronized write pointer. It allows G once every update wholly before the snapshot has
-passed its bank write or been dropped. While its head waits on the window, it allows at most the head's timestamp, because
-per-link order puts everything behind the head on later edges. A lane keeps one settling grant and the newest pending one,
-and an empty or disabled lane allows a grant as soon as its settling time is over.
+G_eff is the least of the four lanes' allowances. It is valid only once all four lanes have given one since the run
+start, and each lane's last allowance is held. The times compare by the sign of the 48-bit difference. A lane takes a
+grant G from the grant capture register, waits a settling time, and takes a snapshot of its synchronized write pointer.
+The grant passes once the flits retired by the lane are within one of the snapshot (the snapshot may end on a header whose
+value has not arrived), or on a link flush. The lane then allows G once its count of updates in flight to each bank has
+reached zero, and a settled grant with nothing in flight is allowed at once. A lane keeps one settling grant, one newest
+pending grant and one tracked grant, and its allowance never decreases.
 
 The settling time covers the path from the link pins to the synchronized pointer. A flit at the pins by the core_clk edge
-that samples the grant is registered at the next link_clk edge and written into the FIFO one link cycle later, 2 x 1.28 =
-2.56 ns or 2.2 core cycles. The write pointer then takes up to 3 core cycles through its synchronizer. So 5.2 cycles
-suffice, and the lanes take their snapshot 6 core cycles after the edge that samples grant_valid. The grant capture
-register has two stages, so a count that starts at its output only adds margin.
+that samples grant_valid is registered at the next link_clk edge and written into the FIFO one link cycle later, within
+2 x 1.28 = 2.56 ns or 2.2 core cycles. The first synchronizer stage then has the new pointer by the third core edge and
+the second stage by the fourth. The lane takes its snapshot at the sixth core edge after the edge that samples
+grant_valid, from the pointer that the synchronizer held after the fifth, so one cycle is margin. The grant capture
+register has two ungated stages, and the grant reaches the lane's count after three edges (pin, capture and the ingress
+register).
 
-A worked example shows why the waiting head must bound the allowance. All periods are 10, the release is at instant 990,
-and link 0's FIFO is full: its head is an update for domain 0 with t = 1150 (q = 15, waiting), and 31 updates for edge 1160
-follow it. G = 1200 arrives. If the waiting head counted as settled, the release would run through the empty instants to
-1170 while the queue was still being mapped, and the 1160 updates would be dropped as late. With the rule, lane 0 allows
-only 1150. The release advances to 1000 and then 1010, which brings the head into the window (delta = 140, q = 14, edge
-1160). The 31 updates behind it map to 1160 as well, the lane passes its snapshot, and only then allows 1200. The second
-case that the rule covers is an update read after the snapshot but still in the mapper. If it was in the FIFO at the
-snapshot, the lane holds the grant until it is written. If it was not, it reached the pins after the grant, so by the
-master's promise its edge is not earlier than G, and the release cannot have left that edge.
+While its head waits on the window, a lane allows at most the head's timestamp, because per-link order puts everything
+behind the head on later edges. A worked example shows why. All periods are 10, the release is at instant 990, and link
+0's FIFO is full: its head is an update for domain 0 with t = 1150 (q = 15, waiting), and 31 updates for edge 1160 follow
+it. G = 1200 arrives. If the waiting head counted as settled, the release would run through the empty instants to 1170
+while the queue was still being mapped, and the 1160 updates would be dropped as late. With the rule, lane 0 allows only
+1150. The release advances to 1000 and then 1010, which brings the head into the window (delta = 140, q = 14, edge 1160).
+The 31 updates behind it map to 1160 as well, the lane passes its snapshot, and only then allows 1200. The second case
+that the rule covers is an update read after the snapshot but still in the mapper. If it was in the FIFO at the snapshot,
+the lane holds the grant until it is written. If it was not, it reached the pins after the grant, so by the master's
+promise its edge is not earlier than G, and the release cannot have left that edge.
+
+The protocol models (described in Protocol models) fixed four rules that the RTL follows:
+
+1. A waiting head raises its lane's allowance to min(G, t_head) only while the lane's count of issued but unwritten
+   updates is zero, so every update ahead of the head has reached its bank.
+2. A registered bank write that matches (bank, slot, group) a pick of the same cycle or the read register of the previous
+   cycle sets no ring, current or next bit and counts one duplicate, because the read returns the newer value.
+3. The allowance must not count a bank write before the occupancy bit is visible to the zero test. As built, a lane
+   counts the write in its own cycle, and the allowance register, the three registers of g_eff and the ready bit follow,
+   while the bit is visible two cycles after the write.
+4. A waiting head maps again as soon as its domain's table entry differs from the n_d that its first stage read.
 
 Egress framing
 --------------
@@ -175,46 +229,57 @@ so each port ends each instant with exactly one last beat and no word of I follo
 
 The release also records, for each (domain, group) of the current instant, the port that released it. A repeat in the same
 instant may go only to that port, so the two words stay in order on one port. If both picks of a cycle need the same port,
-only the pick of the fuller bank goes in that cycle. The table is cleared at each advance.
+only the pick of the fuller bank goes in that cycle.
 
 Pipeline and latency
 --------------------
 
 The limit is 18 core cycles from the last flit at the link pins to the word at a fabric port, with the edge granted and no
-other traffic (Interface, Performance at the ports). One link_clk cycle is 1.28 / 1.176 = 1.09 core cycles.
+other traffic (Interface, Performance at the ports). The table follows one update through the pipeline at commit f3a848e.
+A is the first core_clk edge at which the value flit is at the pins, and each step gives the edge at which its register
+loads. The bank write and the pick are a cycle each and are listed at the edge that starts them.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
    * - Step
-     - Core cycles
-   * - Link input register and FIFO write (two link_clk cycles)
-     - 2.2
-   * - Write pointer synchronizer (one cycle of phase, two flops)
-     - 3
-   * - FIFO read and read register
-     - 2
-   * - Wait for the header's mapping
-     - 1
-   * - Crossbar hop to the bank queue
-     - 1
-   * - Bank write and occupancy set
-     - 1
-   * - Pick
-     - 1
-   * - Bank read and pair read register (READ_LATENCY)
-     - 2
-   * - Staging bypass and output register
-     - 1
-   * - Total
-     - 14.2
+     - Core edge
+   * - Link pin register and FIFO write
+     - A + 1
+   * - Write pointer synchronizer, second stage
+     - A + 3
+   * - FIFO read issued
+     - A + 3
+   * - Lane read register, header and value
+     - A + 4 and A + 5
+   * - Mapping stage 1, stage 2 and value register
+     - A + 5, A + 6 and A + 6
+   * - Lane output register
+     - A + 7
+   * - Crossbar register, bank write through the empty queue's bypass
+     - A + 8
+   * - Release write register
+     - A + 9
+   * - Occupancy set and pick
+     - A + 10
+   * - Release read register
+     - A + 11
+   * - Macro read
+     - A + 12
+   * - Pair read register
+     - A + 13
+   * - Egress output register
+     - A + 14
+   * - Transfer at the fabric port
+     - A + 15
 
-The header is read at least one cycle ahead of its value. The mapping wait is one cycle when the first of the three
-mapping stages is taken in the header's read-register cycle, so that the mapping ends one cycle after the value's read
-register. If all three stages follow the read register, the wait is two cycles and the total 15.2. The margin to the limit
-is 3.8 cycles (4.5 ns) in the first case and 2.8 in the second. It covers a cycle lost to a read that wins over the bank
-write, or to a crossbar conflict.
+The latency run of the testbench measured 15 core cycles at commit ed7e160, 3 cycles (3.5 ns) inside the limit, and the
+margin covers a cycle lost to a read that wins over the bank write or to a crossbar conflict. The figure assumes that the
+release is already in the update's instant. When the grant that lets it enter the instant was sampled shortly before the
+flit, the lane can hold the allowance for the update itself, and the release enters the instant only after the bank
+write. At commit f3a848e one such case (seed 50, last flit 2.5 ns after the grant) took 19 cycles. It lies outside the
+limit's condition.
 
 Throughput
 ----------
@@ -230,7 +295,7 @@ at one word a cycle. The closing beats go out in the advance cycle, so they cost
 The rate also falls below two while a port waits for fabric ready beyond its 128 beats of staging, or while the two picks
 need the same port for repeats. The links themselves deliver at most 4 x 781.25 / 2 / 850 = 1.84 updates per core cycle,
 so the figure is measured over the drain of a backlog of full slots spread evenly over all domains, with the links feeding
-later slots at full rate.
+later slots at full rate. The workload run measured 2.000 updates per cycle at commit ed7e160.
 
 Regional gating
 ---------------
@@ -245,12 +310,17 @@ change at edge j + 1.
 Every gated module builds that term from the next values (D inputs) of its own valid and state flops, from the
 ``*_valid_next`` outputs of the registers that feed it, and from any pending request. For example, when the crossbar will
 load xbar_write_valid[b] at edge j, its xbar_write_valid_next[b] is high in cycle j - 1, so the pair gate opens edge j + 1,
-at which the pair takes the entry. A term that is high more often than needed costs only power, but a missing term loses
-data, so the pair gates also take read_valid_next and the egress gate beat_valid_next and any pair_read_valid. The
-ingress term includes the link reset status, so the lanes see the flush. In shift mode test_mode holds every gate open.
+at which the pair takes the entry. The pair gates also take read_valid_next, and the egress gate beat_valid_next and any
+pair_read_valid. Pulses that cross regions without a next-cycle copy (advance, queue credits, bank writes, lane events,
+run start) are covered by widening the terms instead: the ingress and release enables also take the other regions' work
+terms, and the ingress enable takes the first stage of the grant capture register. The release terms are supersets built
+from registers (run, run start, calendar activity, credits outstanding, a pending register access), and the ingress term
+includes run. A term that is high more often than needed costs only power, but a missing term loses data. In shift mode
+test_mode holds every gate open.
 
-The ungated core_clk flops are the enable flops, the synchronizers, the reset chain and the grant capture register. This
-puts about 97% of the core_clk flops behind the gates, against the specification's 85%.
+The ungated core_clk flops are the enable flops, the synchronizers and reset chain, the grant capture register and the
+core side of cfg_port. This is planned to put about 97% of the core_clk flops behind the gates, against the
+specification's 85%. The share has not been measured on the netlist yet.
 
 Clocks and the trunk
 --------------------
@@ -287,16 +357,17 @@ Clocks and the trunk
 
 The three functional clocks are asynchronous to each other. Every root has a clock_mux that selects scan_clk when
 test_mode is 1, and neither mode has a generated clock. The crossings are the FIFO pointers in both directions, the reset
-status of each domain, the register port's request and acknowledge, and the configuration that the handshake qualifies.
+status of each domain, the register port's request and acknowledge, the credit limits, and the held access words that the
+handshake qualifies.
 
-Most core_clk loads sit in the east half beside the banks and egress, far from the corner pin. core_clk therefore passes
-its mux and a root buffer at the corner and runs east as a trunk on M6 and M7 with double width and spacing, with one tap
-for each regional gate. Branches to nearer gates take delay ahead of the gate, so that every region reaches the same
-latency. The budget at SS is 170 ps of trunk to the farthest gate, 45 ps through the gate and 115 ps of local tree, 330 ps
-in all. With the 5% late derate that is 346.5 ps, under the 350 ps limit. The clock buffers and gates are LVT, and each
-region's local tree is budgeted from its sink count. The egress region (about 3,300 flops with the tag FIFOs, along the
-whole east edge) and the ingress band get an M7 spine of their own. The tree builder gets only the gated nets, so it does
-not rebuffer the trunk.
+The clock tree has not been built yet, so this section is the plan. Most core_clk loads sit in the east half beside the
+banks and egress, far from the corner pin. core_clk therefore passes its mux and a root buffer at the corner and runs east
+as a trunk on M6 and M7 with double width and spacing, with one tap for each regional gate. Branches to nearer gates take
+delay ahead of the gate, so that every region reaches the same latency. The budget at SS is 170 ps of trunk to the
+farthest gate, 45 ps through the gate and 115 ps of local tree, 330 ps in all. With the 5% late derate that is 346.5 ps,
+under the 350 ps limit. The clock buffers and gates are LVT, and each region's local tree is budgeted from its sink count.
+The egress region (about 3,300 flops with the tag FIFOs, along the whole east edge) and the ingress band get an M7 spine of
+their own. The tree builder gets only the gated nets, so it does not rebuffer the trunk.
 
 The ungated flops hang on a branch padded to within 40 ps of the leaf latency, so they add no skew. The enable flop then
 launches at the leaf latency, 330 ps or 347 ps with the late derate, and the gate captures one period later at its tap
@@ -310,16 +381,16 @@ north centre pin within the same 350 ps and 80 ps.
 Resets
 ------
 
-core_rst_n, link_rst_n and cfg_rst_n are asynchronous at the pins. Each is synchronized by a sync_cell in its own root
-clock and applied synchronously, since the kit's scan flops have no asynchronous reset. Two more sync_cells carry the core
-reset into link_clk and the link reset into core_clk, and a third carries the core reset to the register port side.
+core_rst_n, link_rst_n and cfg_rst_n are asynchronous at the pins. Each is inverted and synchronized by a sync_cell in its
+own root clock and applied synchronously, since the kit's scan flops have no asynchronous reset. Three more sync_cells
+carry the core reset into link_clk and into cfg_clk and the link reset into core_clk.
 
 A core reset opens every regional gate through the enable flops' OR term, so every gated flop sees it. The link side sees
-it through its synchronizer, drops its pointers and discards flits in whole updates. When the reset ends it returns every
-credit that the sender lacks, the limit minus the credits outstanding, which covers the entries dropped with the pointers
-and those freed but not yet credited. A link reset clears the link side and flushes the lanes, and credits start again
-only once both FIFO pointers are back at zero on both sides. The minimum lengths follow from these crossings and are given
-once in Interface (Resets).
+it through its synchronizer, drops its pointers and discards flits up to the next header after the reset. When the reset
+ends it returns every credit that the sender lacks, which covers the entries dropped with the pointers and those freed but
+not yet credited. A link reset clears the link side and flushes the lanes, and the lanes hold their flush acknowledge
+high until the flush is over, so credits start again only after the core has confirmed it. The minimum lengths follow
+from these crossings and are derived once in Interface (Resets).
 
 Scan
 ----
@@ -328,8 +399,9 @@ The design has full scan with eight chains: scan_in[5:0] to scan_out[5:0] on cor
 7 on cfg_clk. No chain crosses a clock domain, so no lockup latch is needed. The kit's scan flops (SDFH) have only an
 inverting output, so each chain inverts at every stage, and the shift simulation accounts for that. No chain ends on a
 synchronizer's first stage. Each first stage feeds the scan input of its own second stage, so its output net gains no
-load and never runs to a pin. The flops are swapped and stitched by the project's own odb script, because scan_replace
-fails on ASAP7, and the script balances the six core chains to within one flop.
+load and never runs to a pin. The flops are swapped and stitched by the flow's own odb script after the power grid,
+because scan_replace fails on ASAP7. The script orders each chain by placement, and the floorplan check holds the six core
+chains within 5% of each other in length.
 
 Floorplan
 ---------
@@ -361,11 +433,12 @@ The 18 macros take 8,520 um2:
      - 8.36 x 33.6
      - 2 x 281 = 562
 
-The core area is (placed cells + macros) / 0.52. The placed cells include the scan flops, the macro and shift hold buffers,
-the clock tree and the taps, which the first synthesis does not have. For about 7,500 um2 of synthesized cells we expect
-about 9,300 um2 placed, so the core is (9,300 + 8,520) / 0.52 = 34,300 um2, or 178 by 193 um at an aspect of 1.08. A core
-sized from the synthesized cells alone, (7,500 + 8,520) / 0.52 = 30,800 um2, would place at 55% to 61%. The outline is
-derived again after the first placement with scan flops.
+The floorplan step derives the core from the synthesized netlist. The placed cells are the synthesized cell area plus 4%
+for the tree, taps and repair, plus the growth of every flop swapped for its scan twin, plus 490 um2 of macro and shift
+hold buffers. The core is (placed cells + macros) / 0.52 at an aspect of 1.08, rounded to whole sites and rows. The macro
+arrangement sets a floor of 173.96 x 162.00 um under it, which the derived outline clears. At commit f3a848e this gave a
+core of 195.70 x 211.41 um (41,370 um2, so about 13,000 um2 of placed cells were planned) and a die of 200.02 x 215.73 um
+with a 2.16 um margin. The placement of that commit holds 93,350 cells at 52.9% utilization.
 
 .. code-block:: text
 
@@ -382,14 +455,17 @@ derived again after the first placement with scan flops.
       +------------------------------------------------------------+
       core_clk, scan_clk       south: cfg pins (west), grant pins (east)
 
-The value pairs fill the east half in a two-by-two grid. Pair r holds banks 2r and 2r + 1, which face each other across a
-channel holding the pair's write queues and its address and read registers, with the left bank mirrored (MY) so that both
-pin edges face the channel. The release region sits west of the pairs, so the pick's read addresses and the occupancy
-updates stay short, and the crossbar runs from the lanes south-east into the pair channels. The four calendar banks form a
-two-by-two block in the south-west beside the release region, in two columns facing across a channel. A single column would
-take 4 x 42 = 168 um of the 193 um west edge and leave no room for FIFO0 and the register port. The FIFOs stand along the
-north edge, with the link-side logic between them and the pins. Macros sit flush with the core edge or at least 10 um from
-each other and the edge, because short rows beside a macro get no taps.
+The script places every macro by query from the netlist. The FIFOs stand flush with the north edge, each centred in its
+link's quarter of the width, with the link-side logic between them and the pins. The value pairs fill the east half in a
+two-by-two grid, 26 um above the south edge, 12 um apart across and 14 um apart up. Pair r holds banks 2r and 2r + 1,
+which face each other across a 12 um channel holding the pair's write queues and its address and read registers, with the
+left bank mirrored (MY) so that both pin edges face the channel. The staging buffers stand flush with the east edge, each
+beside its pair row and mirrored to face west, with a 24 um channel to the pairs. The release region sits west of the
+pairs, so the pick's read addresses and the occupancy updates stay short, and the crossbar runs from the lanes south-east
+into the pair channels. The four calendar banks form a two-by-two block in the south-west, 22 um above the south edge, in
+two columns facing each other across a 12 um channel. A single column would take 4 x 42 = 168 um of the 211 um west edge
+and leave no room for FIFO0 and the register port. Macros sit flush with the core edge or at least 10 um from each other
+and the edge, because short rows beside a macro get no taps, and every macro has a 2 um halo without rows.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +475,7 @@ each other and the edge, because short rows beside a macro get no taps.
      - Pins
      - Count
    * - north
-     - link 0 (west) to link 3, link_clk and link_rst_n in the centre
+     - link 0 (west) to link 3, each in its quarter, link_clk and link_rst_n in the centre
      - 4 x 66 + 2 = 266
    * - east
      - fabric port 0 in the north half, port 1 in the south half
@@ -407,44 +483,80 @@ each other and the edge, because short rows beside a macro get no taps.
    * - south
      - cfg_clk, cfg_rst_n and the register port in the west half, grant in the east half
      - 2 + 83 + 49 = 134
-   * - south-west corner
-     - core_clk, scan_clk, core_rst_n, scan_en, test_mode, scan_in, scan_out
+   * - south, west end
+     - core_clk and scan_clk 1 um from the corner, then core_rst_n, scan_en, test_mode, scan_in and scan_out
      - 21
+
+The pins are on M4 on the east edge and M5 on the north and south edges. Signals route on M2 to M7 and clocks on M4 to M7.
 
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 straps and a mesh on M8 and M9, whose M9 straps are the block's supply pins. The M5
-straps cross each macro's M4 supply pins. Signals and clocks route on M1 to M7. The block is flat, so the 3% static IR
-limit is all its own, measured from the M9 pins, on each rail at the typical corner (21 mV of 0.7 V).
+The grid is built by the flow's own power grid script:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 40
+
+   * - Layer
+     - Direction
+     - Straps
+     - Purpose
+   * - M1, M2
+     - horizontal
+     - 0.018 um rails on every row, 0.54 um pitch
+     - cell supply
+   * - M5
+     - vertical
+     - 0.12 um at 5.4 um pitch
+     - crosses each macro's M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288 um at 5.4 um pitch
+     - joins the M5 straps
+   * - M7
+     - vertical
+     - 0.544 um at 21.6 um pitch, under the M9 straps
+     - joins M6 to M8, because M6 and M8 both run horizontally
+   * - M8, M9
+     - horizontal, vertical
+     - 1.6 um at 21.6 um pitch
+     - upper mesh; the M9 straps are the block's supply pins
+
+The via arrays from M6 to M7 and from M8 to M9 use cut pitches of 0.078 and 0.114 um, because the default arrays break the
+kit's V6 spacing and V8 rules. The power grid step checks that every supply connects. No signal or clock routes above M7.
+The block is flat, so the 3% static IR limit is all its own, measured from the M9 pins, on each rail at the typical corner
+(21 mV of 0.7 V).
 
 For IR the macros count 3.0 mW per 256x64 bank, 2.0 per 128x64 buffer, 1.8 per 256x32 bank and 1.5 per 64x64 FIFO, which is
 8 x 3.0 + 2 x 2.0 + 4 x 1.8 + 4 x 1.5 = 41.2 mW, or 59 mA at 0.7 V. 28 mW of it sits in the east half with the banks and the
-staging buffers, so the mesh is checked there first. The cell power comes from the workload run's activity. These IR
-figures are estimates, because the macros have only a typical, abstract Liberty model.
+staging buffers, so the mesh is checked there first. The cell power comes from the workload run's activity. No IR analysis
+has been run yet, and its macro figures will be estimates, because the macros have only a typical, abstract Liberty model.
 
 Cells and thresholds
 --------------------
 
 The budget is about 50,000 placed cells, and SLVT cells may be at most 28% of them, for mask cost. The logic is mapped to
 RVT and LVT, and SLVT is used only by the timing repair on the longest paths: the pick loop, the 48-bit time compares and
-the mapper's division steps. The clock buffers and gates are LVT. The RTL is pipelined so that placed timing at SS is
-within 5% of the period before routing starts. The largest flop groups are the occupancy ring (2,048 bits), the mapper
-table (16 x 68 bits), the tag FIFOs (2 x 128 x 9 bits) and the eight bank queues. The release pick also works against the
-218 ps read time of the banks, which comes from the typical-only macro model and is therefore an estimate.
+the mapper's division steps. SLVT was 5.1% of the cells at the placement of commit f3a848e. The clock buffers and gates are
+LVT. The RTL is pipelined so that placed timing at SS is within 5% of the period before routing starts, and that placement
+ended at -21.5 ps on core_clk with ideal clocks, on the lane's first mapping stage. The largest flop groups are the
+occupancy ring (2,048 bits), the mapper table (16 x 68 bits), the tag FIFOs (2 x 128 x 9 bits) and the eight bank queues.
+The release pick also works against the 218 ps read time of the banks. That figure, and every macro delay in the timing,
+comes from the typical-only macro model and is an estimate.
 
 The sizing parameter DOMAINS is the number of tracked domains, from 12 to 16, and every unit and macro exists at every legal
 value. It is chosen from the cell count at the first synthesis.
 
 The first full synthesis (the RTL of commit 219a29b through the flow's synthesis script) gave 95,871 cells
 (12,235 um2 of standard cells) at DOMAINS = 16 and 87,765 cells (11,262 um2) at DOMAINS = 12. Both are well above the
-estimate, so DOMAINS is set to 12, the legal value nearest to it. The remaining excess is listed as an open item in the
-README, with its cause: the ingress lanes and mapper table (30,200 cells), the release (22,700) and the two egress tag
-FIFOs (7,700 each) are each larger than the plan assumed.
+estimate, so DOMAINS is set to 12, the legal value nearest to it. The remaining excess stays open, with its cause: the
+ingress lanes and mapper table (30,200 cells), the release (22,700) and the two egress tag FIFOs (7,700 each) are each
+larger than the plan assumed.
 
 Verification
 ------------
 
-The testbench is written from Interface by another engineer than the RTL's author, and its runs are listed in Design
-review. The two Murphi models of the messages and of the release pipeline, and what they leave out, are described in
-Protocol models.
+The testbench is written from Interface by another engineer than the RTL's author. It has twelve runs, and Design review
+lists which finding each covers and its state at commit ed7e160. The two Murphi models of the messages and of the release
+pipeline, and what they leave out, are described in Protocol models. Both pass (``make model``).

@@ -1,0 +1,67 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Setup slack is at SS (0.63 V, 100 C) with 5% derates and the
+specified uncertainty, read after placement repair with ideal clocks and placement parasitics, so hold, overflow and DRC
+do not exist yet at these stages. Cells are placed standard cells without taps or macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Stage reached
+     - Cells
+     - Utilization
+     - core_clk WNS / TNS (ps)
+     - link_clk WNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Record
+   * - 1
+     - working tree before 219a29b, DOMAINS 16
+     - placement
+     - 110,408 (108,161 synthesized)
+     - 52% planned, core 205.85 x 222.21 um
+     - -5.8 / -45.0
+     - +172.3
+     - not run
+     - not run
+     - not run
+     - `Sizing and DOMAINS <sizing.rst>`_
+   * - 2
+     - 219a29b, DOMAINS 16 and 12
+     - synthesis
+     - 95,871 and 87,765 synthesized
+     - (not placed)
+     - (not timed)
+     -
+     - not run
+     - not run
+     - not run
+     - `Sizing and DOMAINS <sizing.rst>`_
+   * - 3
+     - bd31693, DOMAINS 12
+     - placement
+     - 91,124
+     - 52.9%, core 195.70 x 211.41 um
+     - -38.3 / -44.6
+     - +120.8
+     - not run
+     - not run
+     - not run
+     - `Placement at 850 MHz <placement.rst>`_
+   * - 4
+     - f3a848e, DOMAINS 12
+     - placement
+     - 93,350
+     - 52.9%, core 195.70 x 211.41 um
+     - -21.5 / -67.1
+     - +119.2
+     - not run
+     - not run
+     - not run
+     - `Placement at 850 MHz <placement.rst>`_
+
+The placed picture of run 4 is placed.png (macros hatched, cells blue).

@@ -1,0 +1,44 @@
+Placement at 850 MHz
+====================
+
+Runs 3 and 4 take the DOMAINS 12 netlist through synthesis, the floorplan, the power grid, scan swap and stitch, timing-driven
+global placement, repair and detailed placement (``make place``, 4 threads, about 9 minutes). Both are judged with ideal
+clocks, since no clock tree exists yet.
+
+Run 3 (commit bd31693) ended at -38.3 ps on core_clk with 6 failing endpoints. The worst path ran from the synchronized link
+reset through the lane's flush and retry select, the one-hot table read and the 48-bit subtraction into ``map1_near``, 35
+cells deep. The next was the release pick at -0.1 ps. Run 4 (commit f3a848e) adds the latency cuts (pointer copy removed,
+empty bank queue bypassed, grant allowance earlier) and ends at -21.5 ps with 14 failing endpoints, still on the lane's
+first mapper stage:
+
+.. code-block:: text
+
+   Endpoint                                               Required  Actual   Slack
+   u_ingress.g_lane[0].u_lane.map1_far$_DFFE_PP_/D          1117.41  1138.94  -21.54
+   u_ingress.g_lane[0].u_lane.map1_near$_DFFE_PP_/D         1111.95  1122.58  -10.63
+   u_ingress.g_lane[3].u_lane.map1_near$_DFFE_PP_/D         1104.11  1112.24   -8.14
+   u_release.duplicate_count[3]$_SDFF_PP0_/D                1110.22  1118.08   -7.87
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells
+     - core_clk WNS / TNS (ps)
+     - Failing endpoints
+     - SLVT share
+   * - 3
+     - 91,124
+     - -38.3 / -44.6
+     - 6
+     - 4.6%
+   * - 4
+     - 93,350
+     - -21.5 / -67.1
+     - 14
+     - 5.1%
+
+Both are within 5% of the period (-60 ps), the target before routing. The fix we would make next is to register the table
+read in the lane and subtract in the next stage, which the latency margin (15 of 18 cycles) allows. The floorplan check
+passed on run 3's placed design, and failed as it should on a copy with one value bank moved 6 um into its pair's channel.
+Not run yet: clock tree, hold, routing, IR drop and DRC.
