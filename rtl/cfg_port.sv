@@ -56,9 +56,17 @@ module cfg_port (
   assign answered_next = complete | (answered & request_pin);
 
   // A request held through a cfg reset belongs to the access that the reset abandoned, so it must
-  // fall before the next request is taken.
+  // fall before the next request is taken. Only the request seen in the first reset cycle is marked,
+  // because the internal reset outlasts the pin by two cycles and a request raised after the pin
+  // rises is a new access.
+  logic reset_previous;
+
   always_ff @(posedge cfg_clk) begin
-    if (cfg_reset) begin
+    reset_previous <= cfg_reset;
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_reset & ~reset_previous) begin
       request_stale <= request_pin;
     end else begin
       request_stale <= request_stale & request_pin;

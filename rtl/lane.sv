@@ -371,21 +371,29 @@ module lane
   assign late_drop = late_pulse;
   assign bad_domain_drop = bad_pulse;
 
-  // A header enters the first stage only once the one before it has moved on to the second,
-  // so map2_time holds the previous header's timestamp whenever a new one enters.
+  // order check
+  // A header of a disabled link is dropped before the order check, so it neither counts an
+  // order error nor becomes the timestamp that the next header is compared with.
   logic                 previous_valid;
+  logic [TIME_BITS-1:0] previous_time;
   logic [TIME_BITS-1:0] order_lead;
   logic                 order_pulse;
+  logic                 order_check;
 
-  assign order_lead = flit[TIME_BITS-1:0] - map2_time;
+  assign order_check = flit_to_map && link_enable;
+  assign order_lead = flit[TIME_BITS-1:0] - previous_time;
 
   always_ff @(posedge clk) begin
+    if (order_check)
+      previous_time <= flit[TIME_BITS-1:0];
     if (reset || flush) begin
       previous_valid <= 1'b0;
       order_pulse <= 1'b0;
     end else begin
-      order_pulse <= flit_to_map && previous_valid && order_lead[TIME_BITS-1];
-      if (flit_to_map)
+      order_pulse <= order_check && previous_valid && order_lead[TIME_BITS-1];
+      if (change_remap)
+        previous_valid <= 1'b0;
+      else if (order_check)
         previous_valid <= 1'b1;
     end
   end
@@ -454,8 +462,11 @@ module lane
   logic [TIME_BITS-1:0] candidate_lead;
   logic [TIME_BITS-1:0] tracked_lead;
 
+  // A settled grant also replaces the tracked one while the head waits on the window. The
+  // tracked snapshot can hold the head itself, so it would never pass, and the allowance is
+  // bounded by the head's timestamp whichever grant is tracked.
   assign settle_done = settle_active && settle_count == 3'd0;
-  assign take_snapshot = settle_done && (!tracked_valid || full_allow);
+  assign take_snapshot = settle_done && (!tracked_valid || full_allow || head_allow);
   assign distance = tracked_pointer - retired;
 
   // A write pointer snapshot may end on a header whose value had not arrived, so one flit

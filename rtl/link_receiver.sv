@@ -107,7 +107,7 @@ module link_receiver (
       dropping <= 1'b0;
     end else begin
       next_is_header <= header_after;
-      dropping <= link_core_reset || (dropping && !header_after);
+      dropping <= link_core_reset || (dropping && !next_is_header);
     end
   end
 
