@@ -18,9 +18,20 @@ module reconciler_tb;
   localparam real LINK_PERIOD_NS = 1.28;
   localparam real CFG_PERIOD_NS = 10.0;
 
-  // Register access: pin register, 3 core cycles of synchronizer, 16 inside, 3 cfg cycles back, half a cycle of drive
+  // Cycles from the cfg edge that first samples cfg_req to the rise of cfg_ack
   localparam int CFG_ACCESS_CORE_CYCLES = 19;
-  localparam real CFG_ACCESS_CFG_CYCLES = 4.5;
+  localparam int CFG_ACCESS_CFG_CYCLES = 4;
+
+  // Core reset to cfg_ack held back, in core and cfg cycles
+  localparam int CORE_RESET_ACK_CORE_CYCLES = 3;
+  localparam int CORE_RESET_ACK_CFG_CYCLES = 3;
+
+  // Link reset end to the first credit, in link and core cycles
+  localparam int LINK_CREDIT_LINK_CYCLES = 8;
+  localparam int LINK_CREDIT_CORE_CYCLES = 4;
+
+  // A new credit limit is in use this many link cycles after the cfg_ack of its write
+  localparam int CREDIT_LIMIT_LINK_CYCLES = 40;
 
   localparam int LATENCY_LIMIT = 18;
   localparam int NEVER_CYCLE = 1 << 30;
@@ -317,16 +328,21 @@ module reconciler_tb;
     return credit_cap[n];
   endfunction
 
-  function automatic void set_credit_cap(int n, int limit);
+  // The old limit may hold for credit cycles that start up to 40 link cycles after the acknowledge
+  function automatic void set_credit_cap(int n, int limit, realtime acknowledged);
     if (limit >= credit_limit_now(n)) begin
       credit_cap[n] = limit;
       credit_cap_next[n] = limit;
       credit_cap_until[n] = 0;
     end else begin
       credit_cap_next[n] = limit;
-      credit_cap_until[n] = $realtime + 40 * LINK_PERIOD_NS;
+      credit_cap_until[n] = acknowledged + CREDIT_LIMIT_LINK_CYCLES * LINK_PERIOD_NS + LINK_PERIOD_NS;
     end
   endfunction
+
+  // First credit after a link reset alone, with the core out of reset throughout
+  bit link_credit_awaited [4] = '{0, 0, 0, 0};
+  realtime link_credit_due_ns = 0;
 
   always @(posedge link_clk) begin : link_sample
     link_cycle++;
@@ -334,6 +350,17 @@ module reconciler_tb;
       link_edges_since_rise++;
     else
       link_edges_since_fall++;
+    for (int n = 0; n < 4; n++) begin
+      if (link_credit_awaited[n] && link_credit[n] === 1'b1)
+        link_credit_awaited[n] = 0;
+      if (link_credit_awaited[n] && (!core_rst_n || core_rise_ns > link_fall_ns || !link_rst_n))
+        link_credit_awaited[n] = 0;
+      if (link_credit_awaited[n] && $realtime > link_credit_due_ns) begin
+        fail($sformatf("link %0d: no credit %0.1f ns after link reset, the limit is %0.1f ns", n,
+                       $realtime - link_rise_ns, link_credit_due_ns - link_rise_ns));
+        link_credit_awaited[n] = 0;
+      end
+    end
     for (int n = 0; n < 4; n++)
       if (link_credit[n] === 1'b1) begin
         if (!link_rst_n && link_edges_since_fall > RESET_EDGES)
@@ -443,7 +470,7 @@ module reconciler_tb;
       powered = 1;
       model.core_reset();
       for (int n = 0; n < 4; n++)
-        set_credit_cap(n, 64);
+        set_credit_cap(n, 64, $realtime);
     end
     reset_now = in_core_reset();
 
@@ -504,6 +531,16 @@ module reconciler_tb;
 
   realtime cfg_access_worst_ns = 0;
 
+  // cfg_ack comes from a cfg_clk flop, so its rise marks the edge that launched it
+  realtime ack_rise_ns = -1000.0;
+
+  always @(posedge cfg_ack) begin : cfg_ack_rise
+    ack_rise_ns = $realtime;
+    if (!core_rst_n && $realtime > core_fall_ns + CORE_RESET_ACK_CORE_CYCLES * core_period_ns +
+                                   CORE_RESET_ACK_CFG_CYCLES * CFG_PERIOD_NS)
+      fail($sformatf("cfg_ack rose %0.1f ns after core_rst_n fell, with the core reset still on", $realtime - core_fall_ns));
+  end
+
   always @(posedge cfg_clk) begin : cfg_sample
     if (cfg_rst_n)
       cfg_edges_since_rise++;
@@ -548,6 +585,7 @@ module reconciler_tb;
   task automatic cfg_handshake(input bit write, input logic [15:0] address, input logic [31:0] data,
                                output logic [31:0] read_data, output bit done);
     realtime raised;
+    realtime sampled;
     realtime limit_ns;
     bit core_reset_seen;
     int cycles;
@@ -573,17 +611,16 @@ module reconciler_tb;
     cycles = 0;
     forever begin
       @(posedge cfg_clk);
+      if (cycles == 0)
+        sampled = $realtime;
       if (!core_rst_n || $realtime < core_rise_ns + 40.0)
         core_reset_seen = 1;
       if (!cfg_rst_n) begin
         cfg_req = 0;
         return;
       end
-      if (cfg_ack === 1'b1) begin
-        if (!core_rst_n && $realtime > core_fall_ns + 3 * CFG_PERIOD_NS && raised > core_fall_ns)
-          fail($sformatf("cfg_ack rose during a core reset (address %h)", address));
+      if (cfg_ack === 1'b1)
         break;
-      end
       cycles++;
       if (cycles > 300) begin
         fail($sformatf("no cfg_ack for the access to %h", address));
@@ -592,12 +629,15 @@ module reconciler_tb;
       end
     end
     read_data = cfg_rdata;
-    limit_ns = CFG_ACCESS_CFG_CYCLES * CFG_PERIOD_NS + CFG_ACCESS_CORE_CYCLES * core_period_ns + CFG_PERIOD_NS / 2.0;
-    if (!core_reset_seen) begin
-      if ($realtime - raised > cfg_access_worst_ns)
-        cfg_access_worst_ns = $realtime - raised;
-      if ($realtime - raised > limit_ns)
-        fail($sformatf("access to %h took %0.1f ns, more than %0.1f ns", address, $realtime - raised, limit_ns));
+    limit_ns = CFG_ACCESS_CFG_CYCLES * CFG_PERIOD_NS + CFG_ACCESS_CORE_CYCLES * core_period_ns;
+    if (ack_rise_ns < sampled)
+      fail($sformatf("cfg_ack for the access to %h rose before cfg_req was sampled", address));
+    else if (!core_reset_seen) begin
+      if (ack_rise_ns - sampled > cfg_access_worst_ns)
+        cfg_access_worst_ns = ack_rise_ns - sampled;
+      if (ack_rise_ns - sampled > limit_ns)
+        fail($sformatf("cfg_ack for the access to %h rose %0.1f ns after cfg_req was sampled, more than %0.1f ns", address,
+                       ack_rise_ns - sampled, limit_ns));
     end
     epoch_before = model.epoch;
     if (write)
@@ -606,7 +646,7 @@ module reconciler_tb;
       $display("TRACE %0.3f ns: register %s %h data %h", $realtime, write ? "write" : "read", address,
                write ? data : read_data);
     if (write && ((int'(address) & 'hfffc) >= 'h20) && ((int'(address) & 'hfffc) < 'h30))
-      set_credit_cap((int'(address) & 'hc) / 4, model.r_credit_limit[(int'(address) & 'hc) / 4]);
+      set_credit_cap((int'(address) & 'hc) / 4, model.r_credit_limit[(int'(address) & 'hc) / 4], ack_rise_ns);
 
     // A run start restarts the timestamp order on every link and moves the edges
     if (model.epoch != epoch_before) begin
@@ -902,6 +942,9 @@ module reconciler_tb;
     link_rst_n = 1;
     link_rise_ns = $realtime;
     link_edges_since_rise = 0;
+    link_credit_due_ns = $realtime + LINK_CREDIT_LINK_CYCLES * LINK_PERIOD_NS + LINK_CREDIT_CORE_CYCLES * core_period_ns;
+    for (int n = 0; n < 4; n++)
+      link_credit_awaited[n] = core_rst_n && core_rise_ns < link_fall_ns;
     for (int n = 0; n < 4; n++) begin
       credit_ramp_count[n] = 0;
       credit_ramp_gaps[n] = 0;
@@ -1150,6 +1193,187 @@ module reconciler_tb;
     grant_goal = model.inst_time[model.frontier];
   endtask
 
+  // The release stands in the frontier instant, granted to its time, with the ports quiet
+  task automatic stand_at_frontier();
+    grant_auto = 1;
+    grant_goal = model.inst_time[model.frontier];
+    wait_grant_reaches(model.frontier, 3000);
+    wait_quiet(20, 3000);
+    grant_auto = 0;
+  endtask
+
+  // A waiting head behind an update still in its bank queue. The bank of the update is kept busy by picks of a full
+  // slot, and a grant just above the next instant follows the head. The update must leave in its own instant.
+  task automatic head_behind_queued_write(int trials);
+    int instant;
+    int domain;
+    int group;
+    int link;
+    int first;
+    int head;
+    for (int k = 0; k < trials; k++) begin
+      stand_at_frontier();
+      instant = model.frontier + 1;
+      domain = (k / 2) % 4;
+      group = k % 8;
+      link = k % 4;
+
+      // Fifteen words of the next instant in the bank, all but the update's own
+      for (int g = 0; g < 8; g++) begin
+        if (g != group)
+          stim.stage((link + 1 + g % 3) % 4, domain, g, stim.time_for(instant, domain), CLASS_RELEASE);
+        stim.stage((link + 1 + g % 3) % 4, domain + 8, g, stim.time_for(instant, domain + 8), CLASS_RELEASE);
+      end
+      stim.flush_staged();
+      wait_links_idle(4000);
+      wait_core(40);
+
+      // Enter the instant, then the update and a head 16 edges on, then the grant
+      send_grant(stim.absolute(model.inst_time[instant]));
+      wait_core(k % 8);
+      first = stim.send_now(link, domain, group, stim.time_for(instant, domain), CLASS_RELEASE);
+      head = stim.send_now(link, domain, (group + 1) % 8, model.inst_time[instant + 16] - 1, CLASS_RELEASE);
+      wait_value_driven(head, 400);
+      send_grant(stim.absolute(model.inst_time[instant + 1] + 1));
+      wait_core(120);
+      if (model.u_released[first] == 0 || model.u_target[first] != instant)
+        fail($sformatf("waiting head, trial %0d: update %0d of instant %0d not released in it", k, first, instant));
+      grant_auto = 1;
+      grant_goal = model.inst_time[instant + 1];
+      wait_closed(instant, 3000);
+    end
+    grant_auto = 1;
+    drain_all(8000);
+  endtask
+
+  // Two updates of one word in the current instant on one link, with the second bank write swept around the pick of
+  // the first. Words in two other banks delay that pick, and words in the same bank hold both writes in its queue.
+  task automatic repeat_around_pick();
+    int instant;
+    int domain;
+    int group;
+    int link;
+    int first;
+    int second;
+    int levels [$];
+    int trial;
+    trial = 0;
+    for (int mode = 0; mode < 3; mode++) begin
+      levels = (mode == 0) ? '{0} : '{1, 2, 4};
+      foreach (levels[l])
+        for (int gap = 0; gap < 5; gap++) begin
+          stand_at_frontier();
+          instant = model.frontier;
+          domain = trial % stim.domains;
+          group = (trial / 3) % 8;
+          link = trial % 4;
+          for (int f = 0; f < levels[l]; f++)
+            if (mode == 1) begin
+              void'(stim.send_now((link + 1) % 4, (domain + 1) % 8, f, stim.time_for(instant, (domain + 1) % 8),
+                                  CLASS_RELEASE));
+              void'(stim.send_now((link + 2) % 4, (domain + 2) % 8, f, stim.time_for(instant, (domain + 2) % 8),
+                                  CLASS_RELEASE));
+            end else if (mode == 2) begin
+              void'(stim.send_now((link + 1) % 4, domain, (group + 1 + f) % 8, stim.time_for(instant, domain),
+                                  CLASS_RELEASE));
+            end
+          first = stim.send_now(link, domain, group, stim.time_for(instant, domain), CLASS_RELEASE);
+          if (gap > 0) begin
+            wait_value_driven(first, 400);
+            repeat (gap - 1)
+              @(negedge link_clk);
+          end
+          second = stim.send_now(link, domain, group, stim.time_for(instant, domain), CLASS_RELEASE);
+          wait_value_driven(second, 400);
+          wait_core(60);
+          grant_auto = 1;
+          grant_goal = model.inst_time[instant + 1];
+          wait_closed(instant, 3000);
+          trial++;
+        end
+    end
+    grant_auto = 1;
+  endtask
+
+  // One update of the current instant and a grant of exactly the next instant's time, sampled 0 to 13 cycles after
+  // the update's value reached the pins, so that the lane allows it around the update's bank write
+  task automatic grant_with_last_write(int trials);
+    int instant;
+    int domain;
+    int id;
+    for (int k = 0; k < trials; k++) begin
+      stand_at_frontier();
+      instant = model.frontier;
+      domain = stim.due_domain(instant);
+      id = stim.send_now(k % 4, domain, stim.random_range(0, 0, 7), stim.time_for(instant, domain), CLASS_RELEASE);
+      wait_value_driven(id, 400);
+      wait_core(k % 14);
+      send_grant(stim.absolute(model.inst_time[instant + 1]));
+      wait_closed(instant, 3000);
+    end
+
+    // A word that missed its instant would show in the slot's next use, 16 edges on
+    grant_auto = 1;
+    grant_to(model.frontier + 18, 8000);
+    void'(model.missing_updates(1));
+  endtask
+
+  // A head whose mapper stages read the table 16 edges before its own edge, and which stays in the stages, behind
+  // updates held by a full bank queue, while the release passes 15 instants. It must map once the table has moved.
+  task automatic head_over_moving_table(int trials);
+    int start;
+    int head;
+    int link;
+    logic [47:0] time_head;
+    for (int d = 0; d < 16; d++) begin
+      stim.plan_period[d] = (d < stim.domains) ? 64 : 0;
+      stim.plan_offset[d] = 0;
+    end
+    stim.plan_start = model.grant_time + 48'd64000;
+    stim.build_calendar();
+    program_plan();
+    for (int k = 0; k < trials; k++) begin
+      stand_at_frontier();
+      start = model.frontier + 2;
+      link = 3;
+
+      // Bank 1: a full slot in the first instant, then three words in each of the next 14
+      for (int g = 0; g < 8; g++) begin
+        stim.stage(g % 3, 1, g, stim.time_for(start - 1, 1), CLASS_RELEASE);
+        stim.stage(g % 3, 9, g, stim.time_for(start - 1, 9), CLASS_RELEASE);
+      end
+      for (int j = start; j < start + 14; j++) begin
+        stim.stage(j % 3, 1, 0, stim.time_for(j, 1), CLASS_RELEASE);
+        stim.stage((j + 1) % 3, 1, 1, stim.time_for(j, 1), CLASS_RELEASE);
+        stim.stage((j + 2) % 3, 9, 0, stim.time_for(j, 9), CLASS_RELEASE);
+      end
+      stim.flush_staged();
+      wait_links_idle(4000);
+      wait_core(40);
+
+      // Enter the full instant with the grant up to start + 14 right behind
+      send_grant(stim.absolute(model.inst_time[start - 1]));
+      send_grant(stim.absolute(model.inst_time[start + 14]));
+      wait_core(k);
+
+      // Bank 1 queue fillers on the other links, one on the head's link, then the head 16 edges on
+      for (int n = 0; n < 3; n++)
+        for (int w = 0; w < 2; w++)
+          void'(stim.send_now(n, 1 + 8 * w, 2 + n, model.inst_time[start + 14] - 3 + w, CLASS_RELEASE));
+      void'(stim.send_now(link, 1, 7, model.inst_time[start + 14] - 1, CLASS_RELEASE));
+      time_head = stim.absolute(model.inst_time[start + 15] - 1);
+      head = stim.send_now(link, 4, k % 8, model.inst_time[start + 15] - 1, CLASS_RELEASE);
+      wait_value_driven(head, 400);
+      wait_core(150);
+      send_grant(stim.absolute(model.inst_time[start + 16]));
+      wait_closed(start + 15, 3000);
+      if (model.u_released[head] == 0)
+        fail($sformatf("head over a moving table, trial %0d: head %0d (t %h) never mapped", k, head, time_head));
+    end
+    grant_auto = 1;
+    drain_all(8000);
+  endtask
+
   // Tests
 
   task automatic test_workload();
@@ -1382,6 +1606,18 @@ module reconciler_tb;
         break;
     end
     check_group("window: head beyond the window arriving around a grant (R1)");
+
+    // The counterexamples of the protocol models, scaled to the ring of 16
+    head_behind_queued_write(16);
+    check_counters("window, head behind a queued write");
+    check_group("window: waiting head behind a queued write (model case 1)");
+    grant_with_last_write(14);
+    check_counters("window, grant with the last write");
+    check_group("window: grant allowed around the last write (model case 3)");
+    head_over_moving_table(12);
+    check_counters("window, head over a moving table");
+    check_credits("window, head over a moving table");
+    check_group("window: head mapped against a moving table (model case 4)");
   endtask
 
   task automatic test_errors();
@@ -1740,6 +1976,10 @@ module reconciler_tb;
       wait_closed(instant, 4000);
     end
     check_group("stalls: repeats leave on the port of the first word (review case 2)");
+
+    repeat_around_pick();
+    check_counters("stalls, repeat around its pick");
+    check_group("stalls: repeat written around the pick of the first (model case 2)");
 
     drain_all(6000);
     check_counters("stalls");

@@ -1,0 +1,66 @@
+# Tavistock-XDR cross-domain cycle reconciler
+
+The reconciler takes cross-domain net updates from four board links on link_clk, places each value in the edge slot of its
+destination clock domain, and releases the slots to two fabric ports in the order of the hyperperiod's edge instants, so that
+emulation runs are deterministic. It is one flat block, `reconciler`, in ASAP7, with core_clk at 850 MHz at SS 0.63 V 100 C
+and 18 SRAM macros (four lane FIFOs, four calendar banks, eight value banks, two egress staging buffers). Its function, floorplan
+and clocking are in `doc/specification.rst`, and what is seen at the pins and registers in `doc/interface.rst`.
+
+![Placed reconciler, run 4 (commit f3a848e): value pairs in the east half, calendar in the south-west, lane FIFOs on the north edge](runs/placed.png)
+
+The design is placed, not routed, and it is **not signed off**. Figures below come from commit 382ce1a unless a row names
+another; each names its run (records in `runs/`).
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput | at least 2.0 updates per core cycle | 2.000 | bench workload run, 382ce1a |
+| Latency, last flit at the pins to the word at a fabric port | at most 18 core cycles | 15 | bench latency run, 382ce1a |
+| Placed cells | about 50,000 (estimate) | RUN5_CELLS | run 5 |
+| Setup at SS, func, core_clk | closed (0 ps) | RUN5_WNS ps WNS after placement, ideal clocks | run 5 |
+| Setup at SS, func, link_clk | closed | RUN5_LINK ps | run 5 |
+| Setup in shift, hold at SS and FF | closed | not run (no clock tree) | |
+| Utilization | 52% | RUN5_UTIL placed | run 5 |
+| Aspect | 1.0 to 1.3 | 1.08 (core 195.70 x 211.41 um) | run 5 |
+| SLVT share | at most 28% of cells | RUN5_SLVT | run 5 |
+| core_clk flops behind regional gates | at least 85% | 98.8% (14,517 of 14,687) | run 4, f3a848e |
+| Insertion delay and skew, core_clk and link_clk | at most 350 ps, 80 ps | not built | |
+| Gate enables against the gates' clock arrival | met at SS | not run | |
+| Signal layers | M1 to M7 | set in the flow, not routed | |
+| Static IR drop | at most 3% per rail | not run | |
+| Macros | 18 | 18 | run 5 |
+
+## Done and open
+
+Done: the specification and interface, the review table, the two Murphi models (`make model`), the RTL at full size with
+DOMAINS set to 12 from the cell count, the self-checking testbench with its reference model, the constraints for func and
+shift, and the flow through placement with scan swapped and stitched into eight chains.
+
+Open:
+- The placed design has RUN5_CELLS cells against the estimate of 50,000. DOMAINS is already at the low end of its range
+  (see `runs/sizing.rst`). The ingress lanes, the release and the egress tag FIFOs are the largest units.
+- Setup at placement misses by RUN5_WNS ps on core_clk (the lane's first mapper stage), within the 5% allowed before routing.
+- Clock trees and trunk, routing, IR drop, DRC, LVS, GDS and the hand-off views (abstract LEF, Liberty, SPEF) do not exist yet,
+  so the full sign-off has not been run. The project's own scripts for scan flush, the four-state reset check, insertion delay,
+  skew, the trunk report and gate-enable timing are not written yet. The gated-flop share above was counted by a scratch query
+  on the placed database, not by a committed script.
+- The bench's credits run fails (listed in `signoff/pending`), and mutants are judged only once every run passes.
+- One latency case is over the limit: an update whose last flit reaches the pins 2.5 ns after the grant of its edge took 19
+  cycles (bench latency run, seed 50). The specification counts the limit only from a grant that has settled in the lanes.
+- Coverage is not judged yet (from RTL freeze on).
+
+## Building and testing
+
+Tools: the `signoff` command of this machine (the project's sign-off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator,
+Icarus Verilog, and rumur for the models, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the landing checks: sign-off of lock, design, bench and mutants; the flow through placement; early sign-off on the placed database; the floorplan check. `.ci/run` calls it |
+| `make place` | synthesis, floorplan, power grid, scan, placement into `build/reconciler/` |
+| `make bench` | `signoff run signoff/reconciler.toml --only lock,design,bench,mutants` |
+| `make model` | both Murphi models (about 4 minutes, outside CI) |
+| `make lint` | Verilator lint of the RTL |
+
+Open items of the sign-off stand in `signoff/pending`, a row each with its figure and reason.
