@@ -103,6 +103,29 @@ module ingress
     end
   end
 
+  // credit limits for the link side
+  // Each limit is copied here and a toggle flips with every new copy. The link side loads the
+  // copy only after the synchronized toggle has moved, so it never samples bits in motion.
+  logic [LANES-1:0][6:0] limit_held;
+  logic [LANES-1:0]      limit_toggle;
+  logic                  limit_change;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      limit_held <= {LANES{7'd64}};
+      limit_toggle <= '0;
+    end else begin
+      for (int n = 0; n < LANES; n++) begin
+        if (cfg_credit_limit[n] != limit_held[n]) begin
+          limit_held[n] <= cfg_credit_limit[n];
+          limit_toggle[n] <= !limit_toggle[n];
+        end
+      end
+    end
+  end
+
+  assign limit_change = cfg_credit_limit != limit_held;
+
   // links, FIFOs and lanes
   logic [LANES-1:0]         lane_valid;
   logic [LANES-1:0][2:0]    lane_bank;
@@ -131,7 +154,8 @@ module ingress
       .flit            (link_flit[n]),
       .flit_valid      (link_valid[n]),
       .credit          (link_credit[n]),
-      .credit_limit    (cfg_credit_limit[n]),
+      .credit_limit    (limit_held[n]),
+      .limit_toggle    (limit_toggle[n]),
       .core_flush_ack  (flush_ack),
       .write_valid     (write_valid),
       .write_data      (write_data),
@@ -221,6 +245,7 @@ module ingress
   // arrive without notice one cycle ahead.
   assign work_next = cfg_run || table_work || crossbar_work || (|lane_work)
                    || grant_capture_valid || grant_valid || advance_valid
-                   || (|bank_write_valid) || (|written_valid) || core_link_reset;
+                   || (|bank_write_valid) || (|written_valid) || core_link_reset
+                   || limit_change;
 
 endmodule

@@ -15,6 +15,7 @@ module link_receiver (
 
   // core_clk sources, synchronized here
   input  logic [6:0]  credit_limit,
+  input  logic        limit_toggle,
   input  logic        core_flush_ack,
 
   // lane FIFO write side
@@ -27,8 +28,10 @@ module link_receiver (
   logic [63:0] flit_register;
   logic        flit_register_valid;
 
-  logic [6:0]  limit_sample;
-  logic [6:0]  limit_previous;
+  logic        toggle_sample;
+  logic        toggle_seen;
+  logic        reload;
+  logic        limit_load;
   logic [6:0]  limit;
   logic        ack_sample;
   logic        ack_seen;
@@ -52,27 +55,32 @@ module link_receiver (
   end
 
   // credit limit crossing
-  for (genvar i = 0; i < 7; i++) begin : g_limit_sync
-    sync_cell u_sync (
-      .clk      (link_clk),
-      .data_in  (credit_limit[i]),
-      .data_out (limit_sample[i])
-    );
+  sync_cell u_limit_sync (
+    .clk      (link_clk),
+    .data_in  (limit_toggle),
+    .data_out (toggle_sample)
+  );
+
+  // The core side holds credit_limit still from the edge that flips the toggle, so we load it
+  // only once the synchronized toggle has moved. The cycle after any reset loads it as well,
+  // because a link reset sets the limit to 1 and a core reset sets the held value to 64.
+  always_ff @(posedge link_clk) begin
+    toggle_seen <= toggle_sample;
+    reload <= link_reset || link_core_reset;
   end
 
-  // The limit is a register written through the register port. We take a new value only
-  // after two equal samples, because its bits cross one by one.
+  assign limit_load = reload || (toggle_sample != toggle_seen);
+
   always_ff @(posedge link_clk) begin
-    limit_previous <= limit_sample;
     if (link_reset)
       limit <= 7'd1;
-    else if (limit_sample == limit_previous) begin
-      if (limit_sample == 7'd0)
+    else if (limit_load) begin
+      if (credit_limit == 7'd0)
         limit <= 7'd1;
-      else if (limit_sample > 7'd64)
+      else if (credit_limit > 7'd64)
         limit <= 7'd64;
       else
-        limit <= limit_sample;
+        limit <= credit_limit;
     end
   end
 

@@ -401,8 +401,11 @@ module release_unit
   assign status_instant = current_index;
 
   // Gate term
+  // Lane allowances are levels that can rise while run is clear and nothing else clocks the
+  // region, so a full set not yet seen in STATUS keeps the gate open until it is.
   assign work_next = cfg_run | cfg_run_start | cal_access_valid | calendar_busy | credits_out |
                      (|write_valid) | (|read_valid) | (|beat_valid) | advance_valid |
-                     (duplicate_count != 4'd0);
+                     (duplicate_count != 4'd0) |
+                     ((&lane_allow_valid) & ~status_grant_seen);
 
 endmodule
