@@ -36,6 +36,10 @@ module reconciler_tb;
   localparam int LATENCY_LIMIT = 18;
   localparam int NEVER_CYCLE = 1 << 30;
 
+  // Core cycles from the grant of an instant to the word sent on link 1, and from its value to the next grant
+  localparam int GRANT_BUSY_LEAD [4] = '{4, 5, 6, 8};
+  localparam int GRANT_BUSY_GAP [4] = '{0, 1, 2, 0};
+
   // Pins
   logic        core_clk = 0;
   logic        link_clk = 0;
@@ -607,6 +611,20 @@ module reconciler_tb;
     cfg_wdata = write ? data : 32'(stim.random64(3));
     cfg_req = 1;
     raised = $realtime;
+
+    // A raised credit limit may be in use as soon as the core performs the write, before cfg_ack
+    if (write && ((int'(address) & 'hfffc) >= 'h20) && ((int'(address) & 'hfffc) < 'h30)) begin
+      int link_number;
+      int raised_limit;
+      link_number = (int'(address) & 'hc) / 4;
+      raised_limit = int'(data[6:0]);
+      if (raised_limit == 0)
+        raised_limit = 1;
+      if (raised_limit > 64)
+        raised_limit = 64;
+      if (raised_limit >= credit_limit_now(link_number))
+        set_credit_cap(link_number, raised_limit, $realtime);
+    end
     core_reset_seen = !core_rst_n;
     cycles = 0;
     forever begin
@@ -1318,6 +1336,90 @@ module reconciler_tb;
     void'(model.missing_updates(1));
   endtask
 
+  // Link 1 sends the last word of the next instant into a bank that the release keeps busy with reads of that instant,
+  // and the grant of the instant after it follows. The allowance must wait for the bank write, so the word must leave
+  // in its own instant.
+  task automatic grant_over_busy_bank(int trials);
+    int instant;
+    int bank;
+    int group;
+    int lead;
+    int gap;
+    int id;
+    for (int k = 0; k < trials; k++) begin
+      stand_at_frontier();
+      instant = model.frontier + 1;
+      bank = k % 8;
+      group = (k / 8) % 8;
+      lead = GRANT_BUSY_LEAD[(k / 8) % 4];
+      gap = GRANT_BUSY_GAP[(k / 8) % 4];
+
+      // The other words of both domains of the bank, from the other links
+      for (int g = 0; g < 8; g++) begin
+        if (g != group)
+          stim.stage((g % 2 == 0) ? 0 : 2, bank, g, stim.time_for(instant, bank), CLASS_RELEASE);
+        if (bank + 8 < stim.domains)
+          stim.stage((g % 2 == 0) ? 3 : 0, bank + 8, g, stim.time_for(instant, bank + 8), CLASS_RELEASE);
+      end
+      stim.flush_staged();
+      wait_links_idle(4000);
+      wait_core(40);
+
+      // Enter the instant, then the word on link 1 while the bank is read, then the next grant
+      send_grant(stim.absolute(model.inst_time[instant]));
+      wait_core(lead);
+      id = stim.send_now(1, bank, group, stim.time_for(instant, bank), CLASS_RELEASE);
+      wait_value_driven(id, 400);
+      wait_core(gap);
+      send_grant(stim.absolute(model.inst_time[instant + 1]));
+      wait_closed(instant, 3000);
+      if (model.u_released[id] == 0 || model.u_target[id] != instant)
+        fail($sformatf("busy bank %0d, trial %0d: update %0d not released in instant %0d", bank, k, id, instant));
+    end
+    grant_auto = 1;
+    drain_all(8000);
+  endtask
+
+  // A repeat of every word of every bank. Each round stores all words of two banks in the current instant, so that
+  // their picks use both ports, and sends the repeats once every first word has left.
+  task automatic repeat_in_every_bank();
+    int instant;
+    int domain;
+    int link;
+    int first [$];
+    int second [$];
+    longint stamp;
+    for (int bank = 0; bank < 8; bank++) begin
+      stand_at_frontier();
+      instant = model.frontier;
+      stamp = model.inst_time[instant] - 1;
+      first.delete();
+      second.delete();
+      for (int g = 0; g < 8; g++)
+        for (int w = 0; w < 4; w++) begin
+          domain = (w % 2 == 0) ? bank : (bank + 1) % 8;
+          if (w >= 2)
+            domain += 8;
+          if (domain < stim.domains)
+            first.push_back(stim.send_now((g + w) % 4, domain, g, stamp, CLASS_RELEASE));
+        end
+      foreach (first[i])
+        wait_released(first[i], 1000);
+      foreach (first[i])
+        second.push_back(stim.send_now(model.u_link[first[i]], model.u_domain[first[i]], model.u_group[first[i]], stamp,
+                                       CLASS_RELEASE));
+      wait_links_idle(4000);
+      wait_core(60);
+      grant_auto = 1;
+      grant_goal = model.inst_time[instant + 1];
+      wait_closed(instant, 3000);
+      foreach (second[i])
+        if (model.u_released[second[i]] == 0)
+          fail($sformatf("repeat in bank %0d: update %0d not released", bank, second[i]));
+    end
+    grant_auto = 1;
+  endtask
+
   // A head whose mapper stages read the table 16 edges before its own edge, and which stays in the stages, behind
   // updates held by a full bank queue, while the release passes 15 instants. It must map once the table has moved.
   task automatic head_over_moving_table(int trials);
@@ -1614,6 +1716,9 @@ module reconciler_tb;
     grant_with_last_write(14);
     check_counters("window, grant with the last write");
     check_group("window: grant allowed around the last write (model case 3)");
+    grant_over_busy_bank(32);
+    check_counters("window, grant over a busy bank");
+    check_group("window: grant while link 1 has a write queued at a busy bank");
     head_over_moving_table(12);
     check_counters("window, head over a moving table");
     check_credits("window, head over a moving table");
@@ -1794,6 +1899,24 @@ module reconciler_tb;
     check_credits("all limits back to 64");
     check_group("credits: limit raised and lowered in traffic");
 
+    // Every link's limit lowered under traffic and raised again, so each crossing carries a change
+    for (int n = 0; n < 4; n++) begin
+      write_register(16'h0020 + 16'(4 * n), 4);
+      instant = model.frontier;
+      // 80 flits use up the 64 credits held before the change
+      for (int k = 0; k < 40; k++) begin
+        int domain;
+        domain = stim.random_range(0, 0, stim.domains - 1);
+        stim.stage(n, domain, k % 8, stim.time_for(instant + 1 + k / 4, domain), CLASS_RELEASE);
+      end
+      stim.flush_staged();
+      drain_all(40000);
+      check_credits($sformatf("link %0d limit lowered to 4", n));
+      write_register(16'h0020 + 16'(4 * n), 64);
+      check_credits($sformatf("link %0d limit raised to 64", n));
+    end
+    check_group("credits: each link's limit changed once down and once up");
+
     // A waiting head: the FIFO fills and the credits stop
     instant = model.frontier;
     head = stim.send_now(1, 3, 3, model.inst_time[instant + 17] - 2, CLASS_RELEASE);
@@ -1886,6 +2009,38 @@ module reconciler_tb;
     check_counters("short calendar");
     check_credits("wrap");
     check_group("wrap: two-instant calendar repeated");
+
+    // A calendar of about a hundred instants, every delta and mask used once a lap, with STATUS read in eight
+    // instants in a row
+    for (int d = 0; d < 16; d++) begin
+      stim.plan_period[d] = 0;
+      stim.plan_offset[d] = 0;
+    end
+    stim.plan_period[0] = 10;
+    stim.plan_period[1] = 12;
+    stim.plan_period[2] = 14;
+    stim.plan_period[3] = 15;
+    stim.plan_period[9] = 21;
+    for (int d = 1; d < 16; d++)
+      if (stim.plan_period[d] != 0)
+        stim.plan_offset[d] = stim.random_range(0, 0, stim.plan_period[d] - 1);
+    stim.plan_start = model.grant_time + 48'd5000;
+    stim.build_calendar();
+    program_plan();
+    length = stim.plan_length;
+    note($sformatf("wrap: calendar of %0d instants", length));
+    if (length < 64)
+      fail($sformatf("bench: long calendar has only %0d instants", length));
+    void'(stim.plan_words(0, length + 8, 25, -2));
+    for (int j = 64; j < 72; j++) begin
+      grant_to(j, 20000);
+      wait_quiet(20, 3000);
+      check_status("long calendar, standing at an instant", j);
+    end
+    drain_all(40000);
+    check_counters("long calendar");
+    check_credits("long calendar");
+    check_group("wrap: long calendar, every entry run through");
   endtask
 
   task automatic test_stalls();
@@ -1980,6 +2135,9 @@ module reconciler_tb;
     repeat_around_pick();
     check_counters("stalls, repeat around its pick");
     check_group("stalls: repeat written around the pick of the first (model case 2)");
+    repeat_in_every_bank();
+    check_counters("stalls, repeats in every bank");
+    check_group("stalls: a repeat of every word of every bank (review case 2)");
 
     drain_all(6000);
     check_counters("stalls");
@@ -2226,6 +2384,18 @@ module reconciler_tb;
       fail($sformatf("CREDIT_LIMIT[0] reads %h in the first access after a core reset", value));
     check_group("registers: access during a core reset, reset values after it");
     check_credits("registers");
+
+    // An idle chip with run clear: a grant is allowed, and a link reset alone returns its credits
+    wait_core(200);
+    send_grant(48'h0000_0800_0000);
+    wait_core(200);
+    check_status("grant with run clear", -1);
+    wait_core(200);
+    pulse_link_reset(LINK_RESET_MIN_NS);
+    wait_credits_back(600);
+    check_credits("link reset with run clear");
+    check_status("link reset with run clear", -1);
+    check_group("registers: grant and link reset while idle with run clear");
   endtask
 
   // Return to a running plan after a reset, then probe with new words
