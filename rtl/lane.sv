@@ -114,6 +114,7 @@ module lane
   logic                 map2_retry_needed;
   logic                 map2_to_out;
   logic                 retry;
+  logic                 retry_source;
 
   // output register
   logic        out_valid;
@@ -133,6 +134,10 @@ module lane
   // mapped again, and after a run start every header still in the stages.
   assign map2_retry_needed = map2_valid && ((map2_wait && map2_stale) || map2_remap);
   assign retry = map2_retry_needed && !map1_valid && !flush;
+
+  // The source select leaves out the flush, which clears the first stage anyway. That keeps the
+  // synchronized link reset off the table read and the 48-bit subtraction.
+  assign retry_source = map2_retry_needed && !map1_valid;
 
   // A header enters the first stage only behind an empty one and never behind a waiting
   // head, so a head that has to be mapped again always finds the first stage free.
@@ -183,9 +188,9 @@ module lane
   logic                   source_bad;
   logic [TIME_BITS-1:0]   source_delta;
 
-  assign source_time = retry ? map2_time : flit[TIME_BITS-1:0];
-  assign source_domain = retry ? map2_domain : flit[63:60];
-  assign source_group = retry ? map2_group : flit[59:57];
+  assign source_time = retry_source ? map2_time : flit[TIME_BITS-1:0];
+  assign source_domain = retry_source ? map2_domain : flit[63:60];
+  assign source_group = retry_source ? map2_group : flit[59:57];
 
   // The table is read as an AND-OR of the decoded domain, which is shallower and smaller
   // than a binary mux of sixteen entries. Untracked domains select nothing and read zero.
