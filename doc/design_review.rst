@@ -4,7 +4,7 @@ Design review
 Each row is a fault found in the plan before design work, with a case that fails, its severity, and the fix that is now
 part of the design. Rows R1 to R12 come from the first pass over the plan, cases 1 to 3 from the second, and the last two
 rows from the protocol models, which found them after the plan was fixed. The last column names the test or run for each
-row and its state at commit ed7e160. Testbench runs are ``+test=NAME`` of the top-level testbench, and the models run
+row and its state at commit 0c8474d, where all twelve testbench runs pass. Testbench runs are ``+test=NAME`` of the top-level testbench, and the models run
 with ``make model``. A row whose test fails or does not exist yet is not covered.
 
 .. list-table::
@@ -15,7 +15,7 @@ with ``make model``. A row whose test fails or does not exist yet is not covered
      - Failing case
      - Severity
      - Fix or reason
-     - Test or run, state at ed7e160
+     - Test or run, state at 0c8474d
    * - R1
      - All periods 10 and the release at 990. Link 0 waits on a head for edge 1160 (t = 1150) with 31 more updates for 1160
        behind it. G = 1200 counts the waiting head as settled, the release runs on to 1170, and the queued updates are
@@ -23,15 +23,15 @@ with ``make model``. A row whose test fails or does not exist yet is not covered
      - high
      - A lane allows a grant only once every update shown at its settled snapshot has passed its bank write. A waiting
        head allows at most its own timestamp, and G_eff is the least of the lanes. The grant promise is per edge.
-     - Both models pass. window fails: the release deadlocks when a head beyond the window arrives just before a grant
-       that later moves past it.
+     - Both models pass. window passes, with the grant swept against an update in the mapper, a waiting head arriving
+       around a grant (which deadlocked the release until commit 382ce1a) and a grant over a busy bank.
    * - R2
      - The last word of slot 5 is picked while the vector for the next instant is read from the ring, and a bank write
        for slot 6 lands in that cycle. Slot 6 looks empty, and the word leaves 16 edges late or is overwritten.
      - high
      - A bank write that matches the current or the prepared vector sets its bit there in the same cycle.
-     - release_pipeline model passes, and fails with ``update never released`` without the bypass. ratioed passes with
-       its write in the advance cycle. window has the same case and fails on the R1 deadlock.
+     - release_pipeline model passes, and fails with ``update never released`` without the bypass. ratioed and window pass
+       with a write in the advance cycle.
    * - R3
      - With fabP_ready registered, ready low in one cycle and high in the next sends a word twice, or loses one when
        ready falls. Only one word every other cycle is safe.
@@ -59,7 +59,8 @@ with ``make model``. A row whose test fails or does not exist yet is not covered
      - high
      - Flit position counts from link reset only, and the partner restarts with a header. During a core reset the link
        side discards whole updates and returns their credits when it ends.
-     - resets and reset_min fail: flit framing is lost after a core reset of minimum length. The models have no resets.
+     - resets and reset_min pass, with each reset at every flit position (framing was lost after a core reset of minimum
+       length until commit 382ce1a). The models have no resets.
    * - R7
      - A header for a domain that is not tracked, or that has no period, waits at the lane head for good, and the
        link's credits stop without an error.
@@ -72,7 +73,7 @@ with ``make model``. A row whose test fails or does not exist yet is not covered
        and keep their state, and old words are released after the reset.
      - high
      - Every enable flop ORs in the synchronized core reset, and the core reset's minimum length counts that cycle.
-     - gates fails on the same framing fault as R6, and resets fails. The four-state reset simulation does not exist yet.
+     - gates and resets pass. The four-state reset simulation does not exist yet.
    * - R9
      - Enable flops on the trunk tap are clocked at 170 ps while the leaves are at 330 ps, a skew of 160 ps against 80.
      - high
@@ -85,7 +86,8 @@ with ``make model``. A row whose test fails or does not exist yet is not covered
      - high
      - The core is derived from the placed area, including scan flops, hold buffers, the tree and repair, and derived
        again from each synthesis.
-     - The CI floorplan check exists and passes on the placed design: 52.9% at the placement of commit f3a848e.
+     - The CI floorplan check exists and passes on the placed design: 53% at the placements of commits 382ce1a and
+       098b5df.
    * - R11
      - The egress gate clocks about 3,300 flops along the east edge, about 190 ps below its tap against 160 budgeted, 360
        ps in all.
@@ -106,8 +108,8 @@ with ``make model``. A row whose test fails or does not exist yet is not covered
      - high
      - A word carries last only if the advance happens in its pick cycle. Otherwise each port closes the instant with an
        empty beat with last at the advance, even after words.
-     - The scoreboard checks framing in every run, and the release_pipeline model passes. The case itself is in window,
-       which fails on the R1 deadlock.
+     - The scoreboard checks framing in every run, and the release_pipeline model passes. window passes with the case
+       itself.
    * - Case 2
      - A word of (domain 3, group 5) leaves on port 0, and its repeat in the same instant is picked for port 1. With port
        0 stalled, the fabric sees the new value before the old one.
@@ -121,21 +123,21 @@ with ``make model``. A row whose test fails or does not exist yet is not covered
      - high
      - When the core reset ends, the link side returns every credit the sender lacks, the limit minus the credits
        outstanding.
-     - resets and reset_min fail (see R6, and the register port stops after a register port reset during an access).
-       credits fails on credits past the limit after a limit change in traffic.
+     - resets passes and checks that every credit returns after a core reset alone. reset_min and credits pass.
    * - Head wait
      - Found by the message model. U0 for edge 1 waits in a bank queue while the head behind it waits beyond the window.
        The head allows min(G, t_head) = 2 at once, the release leaves instant 1 with its slot still empty, and U0 is
        written after its edge was released.
      - high
      - A waiting head allows min(G, t_head) only while its lane's count of issued but unwritten updates is zero.
-     - messages model passes, and ``make model-faults`` shows the trace without the rule. No testbench case of this
-       trace yet. window, which has the nearest cases, fails on the R1 deadlock.
+     - messages model passes, and ``make model-faults`` shows the trace without the rule. window passes its case of this
+       trace (model case 1), which fails when the rule is removed from a copy of the RTL.
    * - Late write
      - Found by the pipeline model. The second of two writes of one word lands in the cycle of the first word's pick. Its
        bit is set again after the pick clears it, the read already returns the new value, and the word leaves twice.
      - high
      - A registered write that matches a pick of the same cycle or the read register of the previous cycle sets no bit
        and counts one duplicate.
-     - release_pipeline model passes, and ``make model-faults`` shows the trace without the rule. errors passes with
-       duplicates, but no testbench case sweeps the second write across the pick yet.
+     - release_pipeline model passes, and ``make model-faults`` shows the trace without the rule. stalls passes its case
+       (model case 2), which sweeps the second write across the pick and fails when the rule is removed from a copy of the
+       RTL.

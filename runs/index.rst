@@ -63,5 +63,16 @@ do not exist yet at these stages. Cells are placed standard cells without taps o
      - not run
      - not run
      - `Placement at 850 MHz <placement.rst>`_
+   * - 5
+     - 382ce1a, DOMAINS 12
+     - placement
+     - 93,869
+     - 53%, core 197.21 x 213.03 um
+     - -10.3 / -14.9
+     - +168.9
+     - not run
+     - not run
+     - not run
+     - `Placement at 850 MHz <placement.rst>`_
 
-The placed picture of run 4 is placed.png (macros hatched, cells blue).
+The placed picture of run 5 is placed.png (macros hatched, cells blue).

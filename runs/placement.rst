@@ -37,8 +37,25 @@ first mapper stage:
      - -21.5 / -67.1
      - 14
      - 5.1%
+   * - 5
+     - 93,869
+     - -10.3 / -14.9
+     - 3
+     - 4.8%
 
-Both are within 5% of the period (-60 ps), the target before routing. The fix we would make next is to register the table
+Run 5 (commit 382ce1a) adds the fixes of four faults that the bench found (register port reset, waiting head and later
+grants, framing after a core reset, order check on a disabled link). The lane's order check now compares with its own
+48-bit register, which took logic off the first mapper stage, and the design ends at -10.3 ps with 3 failing endpoints,
+all on that stage (``map1_far``, ``map1_period3``). Its early sign-off run passed lock, placement (taps), sdc (23 items),
+constrained (19) and exceptions (3), and the floorplan check passed every item.
+
+.. code-block:: text
+
+   u_ingress.g_lane[2].u_lane.map1_far$_DFFE_PP_/D          1117.19  1127.48  -10.29
+   u_ingress.g_lane[3].u_lane.map1_period3[14]$_DFFE_PP_/D  1111.90  1114.96   -3.06
+   u_ingress.g_lane[2].u_lane.map1_period3[16]$_DFFE_PP_/D  1105.44  1106.98   -1.54
+
+All three are within 5% of the period (-60 ps), the target before routing. The fix we would make next is to register the table
 read in the lane and subtract in the next stage, which the latency margin (15 of 18 cycles) allows. The floorplan check
 passed on run 3's placed design, and failed as it should on a copy with one value bank moved 6 um into its pair's channel.
 Not run yet: clock tree, hold, routing, IR drop and DRC.
