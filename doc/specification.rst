@@ -73,8 +73,9 @@ Units
 keeps the sender's credit count. It issues a credit whenever the sender's credits plus the FIFO entries in use (its write
 pointer minus the synchronized read pointer) are below the limit, at most one a link cycle. That one rule gives the first
 credits after a link reset, one credit per freed entry, the response to a limit change, and the return of every missing
-credit after a core reset. The credit limit reaches link_clk through seven sync_cells, and a new value is taken after two
-equal samples. The value is 1 during a link reset. After a link reset the receiver starts issuing credits only once it has
+credit after a core reset. The credit limit crosses to link_clk as a qualified value. The core side holds a copy of each
+link's limit and flips a toggle when the copy takes a new value, and the link side loads the copy once the toggle, through
+one sync_cell, has moved, and also in the cycle after any reset. The value is 1 during a link reset. After a link reset the receiver starts issuing credits only once it has
 seen the core's flush acknowledge high and then low. That flop is high during a core reset and during the flush, and it
 crosses to link_clk through a sync_cell. While the synchronized core reset is high, and after it until the next flit is a
 header, the receiver discards flits. The FIFO's write pointer crosses into core_clk through two flops per bit on the

@@ -75,4 +75,27 @@ do not exist yet at these stages. Cells are placed standard cells without taps o
      - not run
      - `Placement at 850 MHz <placement.rst>`_
 
-The placed picture of run 5 is placed.png (macros hatched, cells blue).
+   * - 6
+     - 098b5df, DOMAINS 12
+     - placement
+     - 94,010
+     - 53%, core 197.05 x 212.76 um
+     - -62.0 / -273.1
+     - +132.8
+     - not run
+     - not run
+     - not run
+     - `Placement at 850 MHz <placement.rst>`_
+   * - 7
+     - 0c8474d, DOMAINS 12
+     - placement
+     - 93,346
+     - 52%, core 197.05 x 212.76 um
+     - -34.6 / -55.8
+     - +182.6
+     - not run
+     - not run
+     - not run
+     - `Placement at 850 MHz <placement.rst>`_
+
+The placed picture of run 7 is placed.png (macros hatched, cells blue).

@@ -58,4 +58,36 @@ constrained (19) and exceptions (3), and the floorplan check passed every item.
 All three are within 5% of the period (-60 ps), the target before routing. The fix we would make next is to register the table
 read in the lane and subtract in the next stage, which the latency margin (15 of 18 cycles) allows. The floorplan check
 passed on run 3's placed design, and failed as it should on a copy with one value bank moved 6 um into its pair's channel.
+Run 6 (commit 098b5df, the qualified credit-limit crossing and a wider release gate term) came out at -62.0 ps with 19
+failing endpoints, the same first mapper stage again. Its path started at the synchronized link reset
+(``u_link_reset_to_core.stage2``), went through the flush into the select of the retry source, then the one-hot table read
+and the 48-bit subtraction, 35 cells and 1,168 ps in all. The flush needs no place in that select, because it clears the
+first stage in the same cycle, so commit 0c8474d takes it out. Run 7 ends at -34.6 ps with 9 failing endpoints, and the
+worst path now starts at the lane's own ``map2_wait`` flop:
+
+.. code-block:: text
+
+   u_ingress.g_lane[3].u_lane.map1_near$_DFFE_PP_/D         1104.37  1138.97  -34.59
+   u_ingress.g_lane[0].u_lane.map1_near$_DFFE_PP_/D         1104.51  1115.24  -10.73
+   u_ingress.g_lane[0].u_lane.map2_wait$_DFFE_PP_/D         1117.04  1120.55   -3.52
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells
+     - core_clk WNS / TNS (ps)
+     - Failing endpoints
+   * - 6
+     - 94,010
+     - -62.0 / -273.1
+     - 19
+   * - 7
+     - 93,346
+     - -34.6 / -55.8
+     - 9
+
+The spread between runs 5, 6 and 7 (-10 to -62 ps on the same stage, with small RTL changes elsewhere) shows that this
+stage sits at the edge, and the lasting fix is still to register the table read and subtract one stage later.
+
 Not run yet: clock tree, hold, routing, IR drop and DRC.

@@ -6,30 +6,30 @@ emulation runs are deterministic. It is one flat block, `reconciler`, in ASAP7, 
 and 18 SRAM macros (four lane FIFOs, four calendar banks, eight value banks, two egress staging buffers). Its function, floorplan
 and clocking are in `doc/specification.rst`, and what is seen at the pins and registers in `doc/interface.rst`.
 
-![Placed reconciler, run 4 (commit f3a848e): value pairs in the east half, calendar in the south-west, lane FIFOs on the north edge](runs/placed.png)
+![Placed reconciler, run 7 (commit 0c8474d): value pairs in the east half, calendar in the south-west, lane FIFOs on the north edge](runs/placed.png)
 
-The design is placed, not routed, and it is **not signed off**. Figures below come from commit 382ce1a unless a row names
-another; each names its run (records in `runs/`).
+The design is placed, not routed, and it is **not signed off**. Figures below come from commit 0c8474d, and each names its run
+(records in `runs/`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 2.0 updates per core cycle | 2.000 | bench workload run, 382ce1a |
-| Latency, last flit at the pins to the word at a fabric port | at most 18 core cycles | 15 | bench latency run, 382ce1a |
-| Placed cells | about 50,000 (estimate) | RUN5_CELLS | run 5 |
-| Setup at SS, func, core_clk | closed (0 ps) | RUN5_WNS ps WNS after placement, ideal clocks | run 5 |
-| Setup at SS, func, link_clk | closed | RUN5_LINK ps | run 5 |
+| Throughput | at least 2.0 updates per core cycle | 2.000 | bench workload run |
+| Latency, last flit at the pins to the word at a fabric port | at most 18 core cycles | 15 | bench latency run |
+| Placed cells | about 50,000 (estimate) | 93,346 (DOMAINS 12) | flow run 7 |
+| Setup at SS, func, core_clk | closed | -34.6 ps WNS, -55.8 ps TNS after placement, ideal clocks | flow run 7 |
+| Setup at SS, func, link_clk | closed | +182.6 ps after placement, ideal clocks | flow run 7 |
 | Setup in shift, hold at SS and FF | closed | not run (no clock tree) | |
-| Utilization | 52% | RUN5_UTIL placed | run 5 |
-| Aspect | 1.0 to 1.3 | 1.08 (core 195.70 x 211.41 um) | run 5 |
-| SLVT share | at most 28% of cells | RUN5_SLVT | run 5 |
-| core_clk flops behind regional gates | at least 85% | 98.8% (14,517 of 14,687) | run 4, f3a848e |
+| Utilization | 52% | 52% placed | flow run 7 |
+| Aspect | 1.0 to 1.3 | 1.08 (core 197.05 x 212.76 um) | flow run 7 |
+| SLVT share | at most 28% of cells | 4.6% | flow run 7 |
+| core_clk flops behind regional gates | at least 85% | 98.9% (14,741 of 14,911) | flow run 7, scratch query |
 | Insertion delay and skew, core_clk and link_clk | at most 350 ps, 80 ps | not built | |
 | Gate enables against the gates' clock arrival | met at SS | not run | |
 | Signal layers | M1 to M7 | set in the flow, not routed | |
 | Static IR drop | at most 3% per rail | not run | |
-| Macros | 18 | 18 | run 5 |
+| Macros | 18 | 18 | flow run 7 |
 
 ## Done and open
 
@@ -38,14 +38,16 @@ DOMAINS set to 12 from the cell count, the self-checking testbench with its refe
 shift, and the flow through placement with scan swapped and stitched into eight chains.
 
 Open:
-- The placed design has RUN5_CELLS cells against the estimate of 50,000. DOMAINS is already at the low end of its range
+- The placed design has 93,346 cells against the estimate of 50,000. DOMAINS is already at the low end of its range
   (see `runs/sizing.rst`). The ingress lanes, the release and the egress tag FIFOs are the largest units.
-- Setup at placement misses by RUN5_WNS ps on core_clk (the lane's first mapper stage), within the 5% allowed before routing.
+- Setup at placement misses by 34.6 ps on core_clk (the lane's first mapper stage), within the 5% of the period allowed
+  before routing. Runs 5 to 7 spread from -10 to -62 ps on that stage, so it should get its own pipeline stage.
 - Clock trees and trunk, routing, IR drop, DRC, LVS, GDS and the hand-off views (abstract LEF, Liberty, SPEF) do not exist yet,
   so the full sign-off has not been run. The project's own scripts for scan flush, the four-state reset check, insertion delay,
   skew, the trunk report and gate-enable timing are not written yet. The gated-flop share above was counted by a scratch query
   on the placed database, not by a committed script.
-- The bench's credits run fails (listed in `signoff/pending`), and mutants are judged only once every run passes.
+- All twelve bench runs pass and the mutant check passes its bars, with two survivors in the credit-limit qualifier that
+  change nothing visible in a simulation without delays (listed in `signoff/pending`).
 - One latency case is over the limit: an update whose last flit reaches the pins 2.5 ns after the grant of its edge took 19
   cycles (bench latency run, seed 50). The specification counts the limit only from a grant that has settled in the lanes.
 - Coverage is not judged yet (from RTL freeze on).
