@@ -31,3 +31,11 @@ ci:
 
 clean:
 	rm -rf build/reconciler build/signoff
+
+# Share of core_clk flops behind the regional gates, and the same check failing on a design whose egress gate is bypassed
+gated-share: place
+	openroad -exit -no_init scripts/gated_share.tcl
+
+gated-share-fault: place
+	openroad -exit -no_init tests/cases/ungate_egress.tcl
+	! ODB=build/checks/ungated_egress.odb openroad -exit -no_init scripts/gated_share.tcl

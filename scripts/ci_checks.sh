@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: lock, design, bench and mutants; the flow through placement; early sign-off; floorplan targets
+# Landing checks: lock, design, bench and mutants; the flow through placement; early sign-off; floorplan targets; gated share
 set -uo pipefail
 
 passed=0
@@ -24,6 +24,7 @@ run_check function signoff run signoff/reconciler.toml --only lock,design,bench,
 run_check flow make place
 run_check early signoff run signoff/reconciler.toml --early build/reconciler/5_place.odb
 run_check floorplan openroad -exit -no_init scripts/check_floorplan.tcl
+run_check gated_share openroad -exit -no_init scripts/gated_share.tcl
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

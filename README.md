@@ -24,7 +24,7 @@ The design is placed, not routed, and it is **not signed off**. Figures below co
 | Utilization | 52% | 52% placed | flow run 7 |
 | Aspect | 1.0 to 1.3 | 1.08 (core 197.05 x 212.76 um) | flow run 7 |
 | SLVT share | at most 28% of cells | 4.6% | flow run 7 |
-| core_clk flops behind regional gates | at least 85% | 98.9% (14,741 of 14,911) | flow run 7, scratch query |
+| core_clk flops behind regional gates | at least 85% | 98.9% (14,741 of 14,911) | flow run 7, `scripts/gated_share.tcl` |
 | Insertion delay and skew, core_clk and link_clk | at most 350 ps, 80 ps | not built | |
 | Gate enables against the gates' clock arrival | met at SS | not run | |
 | Signal layers | M1 to M7 | set in the flow, not routed | |
@@ -44,8 +44,8 @@ Open:
   before routing. Runs 5 to 7 spread from -10 to -62 ps on that stage, so it should get its own pipeline stage.
 - Clock trees and trunk, routing, IR drop, DRC, LVS, GDS and the hand-off views (abstract LEF, Liberty, SPEF) do not exist yet,
   so the full sign-off has not been run. The project's own scripts for scan flush, the four-state reset check, insertion delay,
-  skew, the trunk report and gate-enable timing are not written yet. The gated-flop share above was counted by a scratch query
-  on the placed database, not by a committed script.
+  skew, the trunk report and gate-enable timing are not written yet. The gated-flop share is measured by
+  `scripts/gated_share.tcl` in CI, which fails on a copy whose egress gate is bypassed (`make gated-share-fault`, 79.7%).
 - All twelve bench runs pass and the mutant check passes its bars, with two survivors in the credit-limit qualifier that
   change nothing visible in a simulation without delays (listed in `signoff/pending`).
 - One latency case is over the limit: an update whose last flit reaches the pins 2.5 ns after the grant of its edge took 19
@@ -59,7 +59,7 @@ Icarus Verilog, and rumur for the models, with the ASAP7 platform of OpenROAD-fl
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: sign-off of lock, design, bench and mutants; the flow through placement; early sign-off on the placed database; the floorplan check. `.ci/run` calls it |
+| `make ci` | the landing checks: sign-off of lock, design, bench and mutants; the flow through placement; early sign-off on the placed database; the floorplan check; the gated-flop share. `.ci/run` calls it (about 17 minutes) |
 | `make place` | synthesis, floorplan, power grid, scan, placement into `build/reconciler/` |
 | `make bench` | `signoff run signoff/reconciler.toml --only lock,design,bench,mutants` |
 | `make model` | both Murphi models (about 4 minutes, outside CI) |
