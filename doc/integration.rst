@@ -90,7 +90,11 @@ Each Liberty model is written by ``write_timing_model`` in an OpenROAD session o
 macro libraries, the SPEF and the func constraints, and with the clocks propagated. A model written with several corners
 loaded takes the slow corner's delays at the fast one, which is why each corner gets its own session. The inputs are
 given a plain 10 ps transition instead of the SDC's driving cell (BUFx4_ASAP7_75t_R), because the driving cell would
-otherwise be counted into every arc of the model. The chip's own driver is then timed in the chip's session.
+otherwise be counted into every arc of the model. A plain transition set after ``set_driving_cell`` does not replace
+it, so ``flow/views.tcl`` reads a copy of the func SDC without its ``set_driving_cell`` lines. Run 17's models were
+still written with the driving cell in force: on its database, the FF model without it has each arc 0.4 to 1.0 ps
+shorter (clock to output 145.7 ps for 146.6 on linkN_credit, 339.1 for 339.9 on the fabP outputs). The chip's own
+driver is then timed in the chip's session.
 
 The model holds only arcs at the boundary: setup and hold of every input against its clock pin, clock to output for
 every output, and the tree's latency on each clock pin (min_clock_tree_path and max_clock_tree_path). Every arc is
@@ -155,7 +159,8 @@ There is no model of the shift mode, which the chip times with the shift SDC.
      - 165.9
 
 The figures were read from the three models that run 17's ``make signoff`` wrote, at the 4 fF load of the constraints,
-taking the worse of rise and fall and the worst bit of each group.
+taking the worse of rise and fall and the worst bit of each group; ``runs/probes/liberty_table.py`` prints the same
+rows from a views folder.
 
 Constraints by mode
 -------------------

@@ -331,6 +331,22 @@ they must.
 Setup at SS, hold at SS in shift and the clock-pin slew are passing but short of run 12's. The new tree moves every
 flop's clock, and the ECO repairs setup only under 5 ps of slack. Hold buffers stayed within 3% of run 12's count.
 
+Where the clock-pin slew comes from (runs/probes/clock_pin_slew.tcl on run 17's 8_final.odb with its SPEF, TT, every
+``CLK`` pin): of 16,321 pins, 16,186 are under 20 ps and 30 are over 30 ps, all on two leaf nets, each driven by a
+BUFx12f whose own output slew is about 14.6 ps:
+
+.. code-block:: text
+
+   36.4 ps  clk_g_pair_gate_3_u_pair_gate_0_11_out   20 sinks, pins within 23.0 x 6.5 um
+   35.0 ps  clk_u_release_gate_0_47_out              21 sinks, pins within 13.8 x 13.5 um
+
+Both spans are small, so the slew comes from the routed wire's resistance to the far pins (the SPEF gives these nets
+about 1.98 kohm in all, against 1.68 to 1.88 kohm on neighbouring leaves of the same size), not from the leaf's size.
+The same probe shows the clock pins of the seven gates at 54.4 ps at TT: the BUFx12f root buffer drives the seven
+ICGx8DC pins and the ungated tap at 39.0 ps on its own output. Those are clock-gate pins, not register clock pins, so
+the 60 ps limit at register clock pins does not bind them, but they stand 5.6 ps from that figure. Root buffers from BUFx8
+to BUFx24 were compared in trial 14a (side trials above), and BUFx12f gave the earliest root output. Neither was changed for release 1.1.
+
 What was not run: a clean checkout of f7b6a6e through ``make signoff``, which release 1.1 needs. Runs 16 and 17 took
 their earlier stages from run 15's clean build, and the flow's stages repeat exactly at a fixed thread count, as runs
 11 to 13 showed for release 1.0, but that has not been shown for this commit.
