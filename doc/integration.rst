@@ -6,16 +6,16 @@ drives two fabric ports on its east edge, and has the time grant and the registe
 scan_clk enter at the south-west corner, next to the chip PLL. Pins, protocols, registers and reset behaviour are
 specified in Interface, and the floorplan and clock plan in Specification.
 
-The block is routed and passes the sign-off command. Flow run 17 ends its sign-off with
+The block is routed and passes the sign-off command. Release 1.1 is commit 019d063, and its own ``make signoff`` on a
+clean checkout with an empty build folder (flow run 18) ends its sign-off with
 
 .. code-block:: text
 
    SIGNOFF PASS reconciler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Hold in the shift mode at FF, the one miss of run 16, now passes with 8.0 ps to spare. The project's own checks then ran
-on run 17's final database, and every one of them passes:
+The project's own checks then ran on run 18's final database, and every one of them passes:
 
-.. list-table:: Own checks of flow run 17
+.. list-table:: Own checks of flow run 18
    :header-rows: 1
    :widths: 30 70
 
@@ -36,18 +36,16 @@ on run 17's final database, and every one of them passes:
    * - limit-crossing
      - pass for each of the 4 seeds
 
-The block as built in run 17 therefore meets its timing, clock and layout targets, with the open items of the README.
-This is not a release, because the release commit has not
-had its own ``make signoff`` on a clean checkout. The sign-off pending list keeps two entries, each with its reason: the
-three mutant survivors and a credit-limit write made just before a core reset.
+The block of release 1.1 therefore meets its timing, clock and layout targets, with the open items of the README. The
+sign-off pending list keeps two entries, each with its reason: the three mutant survivors and a credit-limit write made
+just before a core reset.
 
-Every measured figure below comes from flow run 17. Run 17 is ``make signoff`` at commit f7b6a6e, which adds a third
-ECO round, on the shift constraints, after the two func rounds. It ran in a copy of the build folder of run 16, so make
-redid the stages from that shift round on and took the earlier ones from run 16 and run 15. Run 16 was ``make signoff``
-at commit f66a71f in a copy of the build folder of run 15, and run 15 was ``make signoff`` on a clean checkout of commit
-24441e5 with the clock tree rebuilt for release 1.1 (run record "Clock tree for release 1.1", sections "Run 15: the new
-tree through sign-off" to "Run 17: a shift round in the ECO"). Each topic keeps its measured figures in one table whose title
-names the run, so a later run's figures replace them table by table.
+Run 18 gave every sign-off figure and every own-check figure of flow run 17, the run that first closed the new tree:
+run 17 was ``make signoff`` at commit f7b6a6e in a copy of earlier build folders (run record "Clock tree for release
+1.1", sections "Run 15: the new tree through sign-off" to "Run 18: release 1.1"). The two commits differ only in how
+the Liberty models are written (Views, below), so the models are run 18's and the other figures below name run 17,
+where they were first read, or both runs. Each topic keeps its measured figures in one table whose title names the run,
+so a later run's figures replace them table by table.
 
 Views
 -----
@@ -91,10 +89,9 @@ macro libraries, the SPEF and the func constraints, and with the clocks propagat
 loaded takes the slow corner's delays at the fast one, which is why each corner gets its own session. The inputs are
 given a plain 10 ps transition instead of the SDC's driving cell (BUFx4_ASAP7_75t_R), because the driving cell would
 otherwise be counted into every arc of the model. A plain transition set after ``set_driving_cell`` does not replace
-it, so ``flow/views.tcl`` reads a copy of the func SDC without its ``set_driving_cell`` lines. Run 17's models were
-still written with the driving cell in force: on its database, the FF model without it has each arc 0.4 to 1.0 ps
-shorter (clock to output 145.7 ps for 146.6 on linkN_credit, 339.1 for 339.9 on the fabP outputs). The chip's own
-driver is then timed in the chip's session.
+it, so ``flow/views.tcl`` reads a copy of the func SDC without its ``set_driving_cell`` lines (from run 18 on; run
+17's models were still written with the driving cell in force). The chip's own driver is then timed in the chip's
+session.
 
 The model holds only arcs at the boundary: setup and hold of every input against its clock pin, clock to output for
 every output, and the tree's latency on each clock pin (min_clock_tree_path and max_clock_tree_path). Every arc is
@@ -105,7 +102,7 @@ comes from a flop. The port arcs therefore do not rest on the macros' timing vie
 part, since the tree is loaded by the macros' clock pins, whose capacitance comes from the typical view at every corner.
 There is no model of the shift mode, which the chip times with the shift SDC.
 
-.. list-table:: Liberty models of flow run 17 (ps, worst bit of each group, outputs at 4 fF)
+.. list-table:: Liberty models of flow run 18 (ps, worst bit of each group, outputs at 4 fF)
    :header-rows: 1
    :widths: 28 12 18 14 14 14
 
@@ -118,49 +115,51 @@ There is no model of the shift mode, which the chip times with the shift SDC.
    * - linkN_flit, linkN_valid
      - link_clk
      - setup / hold
-     - 118.0 / -14.5
-     - 63.1 / 4.3
-     - 34.4 / 19.4
+     - 113.2 / -10.0
+     - 60.9 / 6.0
+     - 33.5 / 19.8
    * - linkN_credit
      - link_clk
      - clock to output
-     - 253.5
-     - 184.2
-     - 146.6
+     - 250.7
+     - 182.8
+     - 145.7
    * - fabP_data, fabP_domain, fabP_group, fabP_last, fabP_empty, fabP_valid
      - core_clk
      - clock to output
-     - 581.9
-     - 421.1
-     - 339.9
+     - 579.4
+     - 419.9
+     - 339.1
    * - fabP_ready
      - core_clk
      - setup / hold
-     - 149.2 / 161.9
-     - 93.5 / 141.4
-     - 62.1 / 134.3
+     - 147.7 / 166.7
+     - 93.4 / 143.4
+     - 63.0 / 135.0
    * - grant_time, grant_valid
      - core_clk
      - setup / hold
-     - 123.1 / 131.8
-     - 62.8 / 117.8
-     - 31.2 / 116.7
+     - 122.0 / 132.4
+     - 62.9 / 117.4
+     - 32.0 / 115.6
    * - cfg_req, cfg_write, cfg_addr, cfg_wdata
      - cfg_clk
      - setup / hold
-     - 117.1 / -46.0
-     - 65.2 / -19.5
-     - 40.0 / -1.3
+     - 116.1 / -45.2
+     - 65.0 / -19.6
+     - 40.6 / -2.3
    * - cfg_ack, cfg_rdata
      - cfg_clk
      - clock to output
-     - 298.5
-     - 211.6
-     - 165.9
+     - 295.8
+     - 210.3
+     - 165.0
 
-The figures were read from the three models that run 17's ``make signoff`` wrote, at the 4 fF load of the constraints,
-taking the worse of rise and fall and the worst bit of each group; ``runs/probes/liberty_table.py`` prints the same
-rows from a views folder.
+The figures were printed by ``runs/probes/liberty_table.py`` from the three models that run 18's ``make signoff`` wrote,
+at the 4 fF load of the constraints, taking the worse of rise and fall and the worst bit of each group. Run 18's models
+are the first written without the driving cell. Against run 17's models of the same routed block (runs 17 and 18 gave
+the same sign-off figures), clock to output is 0.8 to 2.8 ps shorter, and the input arcs move by up to 4.8 ps, setup
+mostly down and hold mostly up, the largest at SS.
 
 Constraints by mode
 -------------------

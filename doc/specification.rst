@@ -523,9 +523,9 @@ moved. The routed tree clocks that sink at 323.4 ps. The latest sinks of the pai
 later than their budgets because they are padded to within the skew goal of the latest line, and the latest sink of the
 block is a padded ingress sink at 327.5 ps. Skew is planned at 60 ps at most.
 
-After routing, in flow run 17, core_clk reached its sinks at 271.0 to 327.5 ps at SS (56.5 ps of skew), by 261.5 ps at
-TT (51.0 ps) and by 229.4 ps at FF (52.0 ps), and link_clk by 138.0 ps at SS (23.5 ps). The gates see their clock at 64
-to 70 ps at SS. The tree holds 1,454 clock cells.
+After routing, in flow run 17 and again in run 18 (release 1.1), core_clk reached its sinks at 271.0 to 327.5 ps at SS
+(56.5 ps of skew), by 261.5 ps at TT (51.0 ps) and by 229.4 ps at FF (52.0 ps), and link_clk by 138.0 ps at SS (23.5
+ps). The gates see their clock at 64 to 70 ps at SS. The tree holds 1,454 clock cells.
 
 The enable flops clock on the ungated tree, within the skew goal of the regions, and the gates at about 65 ps, so an
 enable path launches at the leaf latency and is captured at its gate up to about 250 ps earlier. The enable-timing check

@@ -3,7 +3,8 @@ Clock tree for release 1.1
 
 Release 1.0 (flow run 12, repeated by run 13) clocked its latest core_clk sink at 389.2 ps at SS against the
 specification's 350 ps. Run 14 is a set of tree trials on one placement of release 1.0, and run 15 is ``make signoff``
-on a clean checkout of the commit that came out of them. Figures are at SS with the 5% late derate.
+on a clean checkout of the commit that came out of them. Runs 16 and 17 added ECO rounds in copies of the build folder,
+and run 18 is the clean-checkout ``make signoff`` of release 1.1's commit. Figures are at SS with the 5% late derate.
 
 Where release 1.0 spent its time
 --------------------------------
@@ -347,6 +348,35 @@ ICGx8DC pins and the ungated tap at 39.0 ps on its own output. Those are clock-g
 the 60 ps limit at register clock pins does not bind them, but they stand 5.6 ps from that figure. Root buffers from BUFx8
 to BUFx24 were compared in trial 14a (side trials above), and BUFx12f gave the earliest root output. Neither was changed for release 1.1.
 
-What was not run: a clean checkout of f7b6a6e through ``make signoff``, which release 1.1 needs. Runs 16 and 17 took
-their earlier stages from run 15's clean build, and the flow's stages repeat exactly at a fixed thread count, as runs
-11 to 13 showed for release 1.0, but that has not been shown for this commit.
+Runs 16 and 17 took their earlier stages from run 15's clean build, so neither is a clean run of its commit; run 18
+below is.
+
+Run 18: release 1.1
+-------------------
+
+Run 18 is ``make signoff`` on a clean checkout of commit 019d063 with an empty build folder. That commit is f7b6a6e's
+flow with one change in the hand-off views: ``flow/views.tcl`` writes each timing model from a copy of the func SDC
+without its ``set_driving_cell`` lines, since a plain input transition set after them did not replace them. Every
+stage ran, on the same thread counts as run 15: 2 hours 33 minutes from 06:08 to 08:41, detailed routing 33.8 minutes
+and the three ECO rounds 18.4, 18.9 and 17.9 minutes. The log has no error line and make reported none.
+
+The stages repeated run 15's and then runs 16 and 17's: the tree stage's log is identical to run 15's, the repair
+after the tree mirrored one instance more in its detailed placement (41,281 against 41,280, HPWL 620,300.7 um against
+620,300.4), and from there the global and detailed routes ended as in run 15 (1,179,814 vias, 0 antenna violations)
+and the ECO rounds as in runs 15 to 17 (549, 13 and 14 hold buffers). Sign-off gave every figure of run 17 again,
+the only difference in report.json being the RTL simulation's run time:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 321 s
+   SIGNOFF PASS reconciler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.007792 hold_slack_ns=0.00802 power_mw=93.08 die_area_um2=47374 synth_cells=94365
+
+``signoff run --record`` wrote runs/signoff.csv with the same figures as run 17's, and the routed picture is
+byte for byte run 17's. The views were written, and every own check passed with run 17's figures: scan-flush (all
+eight chains), reset-xcheck (minimum, longest and repeated), limit-crossing (4 seeds), clock-report at SS, TT and FF
+(core_clk insertion 327.5 / 261.5 / 229.4 ps, skew 56.5 / 51.0 / 52.0 ps; link_clk 138.0 ps and 23.5 ps at SS),
+enable-timing, outline-check (51.1%, aspect 1.080, SLVT 5.0%) and gated-share-final (98.9%).
+
+Release 1.1 is declared at commit 019d063 on this run. The Liberty models of run 18 differ from run 17's by the
+driving cell alone (Integration notes, Views).

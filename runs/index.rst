@@ -219,5 +219,17 @@ after detailed routing, with hold at FF. Cells are placed standard cells without
      - 0 (SIGNOFF PASS)
      - `Clock tree for release 1.1 <clock_release11.rst>`_
 
+   * - 18
+     - 019d063, clean checkout (release 1.1)
+     - ``make signoff``: every stage, three ECO rounds, GDS, sign-off, views, own checks
+     - 102,395 routed
+     - 51.6% routed, core 205.31 x 221.67 um
+     - +7.8 / 0 (sign-off, func, SS)
+     - not read apart
+     - +8.0 ps at FF in func and shift
+     - 0
+     - 0 (SIGNOFF PASS)
+     - `Clock tree for release 1.1 <clock_release11.rst>`_
+
 The placed picture of run 7 is placed.png (macros hatched, cells blue), and the routed picture is routed.png, written by the
 flow's final stage (flow/layout_image.py) for the run that the README names.

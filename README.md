@@ -6,20 +6,17 @@ emulation runs are deterministic. It is one flat block, `reconciler`, in ASAP7, 
 and 18 SRAM macros (four lane FIFOs, four calendar banks, eight value banks, two egress staging buffers). Its function, floorplan
 and clocking are in `doc/specification.rst`, and what is seen at the pins and registers in `doc/interface.rst`.
 
-![Routed reconciler, run 17: M3 (blue) and M4 (pink) wiring, macros hatched](runs/routed.png)
+![Routed reconciler, run 18 (release 1.1): M3 (blue) and M4 (pink) wiring, macros hatched](runs/routed.png)
 
-Release 1.1 rebuilt the core_clk tree (Specification, Clocks and the trunk). On the block of flow run 17,
-`signoff run signoff/reconciler.toml` ends in **SIGNOFF PASS** (28 checks passed, both modes, every corner), and the
-project's own checks all pass, core_clk's insertion delay included: 327.5 ps at SS against the specification's 350 ps
-(389.2 ps in release 1.0). Run 17 is `make signoff` at commit f7b6a6e in a copy of run 16's build folder, so make redid
-the stages from the last ECO round on. Run 16 (commit f66a71f) ran in a copy of run 15's, and run 15 was `make signoff`
-on a clean checkout of commit 24441e5, which brought the new tree (records in `runs/clock_release11.rst`, sign-off
-figures of run 17 in `runs/signoff.csv`, which `signoff run --record` writes). Figures below come from run 17 unless a
-row names another run.
-
-**Release 1.1 is not declared yet.** Its commit needs its own `make signoff` on a clean checkout with an empty build
-folder, and that run (about 2 hours 45 minutes) has not been made for f7b6a6e or any later commit. **Release 1.0** stays
-commit c673189 (run 13, SIGNOFF PASS, insertion 389.2 ps at SS over the limit).
+**Release 1.1 is commit 019d063.** Its own `make signoff` on a clean checkout with an empty build folder (flow run 18, 2
+hours 33 minutes) ends `signoff run signoff/reconciler.toml` in **SIGNOFF PASS** (28 checks passed, both modes, every
+corner), and every one of the project's own checks passes, core_clk's insertion delay included: 327.5 ps at SS against
+the specification's 350 ps (389.2 ps in release 1.0). Release 1.1 rebuilt the core_clk tree (Specification, Clocks and
+the trunk) and writes the Liberty views without the inputs' driving cell. Run 18 gave every sign-off and own-check
+figure of flow run 17, which first closed the new tree in copies of earlier build folders (records in
+`runs/clock_release11.rst`; sign-off figures in `runs/signoff.csv`, which `signoff run --record` writes). Figures below
+come from run 18 at commit 019d063 unless a row names another run. Release 1.0 was commit c673189 (run 13, SIGNOFF PASS,
+insertion 389.2 ps at SS over the limit).
 
 ## Targets and results
 
@@ -27,27 +24,27 @@ commit c673189 (run 13, SIGNOFF PASS, insertion 389.2 ps at SS over the limit).
 |---|---|---|---|
 | Throughput | 2 updates per core cycle sustained | 2.000, and the lanes take the links' full 1.84 with no credit wait | sign-off bench, workload run |
 | Latency, last flit at the pins to the word at a fabric port | at most 18 core cycles | 16 | sign-off bench, latency run |
-| Cells | about 50,000 (estimate) | 94,365 synthesized, 102,395 placed and routed (sign-off's count); the planned size is corrected to about 94,000 in the specification (Cells and thresholds) | run 17 |
-| Setup at SS, func | closed | +7.8 ps (+205.0 ps at FF); run 12 had +11.3 ps | run 17, sign-off |
-| Hold, func | closed at SS and FF | +37.7 ps at SS, +8.0 ps at FF | run 17, sign-off |
-| Shift mode | closed | setup +5.22 ns at SS; hold +25.0 ps at SS (run 12: +38.4) and +8.0 ps at FF; output hold +97.9 ps at SS and +48.9 ps at FF | run 17, sign-off |
-| core_clk insertion, from the corner pin | at most 350 ps | 327.5 ps at SS, 261.5 at TT, 229.4 at FF (release 1.0: 389.2 ps at SS, a miss) | run 17, `make clock-report` |
-| core_clk skew | at most 80 ps | 56.5 ps at SS, 51.0 at TT, 52.0 at FF | run 17, `make clock-report` |
-| link_clk insertion and skew | at most 350 ps, 80 ps | 138.0 ps and 23.5 ps at SS | run 17, `make clock-report` |
-| Clock-pin slew (kit) | at most 60 ps at TT | 36.4 ps worst (run 12: 24.3) | run 17, sign-off clocks |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 0 pins over (worst slew 283.1 ps at SS, limit 320), every port buffered | run 17, sign-off electrical |
-| Gate enables against the gates' clock arrival | met at SS | met, at least 496.8 ps of slack (release gate) | run 17, `make enable-timing` |
-| core_clk flops behind regional gates | at least 85% | 98.9% (15,521 of 15,691) | run 17, `make gated-share-final` |
-| Utilization | 52% | 51.1% (51.6% by sign-off's count with taps) | run 17, `make outline-check` |
-| Outline | die at most 47,500 um2 | 47,374 um2 (die 209.63 x 225.99 um, core 205.31 x 221.67 um) | run 17, sign-off goals |
-| Aspect | 1.0 to 1.3 | 1.080 | run 17, `make outline-check` |
-| SLVT share | at most 28% of cells | 5.0% (5,121 of 102,395), every clock cell among them | run 17, `make outline-check` |
-| Signal layers | M1 to M7 | M2 to M7 routed, the clock tree's own nets on M6 and M7, none above M7 | run 17, sign-off routing |
-| Static IR drop | at most 3% per rail | 2.51% (17.6 mV) on VDD, 2.46% on VSS, at 93.1 mW on the workload run | run 17, sign-off ir and power |
-| DRC, LVS, routing | clean | pass | run 17, sign-off |
-| Scan chains | eight, flush through each | all eight pass (2,615 or 2,616 flops on each core chain, 485 on link_clk, 138 on cfg_clk) | run 17, `make scan-flush` |
-| Four-state reset | no control output unknown | passes at the minimum lengths from the unknown state, and at the longest and repeated resets | run 17, `make reset-xcheck` |
-| Credit-limit reload under the crossing model | credits never above the limit | passes 4 seeds (fails on the frozen RTL's link receiver) | run 17, `make limit-crossing` |
+| Cells | about 50,000 (estimate) | 94,365 synthesized, 102,395 placed and routed (sign-off's count); the planned size is corrected to about 94,000 in the specification (Cells and thresholds) | run 18 |
+| Setup at SS, func | closed | +7.8 ps (+205.0 ps at FF); run 12 had +11.3 ps | run 18, sign-off |
+| Hold, func | closed at SS and FF | +37.7 ps at SS, +8.0 ps at FF | run 18, sign-off |
+| Shift mode | closed | setup +5.22 ns at SS; hold +25.0 ps at SS (run 12: +38.4) and +8.0 ps at FF; output hold +97.9 ps at SS and +48.9 ps at FF | run 18, sign-off |
+| core_clk insertion, from the corner pin | at most 350 ps | 327.5 ps at SS, 261.5 at TT, 229.4 at FF (release 1.0: 389.2 ps at SS, a miss) | run 18, `make clock-report` |
+| core_clk skew | at most 80 ps | 56.5 ps at SS, 51.0 at TT, 52.0 at FF | run 18, `make clock-report` |
+| link_clk insertion and skew | at most 350 ps, 80 ps | 138.0 ps and 23.5 ps at SS | run 18, `make clock-report` |
+| Clock-pin slew (kit) | at most 60 ps at TT | 36.4 ps worst (run 12: 24.3) | run 18, sign-off clocks |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 0 pins over (worst slew 283.1 ps at SS, limit 320), every port buffered | run 18, sign-off electrical |
+| Gate enables against the gates' clock arrival | met at SS | met, at least 496.8 ps of slack (release gate) | run 18, `make enable-timing` |
+| core_clk flops behind regional gates | at least 85% | 98.9% (15,521 of 15,691) | run 18, `make gated-share-final` |
+| Utilization | 52% | 51.1% (51.6% by sign-off's count with taps) | run 18, `make outline-check` |
+| Outline | die at most 47,500 um2 | 47,374 um2 (die 209.63 x 225.99 um, core 205.31 x 221.67 um) | run 18, sign-off goals |
+| Aspect | 1.0 to 1.3 | 1.080 | run 18, `make outline-check` |
+| SLVT share | at most 28% of cells | 5.0% (5,121 of 102,395), every clock cell among them | run 18, `make outline-check` |
+| Signal layers | M1 to M7 | M2 to M7 routed, the clock tree's own nets on M6 and M7, none above M7 | run 18, sign-off routing |
+| Static IR drop | at most 3% per rail | 2.51% (17.6 mV) on VDD, 2.46% on VSS, at 93.1 mW on the workload run | run 18, sign-off ir and power |
+| DRC, LVS, routing | clean | pass | run 18, sign-off |
+| Scan chains | eight, flush through each | all eight pass (2,615 or 2,616 flops on each core chain, 485 on link_clk, 138 on cfg_clk) | run 18, `make scan-flush` |
+| Four-state reset | no control output unknown | passes at the minimum lengths from the unknown state, and at the longest and repeated resets | run 18, `make reset-xcheck` |
+| Credit-limit reload under the crossing model | credits never above the limit | passes 4 seeds (fails on the frozen RTL's link receiver) | run 18, `make limit-crossing` |
 
 ## Done and open
 
@@ -74,10 +71,13 @@ Open (the first two stand in `signoff/pending` with their figures):
   write before a core reset). Not fixed.
 - One latency case is over the limit: an update whose last flit reaches the pins 2.5 ns after the grant of its edge took
   20 cycles (bench latency run, seed 50). The specification counts the limit only from a grant that has settled.
-- Release 1.1 waits for the clean-checkout `make signoff` of its commit (above).
 - Three figures are passing but short of release 1.0's: setup at SS +7.8 ps (+11.3 in run 12), hold in shift at SS
   +25.0 ps (+38.4) and clock-pin slew 36.4 ps at TT (24.3). The new tree moves every flop's clock, and the ECO repairs
-  setup only under 5 ps of slack.
+  setup only under 5 ps of slack. The 30 register clock pins over 30 ps sit on two leaf nets of small span, slowed by
+  their routed wires' resistance (runs/probes/clock_pin_slew.tcl on run 17). The same probe puts the seven gates' own
+  clock pins at 54.4 ps at TT behind the root buffer: not register pins, so outside the 60 ps limit, but close to it.
+- The flow repeats at a fixed thread count only nearly: run 18's repair after the tree mirrored one instance more than
+  run 15's (41,281 against 41,280), though every later figure came out the same.
 - The wide-wire rule on the clock lines was tried on one line and routed clean, but the kit's extraction rules hold one
   width per layer, so no sign-off figure can show its gain, and the tree does without it (Design review, Clock tree for
   release 1.1, T5).
@@ -90,7 +90,7 @@ Verilator, Icarus Verilog, and rumur for the models, with the ASAP7 platform of 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks: sign-off of lock, design, bench, coverage and mutants; the flow through placement; early sign-off on the placed database; the floorplan check; the gated-flop share. `.ci/run` calls it (about 15 minutes) |
-| `make signoff` | every stage to GDS (about 2 hours 45 minutes: 34 minutes of detailed routing and three ECO rounds of about 20 minutes each on 8 threads, 22 GB at the peak), `signoff run signoff/reconciler.toml --record`, the hand-off views, then the own checks below. Fails on any miss |
+| `make signoff` | every stage to GDS (2 hours 33 minutes in run 18: 34 minutes of detailed routing and three ECO rounds of 18 to 19 minutes each on 8 threads, 22 GB at the peak), `signoff run signoff/reconciler.toml --record`, the hand-off views, then the own checks below. Fails on any miss |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage into `build/reconciler/`, each stage redone only when its inputs' content changes |
 | `make views` | abstract LEF, netlist, SPEF, SDC, GDS and a Liberty timing model at SS, TT and FF in `build/reconciler/views/` |
 | `make scan-flush`, `reset-xcheck`, `limit-crossing`, `clock-report`, `enable-timing`, `outline-check`, `gated-share-final` | the own checks of the final layout and RTL; each has a `-fault` target that shows it failing on a bad input |
