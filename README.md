@@ -18,6 +18,10 @@ figure of flow run 17, which first closed the new tree in copies of earlier buil
 come from run 18 at commit 019d063 unless a row names another run. Release 1.0 was commit c673189 (run 13, SIGNOFF PASS,
 insertion 389.2 ps at SS over the limit).
 
+Commit 995d146, after the release, places leaf clock buffers that would land on a macro at the macro's nearest side
+(two of them sat 9.4 and 9.7 um from their sinks and gave the 36.4 ps clock-pin slew) and raises the ECO's setup margin
+from 5 to 15 ps. Its own `make signoff` on a clean checkout (run 19) has not finished, so no figure here comes from it.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run |
