@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 BUILD := build/reconciler
 SIGNOFF_CONFIG := signoff/reconciler.toml
 
-.PHONY: all ci bench early floorplan-check model signoff own-checks gated-share-final lint clean
+.PHONY: all ci bench early floorplan-check model signoff release-check own-checks gated-share-final lint clean
 
 all: place
 
@@ -39,6 +39,11 @@ signoff: final
 	$(MAKE) views || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+# The sign-off command with the release bars, on the final database that make signoff built; its
+# reports go to a folder of their own, so that make signoff's stay.
+release-check: final
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff_release/reconciler
 
 own-checks: scan-flush reset-xcheck limit-crossing clock-report enable-timing outline-check gated-share-final
 

@@ -378,5 +378,16 @@ eight chains), reset-xcheck (minimum, longest and repeated), limit-crossing (4 s
 (core_clk insertion 327.5 / 261.5 / 229.4 ps, skew 56.5 / 51.0 / 52.0 ps; link_clk 138.0 ps and 23.5 ps at SS),
 enable-timing, outline-check (51.1%, aspect 1.080, SLVT 5.0%) and gated-share-final (98.9%).
 
+The sign-off command was then run once more on run 18's build with the release bars, ``signoff run
+signoff/reconciler.toml --release`` with an output folder of its own (the command that ``make release-check`` now
+runs), from 08:44 to 09:05. It judged the record as well, against runs/signoff.csv, and ended:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS reconciler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``release`` true in its report.json.
+
 Release 1.1 is declared at commit 019d063 on this run. The Liberty models of run 18 differ from run 17's by the
 driving cell alone (Integration notes, Views).

@@ -10,13 +10,14 @@ and clocking are in `doc/specification.rst`, and what is seen at the pins and re
 
 **Release 1.1 is commit 019d063.** Its own `make signoff` on a clean checkout with an empty build folder (flow run 18, 2
 hours 33 minutes) ends `signoff run signoff/reconciler.toml` in **SIGNOFF PASS** (28 checks passed, both modes, every
-corner), and every one of the project's own checks passes, core_clk's insertion delay included: 327.5 ps at SS against
-the specification's 350 ps (389.2 ps in release 1.0). Release 1.1 rebuilt the core_clk tree (Specification, Clocks and
-the trunk) and writes the Liberty views without the inputs' driving cell. Run 18 gave every sign-off and own-check
-figure of flow run 17, which first closed the new tree in copies of earlier build folders (records in
-`runs/clock_release11.rst`; sign-off figures in `runs/signoff.csv`, which `signoff run --record` writes). Figures below
-come from run 18 at commit 019d063 unless a row names another run. Release 1.0 was commit c673189 (run 13, SIGNOFF PASS,
-insertion 389.2 ps at SS over the limit).
+corner; with the release bars, `signoff run --release` on the same build also ends in SIGNOFF PASS, 29 checks), and
+every one of the project's own checks passes, core_clk's insertion delay included: 327.5 ps at SS against the
+specification's 350 ps (389.2 ps in release 1.0). Release 1.1 rebuilt the core_clk tree (Specification, Clocks and the
+trunk) and writes the Liberty views without the inputs' driving cell. Run 18 gave every sign-off and own-check figure of
+flow run 17, which first closed the new tree in copies of earlier build folders (records in `runs/clock_release11.rst`;
+sign-off figures in `runs/signoff.csv`, which `signoff run --record` writes). Figures below come from run 18 at commit
+019d063 unless a row names another run. Release 1.0 was commit c673189 (run 13, SIGNOFF PASS, insertion 389.2 ps at SS
+over the limit).
 
 Commit 995d146, after the release, places leaf clock buffers that would land on a macro at the macro's nearest side
 (two of them sat 9.4 and 9.7 um from their sinks and gave the 36.4 ps clock-pin slew) and raises the ECO's setup margin
@@ -97,6 +98,7 @@ Verilator, Icarus Verilog, and rumur for the models, with the ASAP7 platform of 
 | `make signoff` | every stage to GDS (2 hours 33 minutes in run 18: 34 minutes of detailed routing and three ECO rounds of 18 to 19 minutes each on 8 threads, 22 GB at the peak), `signoff run signoff/reconciler.toml --record`, the hand-off views, then the own checks below. Fails on any miss |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage into `build/reconciler/`, each stage redone only when its inputs' content changes |
 | `make views` | abstract LEF, netlist, SPEF, SDC, GDS and a Liberty timing model at SS, TT and FF in `build/reconciler/views/` |
+| `make release-check` | `signoff run signoff/reconciler.toml --release` on the database that `make signoff` built, into `build/signoff_release/` |
 | `make scan-flush`, `reset-xcheck`, `limit-crossing`, `clock-report`, `enable-timing`, `outline-check`, `gated-share-final` | the own checks of the final layout and RTL; each has a `-fault` target that shows it failing on a bad input |
 | `make bench` | `signoff run signoff/reconciler.toml --only lock,design,bench,mutants` |
 | `make model` | both Murphi models (about 4 minutes, outside CI) |
