@@ -55,13 +55,7 @@ proc move_loads {iterms net} {
 }
 
 # Macro boxes with their halo. A tree cell that would land on one moves to the macro's nearer west
-# or south side, which faces the root and so adds no length to the paths below it. A leaf buffer
-# moves to the nearest side instead, since its wires run to its sinks: moved west or south, two
-# leaves of release 1.1 sat 9.4 and 9.7 um outside their sinks' box, behind a macro's top or east
-# edge, and gave the block's worst register clock-pin slew (36.4 ps at TT in runs 17 and 18).
-set core_area [$block getCoreArea]
-set core_box [list [expr {[$core_area xMin] / double($dbu)}] [expr {[$core_area yMin] / double($dbu)}] \
-  [expr {[$core_area xMax] / double($dbu)}] [expr {[$core_area yMax] / double($dbu)}]]
+# or south side, which faces the root and so adds no length to the paths below it.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -71,41 +65,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The nearest point outside every macro box and inside the core, or an empty list if the moves do
-# not settle within eight passes.
-proc nearest_clear {x y} {
-  lassign $::core_box cx0 cy0 cx1 cy1
-  for {set pass 0} {$pass < 8} {incr pass} {
-    set moved 0
-    foreach box $::macro_boxes {
-      lassign $box x0 y0 x1 y1
-      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-        set sides {}
-        if {$x0 >= $cx0} { lappend sides [list [expr {$x - $x0}] $x0 $y] }
-        if {$x1 <= $cx1} { lappend sides [list [expr {$x1 - $x}] $x1 $y] }
-        if {$y0 >= $cy0} { lappend sides [list [expr {$y - $y0}] $x $y0] }
-        if {$y1 <= $cy1} { lappend sides [list [expr {$y1 - $y}] $x $y1] }
-        if {[llength $sides] == 0} {
-          return {}
-        }
-        lassign [lindex [lsort -real -index 0 $sides] 0] distance x y
-        set moved 1
-      }
-    }
-    if {!$moved} {
-      return [list $x $y]
-    }
-  }
-  return {}
-}
-
-proc clear_of_macros {x y {nearest 0}} {
-  if {$nearest} {
-    set point [nearest_clear $x $y]
-    if {[llength $point] == 2} {
-      return $point
-    }
-  }
+proc clear_of_macros {x y} {
   for {set pass 0} {$pass < 8} {incr pass} {
     set moved 0
     foreach box $::macro_boxes {
@@ -258,7 +218,7 @@ proc bisect_groups {points size diameter} {
 }
 
 # One buffer at the middle of each group, driving the group's items
-proc buffer_groups {groups master prefix {nearest 0}} {
+proc buffer_groups {groups master prefix} {
   set nodes {}
   set index 0
   foreach group $groups {
@@ -266,7 +226,7 @@ proc buffer_groups {groups master prefix {nearest 0}} {
     set y [expr {[sum [lmap point $group {lindex $point 1}]] / [llength $group]}]
     set name ${prefix}_$index
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-    place_at $inst {*}[clear_of_macros $x $y $nearest]
+    place_at $inst {*}[clear_of_macros $x $y]
     set output [odb::dbNet_create $::block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
@@ -299,7 +259,7 @@ proc build_region {sinks label} {
   # A macro clock pin loads as much as about fifty flops, so each gets a leaf buffer of its own at
   # the pin, where the legalizer finds it a site beside the pin edge.
   set groups [concat {*}[lmap group [strip_groups $points $sink_cluster_size] {split_wide $group $sink_cluster_diameter}]]
-  set nodes [buffer_groups $groups $leaf_buffer clk_${label}_0 1]
+  set nodes [buffer_groups $groups $leaf_buffer clk_${label}_0]
   set index [llength $nodes]
   foreach point $macro_points {
     lassign [lindex $point 0] x y iterm

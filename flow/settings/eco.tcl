@@ -5,9 +5,7 @@
 # second round repairs on a fresh extraction.
 set eco_enabled 1
 
-# Setup is repaired under 15 ps of slack: with 5 ps, runs 17 and 18 ended at +7.8 ps at SS on a path
-# the repair did not take, against +11.3 ps in release 1.0 (run 12).
-set eco_setup_margin 15
+set eco_setup_margin 5
 set eco_hold_margin 8
 set eco_slew_margin 10
 set eco_cap_margin 10
