@@ -391,3 +391,49 @@ with ``release`` true in its report.json.
 
 Release 1.1 is declared at commit 019d063 on this run. The Liberty models of run 18 differ from run 17's by the
 driving cell alone (Integration notes, Views).
+
+Run 19: leaf buffers beside macros, and a larger setup margin (stopped)
+-----------------------------------------------------------------------
+
+Cause of the clock-pin slew (runs/probes/clock_pin_slew.tcl, and a count of each clock net's driver distance from its
+sinks' box on run 18's database): three leaf buffers sat outside their sinks' box, by 17.1 um (a pair 0 leaf, 10
+sinks), 9.7 um (pair 3 leaf 11) and 9.4 um (release leaf 47), and the last two are the two nets of the worst register
+clock-pin slew. The tree script moves a cell that would land on a macro's halo to the macro's west or south side,
+which suits the lines and spines (their wires come from the root in the south-west) but not a leaf whose sinks lie
+along the macro's top or east edge: pair 3 leaf 11 was moved 16 um west of its sinks instead of 2.5 um north.
+
+Commit 995d146 moved leaf buffers to the macro's nearest side inside the core, and raised the ECO's setup margin from
+5 to 15 ps to recover release 1.0's setup slack. On run 18's placement, the tree stage then left no leaf more than
+1.1 um outside its sinks' box, with the tree report within 1.5 ps of run 18's in every region (latest 315.5 ps on
+placement parasitics in both).
+
+Run 19 is ``make signoff`` on a clean checkout of 995d146, started at 08:51. Placement was byte for byte run 18's
+(5_place.odb). Global routing read setup +22.6 ps at SS and hold +10.2 ps at FF (run 18: +21.7 and +10.1), and
+detailed routing ended in 35.5 minutes with 0 antenna violations. On the routed database, with the extraction that the
+first ECO round made, the probe read the clock-pin slew at TT:
+
+.. code-block:: text
+
+                                        run 18    run 19   (7_2_route.odb, ECO round 1's extraction, TT)
+   worst register clock pin (ps)          36.4      22.5
+   register clock pins over 25 ps           41         0
+   gate clock pins behind the root (ps)   54.4      53.1
+
+so the leaf move brings the register clock-pin slew under run 12's 24.3 ps, before any ECO. The first ECO round then
+read setup -13.5 ps at SS and hold -12.3 ps at FF (total -826.6 ps; run 18: -19.0 ps, and -10.1 ps with total -387.2
+ps), repaired 69 setup endpoints under the 15 ps margin (14 in run 18) and 553 hold endpoints with 781 hold buffers
+(549), and its detailed route stopped after about a minute:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_release.u_ring.ring\[205\]$_SDFF_PP0_/SE does not have access point
+   make: *** [flow.mk:114: build/reconciler/7_3_eco.odb] Error 1
+
+The pin is on a scan-enable net that the round had not touched. make stopped at 10:21 and nothing after the first ECO
+round ran, so run 19 has no sign-off result. Commit d5fa271 backs 995d146 out, so that the flow on main is release
+1.1's again.
+
+A retry was then tried by hand in run 19's build, with eco.tcl changed in that checkout only (not committed): the
+router's output is captured, and on DRT-1231 the named pins' nets lose their wires, get guides again by an
+incremental global route, and the route runs again, at most three times. The first attempt failed as above, the retry
+took net6230 (the SE pin's net) off and routed again from 10:35; its result is below.

@@ -231,5 +231,17 @@ after detailed routing, with hold at FF. Cells are placed standard cells without
      - 0 (SIGNOFF PASS)
      - `Clock tree for release 1.1 <clock_release11.rst>`_
 
+   * - 19
+     - 995d146, clean checkout (backed out by d5fa271)
+     - ``make signoff``: stopped in the first ECO round's detailed route (DRT-1231)
+     - not counted
+     - not read
+     - -13.5 / -86.4 (extracted, before the ECO)
+     - not read apart
+     - -12.3 ps at FF before the ECO
+     - 0 at global route
+     - 0 after detailed routing; none after the stop
+     - `Clock tree for release 1.1 <clock_release11.rst>`_
+
 The placed picture of run 7 is placed.png (macros hatched, cells blue), and the routed picture is routed.png, written by the
 flow's final stage (flow/layout_image.py) for the run that the README names.

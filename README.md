@@ -19,9 +19,11 @@ sign-off figures in `runs/signoff.csv`, which `signoff run --record` writes). Fi
 019d063 unless a row names another run. Release 1.0 was commit c673189 (run 13, SIGNOFF PASS, insertion 389.2 ps at SS
 over the limit).
 
-Commit 995d146, after the release, places leaf clock buffers that would land on a macro at the macro's nearest side
-(two of them sat 9.4 and 9.7 um from their sinks and gave the 36.4 ps clock-pin slew) and raises the ECO's setup margin
-from 5 to 15 ps. Its own `make signoff` on a clean checkout (run 19) has not finished, so no figure here comes from it.
+After the release, commit 995d146 placed leaf clock buffers that would land on a macro at the macro's nearest side and
+raised the ECO's setup margin from 5 to 15 ps. Its clean-checkout `make signoff` (run 19) routed with the worst register
+clock-pin slew at 22.5 ps at TT (36.4 in run 18 at the same stage), but its first ECO round stopped in detailed routing
+with DRT-1231 (a pin without an access point), so it has no sign-off result, and commit d5fa271 backs the change out:
+the flow on main is release 1.1's (records in `runs/clock_release11.rst`, Run 19).
 
 ## Targets and results
 
@@ -78,8 +80,10 @@ Open (the first two stand in `signoff/pending` with their figures):
   20 cycles (bench latency run, seed 50). The specification counts the limit only from a grant that has settled.
 - Three figures are passing but short of release 1.0's: setup at SS +7.8 ps (+11.3 in run 12), hold in shift at SS
   +25.0 ps (+38.4) and clock-pin slew 36.4 ps at TT (24.3). The new tree moves every flop's clock, and the ECO repairs
-  setup only under 5 ps of slack. The 30 register clock pins over 30 ps sit on two leaf nets of small span, slowed by
-  their routed wires' resistance (runs/probes/clock_pin_slew.tcl on run 17). The same probe puts the seven gates' own
+  setup only under 5 ps of slack. The 30 register clock pins over 30 ps sit on two leaf nets whose buffers the tree
+  script moved 9.4 and 9.7 um west of their sinks, off a macro's halo (runs/probes/clock_pin_slew.tcl on run 17). Moving
+  leaves to the macro's nearest side brought the worst pin to 22.5 ps in run 19, which then stopped in its first ECO
+  round (above); that fix waits for an ECO route that survives DRT-1231. The same probe puts the seven gates' own
   clock pins at 54.4 ps at TT behind the root buffer: not register pins, so outside the 60 ps limit, but close to it.
 - The flow repeats at a fixed thread count only nearly: run 18's repair after the tree mirrored one instance more than
   run 15's (41,281 against 41,280), though every later figure came out the same.
