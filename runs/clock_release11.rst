@@ -433,7 +433,17 @@ The pin is on a scan-enable net that the round had not touched. make stopped at 
 round ran, so run 19 has no sign-off result. Commit d5fa271 backs 995d146 out, so that the flow on main is release
 1.1's again.
 
-A retry was then tried by hand in run 19's build, with eco.tcl changed in that checkout only (not committed): the
-router's output is captured, and on DRT-1231 the named pins' nets lose their wires, get guides again by an
-incremental global route, and the route runs again, at most three times. The first attempt failed as above, the retry
-took net6230 (the SE pin's net) off and routed again from 10:35; its result is below.
+A retry was then tried by hand in run 19's build, with eco.tcl changed in that checkout only
+(runs/probes/eco_route_retry.patch, not in the flow): the router's output is captured, and on DRT-1231 the named pins'
+nets lose their wires, get guides again by an incremental global route, and the route runs again, at most three times.
+The first attempt failed as above, the retry took net6230 (the SE pin's net) off and routed again from 10:35. It started
+from 35,258 violations after its first iteration (1,610 in run 18's first round), came to 5,203, 79, 8, 8 and 0, and
+ended with 0 violations after 33.9 minutes (peak 22.3 GB), where run 18's first round routed in about 8. The round wrote
+7_3_eco_1.odb at 11:13. The second and shift rounds, sign-off and the own checks were not run, so the retry's routed
+result has no timing or sign-off figure.
+
+So the leaf move works through routing and the retry gets a DRT-1231 round routed, though slowly; from the violation
+counts, the failed attempt appears to leave much of the block to mend. Not landed: both want a clean-checkout ``make
+signoff`` of their own, about 3 hours with such a retry, which did not fit in this session. The closing notes of the
+sign-off command, on the same failure, report that destroying every wire and keeping the guides routed in 20 minutes;
+that was not tried here.

@@ -78,13 +78,14 @@ Open (the first two stand in `signoff/pending` with their figures):
   write before a core reset). Not fixed.
 - One latency case is over the limit: an update whose last flit reaches the pins 2.5 ns after the grant of its edge took
   20 cycles (bench latency run, seed 50). The specification counts the limit only from a grant that has settled.
-- Three figures are passing but short of release 1.0's: setup at SS +7.8 ps (+11.3 in run 12), hold in shift at SS
-  +25.0 ps (+38.4) and clock-pin slew 36.4 ps at TT (24.3). The new tree moves every flop's clock, and the ECO repairs
-  setup only under 5 ps of slack. The 30 register clock pins over 30 ps sit on two leaf nets whose buffers the tree
-  script moved 9.4 and 9.7 um west of their sinks, off a macro's halo (runs/probes/clock_pin_slew.tcl on run 17). Moving
-  leaves to the macro's nearest side brought the worst pin to 22.5 ps in run 19, which then stopped in its first ECO
-  round (above); that fix waits for an ECO route that survives DRT-1231. The same probe puts the seven gates' own
-  clock pins at 54.4 ps at TT behind the root buffer: not register pins, so outside the 60 ps limit, but close to it.
+- Three figures are passing but short of release 1.0's: setup at SS +7.8 ps (+11.3 in run 12), hold in shift at SS +25.0
+  ps (+38.4) and clock-pin slew 36.4 ps at TT (24.3). The new tree moves every flop's clock, and the ECO repairs setup
+  only under 5 ps of slack. The 30 register clock pins over 30 ps sit on two leaf nets whose buffers the tree script
+  moved 9.4 and 9.7 um west of their sinks, off a macro's halo (runs/probes/clock_pin_slew.tcl on run 17). Moving leaves
+  to the macro's nearest side brought the worst pin to 22.5 ps in run 19, which then stopped in its first ECO round
+  (above); a retry by hand (the pin's net rerouted) got that round routed in 33.9 minutes, but no full run of the fix
+  with the retry has been made. The same probe puts the seven gates' own clock pins at 54.4 ps at TT behind the root
+  buffer: not register pins, so outside the 60 ps limit, but close to it.
 - The flow repeats at a fixed thread count only nearly: run 18's repair after the tree mirrored one instance more than
   run 15's (41,281 against 41,280), though every later figure came out the same.
 - The wide-wire rule on the clock lines was tried on one line and routed clean, but the kit's extraction rules hold one
