@@ -11,6 +11,7 @@ SIGNOFF_CONFIG := signoff/reconciler.toml
 all: place
 
 include flow.mk
+include eco.mk
 include checks.mk
 include layout_checks.mk
 -include model/model.mk

@@ -44,19 +44,57 @@ reset-xcheck-fault:
 
 # Credit-limit reload under the crossing model, and the same test failing on the link receiver of
 # the frozen RTL (commit 8164c59), which reloaded the held limit after a core reset
-.PHONY: limit-crossing limit-crossing-fault
-limit-crossing:
-	bash tests/cases/limit_crossing.sh $(CHECK_WORK)/limit_crossing 1 2 3 4
+.PHONY: limit-crossing limit-crossing-fault limit-crossing-release11
+# On the patched RTL and bench of release 1.2: 4,800 limit reloads over 8 seeds, and the reset steps
+limit-crossing: eco-source
+	RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH)" \
+	  bash tests/cases/limit_crossing.sh $(CHECK_WORK)/limit_crossing 1 2 3 4 5 6 7 8
+
+# Release 1.1's RTL under the patched bench: the reset steps must find the mixed loads
+limit-crossing-release11: eco-source
+	@status=0; \
+	RTL_FILES="$(XCHECK_RTL)" BENCH_FILES="$(ECO_BENCH)" \
+	  bash tests/cases/limit_crossing.sh $(CHECK_WORK)/limit_crossing_release11 1 2 3 4 \
+	  > $(CHECK_WORK)/limit_crossing_release11.log 2>&1 || status=$$?; \
+	cat $(CHECK_WORK)/limit_crossing_release11.log; \
+	if [ $$status -ne 0 ] && grep -Eq '^core_reset +2 .*FAIL$$' $(CHECK_WORK)/limit_crossing_release11.log; then \
+	  echo "limit-crossing-release11: release 1.1 fails the reset steps, as it must"; \
+	else \
+	  echo "limit-crossing-release11: release 1.1 did not fail the reset steps"; exit 1; \
+	fi
 
 limit-crossing-fault:
 	@mkdir -p $(CHECK_WORK)/limit_crossing_fault
 	git show 8164c59:rtl/link_receiver.sv > $(CHECK_WORK)/limit_crossing_fault/link_receiver.sv
 	@status=0; \
 	RTL_FILES="$(subst rtl/link_receiver.sv,$(CHECK_WORK)/limit_crossing_fault/link_receiver.sv,$(XCHECK_RTL))" \
-	  bash tests/cases/limit_crossing.sh $(CHECK_WORK)/limit_crossing_fault 1 2 3 4 > $(CHECK_WORK)/limit_crossing_fault.log 2>&1 || status=$$?; \
+	  BENCH_FILES="$(ECO_BENCH)" bash tests/cases/limit_crossing.sh $(CHECK_WORK)/limit_crossing_fault 1 2 3 4 > $(CHECK_WORK)/limit_crossing_fault.log 2>&1 || status=$$?; \
 	cat $(CHECK_WORK)/limit_crossing_fault.log; \
 	if [ $$status -ne 0 ] && grep -q 'more than the limit' $(CHECK_WORK)/limit_crossing_fault.log; then \
 	  echo "limit-crossing-fault: the test fails on the old reload, as it must"; \
 	else \
 	  echo "limit-crossing-fault: the test did not fail on the old reload"; exit 1; \
+	fi
+
+# Latency against the grant's offset before the value flit, on the patched bench of release 1.2
+.PHONY: latency-grant
+latency-grant: eco-source
+	RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH)" bash tests/cases/latency_grant.sh $(CHECK_WORK)/latency_grant
+
+# Sign-off's mutant toggle_seen stuck at 1 survives its zero-delay bench; the crossing model must catch it.
+.PHONY: limit-crossing-toggle-mutant
+limit-crossing-toggle-mutant: eco-source
+	@mkdir -p $(CHECK_WORK)/toggle_mutant
+	sed 's/toggle_seen <= toggle_sample;/toggle_seen <= 1'"'"'b1;/' $(ECO_SRC)/rtl/link_receiver.sv \
+	  > $(CHECK_WORK)/toggle_mutant/link_receiver.sv
+	! cmp -s $(ECO_SRC)/rtl/link_receiver.sv $(CHECK_WORK)/toggle_mutant/link_receiver.sv
+	@status=0; \
+	RTL_FILES="$(subst $(ECO_SRC)/rtl/link_receiver.sv,$(CHECK_WORK)/toggle_mutant/link_receiver.sv,$(ECO_RTL))" \
+	  BENCH_FILES="$(ECO_BENCH)" bash tests/cases/limit_crossing.sh $(CHECK_WORK)/toggle_mutant/run 1 2 3 4 \
+	  > $(CHECK_WORK)/toggle_mutant.log 2>&1 || status=$$?; \
+	tail -n 20 $(CHECK_WORK)/toggle_mutant.log; \
+	if [ $$status -ne 0 ] && grep -q 'FAIL' $(CHECK_WORK)/toggle_mutant.log; then \
+	  echo "limit-crossing-toggle-mutant: the crossing model fails on toggle_seen stuck at 1, so it kills the mutant"; \
+	else \
+	  echo "limit-crossing-toggle-mutant: the crossing model did not fail on toggle_seen stuck at 1"; exit 1; \
 	fi

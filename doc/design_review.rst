@@ -172,12 +172,13 @@ with ``make model``. A row whose test fails or does not exist yet is not covered
      - Found with the crossing model above. A CREDIT_LIMIT write performed one to four core cycles before a core reset
        takes effect changes the held copy twice in quick succession, first to the new value and then to 64 by the reset.
        The link side's load for the first change can land while the second one is in flight, and before the link side
-       sees the reset, so a sender that holds all its credits can briefly see a limit above 64.
+       sees the reset, so it can take a word made of bits of both.
      - medium
-     - Open. The reset of the held copy and its toggle must wait until the link side has loaded the previous change,
-       for example through a core reset delayed by five cycles on the ungated clock for those flops alone.
-     - Not covered. The crossing model reached the window twice in 480 trials after the fix (19 to 64 seen as 1, 22 to
-       64 seen as 0), both times with a mix below 64, so no credit was issued.
+     - Fixed in release 1.2 by an ECO (Credit limit fix for release 1.2 below). The copy changes at most once in seven
+       core cycles, and the core reset reaches it six cycles late.
+     - The crossing model reached the window twice in 480 trials on release 1.1, both times below 64. Over 12,000
+       trials the same model later gave 115 mixed loads, some above 64 (63 to 64 loaded as 91 and 97), and a sender
+       holding 65 credits. See the section below for the tests of the fix.
 
 Clock tree redesign
 -------------------
@@ -321,10 +322,93 @@ The probes behind T5 also found a fault of the flow itself. Global routing read 
 it found no clock nets (GRT-0019 reported 0), and the clock layer range of M4 to M7 had no effect: the clock nets of
 releases up to 1.0 were routed on M2 to M7 like signals. The global routing stage now reads the constraints first.
 
+Credit limit fix for release 1.2
+--------------------------------
+
+Before the ECO's patch was written, the requirements, the specification's crossing and reset sections and the planned
+fix went to a reviewer with no part in it, who tried to break the plan with concrete timelines and simulated the plan
+coded into a copy of the ingress. Its findings and what followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 7 28 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - L1
+     - A CREDIT_LIMIT write performed while the core sees a link reset is held back until seven cycles after the link
+       reset ends, so the reload at the end of the link reset takes the old limit, and the new one is in use about
+       22 ns (17.4 link cycles) after link_rst_n rises. With a long link reset that is more than 40 link cycles after
+       cfg_ack. Lowering the limit from 64 to 4 inside such a reset gave "sender holds 5 credits, more than the limit
+       4" against the old bound.
+     - medium
+     - Interface (Links, Credits) now gives the bound as 40 link cycles after cfg_ack or 20 link cycles after
+       link_rst_n rises, whichever is later, and the row for a register access during a link reset points to it. The
+       RTL alternative, holding the flush acknowledge until the copy has been loaded, would lengthen the first-credit
+       bound and touch the lanes.
+     - The credits run lowers each link's limit from 64 to 4, 9, 2 and 6 inside a link reset that ends about 75 link
+       cycles after cfg_ack, with the bench's credit cap on the new bound. It passes on the patched RTL, and fails with
+       the cap's bound cut to 10 link cycles (3 errors) or set to release 1.1's 40 cycles after cfg_ack (5 errors).
+   * - L2
+     - The counter stops while the ingress gate is closed, so a write into an idle region is copied 7 or 8 core cycles
+       after it is performed, not 1. The bound still holds.
+     - low
+     - Kept. The specification gives 1 to 8 cycles.
+     - The reset steps of ``make limit-crossing`` run with the region's gate as designed and held open, and pass both
+       ways.
+   * - L3
+     - The existing limit reload test runs with the ingress idle, so by L2 it never reaches the tightest case, a copy
+       in the cycle before the reset is seen, seven cycles ahead of the reset's own change.
+     - medium
+     - A directed sweep with the region's clock running was added.
+     - ``make limit-crossing``: the tightest case came up 224 times with the gate as designed and 192 times with it
+       held open over 8 seeds, the closest two changes of the copy were 8.232 ns (7 cycles) apart, and no load was mixed.
+       On release 1.1 every run fails, with 51 to 216 changes closer than 7 cycles.
+   * - L4
+     - If the reset's own change of the copy did not reload the counter, the seven-cycle rule would depend on the reset
+       length: a 3-cycle core reset, or a scan state with no reset after it, could let a pending write follow the reset
+       change three cycles later.
+     - low
+     - The counter is also loaded while the delayed reset is high, so the rule holds for any reset length and any
+       scan state. The copy after a reset moves to about 13 cycles after its end.
+     - A core reset of 3 internal cycles, below the minimum, in ``make limit-crossing``: no two changes of the copy
+       closer than 7 cycles in 16 runs (release 1.1: about 200 a run). In the same short reset inside a link reset, the
+       reset's change of the copy can still meet the reload after the link reset, once the link side's own core reset
+       override has ended, and 28 to 45 loads a run took a value the copy never held (19 to 64 loaded as 82). The case
+       lies outside the minimum lengths of Interface (Resets), so the run counts these loads and does not fail on them.
+   * - L5
+     - The records understated release 1.1's fault: the mixes also go above 64 and give a sender 65 credits.
+     - low
+     - The row above and the sign-off open list were corrected.
+     - Crossing model, 200 seeds of 60 trials on release 1.1: 23 seeds fail, 115 mixed loads.
+   * - L6
+     - The load window is 6.65 ns once the clock latency between the trees is counted, not 6.3 ns, and the crossing
+       list's reason still named a reload after a core reset, which release 1.1 had removed.
+     - low
+     - The specification gives 6.65 ns and 1.58 ns of margin, and the crossing list's reason was corrected.
+     - None (text).
+   * - L7
+     - The nine new flops need scan stitching.
+     - low
+     - The ECO stitches each into the chain of its clock leaf.
+     - ``make eco-scan-flush`` on the ECO's netlist.
+
+The reviewer found these cases safe: a write performed up to eight core cycles before the core reset, a write in the
+first cycle after it, the register port's own reset, a link reset with no write pending, core and link resets in either
+order, back-to-back writes to two lanes, every reset at its minimum length, scan shift followed by a core reset,
+power-up, the ingress gate closing with a change pending, and skew on the copy's bits. No minimum reset length changes.
+Scan shift, power-up and skew were reasoned, not simulated. The coverage exclusion of the link receiver's clamps stays
+true: the copy takes only the register's stored value (1 to 64) or 64.
+
 Mutant survivors
 ----------------
 
-Three mutants of sign-off's draw survive the testbench. Each row gives the reason no port-level test can see it.
+Three mutants of sign-off's draw survive the testbench, on release 1.1's RTL and again on release 1.2's patched RTL with
+its patched bench (sign-off's mutant run on the ECO's configuration). The new limit tests kill none of them in that run.
+Each row gives the reason no port-level test can see it, and the test outside sign-off's bench that catches it, if any.
 
 .. list-table::
    :header-rows: 1
@@ -340,10 +424,14 @@ Three mutants of sign-off's draw survive the testbench. Each row gives the reaso
        link cycles and a raised one at once, so neither is visible at the ports. Seeing it needs the limit word to arrive
        after its toggle, which zero-delay simulation cannot produce, and two changes inside one synchronizer window
        cannot come from the register port, whose writes are at least 40 ns apart.
-     - The crossing model of ``make limit-crossing`` gives the synchronizer a random extra cycle. It is not part of
-       sign-off's mutant run, since that bench may not reach into the design.
-   * - ingress.sv line 127, one bit of the limit compare
-     - The compare feeds only the ingress region's gate wake term. The held copy and its toggle use their own compare,
+     - ``make limit-crossing-toggle-mutant`` runs the crossing model on the patched RTL with toggle_seen stuck at 1,
+       and it fails (mixed loads at the reset steps' offsets 0 to 3, senders holding 65 to 67 credits). It is not part
+       of sign-off's mutant run, since that bench may not reach into the design.
+   * - ingress.sv line 127 (line 146 in release 1.2), one bit of the limit compare
+     - In release 1.2 the compare also reloads the copy's counter, so with the bit stuck the counter reloads whenever
+       it reaches 0 and a new copy waits for the next seventh cycle. That moves a copy by up to six cycles inside the
+       1 to 8 cycles that the specification gives, which no port can see. Otherwise the compare feeds only the ingress
+       region's gate wake term. The held copy and its toggle use their own compare,
        and while run is set the region stays clocked anyway. With run clear and the region idle, a write that changes
        only that bit would need a credit more than 40 link cycles later against the old limit, but that credit needs a
        flit on the link, and the flit's arrival wakes the region first. This is reasoned, not shown by a run.

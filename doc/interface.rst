@@ -279,8 +279,10 @@ after a core reset every credit that the sender lacks comes back. The link side 
 so a credit follows its entry by a few cycles. A flit sent without a credit breaks the protocol, and its outcome is not
 defined.
 
-A new CREDIT_LIMIT[N] is in use on the link side at most 40 link_clk cycles after the cfg_ack of its write. Until then
-credits are issued against the old limit or the new one, and the sender never holds more than the larger of the two.
+A new CREDIT_LIMIT[N] is in use on the link side at most 40 link_clk cycles after the cfg_ack of its write, or at most
+20 link_clk cycles after link_rst_n rises when the write is performed during a link reset, whichever is later. Until
+then credits are issued against the old limit or the new one, and the sender never holds more than the larger of the
+two. The link side never holds any other value (Resets, A credit limit write and a reset).
 Credits already held are never taken back, so after the limit is lowered the sender uses up its extra credits before it
 gets another one.
 
@@ -544,6 +546,35 @@ in progress when cfg_rst_n falls is never acknowledged, and it may or may not ha
 still high when the reset ends belongs to that access, so it must fall before a new request is taken. A request raised
 after cfg_rst_n rises is performed once, when the reset has ended. The registers keep their values.
 
+**A credit limit write and a reset.** The link side holds 1 during a link reset, 64 while it sees a core reset, and
+otherwise a value that CREDIT_LIMIT[N] has held: never a word made of some bits of one value and some of another. A
+write is performed in the core cycle in which the register loads, and k counts the core cycles from then to the first
+cycle in which the core sees its reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Limit on the link side
+   * - Write performed k = 0 to 8 core cycles before a core reset
+     - The old value, then the written value if the copy took it before the reset was seen, then 64 from the reset on.
+       After the reset CREDIT_LIMIT reads 64, and the write is performed again only if its request is still high.
+   * - Write whose cfg_ack rose before the core reset
+     - The written value, then 64. The link side has loaded the write before its cfg_ack rises.
+   * - Write performed in the first core cycle after a core reset ends
+     - 64, then the written value, in use at most 40 link_clk cycles after the write's cfg_ack.
+   * - Register port reset during the write
+     - The old value or the written value, since the write may or may not have been performed (Register port reset
+       alone).
+   * - Write performed during a link reset
+     - 1 during the link reset, then the old value, then the written value at most 20 link_clk cycles after link_rst_n
+       rises.
+   * - Core reset during a link reset, or the reverse
+     - 1 during the link reset and 64 while the core reset is seen, then 64 until a later write.
+
+In every case no sender holds more credits than the larger of the old and the written limit, or 64 after a core reset.
+
 **Minimum lengths.** Each reset pin must stay low long enough for every crossing it must clear. We count a level change as
 seen by a two-flop synchronizer at most three destination cycles later, and a level as seen for certain when it lasts two
 destination cycles. The pin's own synchronizer can shorten the internal reset by up to two cycles of its clock, which is
@@ -607,7 +638,8 @@ Requests that meet
        read returns the value after the reset when it is performed after it. A request raised after the reset is
        performed normally.
    * - A register access during a link reset
-     - Not affected.
+     - Performed as usual. A CREDIT_LIMIT write takes effect on the link side as in Resets (A credit limit write and a
+       reset).
    * - A register access during a register port reset
      - As under register port reset above.
    * - A write to a register held while running, while CONTROL.run is 1 (calendar, periods, edges, start time, length)

@@ -76,9 +76,24 @@ credits after a link reset, one credit per freed entry, the response to a limit 
 credit after a core reset. The credit limit crosses to link_clk as a qualified value. The core side holds a copy of each
 link's limit and flips a toggle when the copy takes a new value, and the link side loads the copy once the toggle, through
 one sync_cell, has moved, and also in the cycle after a link reset. The value is 1 during a link reset and 64, the
-reset value of CREDIT_LIMIT, while the synchronized core reset is high. A core reset therefore never loads the copy,
-because a write still requested when the reset ends is performed again at once and changes the copy about four core
-cycles later, which a load at the end of the reset could catch with some bits old and some new. After a link reset the receiver starts issuing credits only once it has
+reset value of CREDIT_LIMIT, while the synchronized core reset is high. A core reset never loads the copy on the link
+side, because the copy is still changing around the end of the reset.
+
+Since release 1.2 the copy changes at most once in any seven core cycles (8.2 ns), so every word that the link side loads
+has been still for its whole load window. That window is 6.65 ns from a change of the copy: up to 1.176 ns for the bits
+and the toggle to arrive (the crossing's maximum delay), three link cycles for the toggle's synchronizer with one cycle
+lost to metastability, the load edge, and about 0.35 ns of clock latency between the two trees. The rule leaves 1.58 ns
+of margin. Three things in the ingress enforce it. A counter is loaded with 6 at each change of the copy and while the
+core reset, its delayed copy or the link reset as seen in core_clk is high, and the copy changes only at 0. The core
+reset reaches the copy through six flops of delay, so the last copy taken before a reset stays still until the link side
+has loaded it, and the reset then writes 64 and clears the toggle while the link side is still forced to 64. No copy is
+taken while the core reset is high. A write is therefore copied 1 to 8 core cycles after it is performed (the counter
+stops with the region's clock gate), and 13 to 15 cycles after a core reset ends. The outcomes at the pins are in
+Interface (Resets, A credit limit write and a reset). Release 1.1 copied the limit one cycle after each change and reset
+the copy at once, so a write performed one to four core cycles before a core reset could be loaded with some bits of
+the new value and some of 64 (Design review, Limit write before a core reset).
+
+After a link reset the receiver starts issuing credits only once it has
 seen the core's flush acknowledge high and then low. That flop is high during a core reset and during the flush, and it
 crosses to link_clk through a sync_cell. While the synchronized core reset is high, and after it until the next flit is a
 header, the receiver discards flits. The FIFO's write pointer crosses into core_clk through two flops per bit on the
@@ -295,8 +310,57 @@ cycles (2.4 ns) inside the limit. The margin covers a cycle lost to a read that 
 conflict. The figure assumes that the release is already in the update's instant. When the grant that lets it enter the
 instant was sampled shortly before the flit, the lane can hold the allowance for the update itself, and the release
 enters the instant only after the bank write. One such case (the latency run with seed 50, last flit 2.5 ns after the
-grant) took 19 cycles at commit f3a848e and takes 20 on the RTL of commit c2632cd. It lies outside the limit's
-condition.
+grant) took 19 cycles at commit f3a848e and takes 20 on the RTL of commit c2632cd. The limit's condition counts only a
+settled grant, but a plain reading of "with the edge already granted" includes this case, so the sign-off open list
+carries it as a miss.
+
+The table gives the latency against the grant's offset, the number of core edges between the edge that samples the
+grant and the first edge that sees the value flit at the pins. It comes from the bench's latency_grant test (``make
+latency-grant``: 33 seeds of 8 trials per offset, one update at a time behind a grant of exactly its instant, fabP_ready
+high). Seed 50 of the latency run is offset 3. The credit limit fix of release 1.2 leaves every figure unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 15 30
+
+   * - Grant offset (core cycles)
+     - Trials
+     - Fastest
+     - Slowest
+     - Limit
+   * - 0, 1 and 2
+     - 264 each
+     - 20
+     - 21
+     - not applied
+   * - 3
+     - 264
+     - 16
+     - 20
+     - not applied
+   * - 4 and 5
+     - 264 each
+     - 15
+     - 16
+     - not applied
+   * - 6 and 7
+     - 264 each
+     - 15 and 16
+     - 16
+     - 18, met
+   * - 8
+     - 264
+     - 16
+     - 16
+     - 18, met
+   * - settled (40)
+     - 264
+     - 15
+     - 16
+     - 18, met
+
+At offsets 0 to 3 the slow trials are the case above, in which the release enters the instant only after the bank
+write, and they take 4 to 5 cycles more. From offset 4 on every trial took 15 or 16 cycles, as with a settled grant.
 
 Throughput
 ----------

@@ -8,7 +8,7 @@ reason = "The CALENDAR_LENGTH register stores a written value clamped to 1 to 10
 [[coverage.exclude]]
 module = "link_receiver"
 text = ["if (credit_limit == 7'd0)", "else if (credit_limit > 7'd64)"]
-reason = "The limit arrives from the CREDIT_LIMIT register, which resets to 64 and stores a written value clamped to 1 to 64, so a limit of 0 or above 64 never reaches the link side."
+reason = "The limit arrives from the CREDIT_LIMIT register, which resets to 64 and stores a written value clamped to 1 to 64. In release 1.1 a limit of 0 or above 64 reaches the link side only as a mixed load of a write just before a core reset, which zero-delay simulation cannot produce (Design review, Limit write before a core reset)."
 
 [[coverage.exclude]]
 module = "lane"

@@ -61,7 +61,7 @@ reason = "toggle that flips with each new held copy of the credit limit"
 scheme = "qualified"
 from = ["u_ingress.g_lane[*].u_receiver.credit_limit"]
 to = ["u_ingress.g_lane[*].u_receiver.limit"]
-reason = "held copy of the credit limit, loaded on link_clk when the synchronized toggle moves and in the cycle after a link or core reset"
+reason = "held copy of the credit limit, loaded on link_clk when the synchronized toggle moves and in the cycle after a link reset"
 
 # Register port
 [[crossing]]

@@ -1,0 +1,102 @@
+# Release 1.2: functional ECO on release 1.1's routed database
+# The patched RTL and bench are copies in $(ECO) with the patches of eco/ applied. The ECO's stages
+# start from $(BUILD)/8_final.odb and write their own results folder, with the names that the
+# finishing scripts expect.
+
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_CONFIG := signoff/reconciler_eco.toml
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_BENCH = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))')
+ECO_STAMPS := $(ECO)/stamps
+
+.PHONY: eco-source eco-synth eco-edit eco-route eco-final eco-views eco-signoff eco-own-checks eco-bench
+
+# Patched copies of the RTL and the bench
+eco-source: $(ECO_SRC)/applied
+$(ECO_STAMPS)/source.sha: FORCE
+	@mkdir -p $(ECO_STAMPS)
+	@sha256sum $(ECO_PATCHES) rtl/*.sv tb/*.sv > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(ECO_SRC)/applied: $(ECO_STAMPS)/source.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+# Synthesis of the patched RTL by release 1.1's synthesis script
+eco-synth: $(ECO)/1_synth.v
+$(ECO_STAMPS)/synth.sha: $(ECO_SRC)/applied FORCE
+	$(call stamp,$(ECO_SRC)/rtl/*.sv $(FLOW)/synth.tcl $(FLOW)/settings/synth.tcl $(FLOW)/platform.tcl)
+
+$(ECO)/1_synth.v: $(ECO_STAMPS)/synth.sha
+	$(call run_eco_stage,1_synth,RTL_FILES="$(ECO_RTL)" yosys -c $(FLOW)/synth.tcl)
+
+# Run one ECO tool with its log and elapsed time in the ECO's folder
+define run_eco_stage
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	@echo "== eco $(1)"
+	@start=$$(date +%s); \
+	RESULTS=$(ECO) START_RESULTS=$(BUILD) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) $(2) > $(ECO)/logs/$(1).log 2>&1; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(ECO)/logs/$(1).time; cat $(ECO)/logs/$(1).time; \
+	if [ $$status -ne 0 ]; then tail -n 30 $(ECO)/logs/$(1).log; exit $$status; fi
+endef
+
+# Own checks on the ECO's layout and patched RTL
+ECO_CHECKS := build/own_checks/eco
+
+.PHONY: eco-scan-flush eco-reset-xcheck eco-limit-crossing eco-clock-report eco-enable-timing eco-outline-check \
+  eco-gated-share eco-trunk-compare eco-trunk-compare-fault
+
+eco-own-checks: eco-scan-flush eco-reset-xcheck eco-limit-crossing eco-clock-report eco-trunk-compare \
+  eco-enable-timing eco-outline-check eco-gated-share
+
+eco-scan-flush: eco-final
+	NETLIST=$(ECO)/8_final.v CHAIN_REPORT=$(ECO)/reports/scan_chains.txt WORK=$(ECO_CHECKS)/scan_flush \
+	  $(PYTHON_EXE) scripts/scan_flush.py
+
+eco-reset-xcheck: eco-source
+	RTL_FILES="$(ECO_RTL)" WORK=$(ECO_CHECKS)/reset_xcheck bash scripts/reset_xcheck.sh
+
+eco-enable-timing: eco-final
+	ODB=$(ECO)/8_final.odb SDC_FUNC=$(SDC_FUNC) openroad -exit -no_init scripts/enable_timing.tcl
+
+eco-outline-check: eco-final
+	ODB=$(ECO)/8_final.odb openroad -exit -no_init scripts/outline.tcl
+
+eco-gated-share: eco-final
+	ODB=$(ECO)/8_final.odb openroad -exit -no_init scripts/gated_share.tcl
+
+# Insertion and skew at every corner, with the trunk report, on the ECO's layout and on its start
+eco-clock-report: eco-final final
+	@mkdir -p $(ECO_CHECKS)/clock
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CORNER=$$corner ODB=$(ECO)/8_final.odb REPORT_DIR=$(ECO)/reports SDC_FUNC=$(SDC_FUNC) \
+	    openroad -exit -no_init scripts/clock_report.tcl > $(ECO_CHECKS)/clock/eco_$$corner.log 2>&1 || status=1; \
+	  cat $(ECO_CHECKS)/clock/eco_$$corner.log; \
+	done; \
+	CORNER=SS ODB=$(BUILD)/8_final.odb REPORT_DIR=$(ECO_CHECKS)/clock/start SDC_FUNC=$(SDC_FUNC) \
+	  openroad -exit -no_init scripts/clock_report.tcl > $(ECO_CHECKS)/clock/start_SS.log 2>&1 || status=1; \
+	exit $$status
+
+# The ECO may move core_clk's latest insertion and its skew at SS by at most 2 ps from its start.
+eco-trunk-compare: eco-clock-report
+	$(PYTHON_EXE) scripts/trunk_compare.py $(ECO_CHECKS)/clock/start_SS.log $(ECO_CHECKS)/clock/eco_SS.log
+
+eco-trunk-compare-fault: eco-clock-report
+	$(PYTHON_EXE) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  print(re.sub(r"(core_clk SS insertion latest )([0-9.]+)", lambda m: m.group(1) + "%.1f" % (float(m.group(2)) + 2.5), text), end="")' \
+	  $(ECO_CHECKS)/clock/eco_SS.log > $(ECO_CHECKS)/clock/late_SS.log
+	@status=0; \
+	$(PYTHON_EXE) scripts/trunk_compare.py $(ECO_CHECKS)/clock/start_SS.log $(ECO_CHECKS)/clock/late_SS.log \
+	  > $(ECO_CHECKS)/trunk_compare_fault.log 2>&1 || status=$$?; \
+	cat $(ECO_CHECKS)/trunk_compare_fault.log; \
+	if [ $$status -ne 0 ] && grep -q '^core_clk insertion .* FAIL$$' $(ECO_CHECKS)/trunk_compare_fault.log; then \
+	  echo "eco-trunk-compare-fault: the check fails on an insertion 2.5 ps later, as it must"; \
+	else \
+	  echo "eco-trunk-compare-fault: the check did not fail on an insertion 2.5 ps later"; exit 1; \
+	fi
