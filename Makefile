@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 BUILD := build/reconciler
 SIGNOFF_CONFIG := signoff/reconciler.toml
 
-.PHONY: all ci bench early floorplan-check model signoff release-check own-checks gated-share-final lint clean
+.PHONY: all ci bench early floorplan-check model signoff release-check eco-release-check own-checks gated-share-final lint clean
 
 all: place
 
@@ -39,6 +39,10 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) eco-final || status=1; \
+	signoff run $(ECO_CONFIG) --record || status=1; \
+	$(MAKE) eco-views || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
 # The sign-off command with the release bars, on the final database that make signoff built; its
@@ -46,7 +50,10 @@ signoff: final
 release-check: final
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff_release/reconciler
 
-own-checks: scan-flush reset-xcheck limit-crossing clock-report enable-timing outline-check gated-share-final
+eco-release-check: eco-final
+	signoff run $(ECO_CONFIG) --release --out build/signoff_release/reconciler-eco
+
+own-checks: scan-flush reset-xcheck clock-report enable-timing outline-check gated-share-final
 
 gated-share-final: final
 	ODB=$(BUILD)/8_final.odb openroad -exit -no_init scripts/gated_share.tcl

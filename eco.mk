@@ -48,10 +48,10 @@ endef
 # Own checks on the ECO's layout and patched RTL
 ECO_CHECKS := build/own_checks/eco
 
-.PHONY: eco-scan-flush eco-reset-xcheck eco-limit-crossing eco-clock-report eco-enable-timing eco-outline-check \
+.PHONY: eco-own-checks eco-scan-flush eco-reset-xcheck eco-clock-report eco-enable-timing eco-outline-check \
   eco-gated-share eco-trunk-compare eco-trunk-compare-fault
 
-eco-own-checks: eco-scan-flush eco-reset-xcheck eco-limit-crossing eco-clock-report eco-trunk-compare \
+eco-own-checks: eco-scan-flush eco-reset-xcheck limit-crossing latency-grant eco-clock-report eco-trunk-compare \
   eco-enable-timing eco-outline-check eco-gated-share
 
 eco-scan-flush: eco-final
@@ -100,3 +100,41 @@ eco-trunk-compare-fault: eco-clock-report
 	else \
 	  echo "eco-trunk-compare-fault: the check did not fail on an insertion 2.5 ps later"; exit 1; \
 	fi
+
+# The changed registers' cones copied into the routed database, dead gates swept, new flops on their
+# leaves and chains, new cells placed with every start cell locked
+eco-edit: $(ECO)/eco_edit.odb
+$(ECO_STAMPS)/edit.sha: $(ECO)/1_synth.v $(BUILD)/8_final.odb FORCE
+	$(call stamp,$(ECO)/1_synth.v $(BUILD)/8_final.odb $(FLOW)/eco_cones.py $(FLOW)/eco_edit.tcl $(FLOW)/platform.tcl $(SDC_FUNC))
+
+$(ECO)/eco_edit.odb: $(ECO_STAMPS)/edit.sha
+	$(call run_eco_stage,2_edit,ECO_FROM=$(BUILD)/8_final.odb openroad -exit -no_init -threads 4 $(FLOW)/eco_edit.tcl)
+
+# Repair in both modes with every start cell in place, and a detailed route of the changed nets
+eco-route: $(ECO)/eco_route.odb
+$(ECO_STAMPS)/route.sha: $(ECO)/eco_edit.odb FORCE
+	$(call stamp,$(ECO)/eco_edit.odb $(BUILD)/8_final.odb $(FLOW)/eco_route.tcl $(FLOW)/settings/eco.tcl $(FLOW)/settings/route.tcl \
+	  $(FLOW)/settings/cts.tcl $(FLOW)/settings/cts_repair.tcl $(FLOW)/settings/detail_place.tcl $(FLOW)/settings/floorplan.tcl \
+	  $(FLOW)/platform.tcl $(SDC_FUNC) $(SDC_SHIFT))
+
+$(ECO)/eco_route.odb: $(ECO_STAMPS)/route.sha
+	$(call run_eco_stage,3_route,openroad -exit -no_init -threads 4 $(FLOW)/eco_route.tcl)
+
+# Final database, extraction, slack in both modes, GDS and picture
+eco-final: $(ECO)/8_final.gds
+$(ECO_STAMPS)/final.sha: $(ECO)/eco_route.odb FORCE
+	$(call stamp,$(ECO)/eco_route.odb $(FLOW)/eco_final.tcl $(FLOW)/gds.sh $(FLOW)/layout_image.py $(FLOW)/platform.tcl $(SDC_FUNC) $(SDC_SHIFT))
+
+$(ECO)/8_final.gds: $(ECO_STAMPS)/final.sha
+	$(call run_eco_stage,4_final,openroad -exit -no_init -threads 4 $(FLOW)/eco_final.tcl)
+	$(call run_eco_stage,4_final_shift,ECO_SLACK_SHIFT=1 openroad -exit -no_init -threads 4 $(FLOW)/eco_final.tcl)
+	$(call run_eco_stage,5_gds,bash $(FLOW)/gds.sh)
+	$(call run_eco_stage,6_image,$(PYTHON_EXE) $(FLOW)/layout_image.py)
+
+# Hand-off views of release 1.2, one session a corner
+eco-views: $(ECO)/views/reconciler_FF.lib
+$(ECO)/views/reconciler_FF.lib: $(ECO)/8_final.gds $(FLOW)/views.tcl
+	$(call run_eco_stage,7_views_SS,VIEW_CORNER=SS openroad -exit -no_init -threads 4 $(FLOW)/views.tcl)
+	$(call run_eco_stage,7_views_TT,VIEW_CORNER=TT openroad -exit -no_init -threads 4 $(FLOW)/views.tcl)
+	$(call run_eco_stage,7_views_FF,VIEW_CORNER=FF openroad -exit -no_init -threads 4 $(FLOW)/views.tcl)
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(ECO)/8_final.gds $(ECO)/views/
