@@ -36,9 +36,10 @@ The project's own checks then ran on run 18's final database, and every one of t
    * - limit-crossing
      - pass for each of the 4 seeds
 
-The block of release 1.1 therefore meets its timing, clock and layout targets, with the open items of the README. The
-sign-off pending list keeps two entries, each with its reason: the three mutant survivors and a credit-limit write made
-just before a core reset.
+The block of release 1.1 therefore meets its timing, clock and layout targets, with the open items of the README. Its
+sign-off pending list kept two entries, each with its reason: the three mutant survivors and a credit-limit write made
+just before a core reset. Release 1.2 (below) fixes the second, and the list now holds the mutant survivors and the
+latency of an update whose grant is sampled less than four core cycles ahead of its value flit.
 
 Run 18 gave every sign-off figure and every own-check figure of flow run 17, the run that first closed the new tree:
 run 17 was ``make signoff`` at commit f7b6a6e in a copy of earlier build folders (run record "Clock tree for release
@@ -46,6 +47,36 @@ run 17 was ``make signoff`` at commit f7b6a6e in a copy of earlier build folders
 the Liberty models are written (Views, below), so the models are run 18's and the other figures below name run 17,
 where they were first read, or both runs. Each topic keeps its measured figures in one table whose title names the run,
 so a later run's figures replace them table by table.
+
+Release 1.2
+-----------
+
+Release 1.2 changes one function and nothing at the pins. A CREDIT_LIMIT write performed just before a core reset could
+reach the link side of release 1.1 as a mix of the written value and 64, so a sender could briefly hold a credit above
+its limit. Release 1.2 fixes this in the ingress, and Interface (Resets, A credit limit write and a reset) gives the
+outcome of every case: the link side only ever holds a value that CREDIT_LIMIT has held, 64 during a core reset and 1
+during a link reset. One bound moved. A write performed during a link reset is in use at most 20 link_clk cycles after
+link_rst_n rises, where release 1.1 took it at once. No other timing, reset length or register changes.
+
+The fix is an ECO on release 1.1's routed database (run record "Credit limit ECO for release 1.2", flow run 20): 127
+cells added and 39 removed inside the ingress region, no start cell moved or resized, and 235 nets routed again. The
+views are written from the ECO's database into ``build/eco/views/`` by ``make eco-views``. The abstract LEF is byte for
+byte release 1.1's. The Liberty models differ from run 18's by at most 0.2 ps on any arc in the table below (linkN_credit
+clock to output 250.8 ps at SS, grant_time setup 121.8 / 62.7 / 31.9 ps at SS, TT and FF), printed by
+``runs/probes/liberty_table.py`` from both runs' models. The netlist, SPEF and GDS must be taken from release 1.2.
+
+The ECO's own sign-off configuration compares the final database with release 1.1's and ended, in run 20's build
+folder,
+
+.. code-block:: text
+
+   SIGNOFF PASS reconciler-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +7.8 ps at SS, hold +8.0 ps at FF in both modes, hold +26.3 ps at SS in shift, 0 pins over the slew and
+capacitance limits, IR drop 2.51% on VDD and 2.46% on VSS, and core_clk's insertion and skew unchanged (327.5 ps and
+56.5 ps at SS). Every own check of release 1.2 passed on that database and the patched RTL. Release 1.2 is declared
+only after its commit's own ``make signoff`` on a clean checkout, which is still to be run, and until then the views of
+release 1.1 (below) remain the released ones.
 
 Views
 -----

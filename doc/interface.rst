@@ -503,7 +503,8 @@ ERROR[4]. A CALENDAR read while running returns 0. The other rules of the map:
 - PERIOD[d], FIRST_EDGE_LO[d] and FIRST_EDGE_HI[d] for d = DOMAINS and above are unmapped, so they read 0, ignore
   writes and never count a write while running.
 - CALENDAR_LENGTH and CREDIT_LIMIT are stored as used: a written 0 reads back as 1, and a value above the maximum reads
-  back as the maximum (1024 and 64).
+  back as the maximum (1024 and 64). A CREDIT_LIMIT write reaches the link side as in Links (Credits), and a write that
+  meets a reset as in Resets (A credit limit write and a reset).
 - STATUS.running is CONTROL.run as the release has registered it. STATUS.grant seen is 1 while G_eff exists. A run start clears it, and it returns a few cycles later when every lane still holds an allowance.
 - The counters saturate at 0xFFFF. Several events in one cycle add up, so two duplicates in one cycle count 2. An event
   in the core cycle of a write that clears its counter or ERROR bit is counted after the clear.

@@ -88,7 +88,9 @@ core reset, its delayed copy or the link reset as seen in core_clk is high, and 
 reset reaches the copy through six flops of delay, so the last copy taken before a reset stays still until the link side
 has loaded it, and the reset then writes 64 and clears the toggle while the link side is still forced to 64. No copy is
 taken while the core reset is high. A write is therefore copied 1 to 8 core cycles after it is performed (the counter
-stops with the region's clock gate), and 13 to 15 cycles after a core reset ends. The outcomes at the pins are in
+stops with the region's clock gate), and a write performed right after a core reset is copied once the delayed reset
+and the counter have run out, about 13 core cycles after the reset ends (Design review, Credit limit fix for release
+1.2, L4; reasoned, not measured). The outcomes at the pins are in
 Interface (Resets, A credit limit write and a reset). Release 1.1 copied the limit one cycle after each change and reset
 the copy at once, so a write performed one to four core cycles before a core reset could be loaded with some bits of
 the new value and some of 64 (Design review, Limit write before a core reset).
@@ -612,6 +614,13 @@ not yet credited. A link reset clears the link side and flushes the lanes, and t
 high until the flush is over, so credits start again only after the core has confirmed it. The minimum lengths follow
 from these crossings and are derived once in Interface (Resets).
 
+Since release 1.2 the core reset reaches the held copies of the credit limits through six flops of delay, and their
+counter holds back any new copy while either reset is seen and for seven cycles after (Units, Link receiver and lane
+FIFO). The release 1.2 fix needs no longer reset: the delayed reset's change lands inside the minimum core reset, while
+the link side still forces 64, and the reload after a link reset finds a copy that has been still since the link reset
+was seen. What a CREDIT_LIMIT write that meets each reset leaves on the link side is in Interface (Resets, A credit
+limit write and a reset).
+
 Scan
 ----
 
@@ -842,10 +851,17 @@ Some cases are not covered. A fabric transfer in the first cycle after a core re
 run and fabP_valid stays low until the next run. Grants keep flowing through link and register port resets, but none is
 placed in exactly the first cycle after them. The random start state has no register access in flight and keeps the
 calendar and domain plan of the run. The core reset's 2.1 ns steps over a register access reach every cfg cycle but only
-every other core cycle, and no link reset is swept over the CREDIT_LIMIT toggle's crossing.
+every other core cycle. The patched bench of release 1.2 adds the reset steps to the credits run: a CREDIT_LIMIT write
+stepped over nine core cycles before a core reset, across the end of one, against a register port reset, inside a link
+reset and a core reset within it, and as back-to-back writes to two lanes, each on every lane, and a limit lowered inside
+a long link reset. Only the crossing model (``make limit-crossing``) can judge a mixed load, since zero-delay simulation
+never mixes bits.
 
 The RTL is frozen at commit 8164c59. From then on an RTL change needs a reason from a report, a review or a failing
 test, and its commit message names it. Coverage is judged in CI from the freeze on. Sign-off's coverage check gave 100%
 of the lines (1,066) and of the branches (426) on the frozen RTL, with three exclusions whose reasons stand in the
 sign-off coverage list: a calendar length above 1,024, a credit limit of 0 or above 64, and a lane allowance that can
-never fall below the one held.
+never fall below the one held. Release 1.1's RTL stays as it was, and release 1.2's change stands as a patch in eco/,
+applied to copies in the build folder. On the patched RTL and bench the coverage check again gave 100% of lines and
+branches with the same three exclusions, the credit limit's with a reason that holds for the fix (sign-off of the
+ECO's configuration, flow run 20).

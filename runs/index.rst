@@ -243,5 +243,18 @@ after detailed routing, with hold at FF. Cells are placed standard cells without
      - 0 after detailed routing; none after the stop
      - `Clock tree for release 1.1 <clock_release11.rst>`_
 
+   * - 20
+     - 65efaa1, copy of run 18's build folder (release 1.2's ECO)
+     - ``make eco-final eco-views``: the credit limit ECO on run 18's routed database, sign-off of the ECO's configuration, own checks of release 1.2
+     - 102,485 routed (129 added, 39 removed)
+     - 51.6% routed, core 205.31 x 221.67 um (unchanged)
+     - +7.8 / 0 (sign-off, func, SS)
+     - not read apart
+     - +8.0 ps at FF in func and shift
+     - 0 (235 nets routed again)
+     - 0 (SIGNOFF PASS)
+     - `Credit limit ECO for release 1.2 <eco_release12.rst>`_
+
 The placed picture of run 7 is placed.png (macros hatched, cells blue), and the routed picture is routed.png, written by the
-flow's final stage (flow/layout_image.py) for the run that the README names.
+flow's final stage (flow/layout_image.py) for the run that the README names. routed_release12.png is run 20's, written by the
+ECO's own finishing stage.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: lock, design, bench, coverage and mutants; the flow through placement; early sign-off; floorplan targets; gated share
+# Landing checks: lock, design, bench, coverage and mutants of releases 1.1 and 1.2; the flow through placement; early sign-off; floorplan targets; gated share
 set -uo pipefail
 
 passed=0
@@ -21,6 +21,8 @@ run_check() {
 }
 
 run_check function signoff run signoff/reconciler.toml --only lock,design,bench,coverage,mutants
+run_check eco_source make eco-source
+run_check eco_function signoff run signoff/reconciler_eco.toml --only lock,design,bench,coverage,mutants
 run_check flow make place
 run_check early signoff run signoff/reconciler.toml --early build/reconciler/5_place.odb
 run_check floorplan openroad -exit -no_init scripts/check_floorplan.tcl
