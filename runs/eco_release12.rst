@@ -117,6 +117,19 @@ kill them in sign-off's run. ``make limit-crossing-toggle-mutant`` shows the cro
 stuck at 1 (mixed loads at the reset steps' offsets 0 to 3, senders holding 65 to 67 credits).
 
 
+The sign-off command was then run once more on run 20's build with the release bars, ``signoff run
+signoff/reconciler_eco.toml --release`` into an output folder of its own (what ``make eco-release-check`` runs), from
+15:34 to 15:53. It judged the record as well, against the reconciler-eco rows that the first run wrote to
+runs/signoff.csv, and ended:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS reconciler-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with ``release`` true in its report.json. This is run 20's build, not the clean checkout that declaring the release
+needs.
+
 Own checks
 ----------
 
@@ -144,7 +157,8 @@ passed (make exit 0):
      - pass at SS, TT and FF: core_clk 327.5 / 261.5 / 229.4 ps, skew 56.5 / 51.0 / 52.0 ps; link_clk 138.0 ps and
        23.5 ps at SS
    * - eco-trunk-compare
-     - pass, core_clk insertion and skew at SS +0.0 ps from run 18's database (at most 2)
+     - pass, core_clk insertion and skew at SS +0.0 ps from run 18's database (at most 2); ``make
+       eco-trunk-compare-fault`` fails on a copy of the log with the insertion 2.5 ps later, as it must
    * - eco-enable-timing
      - pass, 7 gates, worst enable slack 496.8 ps (release gate)
    * - eco-outline-check
@@ -164,7 +178,7 @@ Not run
   then only two reasons in its lists changed (the credit limit's coverage exclusion and one crossing), no file that a
   check reads as design or layout.
 - The release commit's own ``make signoff`` on a clean checkout with an empty build folder, and ``signoff run
-  --release`` on the ECO's configuration (``make eco-release-check``), are still to be run.
+  --release`` on the ECO's configuration after it, are still to be run.
 - The DRT-1231 retry did not run, because no route attempt hit it. The retry path was tried only on a stand-in edit
   with a simulated router message.
 - The new flops' clock pins get no clock-pin buffer of their own, since that would change the frozen tree. Sign-off's

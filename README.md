@@ -15,10 +15,11 @@ only the changed nets (records in `runs/eco_release12.rst`). Flow run 20 made th
 at commit 65efaa1: `signoff run signoff/reconciler_eco.toml` ends in **SIGNOFF PASS** (29 checks, both modes, every
 corner, the frozen check against release 1.1's database and equivalence with the patched RTL included), and every own
 check of release 1.2 passes on its database and patched RTL. Release 1.1's configuration was not run again in run 20;
-its last result is run 18's SIGNOFF PASS. Still to come, so release 1.2 is declared: the release commit's own `make
-signoff` on a clean checkout with an empty build folder (release 1.1's database, the ECO, both configurations, the views
-and the own checks; about 3 hours 30 minutes) and `make eco-release-check`. The figures of release 1.2 below are run
-20's, read from its build folder.
+its last result is run 18's SIGNOFF PASS. With the release bars, `signoff run signoff/reconciler_eco.toml --release`
+on run 20's build also ends in SIGNOFF PASS (30 checks, the record included). Still to come, so that release 1.2 is
+declared: the release commit's own `make signoff` on a clean checkout with an empty build folder (release 1.1's
+database, the ECO, both configurations, the views and the own checks; about 3 hours 30 minutes) and `make
+eco-release-check` on that build. The figures of release 1.2 below are run 20's, read from its build folder.
 
 **Release 1.1 is commit 019d063.** Its own `make signoff` on a clean checkout with an empty build folder (flow run 18, 2
 hours 33 minutes) ends `signoff run signoff/reconciler.toml` in **SIGNOFF PASS** (28 checks passed, both modes, every
