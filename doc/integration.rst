@@ -74,7 +74,8 @@ folder,
 
 with setup +7.8 ps at SS, hold +8.0 ps at FF in both modes, hold +26.3 ps at SS in shift, 0 pins over the slew and
 capacitance limits, IR drop 2.51% on VDD and 2.46% on VSS, and core_clk's insertion and skew unchanged (327.5 ps and
-56.5 ps at SS). Every own check of release 1.2 passed on that database and the patched RTL. Release 1.2 is declared
+56.5 ps at SS). Every own check of release 1.2 passed on that database and the patched RTL, and release 1.1's
+configuration, run again on the same build, still passed with every figure of run 18. Release 1.2 is declared
 only after its commit's own ``make signoff`` on a clean checkout, which is still to be run, and until then the views of
 release 1.1 (below) remain the released ones.
 

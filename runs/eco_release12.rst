@@ -130,6 +130,11 @@ runs/signoff.csv, and ended:
 with ``release`` true in its report.json. This is run 20's build, not the clean checkout that declaring the release
 needs.
 
+Release 1.1's configuration, whose lists changed only in two reasons (the credit limit's coverage exclusion and one
+crossing), was run again on the same build from 15:58 to 16:15, ``signoff run signoff/reconciler.toml`` into an output
+folder of its own. It ended ``SIGNOFF PASS reconciler: 29 passed`` (the record against run 18's rows included), and its
+report.json has every figure of run 18's but the RTL simulation's run time.
+
 Own checks
 ----------
 
@@ -174,9 +179,6 @@ steps fails, with 51 to 216 changes of the copy closer than 7 core cycles and lo
 Not run
 -------
 
-- Release 1.1's configuration was not run again on this build. Its last result is run 18's SIGNOFF PASS, and since
-  then only two reasons in its lists changed (the credit limit's coverage exclusion and one crossing), no file that a
-  check reads as design or layout.
 - The release commit's own ``make signoff`` on a clean checkout with an empty build folder, and ``signoff run
   --release`` on the ECO's configuration after it, are still to be run.
 - The DRT-1231 retry did not run, because no route attempt hit it. The retry path was tried only on a stand-in edit

@@ -14,8 +14,8 @@ own stages copy the changed cones into release 1.1's `8_final.odb`, place them w
 only the changed nets (records in `runs/eco_release12.rst`). Flow run 20 made the ECO in a copy of run 18's build folder
 at commit 65efaa1: `signoff run signoff/reconciler_eco.toml` ends in **SIGNOFF PASS** (29 checks, both modes, every
 corner, the frozen check against release 1.1's database and equivalence with the patched RTL included), and every own
-check of release 1.2 passes on its database and patched RTL. Release 1.1's configuration was not run again in run 20;
-its last result is run 18's SIGNOFF PASS. With the release bars, `signoff run signoff/reconciler_eco.toml --release`
+check of release 1.2 passes on its database and patched RTL. Release 1.1's configuration, run again on the same
+build, still ends in SIGNOFF PASS with every figure of run 18. With the release bars, `signoff run signoff/reconciler_eco.toml --release`
 on run 20's build also ends in SIGNOFF PASS (30 checks, the record included). Still to come, so that release 1.2 is
 declared: the release commit's own `make signoff` on a clean checkout with an empty build folder (release 1.1's
 database, the ECO, both configurations, the views and the own checks; about 3 hours 30 minutes) and `make
