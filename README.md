@@ -15,8 +15,8 @@ only the changed nets (records in `runs/eco_release12.rst`). Flow run 20 made th
 at commit 65efaa1: `signoff run signoff/reconciler_eco.toml` ends in **SIGNOFF PASS** (29 checks, both modes, every
 corner, the frozen check against release 1.1's database and equivalence with the patched RTL included), and every own
 check of release 1.2 passes on its database and patched RTL. Release 1.1's configuration, run again on the same
-build, still ends in SIGNOFF PASS with every figure of run 18. With the release bars, `signoff run signoff/reconciler_eco.toml --release`
-on run 20's build also ends in SIGNOFF PASS (30 checks, the record included). Still to come, so that release 1.2 is
+build, still ends in SIGNOFF PASS with every figure of run 18. With the release bars, `signoff run
+signoff/reconciler_eco.toml --release` on run 20's build also ends in SIGNOFF PASS (30 checks, the record included). Still to come, so that release 1.2 is
 declared: the release commit's own `make signoff` on a clean checkout with an empty build folder (release 1.1's
 database, the ECO, both configurations, the views and the own checks; about 3 hours 30 minutes) and `make
 eco-release-check` on that build. The figures of release 1.2 below are run 20's, read from its build folder.
@@ -28,8 +28,8 @@ every one of the project's own checks passes, core_clk's insertion delay include
 specification's 350 ps (389.2 ps in release 1.0). Release 1.1 rebuilt the core_clk tree (Specification, Clocks and the
 trunk) and writes the Liberty views without the inputs' driving cell. Run 18 gave every sign-off and own-check figure of
 flow run 17, which first closed the new tree in copies of earlier build folders (records in `runs/clock_release11.rst`;
-sign-off figures in `runs/signoff.csv`, which `signoff run --record` writes). Figures below come from run 18 at commit
-019d063 unless a row names another run. Release 1.0 was commit c673189 (run 13, SIGNOFF PASS, insertion 389.2 ps at SS
+sign-off figures in `runs/signoff.csv`, which `signoff run --record` writes). In the table below, release 1.1's figures
+come from run 18 at commit 019d063 and release 1.2's from run 20 at commit 65efaa1. Release 1.0 was commit c673189 (run 13, SIGNOFF PASS, insertion 389.2 ps at SS
 over the limit).
 
 After the release, commit 995d146 placed leaf clock buffers that would land on a macro at the macro's nearest side and
