@@ -58,7 +58,7 @@ outcome of every case: the link side only ever holds a value that CREDIT_LIMIT h
 during a link reset. One bound moved. A write performed during a link reset is in use at most 20 link_clk cycles after
 link_rst_n rises, where release 1.1 took it at once. No other timing, reset length or register changes.
 
-The fix is an ECO on release 1.1's routed database (run record "Credit limit ECO for release 1.2", flow run 20): 127
+The fix is an ECO on release 1.1's routed database (run record "Credit limit ECO for release 1.2", flow runs 20 and 21): 127
 cells added and 39 removed inside the ingress region, no start cell moved or resized, and 235 nets routed again. The
 views are written from the ECO's database into ``build/eco/views/`` by ``make eco-views``. The abstract LEF is byte for
 byte release 1.1's. The Liberty models differ from run 18's by at most 0.2 ps on any arc in the table below (linkN_credit
@@ -75,9 +75,11 @@ folder,
 with setup +7.8 ps at SS, hold +8.0 ps at FF in both modes, hold +26.3 ps at SS in shift, 0 pins over the slew and
 capacitance limits, IR drop 2.51% on VDD and 2.46% on VSS, and core_clk's insertion and skew unchanged (327.5 ps and
 56.5 ps at SS). Every own check of release 1.2 passed on that database and the patched RTL, and release 1.1's
-configuration, run again on the same build, still passed with every figure of run 18. Release 1.2 is declared
-only after its commit's own ``make signoff`` on a clean checkout, which is still to be run, and until then the views of
-release 1.1 (below) remain the released ones.
+configuration, run again on the same build, still passed with every figure of run 18. Release 1.2 is commit c54274f:
+its own ``make signoff`` on a clean checkout with an empty build folder (flow run 21) gave the same two results and
+every own check again, ``signoff run --release`` on the ECO's configuration ended in SIGNOFF PASS on that build, and
+its views are byte for byte run 20's (the SPEF and GDS but for their dates). The views of release 1.2 replace release
+1.1's; release 1.1's stay buildable from the same commit with ``make views``.
 
 Views
 -----

@@ -864,4 +864,4 @@ sign-off coverage list: a calendar length above 1,024, a credit limit of 0 or ab
 never fall below the one held. Release 1.1's RTL stays as it was, and release 1.2's change stands as a patch in eco/,
 applied to copies in the build folder. On the patched RTL and bench the coverage check again gave 100% of lines and
 branches with the same three exclusions, the credit limit's with a reason that holds for the fix (sign-off of the
-ECO's configuration, flow run 20).
+ECO's configuration, flow runs 20 and 21).

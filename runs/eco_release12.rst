@@ -6,6 +6,8 @@ value and 64 (Design review, Limit write before a core reset). Release 1.2 fixes
 Specification, Units) and delivers the fix as a functional ECO on release 1.1's routed database, flow run 18's
 ``build/reconciler/8_final.odb``. Flow run 20 is that ECO, made with ``make eco-final eco-views`` and the sign-off
 command in a copy of run 18's build folder, so its start database is byte for byte run 18's.
+Flow run 21 is the release commit's own ``make signoff`` on a clean checkout with an empty build folder (Run 21,
+below): release 1.1's stages, both configurations, the ECO, the views and the own checks, with run 20's figures.
 
 The ECO stage
 -------------
@@ -176,13 +178,91 @@ steps fails, with 51 to 216 changes of the copy closer than 7 core cycles and lo
 (core_reset at offset 2, link_reset at offsets 2 and 3, two_lanes at offset 2 among the failing rows).
 
 
+Run 21: the release commit from a clean checkout
+-------------------------------------------------
+
+Flow run 21 is commit c54274f's own ``make signoff`` on a fresh clone of main with ``build/`` linked to an empty
+folder, from 16:58:23 to 20:44:50 (3 hours 46 minutes, make exit 0), then ``make eco-release-check`` on the same build
+from 20:44:50 to 21:03:12 (exit 0). No stage was taken from an earlier build folder. The commits from 50a4b1a (run 20's record) to c54274f change only
+the README, the integration notes and this record, so run 21 runs the scripts, patches and sign-off lists of run 20.
+
+Release 1.1's stages took 7,223 s in all: synthesis 85 s, floorplan, grid, scan and placement 331 s, the tree and its
+repair 607 s, global route 550 s, detailed route 2,244 s, the three timing ECO rounds 1,123, 1,034 and 1,057 s, and the
+final database, GDS and picture 192 s. Their routed database came out byte for byte run 18's (``8_final.odb``), and the
+GDS differs from run 18's only in the dates of its library and structure records (the same 17,034,255 records
+otherwise, compared by reading both files record by record).
+
+The ECO's stages took 2,025 s: synthesis of the patched RTL 97 s, the edit 80 s, the repair and route 1,495 s, the
+finishing stages 353 s. The stage's reports (cones, cells, nets, repair, slack before and after, the DRT-1231 retry
+log, scan chains) are byte for byte run 20's but for the edit's run time (79 s against 78 s): 32 changed and 9 new
+registers, 127 cells added and 39 removed by the edit, 2 hold buffers in the shift repair, 235 nets routed again after
+0 retries. The ECO's GDS again differs from run 20's only in its record dates, and so does its SPEF in its date line.
+
+Sign-off, in the order that ``make signoff`` ran it:
+
+.. code-block:: text
+
+   SIGNOFF PASS reconciler: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS reconciler-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS reconciler-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
+
+The first line has no lock check: the clone sat in a folder beside which no lock was found, so the command said
+"nothing was compared". A lock was then placed beside the clone before the ECO's sign-off began, and from then on
+every run compared it: the ECO's configuration passed the lock check in both of its runs, and release 1.1's
+configuration, run on its own for the lock alone (``--only lock``, 19:22), passed it too (3 of 3 items).
+Release 1.1's configuration was then run in full on the same build with the lock in place, from 21:02:45 to 21:19:56
+into an output folder of its own, and ended ``SIGNOFF PASS reconciler: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, the lock (3 of 3) and the record against run 18's rows (19 of 19) included. The report.json
+of both of its runs has every figure of run 18's but the RTL simulation's run time.
+
+The record that the two ``--record`` runs wrote to runs/signoff.csv is byte for byte the committed file (run 18's
+reconciler rows and run 20's reconciler-eco rows), and the ``--release`` run judged the record against it (19 of 19
+items) with ``release`` true in its report.json. Every figure in the report.json of the ECO's configuration is run
+20's but the RTL simulation's run time: setup +7.8 ps at SS, hold +8.0 ps at FF in func and shift, hold +26.3 ps at SS
+in shift, 0 pins over the slew and capacitance limits, clock-pin slew 36.4 ps at TT, IR drop 2.51% on VDD and 2.46%
+on VSS at 93.09 mW, cells_added 129, cells_removed 39, cells_resized 0, cells_moved 0, nets_rerouted 325.
+
+The views: release 1.1's three Liberty models (92, 96 and 96 s) and the ECO's (93, 87 and 80 s) were written each in
+a session of its own. The ECO's LEF, Liberty models, netlist and SDC files are byte for byte run 20's, and its LEF is
+byte for byte release 1.1's.
+
+The own checks of both releases ran inside ``make signoff`` and all passed, with run 18's figures for release 1.1 and
+run 20's for release 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Result in run 21
+   * - scan-flush, eco-scan-flush
+     - pass, 8 chains with 0 mismatches in each release (release 1.2: chains 2 and 3 hold 2,616 and 2,623 flops)
+   * - reset-xcheck, eco-reset-xcheck
+     - pass at the minimum lengths, the longest and repeated resets, in each release
+   * - limit-crossing
+     - pass, 8 seeds: 4,800 limit reloads and 10,368 stepped writes, the ingress clock gated and held open, 0 loads
+       inside the skew, 0 values that the copy never held, closest two changes 8.232 ns; the short core reset below
+       the minimum counted 28 to 45 such values a run with the clock gated (Design review, L4), not judged
+   * - latency-grant
+     - pass, 264 trials per offset: offsets 0 to 2 take 20 to 21 cycles, 3 takes 16 to 20, 4 to 6 take 15 to 16, 7
+       and 8 take 16, a settled grant 15 to 16 (the table of Specification, Pipeline and latency)
+   * - clock-report, eco-clock-report
+     - pass in each release: core_clk 327.5 / 261.5 / 229.4 ps at SS, TT and FF, skew 56.5 / 51.0 / 52.0 ps;
+       link_clk 138.0 ps and 23.5 ps at SS
+   * - eco-trunk-compare
+     - pass, insertion and skew at SS +0.0 ps against release 1.1's database of the same run
+   * - enable-timing, eco-enable-timing
+     - pass, 7 gates, worst enable slack 496.8 ps (release gate) in each release
+   * - outline-check, eco-outline-check
+     - pass, utilization 51.1%, aspect 1.080, SLVT 5.0% (5,121 of 102,395 cells; release 1.2 5,129 of 102,485)
+   * - gated-share-final, eco-gated-share
+     - pass, 98.9% (15,521 and 15,530 core_clk flops behind the gates, 170 on the root)
+
+
 Not run
 -------
 
-- The release commit's own ``make signoff`` on a clean checkout with an empty build folder, and ``signoff run
-  --release`` on the ECO's configuration after it, are still to be run.
-- The DRT-1231 retry did not run, because no route attempt hit it. The retry path was tried only on a stand-in edit
-  with a simulated router message.
+- The DRT-1231 retry did not run in run 20 or run 21, because no route attempt hit it. The retry path was tried only on
+  a stand-in edit with a simulated router message.
 - The new flops' clock pins get no clock-pin buffer of their own, since that would change the frozen tree. Sign-off's
   clock slew check read 36.4 ps at TT for the worst pin, the same pin as in run 18.
-

@@ -254,7 +254,18 @@ after detailed routing, with hold at FF. Cells are placed standard cells without
      - 0 (235 nets routed again)
      - 0 (SIGNOFF PASS)
      - `Credit limit ECO for release 1.2 <eco_release12.rst>`_
+   * - 21
+     - c54274f, clean checkout (release 1.2)
+     - ``make signoff``: release 1.1's every stage, three ECO rounds, GDS, sign-off, views, own checks; then the credit limit ECO, its sign-off, views and own checks; ``make eco-release-check``
+     - 102,485 routed (release 1.1's database 102,395, byte for byte run 18's)
+     - 51.6% routed, core 205.31 x 221.67 um
+     - +7.8 / 0 (sign-off, func, SS)
+     - not read apart
+     - +8.0 ps at FF in func and shift
+     - 0 (235 nets routed again)
+     - 0 (SIGNOFF PASS, both configurations)
+     - `Credit limit ECO for release 1.2, Run 21 <eco_release12.rst>`_
 
 The placed picture of run 7 is placed.png (macros hatched, cells blue), and the routed picture is routed.png, written by the
 flow's final stage (flow/layout_image.py) for the run that the README names. routed_release12.png is run 20's, written by the
-ECO's own finishing stage.
+ECO's own finishing stage; run 21 wrote both pictures again byte for byte.

@@ -6,20 +6,22 @@ emulation runs are deterministic. It is one flat block, `reconciler`, in ASAP7, 
 and 18 SRAM macros (four lane FIFOs, four calendar banks, eight value banks, two egress staging buffers). Its function, floorplan
 and clocking are in `doc/specification.rst`, and what is seen at the pins and registers in `doc/interface.rst`.
 
-![Routed reconciler, run 20 (release 1.2 ECO on release 1.1): M3 (blue) and M4 (pink) wiring, macros hatched](runs/routed_release12.png)
+![Routed reconciler, run 20 (release 1.2 ECO on release 1.1; run 21 drew it again byte for byte): M3 (blue) and M4 (pink) wiring, macros hatched](runs/routed_release12.png)
 
-**Release 1.2 is not yet declared.** It fixes a CREDIT_LIMIT write that meets a core reset (Interface, Resets) by a
+**Release 1.2 is commit c54274f.** It fixes a CREDIT_LIMIT write that meets a core reset (Interface, Resets) by a
 functional ECO on release 1.1's routed database: the RTL and bench changes stand as patches in `eco/`, and the ECO's
 own stages copy the changed cones into release 1.1's `8_final.odb`, place them with every start cell locked and route
-only the changed nets (records in `runs/eco_release12.rst`). Flow run 20 made the ECO in a copy of run 18's build folder
-at commit 65efaa1: `signoff run signoff/reconciler_eco.toml` ends in **SIGNOFF PASS** (29 checks, both modes, every
-corner, the frozen check against release 1.1's database and equivalence with the patched RTL included), and every own
-check of release 1.2 passes on its database and patched RTL. Release 1.1's configuration, run again on the same
-build, still ends in SIGNOFF PASS with every figure of run 18. With the release bars, `signoff run
-signoff/reconciler_eco.toml --release` on run 20's build also ends in SIGNOFF PASS (30 checks, the record included). Still to come, so that release 1.2 is
-declared: the release commit's own `make signoff` on a clean checkout with an empty build folder (release 1.1's
-database, the ECO, both configurations, the views and the own checks; about 3 hours 30 minutes) and `make
-eco-release-check` on that build. The figures of release 1.2 below are run 20's, read from its build folder.
+only the changed nets (records in `runs/eco_release12.rst`). The release commit's own `make signoff` on a clean
+checkout with an empty build folder (flow run 21, 3 hours 46 minutes, make exit 0) rebuilt release 1.1's database byte
+for byte, ended `signoff run signoff/reconciler.toml` in **SIGNOFF PASS** (27 checks) and `signoff run
+signoff/reconciler_eco.toml` in **SIGNOFF PASS** (29 checks, both modes, every corner, the frozen check against
+release 1.1's database and equivalence with the patched RTL included), wrote both releases' views and passed every own
+check of both. `make eco-release-check` on the same build (`signoff run --release` on the ECO's configuration) also
+ended in SIGNOFF PASS (30 checks, the record included, `release` true). In run 21's first sign-off of release 1.1's
+configuration the lock check did not apply (no lock was found beside the clone); that configuration, run again in full
+on the same build with the lock in place, passed 29 checks, the lock and the record included. Run 21 gave every figure
+of flow run 20, which first made the ECO in a copy of run 18's build folder at commit 65efaa1. The commits after c54274f
+change only the README, the integration notes, the specification's run reference and the run records.
 
 **Release 1.1 is commit 019d063.** Its own `make signoff` on a clean checkout with an empty build folder (flow run 18, 2
 hours 33 minutes) ends `signoff run signoff/reconciler.toml` in **SIGNOFF PASS** (28 checks passed, both modes, every
@@ -29,7 +31,7 @@ specification's 350 ps (389.2 ps in release 1.0). Release 1.1 rebuilt the core_c
 trunk) and writes the Liberty views without the inputs' driving cell. Run 18 gave every sign-off and own-check figure of
 flow run 17, which first closed the new tree in copies of earlier build folders (records in `runs/clock_release11.rst`;
 sign-off figures in `runs/signoff.csv`, which `signoff run --record` writes). In the table below, release 1.1's figures
-come from run 18 at commit 019d063 and release 1.2's from run 20 at commit 65efaa1. Release 1.0 was commit c673189 (run 13, SIGNOFF PASS, insertion 389.2 ps at SS
+come from run 18 at commit 019d063 and release 1.2's from run 20 at commit 65efaa1, which run 21 at commit c54274f gave again. Release 1.0 was commit c673189 (run 13, SIGNOFF PASS, insertion 389.2 ps at SS
 over the limit).
 
 After the release, commit 995d146 placed leaf clock buffers that would land on a macro at the macro's nearest side and
@@ -40,7 +42,7 @@ the flow on main is release 1.1's (records in `runs/clock_release11.rst`, Run 19
 
 ## Targets and results
 
-| Target | Specification | Release 1.1 (run 18) | Release 1.2 (run 20) | Source |
+| Target | Specification | Release 1.1 (run 18) | Release 1.2 (runs 20 and 21) | Source |
 |---|---|---|---|---|
 | Throughput | 2 updates per core cycle sustained | 2.000, and the lanes take the links' full 1.84 with no credit wait | 2.000 | sign-off bench, workload run |
 | Latency, last flit at the pins to the word at a fabric port | at most 18 core cycles | 16 | 16; with the grant sampled 0 to 8 cycles before the value flit, 15 to 21, and over 18 only at offsets 0 to 3 (listed as open) | sign-off bench, latency run; `make latency-grant` |
@@ -83,7 +85,7 @@ constraints, each on a fresh extraction), extraction, GDS and the hand-off views
 `doc/integration.rst`). The own checks (scan flush, four-state reset, credit-limit crossing model, insertion and skew
 with the trunk report, gate enables, gated share, outline) each fail on a bad input (`make <check>-fault`).
 
-Done for release 1.2 (in run 20's build folder, not yet from a clean checkout): the credit limit fix (the copy of each
+Done for release 1.2 (run 20 in a copy of run 18's build folder, run 21 from a clean checkout of c54274f): the credit limit fix (the copy of each
 limit changes at most once in seven core cycles and never within seven of a link reset's end, and the core reset
 reaches it six cycles late), reviewed before the patch by a reviewer with no part in it (Design review, Credit limit fix
 for release 1.2, findings L1 to L7, each with its fix and test); the outcomes in Interface (Resets, A credit limit write
@@ -101,9 +103,8 @@ Open (the mutant survivors and the latency case stand in `signoff/pending` with 
   lane's retry term matters only at a run restart with traffic in the stages, which no legal input reaches (Design
   review). The crossing model kills toggle_seen stuck at 1 (`make limit-crossing-toggle-mutant`), outside sign-off's
   mutant run.
-- Release 1.2 is not declared until its commit's own clean-checkout `make signoff` and `make eco-release-check` have
-  passed (above). The DRT-1231 retry of the ECO's route has run only on a stand-in edit with a simulated router
-  message, since neither route of run 20 hit the error.
+- The DRT-1231 retry of the ECO's route has run only on a stand-in edit with a simulated router message, since no
+  route of runs 20 and 21 hit the error.
 - Below the minimum core reset length (a reset of 3 internal cycles) inside a link reset, the patched RTL can still
   load a value that the copy never held, because the reset's own change of the copy can meet the reload after the link
   reset (28 to 45 such loads a run in `make limit-crossing`). Interface's minimum lengths exclude the case (Design
@@ -134,8 +135,8 @@ Verilator, Icarus Verilog, and rumur for the models, with the ASAP7 platform of 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: sign-off of lock, design, bench, coverage and mutants for both configurations; the flow through placement; early sign-off on the placed database; the floorplan check; the gated-flop share. `.ci/run` calls it (18 to 21 minutes on 50a4b1a and 119cba5) |
-| `make signoff` | every stage to GDS (2 hours 33 minutes in run 18: 34 minutes of detailed routing and three ECO rounds of 18 to 19 minutes each on 8 threads, 22 GB at the peak), `signoff run signoff/reconciler.toml --record`, the hand-off views and the own checks of release 1.1; then release 1.2's ECO, `signoff run signoff/reconciler_eco.toml --record`, its views and its own checks. Fails on any miss |
+| `make ci` | the landing checks: sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants for both configurations; the flow through placement; early sign-off on the placed database; the floorplan check; the gated-flop share. `.ci/run` calls it (18 to 21 minutes on 50a4b1a and 119cba5) |
+| `make signoff` | 3 hours 46 minutes in all in run 21 (clean checkout); every stage to GDS (2 hours 33 minutes in run 18: 34 minutes of detailed routing and three ECO rounds of 18 to 19 minutes each on 8 threads, 22 GB at the peak), `signoff run signoff/reconciler.toml --record`, the hand-off views and the own checks of release 1.1; then release 1.2's ECO, `signoff run signoff/reconciler_eco.toml --record`, its views and its own checks. Fails on any miss |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage into `build/reconciler/`, each stage redone only when its inputs' content changes |
 | `make views` | abstract LEF, netlist, SPEF, SDC, GDS and a Liberty timing model at SS, TT and FF in `build/reconciler/views/` |
 | `make release-check` | `signoff run signoff/reconciler.toml --release` on the database that `make signoff` built, into `build/signoff_release/` |
