@@ -135,7 +135,7 @@ Verilator, Icarus Verilog, and rumur for the models, with the ASAP7 platform of 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants for both configurations; the flow through placement; early sign-off on the placed database; the floorplan check; the gated-flop share. `.ci/run` calls it (18 to 21 minutes on 50a4b1a and 119cba5) |
+| `make ci` | the landing checks: sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants for both configurations; the flow through placement; early sign-off on the placed database; the floorplan check; the gated-flop share. `.ci/run` calls it (16 to 21 minutes on 50a4b1a, 119cba5 and 530935c) |
 | `make signoff` | 3 hours 46 minutes in all in run 21 (clean checkout); every stage to GDS (2 hours 33 minutes in run 18: 34 minutes of detailed routing and three ECO rounds of 18 to 19 minutes each on 8 threads, 22 GB at the peak), `signoff run signoff/reconciler.toml --record`, the hand-off views and the own checks of release 1.1; then release 1.2's ECO, `signoff run signoff/reconciler_eco.toml --record`, its views and its own checks. Fails on any miss |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage into `build/reconciler/`, each stage redone only when its inputs' content changes |
 | `make views` | abstract LEF, netlist, SPEF, SDC, GDS and a Liberty timing model at SS, TT and FF in `build/reconciler/views/` |
