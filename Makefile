@@ -6,7 +6,8 @@ export TMPDIR := /tmp
 BUILD := build/reconciler
 SIGNOFF_CONFIG := signoff/reconciler.toml
 
-.PHONY: all ci bench early floorplan-check model signoff release-check eco-release-check own-checks gated-share-final lint clean
+.PHONY: all ci bench early floorplan-check model signoff release-check eco-release-check eco13-release-check own-checks \
+  gated-share-final lint clean
 
 all: place
 
@@ -33,7 +34,8 @@ ci:
 	bash scripts/ci_checks.sh
 
 # Every stage to GDS, the sign-off command in both modes at every corner, the hand-off views, then
-# the project's own checks. Each step runs even when an earlier one fails.
+# the project's own checks, for release 1.1 and then for the ECOs of releases 1.2 and 1.3. Each step
+# runs even when an earlier one fails.
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
@@ -43,6 +45,10 @@ signoff: final
 	signoff run $(ECO_CONFIG) --record || status=1; \
 	$(MAKE) eco-views || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
+	$(MAKE) release13-eco-final || status=1; \
+	signoff run signoff/reconciler_eco13.toml --record || status=1; \
+	$(MAKE) release13-eco-views || status=1; \
+	$(MAKE) -k release13-eco-own-checks || status=1; \
 	exit $$status
 
 # The sign-off command with the release bars, on the final database that make signoff built; its
@@ -51,7 +57,9 @@ release-check: final
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff_release/reconciler
 
 eco-release-check: eco-final
-	signoff run $(ECO_CONFIG) --release --out build/signoff_release/reconciler-eco
+	signoff run $(ECO_CONFIG) --release --out $(ECO_RELEASE_OUT)
+
+eco13-release-check: release13-eco-release-check
 
 own-checks: scan-flush reset-xcheck clock-report enable-timing outline-check gated-share-final
 

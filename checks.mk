@@ -76,10 +76,16 @@ limit-crossing-fault:
 	  echo "limit-crossing-fault: the test did not fail on the old reload"; exit 1; \
 	fi
 
-# Latency against the grant's offset before the value flit, on the patched bench of release 1.2
-.PHONY: latency-grant
+# Latency against the grant's offset before the value flit, on the patched RTL and bench of release 1.2
+# (release13-latency-grant: of release 1.3), then the bench's latency run with seed 50 on the same build
+.PHONY: latency-grant latency-seed50
 latency-grant: eco-source
 	RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH)" bash tests/cases/latency_grant.sh $(CHECK_WORK)/latency_grant
+
+latency-seed50: latency-grant
+	$(CHECK_WORK)/latency_grant/obj/Vreconciler_tb +test=latency +seed=50 +period_ns=1.176 > $(CHECK_WORK)/latency_seed50.log 2>&1 || true
+	@grep -E '^(FIGURE|ERROR|NOTE  latency [0-9])' $(CHECK_WORK)/latency_seed50.log || true
+	@grep -qx 'BENCH PASS' $(CHECK_WORK)/latency_seed50.log && ! grep -q 'BENCH FAIL' $(CHECK_WORK)/latency_seed50.log
 
 # Sign-off's mutant toggle_seen stuck at 1 survives its zero-delay bench; the crossing model must catch it.
 .PHONY: limit-crossing-toggle-mutant
@@ -97,4 +103,25 @@ limit-crossing-toggle-mutant: eco-source
 	  echo "limit-crossing-toggle-mutant: the crossing model fails on toggle_seen stuck at 1, so it kills the mutant"; \
 	else \
 	  echo "limit-crossing-toggle-mutant: the crossing model did not fail on toggle_seen stuck at 1"; exit 1; \
+	fi
+
+# Release 1.2's RTL under release 1.3's bench: with the limit applied at every grant offset, the rows
+# at offsets 0 to 2 and the grant of the next instant must miss it
+.PHONY: latency-grant-release12
+RELEASE12_RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+latency-grant-release12: eco-source
+	@mkdir -p $(CHECK_WORK)
+	@status=0; \
+	RTL_FILES="$(RELEASE12_RTL)" BENCH_FILES="$(ECO_BENCH)" bash tests/cases/latency_grant.sh $(CHECK_WORK)/latency_grant_release12 1 2 3 4 \
+	  > $(CHECK_WORK)/latency_grant_release12.log 2>&1 || status=$$?; \
+	cat $(CHECK_WORK)/latency_grant_release12.log; \
+	if [ $$status -ne 0 ] \
+	  && cat $(CHECK_WORK)/latency_grant_release12/seed_*.log | grep -Eq 'latency (19|2[0-9]) core cycles with the grant 0 cycles ahead' \
+	  && cat $(CHECK_WORK)/latency_grant_release12/seed_*.log | grep -Eq 'latency (19|2[0-9]) core cycles with the grant 0/next cycles ahead' \
+	  && { $(CHECK_WORK)/latency_grant_release12/obj/Vreconciler_tb +test=latency +seed=50 +period_ns=1.176 \
+	    > $(CHECK_WORK)/latency_seed50_release12.log 2>&1; true; } \
+	  && grep -Eq 'latency (19|2[0-9]) core cycles, over' $(CHECK_WORK)/latency_seed50_release12.log; then \
+	  echo "latency-grant-release12: release 1.2 misses the limit at offset 0, with the next instant's grant and in the latency run with seed 50, as it must"; \
+	else \
+	  echo "latency-grant-release12: release 1.2 did not miss the limit in all three"; exit 1; \
 	fi

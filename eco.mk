@@ -1,14 +1,21 @@
-# Release 1.2: functional ECO on release 1.1's routed database
+# Functional ECOs on a routed database: release 1.2 on release 1.1's, and release 1.3 on release 1.2's
 # The patched RTL and bench are copies in $(ECO) with the patches of eco/ applied. The ECO's stages
-# start from $(BUILD)/8_final.odb and write their own results folder, with the names that the
-# finishing scripts expect.
+# start from $(ECO_START)/8_final.odb and write their own results folder, with the names that the
+# finishing scripts expect. The variables below are release 1.2's; release 1.3 runs the same rules
+# in a second make with its own (release13-% at the end).
 
 ECO := build/eco
+ECO_START := $(BUILD)
+ECO_START_TARGET := final
 ECO_SRC := $(ECO)/src
+ECO_DESIGN := eco/design.json
 ECO_CONFIG := signoff/reconciler_eco.toml
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-ECO_BENCH = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))')
+ECO_LIMIT := 200
+ECO_PADDING := 0
+ECO_RELEASE_OUT := build/signoff_release/reconciler-eco
+ECO_RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_BENCH = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
 ECO_STAMPS := $(ECO)/stamps
 
 .PHONY: eco-source eco-synth eco-edit eco-route eco-final eco-views eco-signoff eco-own-checks eco-bench
@@ -40,7 +47,7 @@ define run_eco_stage
 	@mkdir -p $(ECO)/logs $(ECO)/reports
 	@echo "== eco $(1)"
 	@start=$$(date +%s); \
-	RESULTS=$(ECO) START_RESULTS=$(BUILD) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) $(2) > $(ECO)/logs/$(1).log 2>&1; status=$$?; \
+	RESULTS=$(ECO) START_RESULTS=$(ECO_START) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) $(2) > $(ECO)/logs/$(1).log 2>&1; status=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(ECO)/logs/$(1).time; cat $(ECO)/logs/$(1).time; \
 	if [ $$status -ne 0 ]; then tail -n 30 $(ECO)/logs/$(1).log; exit $$status; fi
 endef
@@ -51,7 +58,7 @@ ECO_CHECKS := build/own_checks/eco
 .PHONY: eco-own-checks eco-scan-flush eco-reset-xcheck eco-clock-report eco-enable-timing eco-outline-check \
   eco-gated-share eco-trunk-compare eco-trunk-compare-fault
 
-eco-own-checks: eco-scan-flush eco-reset-xcheck limit-crossing latency-grant eco-clock-report eco-trunk-compare \
+eco-own-checks: eco-scan-flush eco-reset-xcheck limit-crossing latency-grant latency-seed50 eco-clock-report eco-trunk-compare \
   eco-enable-timing eco-outline-check eco-gated-share
 
 eco-scan-flush: eco-final
@@ -71,7 +78,7 @@ eco-gated-share: eco-final
 	ODB=$(ECO)/8_final.odb openroad -exit -no_init scripts/gated_share.tcl
 
 # Insertion and skew at every corner, with the trunk report, on the ECO's layout and on its start
-eco-clock-report: eco-final final
+eco-clock-report: eco-final $(ECO_START_TARGET)
 	@mkdir -p $(ECO_CHECKS)/clock
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
@@ -79,7 +86,7 @@ eco-clock-report: eco-final final
 	    openroad -exit -no_init scripts/clock_report.tcl > $(ECO_CHECKS)/clock/eco_$$corner.log 2>&1 || status=1; \
 	  cat $(ECO_CHECKS)/clock/eco_$$corner.log; \
 	done; \
-	CORNER=SS ODB=$(BUILD)/8_final.odb REPORT_DIR=$(ECO_CHECKS)/clock/start SDC_FUNC=$(SDC_FUNC) \
+	CORNER=SS ODB=$(ECO_START)/8_final.odb REPORT_DIR=$(ECO_CHECKS)/clock/start SDC_FUNC=$(SDC_FUNC) \
 	  openroad -exit -no_init scripts/clock_report.tcl > $(ECO_CHECKS)/clock/start_SS.log 2>&1 || status=1; \
 	exit $$status
 
@@ -104,16 +111,16 @@ eco-trunk-compare-fault: eco-clock-report
 # The changed registers' cones copied into the routed database, dead gates swept, new flops on their
 # leaves and chains, new cells placed with every start cell locked
 eco-edit: $(ECO)/eco_edit.odb
-$(ECO_STAMPS)/edit.sha: $(ECO)/1_synth.v $(BUILD)/8_final.odb FORCE
-	$(call stamp,$(ECO)/1_synth.v $(BUILD)/8_final.odb $(FLOW)/eco_cones.py $(FLOW)/eco_edit.tcl $(FLOW)/platform.tcl $(SDC_FUNC))
+$(ECO_STAMPS)/edit.sha: $(ECO)/1_synth.v $(ECO_START)/8_final.odb FORCE
+	$(call stamp,$(ECO)/1_synth.v $(ECO_START)/8_final.odb $(FLOW)/eco_cones.py $(FLOW)/eco_edit.tcl $(FLOW)/platform.tcl $(SDC_FUNC))
 
 $(ECO)/eco_edit.odb: $(ECO_STAMPS)/edit.sha
-	$(call run_eco_stage,2_edit,ECO_FROM=$(BUILD)/8_final.odb openroad -exit -no_init -threads 4 $(FLOW)/eco_edit.tcl)
+	$(call run_eco_stage,2_edit,ECO_FROM=$(ECO_START)/8_final.odb ECO_LIMIT=$(ECO_LIMIT) ECO_PADDING=$(ECO_PADDING) openroad -exit -no_init -threads 4 $(FLOW)/eco_edit.tcl)
 
 # Repair in both modes with every start cell in place, and a detailed route of the changed nets
 eco-route: $(ECO)/eco_route.odb
 $(ECO_STAMPS)/route.sha: $(ECO)/eco_edit.odb FORCE
-	$(call stamp,$(ECO)/eco_edit.odb $(BUILD)/8_final.odb $(FLOW)/eco_route.tcl $(FLOW)/settings/eco.tcl $(FLOW)/settings/route.tcl \
+	$(call stamp,$(ECO)/eco_edit.odb $(ECO_START)/8_final.odb $(FLOW)/eco_route.tcl $(FLOW)/settings/eco.tcl $(FLOW)/settings/route.tcl \
 	  $(FLOW)/settings/cts.tcl $(FLOW)/settings/cts_repair.tcl $(FLOW)/settings/detail_place.tcl $(FLOW)/settings/floorplan.tcl \
 	  $(FLOW)/platform.tcl $(SDC_FUNC) $(SDC_SHIFT))
 
@@ -138,3 +145,23 @@ $(ECO)/views/reconciler_FF.lib: $(ECO)/8_final.gds $(FLOW)/views.tcl
 	$(call run_eco_stage,7_views_TT,VIEW_CORNER=TT openroad -exit -no_init -threads 4 $(FLOW)/views.tcl)
 	$(call run_eco_stage,7_views_FF,VIEW_CORNER=FF openroad -exit -no_init -threads 4 $(FLOW)/views.tcl)
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(ECO)/8_final.gds $(ECO)/views/
+
+# Release 1.3: the grant allowance ECO on release 1.2's routed database, stacked on release 1.2's
+# patches, with its own folder, configuration and checks
+ECO13_LIMIT := 800
+ECO13_VARS := ECO=build/eco13 ECO_START=build/eco ECO_START_TARGET=eco-final-start ECO_DESIGN=eco/design13.json \
+  ECO_CONFIG=signoff/reconciler_eco13.toml ECO_PATCHES="eco/rtl.patch eco/tb.patch eco/rtl13.patch eco/tb13.patch" \
+  ECO_CHECKS=build/own_checks/eco13 CHECK_WORK=build/own_checks/eco13 ECO_LIMIT=$(ECO13_LIMIT) \
+  ECO_RELEASE_OUT=build/signoff_release/reconciler-eco13
+
+.PHONY: eco-final-start
+eco-final-start:
+
+# Targets that need only the patched sources, and those that need release 1.2's database
+RELEASE13_SOURCE_TARGETS := eco-source eco-reset-xcheck latency-grant latency-seed50 latency-grant-release12 limit-crossing
+
+$(addprefix release13-,$(RELEASE13_SOURCE_TARGETS)): eco-source
+	$(MAKE) $(ECO13_VARS) $(patsubst release13-%,%,$@)
+
+release13-%: eco-final
+	$(MAKE) $(ECO13_VARS) $*

@@ -403,6 +403,72 @@ power-up, the ingress gate closing with a change pending, and skew on the copy's
 Scan shift, power-up and skew were reasoned, not simulated. The coverage exclusion of the link receiver's clamps stays
 true: the copy takes only the register's stored value (1 to 64) or 64.
 
+Grant allowance for release 1.3
+-------------------------------
+
+Before the ECO's patch was written, the requirements, the specification's grant, lane and release sections, the
+pipeline model and the planned rule (a lane allows a grant, or the edge of its last snapshot update, while that update is
+still being mapped) went to a reviewer with no part in it. The reviewer worked cases through the rule, ran the bench on
+two versions of the patched lane, built a directed bench of its own and checked the landing arithmetic apart. Its
+findings and what followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 7 28 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - G1
+     - The first form of the rule decided in one cycle, from the second mapping stage's registers to the allowance
+       register, through the slot's compares, the choice of the rise, an 18-bit add and the compare with the grant. The
+       lane alone, synthesized with the flow's settings and ideal wires, missed 1,176 ps at SS by 111.7 ps on that path
+       (37 cells deep), where release 1.2's lane has 107.4 ps to spare. The ECO's own edit of that form gave -1,876 ps on
+       placement estimates.
+     - high
+     - The sums are formed for every value of the quotient's last two bits side by side, with compares of their own,
+       and the choice comes last. The decision's parts are registered, joined in the next cycle and sent straight to
+       g_eff's lane register, while the lane's own allowance register keeps release 1.2's logic and is held back from
+       g_eff until it catches up (Specification, Release and grant). g_eff still takes the allowance at the same edge.
+     - On the ECO's database the func repair meets setup at SS with 5.0 ps to spare on estimated wires, with no start
+       cell moved or resized. ``make release13-latency-grant`` still gives 18 cycles at most. The global route of the
+       ECO did not converge (runs record, Grant allowance ECO for release 1.3).
+   * - G2
+     - An update whose header was mapped with run 1's table and whose value waits in the FIFO while run is clear can
+       take an early allowance from that stale mapping. With run 2's table it lands on 1236, the release leaves 1236
+       one cycle before the bank write, and the word leaves 16 edges late, with no counter.
+     - medium
+     - The rule needs the table ready (table_ready), which is low while run is clear and in the reload cycle. After
+       that the run start's remap flag holds the update back.
+     - ``+test=grant_restart`` of the patched bench, which sign-off's latency run also takes, sends the header under
+       run 1's table, holds the value back until run is clear and restarts with a table under which the update lands on
+       run 2's instant 0, behind a grant of the old edge or above it. It passes on release 1.3's RTL in 20 seeds and
+       fails in all 20 with the table condition removed. Of the reviewer's four directed variants, the two that land on
+       run 2's instant 0 fail without the condition, and the two that land on instant 1 pass either way.
+   * - G3
+     - A calendar with a zero delta puts two instants at one time. The release can then leave the first instant of the
+       update's time into the second, with an allowance equal to that time, before the update is written. Release 1.2
+       fails the same way for an update that lands exactly on the grant and arrives after its sample.
+     - low
+     - Interface (Time) now requires every delta to be at least 1. The bench's calendars already meet it, since the
+       stimulus merges domains due at one time into one entry.
+     - The reviewer's directed zero-delta case. None in the bench, which never writes a zero delta.
+   * - G4
+     - Interface (Time grant, Performance at the ports) and the specification described release 1.2's rule and its
+       latency exception.
+     - low
+     - Both were rewritten for release 1.3, and the latency table applies the limit in every row.
+     - None (text).
+
+The reviewer found these cases safe: two updates in one lane landing on and below the grant, in both orders and with an
+order error, four lanes at grant offsets 0 to 7 (8 seeds of 60 rounds), a core reset or a link reset in mid-snapshot and
+after a partial allowance, a waiting head beside the rule, a drop taking the full allowance, scan, and the landing
+arithmetic (57.7 million cases over periods 1 to 65535, edges at the 48-bit wrap and the 2^17 range ends). A late update
+from a master that broke its promise was reasoned only: it is handled as in release 1.2, and Interface gives no outcome.
+Module-level synthesis put the rule's cost at about 1,460 cells a lane.
+
 Mutant survivors
 ----------------
 

@@ -81,6 +81,25 @@ every own check again, ``signoff run --release`` on the ECO's configuration ende
 its views are byte for byte run 20's (the SPEF and GDS but for their dates). The views of release 1.2 replace release
 1.1's; release 1.1's stay buildable from the same commit with ``make views``.
 
+Release 1.3
+-----------
+
+Release 1.3 is not delivered yet: its RTL and bench are done, but the ECO that brings it onto release 1.2's database
+does not route (run record "Grant allowance ECO for release 1.3"). Release 1.2's views remain the ones to use. What the
+chip will see from release 1.3 is this:
+
+- Nothing changes at the pins, in the registers or in the timing of the ports. The grant's promise is the one
+  Interface (Time grant) has always given.
+- A lane may allow a grant, or the edge of the last update it counted for that grant, while that update is still being
+  mapped. The release can then stand in the update's instant before the word is written, and it leaves the instant only
+  once the word has been released. With a grant of an update's instant sampled 0 to 2 core cycles before its value
+  flit, or a grant of the next instant sampled with the value flit, the latency drops from 20 to 21 core cycles to 17
+  to 18 in simulation (Specification, Pipeline and latency).
+- Software must program every calendar delta as at least 1 (Interface, Time). Release 1.2 needed this already, but the
+  interface did not say so.
+- The release still enters one instant a cycle, so a grant that also opens empty instants ahead of the update's adds
+  one cycle for each of them.
+
 Views
 -----
 

@@ -242,8 +242,9 @@ less than 2^47 apart, so every time in use at once must lie within that distance
 
 The calendar lists L instants (CALENDAR_LENGTH). Entry i holds a 16-bit delta and a 16-bit domain mask. Instant 0 after the
 run starts is at T = START_TIME, and each later instant is at the previous instant's time plus the delta of its own entry.
-After entry L-1 the calendar wraps to entry 0, whose delta is used from the first wrap on. Domain d is due at every instant
-whose mask has bit d, and these instants are the edges of d. Mask bits of d = DOMAINS and above are ignored. Software must
+After entry L-1 the calendar wraps to entry 0, whose delta is used from the first wrap on. Every delta that is applied
+must be at least 1, so that no two instants share a time: domains due at one time share one entry's mask. Domain d is due
+at every instant whose mask has bit d, and these instants are the edges of d. Mask bits of d = DOMAINS and above are ignored. Software must
 program FIRST_EDGE[d], PERIOD[d] and the calendar so that the k-th edge of d after the run start is at
 FIRST_EDGE[d] + k x PERIOD[d], because the links are mapped with the period and the words are released with the calendar.
 
@@ -323,8 +324,13 @@ ignored. Grants arrive with no acknowledge.
 
 The release uses G_eff, the least of four lane allowances, and a lane allows a grant as follows:
 
-- Lane N allows G once every update whose last flit was at its link pins by the edge that sampled grant_valid has been
-  written to its bank or dropped. A lane with no such update allows G a few cycles after it arrives.
+- Lane N allows G once every update whose last flit was at its link pins by the edge that sampled grant_valid, and which
+  lands on an edge earlier than G, has been written to its bank or dropped. A lane with no such update allows G a few
+  cycles after it arrives.
+- When only one update is left of those the lane counted for G, and it is being mapped, the lane finds the edge E_u on
+  which it lands. It allows G at once if E_u is not earlier than G, and otherwise allows E_u first and G once the update is
+  written. The release can then enter the update's instant before the word is written, and leaves it only after the
+  word has been released.
 - While the lane's head waits beyond the window, the lane allows min(G, t_head) as soon as every update it read ahead of
   the head has been written or dropped. Updates behind the head need not be mapped, because per-link order puts them on
   later edges. While an update ahead of the head is still on its way to its bank, the head allows nothing.
@@ -661,10 +667,10 @@ Performance at the ports
 
 Latency is at most 18 core cycles from an update's last flit at the link pins to its word at a fabric port, with the edge
 already granted, fabP_ready high and no other traffic queued. It is counted from the first core_clk edge at which the
-value flit is at the link pins to the core_clk edge of the transfer. "Already granted" means that the release is in the
-instant of the update's edge when the value flit arrives. If the grant that lets the release enter the instant is
-sampled less than 6 core cycles before the value flit arrives, the lane may count the update in that grant's snapshot,
-and the release then enters the instant only after the update's bank write. The bound does not apply to that case. The testbench prints the latency as ``FIGURE latency_cycles N``.
+value flit is at the link pins to the core_clk edge of the transfer. "Already granted" means that a grant not earlier
+than the update's edge was sampled no later than that first edge. The master may send a grant later than the edge only
+once the value flit is at the pins, so such a grant is sampled at that first edge, while a grant equal to the edge may
+come any number of cycles before it. The testbench prints the latency as ``FIGURE latency_cycles N``.
 
 Throughput is two updates per core cycle sustained, one per fabric port, while no bank holds more than half of an
 instant's due words and fabP_ready is high. It is measured at the fabric ports over the drain of a backlog of full slots

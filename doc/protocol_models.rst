@@ -29,7 +29,10 @@ Properties
 
 A failure stops the run with the message in the table. The message model has
 no fabric ports, so the framing and port checks are the pipeline model's
-alone.
+alone. In the pipeline model, the messages for a word at another edge, a bank
+write after its edge and an update never released also say whether the
+update lands below the newest grant, so that the promise covers it, or at or
+above it.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +43,12 @@ alone.
        later update of the same (domain, group, edge) before its read
      - ``update released twice``, ``update never released``,
        ``pick read a word that was never written``
-   * - Every word leaves in the instant of its own edge
+   * - Every word leaves in the instant of its own edge, whether the promise
+       covers it or it lands at or above the grant
      - ``word released at another edge``
+   * - An update maps to the edge on which it lands, whatever table entry its
+       first stage read (pipeline model)
+     - ``update mapped to another edge``
    * - No word is replaced by a word of another edge, and no bank write
        lands on an edge that has been released
      - ``slot overwritten by a word of another edge``,
@@ -53,6 +60,12 @@ alone.
      - ``beat of another instant after the port's last beat``,
        ``port missed the last beat of an instant``,
        ``repeat of a domain and group on the other port``
+   * - Grants and allowances never go backwards, and no lane allows beyond
+       the newest grant it has taken (pipeline model)
+     - ``lane allowance went backwards``, ``tracked grant went backwards``,
+       ``lane allowance above the newest grant``
+   * - Every branch of the early allowance is reached (pipeline model)
+     - a cover that is never hit, which rumur counts as an error
    * - Nothing deadlocks
      - rumur's deadlock check (a state whose only moves leave it unchanged)
 
@@ -137,12 +150,79 @@ cycle, and each port without a word in that cycle sends an empty beat with
 ``last``. The fabric side checks framing, the edge of every word and repeats
 with its own bookkeeping, independent of the release's port record.
 
+Early allowance
+~~~~~~~~~~~~~~~
+
+Release 1.3 lets a lane allow its tracked grant G before the last update of
+the snapshot is written. The promise (Interface, Time grant) covers only the
+updates that land on an edge below G, so an update that lands on G or above
+needs no hold, and one that lands below G needs only its own edge allowed
+before its word arrives. The model has the rule behind the switch
+``EARLY_LANDING``, which is true for ``make model``. With it set false the
+model checks release 1.2's rule. The model's second stage stands for the
+second mapping stage of the RTL and its third stage for the output register.
+
+The lane applies the rule in a cycle in which its tracked grant has not
+passed the snapshot and every one of these conditions holds:
+
+* the update in the second stage is the last update of the snapshot, so the
+  snapshot holds exactly one update that has not yet left the lane,
+* that update does not wait on the window,
+* the third stage (the output register) is empty,
+* the lane's count of issued and not yet written updates is zero, read the
+  same way as for the full allowance.
+
+The lane then takes the update's landing edge L from the second stage. If L
+is at or above G, or the update will be dropped, the lane allows G and the
+tracked grant is finished as after a pass, so a pending grant takes its
+snapshot in the same cycle. If L is below G, the allowance rises to L unless
+it is already higher, and G stays tracked until the pass and the bank write
+allow it as before. The release can then enter L but cannot leave it, because
+leaving needs ``time(L+1) <= G_eff``.
+
+The pass allows one flit of slack, because a snapshot can end on a header
+whose value reached the pins after the sample. That update is not covered by
+the promise. The RTL's early rule takes the same slack, so that the update
+before such a header counts as the last, and the switch
+``EARLY_HEADER_SLACK`` is true in ``make model``. The model cannot split an
+update, so it lets the last update of the snapshot be skipped whenever it
+was sent after the grant, which includes every such header.
+
+The RTL registers the decision and sends it to g_eff beside the allowance
+register, so g_eff takes it at the edge at which it would take an allowance
+register loaded in the decision cycle. The model allows in the decision
+cycle, which gives the release the same timing. The RTL also needs the
+table ready (Design review, Grant allowance for release 1.3, G2), a
+condition that the model, which has no run starts, does not need. The RTL
+has no guard against a landing edge below the lane's allowance, and the
+model passes without the guard as well.
+
+For example, lane 0 gets U0 (domain 1, t = 0, edge 2) and then G = 4 arrives.
+Lane 1 is empty and allows 4. When U0 reaches the second stage with nothing
+ahead of it, lane 0 allows 2, so the release leaves instant 1 and waits in
+instant 2 for U0's word. After U0's bank write lane 0 allows 4. Under release
+1.2's rule lane 0 allows nothing until that write, and the release enters
+instant 2 only after it.
+
+The sender can send an update before the grant, between the grant and the
+snapshot (which the model takes in the first cycle after the grant) or after
+the snapshot. An update sent before the grant can land below, on or above
+it. One sent after the grant lands on it or above, as the promise requires.
+The sender can also send an update for a disabled domain, which the lane
+drops whole. That is the only drop the promise allows, because a late drop
+is an error. Covers check that the rule is taken with the landing edge
+below, on and above the grant and with a drop, and that it raises the
+allowance.
+
 Results
 -------
 
 Runs on this host with rumur 2025.02.02, verifier C built with
-``cc -O2 -mcx16``. ``make model`` uses four threads. The fault variants use
-one thread, so the search stays breadth first and gives the shortest trace.
+``cc -O2 -mcx16``. ``make model`` runs its three verifiers side by side with
+four threads each. The fault variants use one thread, so the search stays
+breadth first and gives the shortest trace, and they run without the early
+rule's header slack, which only widens the rule. Other jobs shared the host
+during these runs, so the times vary by about ten percent.
 
 .. list-table::
    :header-rows: 1
@@ -155,46 +235,92 @@ one thread, so the search stays breadth first and gives the shortest trace.
    * - messages
      - 20,822,301
      - 70,672,644
-     - 112 s
+     - 136 s
      - no error
    * - release_pipeline (table two cycles late)
-     - 12,356,255
-     - 27,073,725
-     - 59 s
+     - 14,490,587
+     - 31,808,844
+     - 105 s
      - no error
    * - release_pipeline (table one cycle late)
-     - 10,157,695
-     - 21,613,153
-     - 47 s
+     - 11,304,879
+     - 23,900,352
+     - 81 s
+     - no error
+   * - release_pipeline, early rule without the header slack (by hand)
+     - 8,834,271
+     - 19,762,966
+     - 56 s
+     - no error
+   * - release_pipeline, release 1.2's rule (by hand)
+     - 9,725,407
+     - 21,593,807
+     - 60 s
+     - no error
+   * - release_pipeline, partial allowance without its guard (by hand)
+     - 8,834,271
+     - 19,762,966
+     - 59 s
      - no error
    * - messages, head wait as first planned
      - 956,518
      - 1,876,465
-     - 10 s
+     - 12 s
      - bank write after its edge was released
    * - release_pipeline, late write sets its bit
-     - 6,286,365
-     - 10,964,785
-     - 97 s
+     - 5,583,133
+     - 10,799,474
+     - 118 s
      - pick read a word that was never written
    * - release_pipeline, allowance sees a write early
-     - 10,099,091
-     - 20,855,261
-     - 173 s
+     - 7,813,179
+     - 16,888,132
+     - 178 s
      - slot overwritten by a word of another edge
    * - release_pipeline, waiting head maps again only on an advance
-     - 9,290,493
-     - 18,539,667
-     - 160 s
+     - 7,748,595
+     - 16,593,651
+     - 174 s
      - deadlock
+   * - release_pipeline, early rule allows the grant over a lower landing edge
+     - 558,203
+     - 686,862
+     - 7 s
+     - bank write after its edge was released, update below the grant
+   * - release_pipeline, early rule with a write in flight
+     - 8,457,328
+     - 18,673,661
+     - 216 s
+     - word released at another edge, update below the grant
+   * - release_pipeline, early rule with the output register full
+     - 1,016,141
+     - 1,306,465
+     - 15 s
+     - bank write after its edge was released, update below the grant
+   * - release_pipeline, early rule on an update that is not the last
+     - 1,865,749
+     - 2,597,100
+     - 28 s
+     - bank write after its edge was released, update below the grant
 
-``make model`` takes about four minutes in all and fails if any run reports
-an error or a deadlock. ``make model-faults`` rebuilds the four variants
-from the switches at the top of each model and passes only if each fails
-with its own message. The logs with the full traces are in ``build/model``.
-We also removed the bypass into the prepared vector by hand once, and the
-pipeline model then failed with ``update never released`` (the case of the
-design review's finding R2).
+``make model`` took 2 min 43 s in all, and it fails if any run reports an
+error, a deadlock or a cover that is never hit. ``make model-faults``
+rebuilds the eight variants from the switches at the top of each model and
+passes only if each fails with its own message. It took 16 min 7 s. With the
+header slack on, the variant with a write in flight did not end within the
+300 s limit, which is why the variants run without it. The logs with the full traces are in ``build/model``. We also
+removed the bypass into the prepared vector by hand once, and the pipeline
+model then failed with ``update never released`` (the case of the design
+review's finding R2).
+
+With the early allowance and the drop added, the pipeline model first had
+12.8 million states (76 s), which left ``make model`` at about five minutes.
+The model therefore undefines what no later step reads: an update's
+timestamp and group once the crossbar takes it, the lanes' order bound once
+both updates are sent, a stage's table entry unless the stage holds a
+waiting head, and the lane and update of a registered bank write. Two update
+fields that nothing read are gone. The release 1.2 model had 12.4 million
+states.
 
 Counterexamples
 ---------------
@@ -245,7 +371,9 @@ bank write in the cycle it happens.
 
 1. U0 (domain 0, t = 0, edge 1, slot 0) arrives on lane 0, and G = 2
    arrives. Lane 1 allows 2 in cycle 2.
-2. Cycle 6 writes U0, and lane 0 allows 2 from cycle 7.
+2. The early allowance lets lane 0 allow 1, U0's edge, from cycle 4, which
+   changes nothing in instant 1. Cycle 6 writes U0, and lane 0 allows 2 from
+   cycle 7.
 3. In cycle 7 the slot still looks empty, because the bit appears only in
    cycle 8, and ``G_eff = 2``. The release leaves instant 1 with an empty last
    beat on each port, and U0's bit lands only in the ring array.
@@ -260,18 +388,57 @@ registers (the lane count and the allowance register).
 **Waiting head mapped against a stale table.** Another variant we built, in
 which a waiting head maps again only when an advance reaches the table.
 
-1. G = 3 arrives, and the release reaches instant 3 by cycle 5.
-2. U0 (domain 0, t = 3, edge 4) enters lane 0. Its first stage reads
-   ``E_0 = 1`` in cycle 5 and finds ``q = 2``, so it will wait.
-3. The table moves at the end of cycles 5 and 7 while U0 is still in the
-   stages, to ``E_0 = 3``, where U0 would map (``q = 0``).
-4. From cycle 8 U0 holds a wait that no longer applies. Lane 0 allows
-   ``min(5, 3) = 3``, the release needs 4 to leave instant 3, and no advance
-   is left to wake the lane.
+1. G = 3 arrives, and U0 (domain 1, t = 2, edge 4) enters lane 0 and maps.
+   The release reaches instant 3 by cycle 5.
+2. U1 (domain 0, t = 3, edge 4) enters lane 0 behind U0, and G = 5 arrives.
+   U1's first stage reads ``E_0 = 1`` in cycle 5 and finds ``q = 2``, so it
+   will wait.
+3. The table moves at the end of cycles 5 and 7 while U1 is still in the
+   stages, to ``E_0 = 3``, where U1 would map (``q = 0``).
+4. From cycle 8 U1 holds a wait that no longer applies. Once U0 is written,
+   lane 0 allows at most ``min(5, 3) = 3``, the release needs 4 to leave
+   instant 3, and no advance is left to wake the lane.
 
 The rule is that a waiting head maps again as soon as its domain's table
 entry differs from the one its first stage read, which the model does
 (``WAIT_COMPARES_TABLE``).
+
+**Early allowance with one condition dropped.** The early allowance
+passes in the pipeline model, with the landing edge below, on and above the
+grant and with a drop. Each of its conditions is needed, and the model finds
+a trace for each one that we leave out. Every trace ends with a covered word
+that is written after its edge was released, or read at a later edge.
+
+1. Grant instead of the landing edge (``EARLY_BELOW_TAKES_EDGE`` false). U0
+   (domain 0, t = 0, edge 1) enters lane 0 and G = 2 arrives. U0 reaches the
+   second stage as the last update of the snapshot with nothing in flight,
+   and lane 0 allows 2 instead of 1. In the next cycle the release closes
+   instant 1 with an empty last beat on each port, and bank 0 writes U0 two
+   cycles later.
+2. Write still in flight (``EARLY_NEEDS_WRITES`` false). U0 (domain 0, t = 0,
+   edge 1) and U1 (domain 0, t = 2, edge 3) enter lane 0, then G = 4. U0 goes
+   to the crossbar, and with U0 still in flight U1 reaches the second stage,
+   so lane 0 allows 3. Bank 0 writes U0 in the cycle in which the release
+   sees ``G_eff = 3``, before U0's bit is visible, so the release leaves
+   instants 1 and 2. Slot 0 comes round again at time 4, and U0 leaves there.
+3. Output register not empty (``EARLY_NEEDS_EMPTY_OUTPUT`` false). U0 (domain
+   0, t = 0, edge 1) enters lane 0, G = 2 arrives and the snapshot holds U0.
+   Then U1 (domain 0, t = 1, edge 2) arrives, which lands on the grant and
+   may come after it. Lane 0 allows 1 while U0 is in the second stage, as
+   the rule says. A cycle later U0 is in the output register and U1 in the second
+   stage, and the variant allows 2 because U1 lands on the grant. The
+   release leaves instant 1 before bank 0 writes U0.
+4. Update of the snapshot behind the second stage (``EARLY_NEEDS_LAST``
+   false). U0 (domain 1, t = 0, edge 2) and U1 (domain 0, t = 0, edge 1) enter
+   lane 0 in that order, both before G = 2. U0 reaches the second stage first
+   and lands on the grant, so the variant allows 2 while U1 is still in the
+   first stage. The release leaves instant 1 before U1 is written.
+
+The third trace shows why the output register must be empty. While the last
+update of the snapshot waits there, the update in the second stage came after
+the snapshot, and its landing edge says nothing about the updates ahead of
+it. The fourth shows that per-link order does not order landing edges across
+domains.
 
 Decisions the models fix
 ------------------------
@@ -286,8 +453,8 @@ models pass with them, so the RTL should follow them:
 * A lane frees FIFO entries only when an update leaves its last mapper stage
   (issued or dropped). A waiting head keeps the ``n_d`` it was mapped with and
   is read again from the FIFO once the table entry of its domain differs from
-  it. Mapping again only on the next advance hangs the lane, as the last
-  counterexample shows.
+  it. Mapping again only on the next advance hangs the lane, as the
+  counterexample of the waiting head mapped against a stale table shows.
 * A lane allows its settled grant when every update before the snapshot has
   left the mapper and its count of issued and not yet written updates is zero.
   We did not model a plain count of writes against the snapshot, since one
@@ -302,6 +469,38 @@ models pass with them, so the RTL should follow them:
 * The zero test uses the current vector after this cycle's picks. It does not
   need this cycle's registered write, since the allowance rule keeps any
   write for I out of the cycles in which ``time(I+1) <= G_eff``.
+
+The early allowance of release 1.3 left these points open, and the pipeline
+model passes with them:
+
+* The promise covers an update only when it lands strictly below G. An update
+  that lands on G is not covered even when it was at the pins before the
+  grant, so G may be allowed ahead of its bank write. The release can then be
+  in instant G before the word is written, and it stays there, because
+  leaving G needs a higher grant.
+* The landing edge is the edge that the update's slot names, found from the
+  table entry that its lookup read. A table that moves while the update is in
+  the stages does not change it, and the model checks that it is the edge on
+  which the update lands.
+* A partial allowance takes no snapshot and does not finish the tracked
+  grant. G still waits for the pass and the bank write, and a newer grant
+  waits behind G as before. An early full allowance finishes the grant like
+  a pass, so a pending grant takes its snapshot in the same cycle.
+* The early rule reads the lane's count of writes in flight exactly as the
+  full allowance does. Its allowance therefore reaches the advance test no
+  earlier than the occupancy bit of the last write ahead of it.
+* A waiting head gets no early allowance, because its edge is not known. The
+  head rule covers it.
+* A drop finishes the grant at once, since no write follows. While the
+  promise holds the drop can only be a bad domain or a disabled link.
+* A snapshot that ends on a header whose value came after the sample may
+  have its early allowance decided on the update before that header, as the
+  RTL does. The model passes with and without that slack.
+* The model takes a partial allowance only if it is not below the lane's
+  present allowance. While the promise holds the landing edge is never below
+  it, and the model also passes without that guard, which only keeps the
+  allowance monotonic when a master breaks the promise. The RTL has no guard,
+  and g_eff keeps the early value while the lane's own allowance catches up.
 
 Testbench cases
 ---------------
@@ -342,16 +541,42 @@ trace scaled to the full design (ring of 16, where ``q >= 15`` waits):
        the preceding instants reach the table while it is in the stages.
      - The update maps once the window reaches it, and the release never
        stalls with the grant ahead and no word pending.
+   * - Early grant over a landing edge below it
+     - One update for edge e, its value flit at the pins 0 to 2 cycles before
+       a grant G above e, nothing else queued, with the release before e.
+     - The word leaves in e, before that instant's last beat. The release may
+       enter e before the bank write, but it closes e only after the word.
+   * - Write in flight ahead of the last snapshot update
+     - On one link, an update for edge e1 and then one for e2, with e1 < e2 <
+       G, both before the grant. Keep the first update's bank busy with picks
+       so that its write waits in the queue.
+     - The release does not close e1 before the first word has left, and both
+       words leave in their own instants.
+   * - Last snapshot update in the output register
+     - On one link, an update for e1 < G just before the grant and one for an
+       edge at or above G just after it. Hold the first in the output register
+       with a second lane that wants the same bank queue.
+     - The first word leaves in e1.
+   * - Snapshot update behind one that lands on the grant
+     - On one link, an update that lands on G in one domain and then one for
+       an earlier edge of another domain, both before the grant.
+     - The second word leaves in its own instant, before that instant's last
+       beat.
+
+The first of the four early-allowance rows is in the bench as the latency_grant
+test's row with the next instant's grant. The other three are not in the bench
+yet.
 
 What the models leave out
 -------------------------
 
 With three updates neither model finishes in five minutes (the message model
-had explored 65 million states and the pipeline model 74 million when we
-stopped them at 300 s), so both are cut to two updates in all. Two updates
-still give a queued update with a waiting head behind it on one link, two
-lanes meeting on one bank queue and a repeat of one word. Three updates on one lane, and a head waiting behind two
-unwritten updates, are not checked.
+had explored 65 million states and the pipeline model, with the early
+allowance, 57.7 million when they were stopped at 300 s), so both are cut to
+two updates in all. Two updates still give a queued update with a waiting head
+behind it on one link, two lanes meeting on one bank queue and a repeat of one
+word. Three updates on one lane, and a head waiting behind two unwritten
+updates, are not checked.
 
 The message model does not have the settling time. It takes the snapshot when
 the grant arrives and relies on the settling time derived in the specification
@@ -364,8 +589,24 @@ and FIFOs hold two entries (the design has four and 64 flits), each port has
 one credit, the crossbar gives a bank to the lower lane first rather than by
 round robin, and updates enter the FIFO whole, at most two per cycle. The
 staging buffer, tag FIFO, output register and ``fabP_ready`` are reduced to
-the port credit. The division is reduced to its result.
+the port credit. The division is reduced to its result. An update for a
+disabled domain is the only drop.
 
-Neither model has resets, the register port, disabled or out-of-range
-domains, order errors, the calendar's wrap at its length, the wrap of 48-bit
-time or more than four instants, and neither checks the duplicate counter.
+For the early allowance, the model takes the landing edge from its calendar,
+so the RTL's sums for the landing edge and its 17-bit compares against the
+grant are left to the testbench. The model
+takes the snapshot in the first cycle after the grant, where the RTL takes it
+six core edges after the sampling edge, so an update sent after the grant is
+in the snapshot only when it comes before that first cycle. It counts whole
+updates, so a snapshot never ends on a header alone, and the slack switch
+above stands in for that case. ``G_eff`` reaches the advance test in the cycle
+after the allowance register, without the three registers of ``g_eff`` and the
+ready bit, which only makes the check harder. Flushes, disabled links and the
+remap at a run start are not modelled, so the early rule's retry condition
+reduces to its wait condition, and the tracked grant is not replaced while the
+head waits (the head rule takes the newest grant instead). With two updates,
+at most one update of the snapshot is ahead of the one in the second stage.
+
+Neither model has resets, the register port, out-of-range domains, order
+errors, the calendar's wrap at its length, the wrap of 48-bit time or more
+than four instants, and neither checks the duplicate counter.

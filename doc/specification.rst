@@ -220,6 +220,29 @@ value has not arrived), or on a link flush. The lane then allows G once its coun
 reached zero, and a settled grant with nothing in flight is allowed at once. A lane keeps one settling grant, one newest
 pending grant and one tracked grant, and its allowance never decreases.
 
+A snapshot can hold updates that reached the pins after the grant was sampled, and an update that lands at or above G
+is not covered by the master's promise in any case. Holding G until such an update is written lets the release enter
+its instant only after the bank write and the allowance's way through g_eff, four to five cycles too late for the
+latency limit. Since release 1.3 the lane therefore looks at the last update of its snapshot while that update is in
+the second mapping stage, the output register is empty, every earlier update of the lane has been written, and the
+table is ready. From that stage's registers it finds the edge L on which the update lands, and compares it with G. If L
+>= G, or the update is to be dropped, the lane allows G at once. If L < G, it allows L, so that the release can enter
+the instant of L and wait there for the word. It cannot leave that instant before the lane allows more, and the lane
+allows G only once the word's bank write is counted, as before. The decision's parts are registered and joined in the
+next cycle, whose allowance goes straight to g_eff's lane register. So g_eff takes it at the same edge as it would take
+an allowance register loaded in the decision cycle. The lane's own allowance register and its tracked grant keep release
+1.2's logic and take G after the bank write. Until then the lane holds its allowance back from g_eff, which keeps the
+early value, so the effective grant never falls back.
+
+For example, take the update of the mapping example (t = 1047, P_d = 10, edge 1050) and a grant G = 1050 sampled at the
+edge at which its value flit reaches the pins. The snapshot six edges later holds the update. In the cycle in which its
+header is in the second mapping stage, the lane finds L = 1050 >= G and allows 1050, and the release enters the instant
+while the word is still on its way to the bank. With G = 1060 sampled at the same edge, the lane allows 1050 first, and
+1060 once the bank write is counted. An allowance lets the release stand in any instant at or below it and leave only
+instants whose successor is at or below it, so it is safe for every unwritten update that lands at or above it.
+Updates that reach the pins after the grant's sample land at or above G by the promise, and the instants have distinct
+times (Interface, Time).
+
 The settling time covers the path from the link pins to the synchronized pointer. A flit at the pins by the core_clk edge
 that samples grant_valid is registered at the next link_clk edge and written into the FIFO one link cycle later, within
 2 x 1.28 = 2.56 ns or 2.2 core cycles. The first synchronizer stage then has the new pointer by the third core edge and
@@ -239,7 +262,7 @@ that the rule covers is an update read after the snapshot but still in the mappe
 the lane holds the grant until it is written. If it was not, it reached the pins after the grant, so by the master's
 promise its edge is not earlier than G, and the release cannot have left that edge.
 
-The protocol models (described in Protocol models) fixed four rules that the RTL follows:
+The protocol models (described in Protocol models) fixed five rules that the RTL follows:
 
 1. A waiting head raises its lane's allowance to min(G, t_head) only while the lane's count of issued but unwritten
    updates is zero, so every update ahead of the head has reached its bank.
@@ -249,6 +272,17 @@ The protocol models (described in Protocol models) fixed four rules that the RTL
    counts the write in its own cycle, and the allowance register, the three registers of g_eff and the ready bit follow,
    while the bit is visible two cycles after the write.
 4. A waiting head maps again as soon as its domain's table entry differs from the n_d that its lookup stage read.
+5. Since release 1.3 a lane may allow early, while its tracked grant G has not passed, when the update in the second
+   mapping stage is the last of the snapshot, does not wait and needs no retry, the output register is empty, and the
+   lane's count of updates in flight settles in that cycle. The update's edge L is the one that its slot names. If L >=
+   G, or the update is dropped, G is allowed. If L < G, the allowance rises to L without a new snapshot, and G follows by
+   the pass and bank-write rule. The model ends the tracked grant at an early allowance of G, while the RTL keeps it to
+   the bank write, so a newer grant takes its snapshot later there, which only delays it. An update that lands on G may therefore reach
+   its bank after G is allowed, and the release waits in G until it does. The early allowance counts writes in flight as
+   the full allowance does, so rule 3 holds for it too. While the promise holds, L is never below the lane's allowance,
+   so the RTL has no guard against a lower L. A snapshot that ends on a header whose value came later may be taken as
+   ending one update earlier, as for the pass. The models pass with the rule and fail when any one of its conditions is
+   left out (Protocol models, Early allowance).
 
 Egress framing
 --------------
@@ -310,59 +344,64 @@ loads. The bank write and the pick are a cycle each and are listed at the edge t
 The bench's latency run printed 16 core cycles on the RTL of commit c2632cd, one more than before the lookup stage and 2
 cycles (2.4 ns) inside the limit. The margin covers a cycle lost to a read that wins over the bank write or to a crossbar
 conflict. The figure assumes that the release is already in the update's instant. When the grant that lets it enter the
-instant was sampled shortly before the flit, the lane can hold the allowance for the update itself, and the release
-enters the instant only after the bank write. One such case (the latency run with seed 50, last flit 2.5 ns after the
-grant) took 19 cycles at commit f3a848e and takes 20 on the RTL of commit c2632cd. The limit's condition counts only a
-settled grant, but a plain reading of "with the edge already granted" includes this case, so the sign-off open list
-carries it as a miss.
+instant is sampled shortly before the flit, the update's own allowance decides when the release enters. Up to release
+1.2 the lane held the grant until the update's bank write, and such a case took 20 to 21 cycles (the latency run with
+seed 50 took 20). Since release 1.3 the lane allows the update's edge as soon as the update is in the second mapping
+stage (Release and grant), and the release enters the instant at A + 12.
 
 The table gives the latency against the grant's offset, the number of core edges between the edge that samples the
 grant and the first edge that sees the value flit at the pins. It comes from the bench's latency_grant test (``make
-latency-grant``: 33 seeds of 8 trials per offset, one update at a time behind a grant of exactly its instant, fabP_ready
-high). Seed 50 of the latency run is offset 3. The credit limit fix of release 1.2 leaves every figure unchanged.
+release13-latency-grant``: 33 seeds of 8 trials per row, one update at a time, fabP_ready high), with a grant of exactly
+the update's instant, and at offset 0 also with a grant of the next instant, which by the promise cannot come earlier.
+In these rows the release stands in the instant just before the update's. The limit is applied in every row. Release
+1.2's figures are given for comparison (``make latency-grant``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 15 15 30
+   :widths: 28 12 20 20 20
 
    * - Grant offset (core cycles)
      - Trials
-     - Fastest
-     - Slowest
+     - Release 1.3
+     - Release 1.2
      - Limit
    * - 0, 1 and 2
      - 264 each
-     - 20
-     - 21
-     - not applied
+     - 17 to 18
+     - 20 to 21
+     - 18, met in 1.3
    * - 3
      - 264
-     - 16
-     - 20
-     - not applied
-   * - 4 and 5
+     - 15 to 17
+     - 16 to 20
+     - 18, met in 1.3
+   * - 4 to 8
      - 264 each
-     - 15
-     - 16
-     - not applied
-   * - 6 and 7
-     - 264 each
-     - 15 and 16
-     - 16
-     - 18, met
-   * - 8
-     - 264
-     - 16
-     - 16
+     - 15 to 16
+     - 15 to 16
      - 18, met
    * - settled (40)
      - 264
-     - 15
-     - 16
+     - 15 to 16
+     - 15 to 16
      - 18, met
+   * - 0, grant of the next instant
+     - 264
+     - 17 to 18
+     - 20 to 21
+     - 18, met in 1.3
 
-At offsets 0 to 3 the slow trials are the case above, in which the release enters the instant only after the bank
-write, and they take 4 to 5 cycles more. From offset 4 on every trial took 15 or 16 cycles, as with a settled grant.
+At offsets 0 to 2 the update is always in the snapshot, and the 18-cycle trials are those whose header reaches the
+second mapping stage at A + 7. The limit is then met with no cycle to spare, so a change that delays the decision, the
+allowance or g_eff by one cycle breaks it. At offset 3 the flit reaches the snapshot in some trials only, and from
+offset 4 on the update is never in it, so every trial takes 15 or 16 cycles, as with a settled grant.
+
+The release moves through at most one instant a cycle, even when the instants are empty. When a grant that arrives
+shortly before the flit also opens empty instants between the release and the update's instant, each of them adds a
+cycle. The same test sends updates one, two and three instants past the one after the release's (rows cross1 to cross3,
+offsets 0 to 2), and they take 18 to 19, 19 to 20 and 20 to 21 cycles, over the limit by up to the number of instants
+crossed. The bench checks these rows against 18 plus that number, which tests the rule's choice of edge, and the sign-off
+open list carries the case against the limit.
 
 Throughput
 ----------

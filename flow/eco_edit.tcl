@@ -321,7 +321,15 @@ dict for {name flag} $touched {
 puts "edit: [llength $added_cells] cells and [llength $added_flops] flops added, [llength $eco_connects] pins and\
   [llength $eco_ports] ports reconnected ([elapsed])"
 
-# Legalization of the new cells alone: every start cell is locked while the placer runs.
+# Legalization of the new cells alone: every start cell is locked while the placer runs. A padding
+# of a few sites around each new cell spreads a large patch over more rows, so that its nets find
+# room in the global route.
+set padding [expr {[info exists ::env(ECO_PADDING)] ? $::env(ECO_PADDING) : 0}]
+if {$padding > 0} {
+  foreach name [concat $added_cells $added_flops] {
+    dpl::set_padding_inst [$block findInst $name] $padding $padding
+  }
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

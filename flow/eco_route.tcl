@@ -201,7 +201,34 @@ if {$step eq "repair"} {
   # Start cells keep their master and place. Only the cells that the start database does not hold
   # are sized, in a pass with the start cells dont_touch; the other passes add buffers and clones.
   # A dont_touch cell cannot have a pin moved to a new buffer (ODB-0370), so it is cleared for them.
+  set start_masters {}
+  foreach inst $protected {
+    dict set start_masters [$inst getName] [$inst getMaster]
+  }
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+  # A repair may resize a start cell that now drives new loads. Such a cell gets its master back and
+  # stays dont_touch while its paths are mended again with buffers and new cells.
+  proc restore_start_masters {protected start_masters} {
+    set restored {}
+    foreach inst $protected {
+      set master [dict get $start_masters [$inst getName]]
+      if {[$inst getMaster] ne $master} {
+        $inst swapMaster $master
+        lappend restored $inst
+      }
+    }
+    return $restored
+  }
+
+  set restored [restore_start_masters $protected $start_masters]
+  if {[llength $restored] > 0} {
+    puts "repair_design resized [llength $restored] start cells; their masters are restored and their nets buffered"
+    foreach inst $restored {
+      $inst setDoNotTouch 1
+    }
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  }
   foreach inst $protected {
     $inst setDoNotTouch 1
   }
@@ -211,7 +238,22 @@ if {$step eq "repair"} {
   }
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -sequence buffer,split,clone \
     -skip_buffer_removal -skip_last_gasp
+  set restored [restore_start_masters $protected $start_masters]
+  if {[llength $restored] > 0} {
+    puts "the setup repair resized [llength $restored] start cells; their masters are restored and new cells sized again"
+    foreach inst $protected {
+      $inst setDoNotTouch 1
+    }
+    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -sequence sizeup -skip_last_gasp
+    foreach inst $protected {
+      $inst setDoNotTouch 0
+    }
+  }
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+  set restored [restore_start_masters $protected $start_masters]
+  if {[llength $restored] > 0} {
+    puts "the hold repair resized [llength $restored] start cells; their masters are restored"
+  }
 
   set locked {}
   foreach inst [$block getInsts] {

@@ -15,17 +15,24 @@ $(MODEL_BUILD)/release_pipeline_lag1.m: model/release_pipeline.m
 $(MODEL_BUILD)/release_pipeline_lag1.c: $(MODEL_BUILD)/release_pipeline_lag1.m
 	rumur --threads $(MODEL_THREADS) --output $@ $<
 
-model: $(addprefix $(MODEL_BUILD)/,$(MODELS) release_pipeline_lag1)
+# The three verifiers compile and run side by side, four threads each, which keeps make model
+# within five minutes.
+model:
+	$(MAKE) --no-print-directory -j 3 $(addprefix $(MODEL_BUILD)/,$(MODELS) release_pipeline_lag1)
 	@for name in $(MODELS) release_pipeline_lag1; do \
+	  timeout $(MODEL_LIMIT) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 & \
+	done; \
+	status=0; \
+	wait || true; \
+	for name in $(MODELS) release_pipeline_lag1; do \
 	  echo "model $$name"; \
-	  timeout $(MODEL_LIMIT) ./$(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; \
-	  status=$$?; \
-	  grep -E "states, |error|No error found" $(MODEL_BUILD)/$$name.log | grep -v "^The following" | head -n 4; \
-	  if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$$name.log; then \
-	    echo "model $$name failed (exit $$status), trace in $(MODEL_BUILD)/$$name.log"; \
-	    exit 1; \
+	  grep -E "states, |error|not hit|No error found" $(MODEL_BUILD)/$$name.log | grep -v "^The following" | head -n 6; \
+	  if ! grep -q "No error found" $(MODEL_BUILD)/$$name.log || grep -q "not hit" $(MODEL_BUILD)/$$name.log; then \
+	    echo "model $$name failed, trace in $(MODEL_BUILD)/$$name.log"; \
+	    status=1; \
 	  fi; \
-	done
+	done; \
+	exit $$status
 
 $(MODEL_BUILD)/%.c: model/%.m
 	mkdir -p $(MODEL_BUILD)
@@ -37,15 +44,18 @@ $(addprefix $(MODEL_BUILD)/,$(MODELS) release_pipeline_lag1): $(MODEL_BUILD)/%: 
 # Each switch puts back a rule of the plan as first written, or a choice we
 # rejected. Every variant must fail with the error named here, and its log
 # holds the trace. One thread keeps the search breadth first, so the same
-# trace comes back on every run.
+# trace comes back on every run. The variants run without the early rule's
+# header slack, which only widens the rule and which make model checks, so
+# that each search ends within the limit.
 model-faults:
 	mkdir -p $(MODEL_BUILD)/faults
 	@check() { \
 	  name=$$1; model=$$2; from=$$3; to=$$4; expected=$$5; \
-	  sed "s/^  $$from;/  $$to;/" model/$$model.m > $(MODEL_BUILD)/faults/$$name.m; \
+	  sed -e "s/^  $$from;/  $$to;/" -e "s/^  EARLY_HEADER_SLACK: true;/  EARLY_HEADER_SLACK: false;/" \
+	    model/$$model.m > $(MODEL_BUILD)/faults/$$name.m; \
 	  rumur --threads 1 --output $(MODEL_BUILD)/faults/$$name.c $(MODEL_BUILD)/faults/$$name.m || exit 1; \
 	  cc -O2 -mcx16 -o $(MODEL_BUILD)/faults/$$name $(MODEL_BUILD)/faults/$$name.c -lpthread || exit 1; \
-	  timeout $(MODEL_LIMIT) ./$(MODEL_BUILD)/faults/$$name > $(MODEL_BUILD)/faults/$$name.log 2>&1; \
+	  timeout $(MODEL_LIMIT) $(MODEL_BUILD)/faults/$$name > $(MODEL_BUILD)/faults/$$name.log 2>&1; \
 	  if grep -q "$$expected" $(MODEL_BUILD)/faults/$$name.log; then \
 	    echo "$$name: found \"$$expected\""; \
 	  else \
@@ -59,4 +69,12 @@ model-faults:
 	check early_allowance release_pipeline "ALLOW_SEES_WRITE_EARLY: false" "ALLOW_SEES_WRITE_EARLY: true" \
 	  "slot overwritten by a word of another edge" && \
 	check wait_on_advance release_pipeline "WAIT_COMPARES_TABLE: true" "WAIT_COMPARES_TABLE: false" \
-	  "deadlock"
+	  "deadlock" && \
+	check landing_takes_grant release_pipeline "EARLY_BELOW_TAKES_EDGE: true" "EARLY_BELOW_TAKES_EDGE: false" \
+	  "bank write after its edge was released, update below the grant" && \
+	check landing_in_flight release_pipeline "EARLY_NEEDS_WRITES: true" "EARLY_NEEDS_WRITES: false" \
+	  "word released at another edge, update below the grant" && \
+	check landing_output_full release_pipeline "EARLY_NEEDS_EMPTY_OUTPUT: true" "EARLY_NEEDS_EMPTY_OUTPUT: false" \
+	  "bank write after its edge was released, update below the grant" && \
+	check landing_not_last release_pipeline "EARLY_NEEDS_LAST: true" "EARLY_NEEDS_LAST: false" \
+	  "bank write after its edge was released, update below the grant"

@@ -27,6 +27,28 @@ const
   -- one it was mapped with. Set it false to map again only on an advance.
   WAIT_COMPARES_TABLE: true;
 
+  -- Release 1.3 allows a grant early once the last update of its snapshot is
+  -- in the second mapping stage with the output register empty and nothing of
+  -- the lane in flight. An update that lands at or above the grant, or will be
+  -- dropped, ends the grant at once. One that lands below it raises the
+  -- allowance to its own edge only. Set it false for release 1.2's rule.
+  EARLY_LANDING: true;
+
+  -- Setting one of these false drops one part of that rule, in this order:
+  -- the partial allowance (the grant itself is allowed instead), the wait for
+  -- writes in flight, the empty output register and the last update of the
+  -- snapshot. Every such variant must fail.
+  EARLY_BELOW_TAKES_EDGE: true;
+  EARLY_NEEDS_WRITES: true;
+  EARLY_NEEDS_EMPTY_OUTPUT: true;
+  EARLY_NEEDS_LAST: true;
+
+  -- A snapshot that ends on a header whose value came later is one flit
+  -- longer. Set it true to let the early rule treat the update of that header
+  -- as outside the snapshot, as the pass does. The model knows such an
+  -- update as one sent after the grant.
+  EARLY_HEADER_SLACK: true;
+
 type
   Lane: 0..LANES-1;
   Domain: 0..DOMAINS-1;
@@ -42,15 +64,15 @@ type
   Update: record
     made: boolean;
     done: boolean;
+    bad: boolean;
     domain: Domain;
     group: Group;
     stamp: Time;
     edge: EdgeIndex;
-    released: 0..1;
-    replaced: boolean;
+    floor: Time;
   end;
 
-  Result: enum {TO_SLOT, WAIT, LATE};
+  Result: enum {TO_SLOT, WAIT, LATE, DROP};
   Stage: record
     valid: boolean;
     id: UpdateId;
@@ -176,10 +198,17 @@ var r: Stage;
     delta: -4*LAST..LAST;
     q: 0..LAST;
 begin
-  d := o.update[u].domain;
   r.valid := true;
   r.id := u;
-  r.tableEdge := o.table[d];
+  if o.update[u].bad then
+    r.result := DROP;
+    undefine r.edge;
+    undefine r.tableEdge;
+    return r;
+  end;
+  d := o.update[u].domain;
+  -- only a waiting head keeps the table entry it was mapped with
+  undefine r.tableEdge;
   delta := o.update[u].stamp - EdgeTime(d, o.table[d]);
   if delta < -Period(d) then
     r.result := LATE;
@@ -194,8 +223,12 @@ begin
       r.edge := o.table[d] + q + 1;
     else
       r.result := WAIT;
+      r.tableEdge := o.table[d];
       undefine r.edge;
     end;
+  end;
+  if r.result = TO_SLOT & r.edge != o.update[u].edge then
+    error "update mapped to another edge";
   end;
   return r;
 end;
@@ -233,6 +266,24 @@ begin
   return g;
 end;
 
+-- The promise covers an update that lands below the newest grant, since
+-- every later update lands at or above it.
+function Covered(o: State; u: UpdateId): boolean;
+begin
+  return EdgeTime(o.update[u].domain, o.update[u].edge) < o.grantSent;
+end;
+
+procedure Retire(u: UpdateId);
+begin
+  s.update[u].done := true;
+  undefine s.update[u].bad;
+  undefine s.update[u].domain;
+  undefine s.update[u].group;
+  undefine s.update[u].stamp;
+  undefine s.update[u].edge;
+  undefine s.update[u].floor;
+end;
+
 -- fabric side checks
 
 procedure Deliver(p: Port; b: Beat; u: UpdateId; hasWord: boolean);
@@ -249,18 +300,17 @@ begin
       error "update released twice";
     end;
     if !Due(d, b.instant) | EdgeTime(d, s.update[u].edge) != b.instant then
-      error "word released at another edge";
+      if Covered(s, u) then
+        error "word released at another edge, update below the grant";
+      else
+        error "word released at another edge, update at or above the grant";
+      end;
     end;
     if !isundefined(s.fabricPort[d][g]) & s.fabricPort[d][g] != p then
       error "repeat of a domain and group on the other port";
     end;
     s.fabricPort[d][g] := p;
-    s.update[u].released := 1;
-    s.update[u].done := true;
-    undefine s.update[u].domain;
-    undefine s.update[u].group;
-    undefine s.update[u].stamp;
-    undefine s.update[u].edge;
+    Retire(u);
   end;
   if b.last then
     s.fabricInstant[p] := s.fabricInstant[p] + 1;
@@ -286,16 +336,52 @@ ruleset l: Lane; d: Domain; g: Group; t: 0..LAST-1 do
     s.made := s.made + 1;
     s.update[u].made := true;
     s.update[u].done := false;
+    s.update[u].bad := false;
     s.update[u].domain := d;
     s.update[u].group := g;
     s.update[u].stamp := t;
     s.update[u].edge := LandingEdge(d, t);
-    s.update[u].released := 0;
-    s.update[u].replaced := false;
+    if EARLY_HEADER_SLACK then
+      s.update[u].floor := s.grantSent;
+    end;
     s.lane[l].fifo[s.lane[l].count] := u;
     s.lane[l].count := s.lane[l].count + 1;
     s.lane[l].entered := s.lane[l].entered + 1;
     s.lane[l].lastStamp := t;
+    -- the order bound is idle once every update is sent
+    if s.made = UPDATES then
+      for k: Lane do
+        undefine s.lane[k].lastStamp;
+      end;
+    end;
+  end;
+end;
+
+-- A disabled domain is dropped whole in the lane, which makes the one drop
+-- that the promise allows.
+ruleset l: Lane do
+  rule "link delivers an update for a disabled domain"
+    s.made < UPDATES
+    & s.lane[l].count < FIFO_DEPTH
+  ==>
+  var u: UpdateId;
+  begin
+    u := s.made;
+    s.made := s.made + 1;
+    s.update[u].made := true;
+    s.update[u].done := false;
+    s.update[u].bad := true;
+    if EARLY_HEADER_SLACK then
+      s.update[u].floor := s.grantSent;
+    end;
+    s.lane[l].fifo[s.lane[l].count] := u;
+    s.lane[l].count := s.lane[l].count + 1;
+    s.lane[l].entered := s.lane[l].entered + 1;
+    if s.made = UPDATES then
+      for k: Lane do
+        undefine s.lane[k].lastStamp;
+      end;
+    end;
   end;
 end;
 
@@ -346,6 +432,12 @@ var o: State;
     g0: Group;
     a: Time;
     late: boolean;
+    dropped: boolean;
+    settled: boolean;
+    full: boolean;
+    early: boolean;
+    partial: boolean;
+    landing: 0..4*LAST;
     stage: 1..MAPPER_LAG;
 begin
   o := s;
@@ -381,22 +473,23 @@ begin
     if !readBusy[d] & o.queue[d].count > 0 then
       w := o.queue[d].entry[0];
       if o.update[w.id].edge < o.edge[d] then
-        error "bank write after its edge was released";
+        if Covered(o, w.id) then
+          error "bank write after its edge was released, update below the grant";
+        else
+          error "bank write after its edge was released, update at or above the grant";
+        end;
       end;
       if !isundefined(o.word[d][w.slot][w.group]) then
         v := o.word[d][w.slot][w.group];
         if o.update[v].edge != o.update[w.id].edge then
           error "slot overwritten by a word of another edge";
         end;
-        s.update[v].replaced := true;
-        s.update[v].done := true;
-        undefine s.update[v].domain;
-        undefine s.update[v].group;
-        undefine s.update[v].stamp;
-        undefine s.update[v].edge;
+        Retire(v);
       end;
       s.word[d][w.slot][w.group] := w.id;
       s.bankWrite[d] := w;
+      undefine s.bankWrite[d].id;
+      undefine s.bankWrite[d].lane;
       s.creditReturn[d] := true;
       written[w.lane] := written[w.lane] + 1;
       for i: 0..QUEUE_DEPTH-2 do
@@ -440,6 +533,11 @@ begin
           s.hop[d].group := o.update[o.lane[l].stage[3].id].group;
           s.credit[d] := s.credit[d] - 1;
           accepted[l] := true;
+          -- past the lane only the edge is read
+          undefine s.update[o.lane[l].stage[3].id].stamp;
+          undefine s.update[o.lane[l].stage[3].id].group;
+          undefine s.update[o.lane[l].stage[3].id].bad;
+          undefine s.update[o.lane[l].stage[3].id].floor;
         end;
       end;
     end;
@@ -452,9 +550,15 @@ begin
     if late then
       error "update dropped as late although the grant promise held";
     end;
-    hold := o.lane[l].stage[3].valid & !accepted[l];
-    if accepted[l] then
-      s.lane[l].outstanding := s.lane[l].outstanding + 1;
+    dropped := o.lane[l].stage[3].valid & o.lane[l].stage[3].result = DROP;
+    hold := o.lane[l].stage[3].valid & !accepted[l] & !dropped;
+    if dropped then
+      Retire(o.lane[l].stage[3].id);
+    end;
+    if accepted[l] | dropped then
+      if accepted[l] then
+        s.lane[l].outstanding := s.lane[l].outstanding + 1;
+      end;
       s.lane[l].retired := o.lane[l].retired + 1;
       s.lane[l].headWait := false;
       for i: 0..FIFO_DEPTH-2 do
@@ -494,22 +598,61 @@ begin
 
     -- allowance, registered
     a := o.lane[l].allowed;
-    if o.lane[l].settling > 0 & o.lane[l].retired >= o.lane[l].mark
-       & (ALLOW_SEES_WRITE_EARLY ? o.lane[l].outstanding - written[l] = 0
-                                 : o.lane[l].outstanding = 0) then
+    settled := ALLOW_SEES_WRITE_EARLY ? o.lane[l].outstanding - written[l] = 0
+                                      : o.lane[l].outstanding = 0;
+    full := o.lane[l].settling > 0 & o.lane[l].retired >= o.lane[l].mark & settled;
+
+    -- early allowance from the landing edge in the second stage
+    early := EARLY_LANDING & o.lane[l].settling > 0 & o.lane[l].retired < o.lane[l].mark
+      & (!EARLY_NEEDS_LAST | o.lane[l].mark - o.lane[l].retired = 1
+         | EARLY_HEADER_SLACK & o.lane[l].mark - o.lane[l].retired = 2
+           & o.update[o.lane[l].fifo[1]].floor >= o.lane[l].settling)
+      & o.lane[l].stage[2].valid & o.lane[l].stage[2].result != WAIT
+      & (!EARLY_NEEDS_EMPTY_OUTPUT | !o.lane[l].stage[3].valid)
+      & (!EARLY_NEEDS_WRITES | settled);
+    landing := 0;
+    if early & o.lane[l].stage[2].result = TO_SLOT then
+      landing := EdgeTime(o.update[o.lane[l].stage[2].id].domain, o.lane[l].stage[2].edge);
+    end;
+    partial := early & o.lane[l].stage[2].result = TO_SLOT & landing < o.lane[l].settling
+      & EARLY_BELOW_TAKES_EDGE;
+    if early & !partial then
+      full := true;
+    end;
+    -- every branch of the early rule is reached
+    cover "early allowance, landing below the grant" !EARLY_LANDING | partial;
+    cover "early allowance raises the lane's allowance to the landing edge"
+      !EARLY_LANDING | partial & landing > o.lane[l].allowed;
+    cover "early allowance, landing on the grant"
+      !EARLY_LANDING | early & landing = o.lane[l].settling;
+    cover "early allowance, landing above the grant"
+      !EARLY_LANDING | early & landing > o.lane[l].settling;
+    cover "early allowance, update dropped"
+      !EARLY_LANDING | early & o.lane[l].stage[2].result = DROP;
+    cover "early allowance over a header that came after the grant"
+      !EARLY_LANDING | !EARLY_HEADER_SLACK | early & o.lane[l].mark - o.lane[l].retired = 2;
+
+    if full then
       if o.lane[l].settling > a then a := o.lane[l].settling; end;
       s.lane[l].settling := o.lane[l].pending;
       s.lane[l].mark := (o.lane[l].pending > 0 ? o.lane[l].entered : 0);
       s.lane[l].pending := 0;
+    elsif partial then
+      if landing >= a then a := landing; end;
     end;
-    if o.lane[l].headWait & o.lane[l].count > 0
-       & (ALLOW_SEES_WRITE_EARLY ? o.lane[l].outstanding - written[l] = 0
-                                 : o.lane[l].outstanding = 0) then
+    if o.lane[l].headWait & o.lane[l].count > 0 & settled then
       if Least(o.lane[l].newest, o.update[o.lane[l].fifo[0]].stamp) > a then
         a := Least(o.lane[l].newest, o.update[o.lane[l].fifo[0]].stamp);
       end;
     end;
     s.lane[l].allowed := a;
+
+    if a < o.lane[l].allowed then
+      error "lane allowance went backwards";
+    end;
+    if a > o.lane[l].newest then
+      error "lane allowance above the newest grant";
+    end;
 
     -- grant capture, snapshot one cycle later
     if o.grantCapture > 0 then
@@ -520,6 +663,9 @@ begin
       else
         s.lane[l].pending := o.grantCapture;
       end;
+    end;
+    if s.lane[l].settling != 0 & s.lane[l].settling < o.lane[l].settling then
+      error "tracked grant went backwards";
     end;
   end;
   s.grantCapture := 0;
@@ -742,7 +888,11 @@ rule "run ends and restarts"
 begin
   for u: UpdateId do
     if s.update[u].made & !s.update[u].done then
-      error "update never released";
+      if Covered(s, u) then
+        error "update never released, update below the grant";
+      else
+        error "update never released, update at or above the grant";
+      end;
     end;
   end;
   for p: Port do

@@ -265,6 +265,61 @@ after detailed routing, with hold at FF. Cells are placed standard cells without
      - 0 (235 nets routed again)
      - 0 (SIGNOFF PASS, both configurations)
      - `Credit limit ECO for release 1.2, Run 21 <eco_release12.rst>`_
+   * - 22
+     - working tree, run 20's build folder (release 1.3's first form)
+     - ECO edit only: the decision in one cycle
+     - 8,537 cells added by the edit
+     - not read
+     - -1,876 (placement estimates, new paths)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - `Grant allowance ECO for release 1.3 <eco_release13.rst>`_
+   * - 23
+     - working tree, run 20's build folder
+     - ECO func repair: stopped in legalization (DPL-0033)
+     - 10,678 cells and 200 flops added by the edit
+     - not read
+     - -314 / not read (after repair, estimates)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - `Grant allowance ECO for release 1.3 <eco_release13.rst>`_
+   * - 24
+     - working tree, run 20's build folder
+     - ECO repairs; incremental global route stopped after 69 minutes
+     - 10,761 cells and 380 flops added, 2,099 removed, 983 added by the repair
+     - not read
+     - +5.4 / 0 (after repair, estimates)
+     - not read
+     - +37.7 at SS, +8.0 at FF (estimates)
+     - not converged
+     - not routed
+     - `Grant allowance ECO for release 1.3 <eco_release13.rst>`_
+   * - 25
+     - working tree, run 20's build folder (the RTL of eco/rtl13.patch)
+     - ECO repairs; incremental global route
+     - 9,163 cells and 384 flops added, 490 removed, 576 added by the func repair
+     - not read
+     - +5.0 / 0 (after repair, estimates)
+     - not read
+     - +36.1 at SS, +8.0 at FF (estimates)
+     - 6,145 after two iterations of a separate global route of the new nets
+     - not routed
+     - `Grant allowance ECO for release 1.3 <eco_release13.rst>`_
+   * - 26
+     - as run 25, with two sites of padding around each new cell
+     - ECO edit and repairs
+     - 9,163 cells and 384 flops added; new cells at most 36.5 um from their targets
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - `Grant allowance ECO for release 1.3 <eco_release13.rst>`_
 
 The placed picture of run 7 is placed.png (macros hatched, cells blue), and the routed picture is routed.png, written by the
 flow's final stage (flow/layout_image.py) for the run that the README names. routed_release12.png is run 20's, written by the
