@@ -118,11 +118,13 @@ given by hand so that release 1.2's stages were not checked again), at four thre
        held in g_eff
      - 9,163 cells and 384 flops, 490 cells removed
      - Func repair +5.0 ps at SS on estimated wires (576 cells), shift repair, no start cell changed. The
-       incremental global route had not ended when this record was written
+       incremental global route, started at 01:50, had not ended at 02:35, when this record was written
    * - 26
      - As run 25, with two sites of padding on each side of every new cell in legalization (``ECO_PADDING``)
-     - 9,163 cells and 384 flops
-     - In progress when this record was written
+     - 9,163 cells and 384 flops; new cells at most 36.5 um from their targets (19.5 in run 25)
+     - The spread costs timing: the func repair added 1,499 cells, gave 20 start cells their masters back and ended
+       at -63.4 ps at SS on estimated wires (3 endpoints). Its incremental global route had not ended when this record
+       was written
 
 A global route of the new nets alone on run 25's repaired database (a scratch script outside the repository with the
 flow's layers and adjustment, two congestion iterations, 17 s) ended with a total overflow of 6,145 over 2,854 report

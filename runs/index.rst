@@ -311,12 +311,12 @@ after detailed routing, with hold at FF. Cells are placed standard cells without
      - `Grant allowance ECO for release 1.3 <eco_release13.rst>`_
    * - 26
      - as run 25, with two sites of padding around each new cell
-     - ECO edit and repairs
-     - 9,163 cells and 384 flops added; new cells at most 36.5 um from their targets
+     - ECO repairs; incremental global route
+     - 9,163 cells and 384 flops added, 1,499 added by the func repair; new cells at most 36.5 um from their targets
      - not read
+     - -63.4 / -88.6 (after repair, estimates)
      - not read
-     - not read
-     - not read
+     - +36.0 at SS, +8.0 at FF (estimates)
      - not read
      - not routed
      - `Grant allowance ECO for release 1.3 <eco_release13.rst>`_

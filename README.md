@@ -12,13 +12,13 @@ and clocking are in `doc/specification.rst`, and what is seen at the pins and re
 configurations in **SIGNOFF PASS** with every own check passing (flow run 21). Release 1.3 changes the grant allowance
 so that the latency limit holds when the grant comes just before the update. Its RTL, bench, model and review have
 landed and meet the limit in simulation, but its ECO on release 1.2's database has not routed yet: the global route of
-the patch does not converge in the lanes' area (runs/eco_release13.rst). Release 1.3 is therefore not signed off, and
-`make signoff` ends in a failure at release 1.3's route after passing releases 1.1 and 1.2.
+the patch does not converge in the lanes' area (runs/eco_release13.rst). Release 1.3 is therefore not signed off.
+`make signoff` now runs release 1.3's ECO after releases 1.1 and 1.2, and that route has not yet been seen to end.
 
 ## Targets and results
 
 Release 1.2's figures come from flow run 20 at commit 65efaa1, which run 21 at commit c54274f gave again. Release 1.3's
-come from its RTL and bench (the commit that adds this line); it has no layout yet.
+come from its RTL and bench at commit c7002ba and from ECO run 25 in run 20's build folder; it has no routed layout yet.
 
 | Target | Specification | Release 1.2 (runs 20 and 21) | Release 1.3 | Source |
 |---|---|---|---|---|
@@ -81,8 +81,9 @@ frozen list written by `flow/eco_except.py` and ceilings from the edit's size.
 Open (the sign-off open items stand in `signoff/pending` with their figures):
 - Release 1.3's ECO does not route yet. Its func repair meets setup at SS on estimated wires (+5.0 ps, run 25), but
   the global route of about 9,500 new nets, most of them in the lanes' area (x 40 to 100 um, y 160 to 200 um), had
-  not converged after 69 minutes in run 24, and run 25's was still running when this README was written. Run 26
-  spreads the new cells with padding. Until one routes, release 1.3 has no layout figure, sign-off result, views or own
+  not converged after 69 minutes in run 24, and run 25's had not ended after 45 minutes when this README was written.
+  Run 26 spreads the new cells with padding, which costs 63 ps of setup after its repair, and its route had not ended
+  either. Until one routes, release 1.3 has no layout figure, sign-off result, views or own
   checks on a database, and the latency limit stays open in signoff/pending (latency_unsettled_grant).
 - The release moves through at most one instant a cycle, so a grant that also opens empty instants ahead of the update's
   adds a cycle for each: 19 to 21 cycles with 1 to 3 such instants (latency_crossed_instants).
@@ -108,8 +109,8 @@ Verilator, Icarus Verilog, and rumur for the models, with the ASAP7 platform of 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: the eco sources of releases 1.2 and 1.3, then sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants for the three configurations side by side; the flow through placement; early sign-off on the placed database; the floorplan check; the gated-flop share. `.ci/run` calls it (16 to 21 minutes on 50a4b1a, 119cba5 and 530935c, with two configurations) |
-| `make signoff` | every stage to GDS, `signoff run signoff/reconciler.toml --record`, the views and the own checks of release 1.1; release 1.2's ECO, its sign-off, views and own checks; then the same for release 1.3. 3 hours 46 minutes for releases 1.1 and 1.2 in run 21 (clean checkout; 22 GB at the peak). Fails on any miss, and fails now at release 1.3's route |
+| `make ci` | the landing checks: the eco sources of releases 1.2 and 1.3, then sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants for the three configurations side by side; the flow through placement; early sign-off on the placed database; the floorplan check; the gated-flop share. `.ci/run` calls it (17 minutes 23 seconds on c7002ba; 16 to 21 minutes on 50a4b1a, 119cba5 and 530935c with two configurations one after another) |
+| `make signoff` | every stage to GDS, `signoff run signoff/reconciler.toml --record`, the views and the own checks of release 1.1; release 1.2's ECO, its sign-off, views and own checks; then the same for release 1.3. 3 hours 46 minutes for releases 1.1 and 1.2 in run 21 (clean checkout; 22 GB at the peak). Fails on any miss; release 1.3's route has not yet been seen to end |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage into `build/reconciler/`, each stage redone only when its inputs' content changes |
 | `make views` | abstract LEF, netlist, SPEF, SDC, GDS and a Liberty timing model at SS, TT and FF in `build/reconciler/views/` |
 | `make release-check` | `signoff run signoff/reconciler.toml --release` on the database that `make signoff` built, into `build/signoff_release/` |
