@@ -372,6 +372,8 @@ the only difference in report.json being the RTL simulation's run time:
    SIGNOFF PASS reconciler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    setup_slack_ns=0.007792 hold_slack_ns=0.00802 power_mw=93.08 die_area_um2=47374 synth_cells=94365
 
+Equivalence of the final netlist with the RTL passed, but the command notes that it is not a full proof: "1 of 51466
+compare points rest on 20000 random cycles (u_release.u_pick.next_count[16])" (the rtl check's note in report.json).
 ``signoff run --record`` wrote runs/signoff.csv with the same figures as run 17's, and the routed picture is
 byte for byte run 17's. The views were written, and every own check passed with run 17's figures: scan-flush (all
 eight chains), reset-xcheck (minimum, longest and repeated), limit-crossing (4 seeds), clock-report at SS, TT and FF

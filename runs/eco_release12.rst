@@ -206,6 +206,10 @@ Sign-off, in the order that ``make signoff`` ran it:
    SIGNOFF PASS reconciler-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS reconciler-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
 
+In both configurations the rtl check passed with the note of runs 18 and 20 that it is not a full proof: 1 of 51,466
+compare points (u_release.u_pick.next_count[16]) in release 1.1's, and 2 of 51,493 (next_count[16] and [6]) in the
+ECO's, rest on 20,000 random cycles.
+
 The first line has no lock check: the clone sat in a folder beside which no lock was found, so the command said
 "nothing was compared". A lock was then placed beside the clone before the ECO's sign-off began, and from then on
 every run compared it: the ECO's configuration passed the lock check in both of its runs, and release 1.1's
