@@ -428,13 +428,13 @@ findings and what followed:
        (37 cells deep), where release 1.2's lane has 107.4 ps to spare. The ECO's own edit of that form gave -1,876 ps on
        placement estimates.
      - high
-     - The sums are formed for every value of the quotient's last two bits side by side, with compares of their own,
-       and the choice comes last. The decision's parts are registered, joined in the next cycle and sent straight to
-       g_eff's lane register, while the lane's own allowance register keeps release 1.2's logic and is held back from
-       g_eff until it catches up (Specification, Release and grant). g_eff still takes the allowance at the same edge.
-     - On the ECO's database the func repair meets setup at SS with 5.0 ps to spare on estimated wires, with no start
-       cell moved or resized. ``make release13-latency-grant`` still gives 18 cycles at most. The global route of the
-       ECO did not converge (runs record, Grant allowance ECO for release 1.3).
+     - The landing edge's sums are formed for every value of the quotient's last two bits side by side, with
+       compares of the lane's own, and the choice comes last. The edge is registered and compared with the grant in the
+       next cycle, whose allowance goes straight to g_eff's lane register, while the lane's own allowance register
+       keeps release 1.2's logic and is held back from g_eff until it catches up (Specification, Release and grant).
+       g_eff still takes the allowance at the same edge.
+     - On the ECO's database (flow run 27) the func repair meets setup at SS with 5.8 ps to spare on estimated wires,
+       with no start cell moved or resized. ``make release13-latency-grant`` still gives 18 cycles at most.
    * - G2
      - An update whose header was mapped with run 1's table and whose value waits in the FIFO while run is clear can
        take an early allowance from that stale mapping. With run 2's table it lands on 1236, the release leaves 1236

@@ -85,7 +85,7 @@ Release 1.3
 -----------
 
 Release 1.3 is not delivered yet: its RTL and bench are done, but the ECO that brings it onto release 1.2's database
-does not route (run record "Grant allowance ECO for release 1.3"). Release 1.2's views remain the ones to use. What the
+is not yet routed to the end (run record "Grant allowance ECO for release 1.3"). Release 1.2's views remain the ones to use. What the
 chip will see from release 1.3 is this:
 
 - Nothing changes at the pins, in the registers or in the timing of the ports. The grant's promise is the one

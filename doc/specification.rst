@@ -225,14 +225,14 @@ is not covered by the master's promise in any case. Holding G until such an upda
 its instant only after the bank write and the allowance's way through g_eff, four to five cycles too late for the
 latency limit. Since release 1.3 the lane therefore looks at the last update of its snapshot while that update is in
 the second mapping stage, the output register is empty, every earlier update of the lane has been written, and the
-table is ready. From that stage's registers it finds the edge L on which the update lands, and compares it with G. If L
->= G, or the update is to be dropped, the lane allows G at once. If L < G, it allows L, so that the release can enter
-the instant of L and wait there for the word. It cannot leave that instant before the lane allows more, and the lane
-allows G only once the word's bank write is counted, as before. The decision's parts are registered and joined in the
-next cycle, whose allowance goes straight to g_eff's lane register. So g_eff takes it at the same edge as it would take
-an allowance register loaded in the decision cycle. The lane's own allowance register and its tracked grant keep release
-1.2's logic and take G after the bank write. Until then the lane holds its allowance back from g_eff, which keeps the
-early value, so the effective grant never falls back.
+table is ready. From that stage's registers it finds the edge L on which the update lands and registers it. In the
+next cycle it compares the registered edge with G. If L >= G, or the update is to be dropped, the lane allows G. If L <
+G, it allows L, so that the release can enter the instant of L and wait there for the word. It cannot leave that
+instant before the lane allows more, and the lane allows G only once the word's bank write is counted, as before. The
+allowance of that next cycle goes straight to g_eff's lane register, so g_eff takes it at the same edge as it would
+take an allowance register loaded in the decision cycle. The lane's own allowance register and its tracked grant keep
+release 1.2's logic and take G after the bank write. Until then the lane holds its allowance back from g_eff, which
+keeps the early value, so the effective grant never falls back.
 
 For example, take the update of the mapping example (t = 1047, P_d = 10, edge 1050) and a grant G = 1050 sampled at the
 edge at which its value flit reaches the pins. The snapshot six edges later holds the update. In the cycle in which its

@@ -71,7 +71,7 @@
    output logic                                  order_error,
    output logic                                  late_drop,
    output logic                                  bad_domain_drop,
-@@ -533,11 +535,138 @@
+@@ -533,11 +535,117 @@
    logic [TIME_BITS-1:0] head_lead;
  
    // allowance
@@ -84,12 +84,8 @@
 +  // landing edge of the update in the second mapping stage
 +  logic [3:0][17:0]      multiple;
 +  logic [4:0][21:0]      landing_sum;
-+  logic [4:0][20:0]      reach_sum;
 +  logic [3:1][20:0]      short_sum;
-+  logic [4:0]            enough;
 +  logic [4:0]            pick;
-+  logic                  low_behind;
-+  logic [TIME_BITS-1:0]  grant_gap;
 +  logic [19:0]           landing_low;
 +  logic [4:0]            carry;
 +  logic                  early;
@@ -100,15 +96,13 @@
 +  // held for the cycle after the decision
 +  logic                  early_held;
 +  logic                  drop_held;
-+  logic                  above_grant_held;
-+  logic                  near_grant_held;
-+  logic [4:0]            enough_held;
 +  logic [4:0]            pick_held;
 +  logic [4:0]            carry_held;
 +  logic [19:0]           landing_low_held;
 +  logic [TIME_BITS-21:0] time_high_held;
 +  logic [TIME_BITS-21:0] time_high_next_held;
 +  logic [TIME_BITS-1:0]  landing_held;
++  logic [TIME_BITS-1:0]  landing_gap;
 +
 +  // The edge lies (k + 1) periods above the timestamp less the remainder, where k is the quotient's
 +  // last two bits. Every k gets its own sums, and k is found by compares of our own, so that the
@@ -120,22 +114,12 @@
 +  assign multiple[2] = map2_period3;
 +  assign multiple[3] = {map2_period, 2'b00};
 +
-+  // reach_sum is the timestamp's low bits less the grant's, plus the rise to the edge. The rise is at
-+  // most one period, so only a timestamp within 2^17 below the grant needs the sum. Its low bits then
-+  // lie below the grant's, and the edge is reached with a sum of 0 or more, or above them, and it
-+  // takes 2^17 or more.
-+  assign low_behind = map2_time[16:0] < tracked_time[16:0];
-+
 +  always_comb begin
 +    for (int k = 0; k < 4; k++) begin
 +      landing_sum[k] = {2'b00, map2_time[19:0]} + {4'h0, multiple[k]} - {2'b00, map2_remainder};
-+      reach_sum[k] = {4'h0, map2_time[16:0]} - {4'h0, tracked_time[16:0]} + {3'b000, multiple[k]} - {1'b0, map2_remainder};
 +    end
 +    landing_sum[4] = {2'b01, map2_time[19:0]} - {2'b00, map2_remainder} - {2'b00, map2_period3, 2'b00};
-+    reach_sum[4] = {4'h0, map2_time[16:0]} - {4'h0, tracked_time[16:0]} + 21'h100000 - {1'b0, map2_remainder}
-+                 - {1'b0, map2_period3, 2'b00};
 +    for (int k = 0; k < 5; k++) begin
-+      enough[k] = !reach_sum[k][20] && (low_behind || reach_sum[k][19:17] != 3'd0);
 +      carry[k] = landing_sum[k][20];
 +    end
 +    for (int k = 1; k < 4; k++)
@@ -155,9 +139,6 @@
 +      landing_low = landing_low | (landing_sum[k][19:0] & {20{pick[k]}});
 +  end
 +
-+  // G - t - 1: negative when the timestamp is at or above the grant, below 2^17 when it is near
-+  assign grant_gap = tracked_time - map2_time - 48'd1;
-+
 +  // The promise covers only edges below the grant, so an update that lands at or above it is not
 +  // owed. When the last update of the snapshot is in the second stage with nothing ahead of it in
 +  // flight, the lane allows the grant, or only the update's own edge when that lies below the grant,
@@ -172,9 +153,6 @@
 +  // release sees it as soon as it would see an allowance register loaded in the decision cycle.
 +  always_ff @(posedge clk) begin
 +    drop_held <= drop;
-+    above_grant_held <= grant_gap[TIME_BITS-1];
-+    near_grant_held <= grant_gap[TIME_BITS-1:17] == 31'd0;
-+    enough_held <= enough;
 +    pick_held <= pick;
 +    carry_held <= carry;
 +    landing_low_held <= landing_low;
@@ -186,7 +164,8 @@
 +      early_held <= early;
 +  end
 +
-+  assign landing_at_grant = above_grant_held || (near_grant_held && |(enough_held & pick_held));
++  assign landing_gap = landing_held - tracked_time;
++  assign landing_at_grant = !landing_gap[TIME_BITS-1];
 +  assign early_full = early_held && (drop_held || landing_at_grant);
 +  assign early_part = early_held && !drop_held && !landing_at_grant;
 +  assign landing_held = {|(carry_held & pick_held) ? time_high_next_held : time_high_held, landing_low_held};
@@ -210,7 +189,7 @@
    // A settled grant also replaces the tracked one while the head waits on the window. The
    // tracked snapshot can hold the head itself, so it would never pass, and the allowance is
    // bounded by the head's timestamp whichever grant is tracked.
-@@ -664,6 +793,6 @@
+@@ -664,6 +772,6 @@
    assign work_next = flush || flush_ack || macro_valid || flit_valid || value_valid || lookup_valid || map1_valid || map2_valid
                     || out_valid
                     || (fifo_ready && table_ready) || settle_active || tracked_valid || candidate_valid

@@ -8,7 +8,7 @@ and grant, rule 5). The rule went through the pipeline model and a review before
 stand in ``eco/rtl13.patch`` and ``eco/tb13.patch`` on top of release 1.2's patches, and the ECO starts from release
 1.2's routed database, ``build/eco/8_final.odb`` of flow run 20. Every run below was made on 2026-12-26 and 27 in the
 build folder that holds runs 18 and 20, so its start database is run 20's byte for byte. None of the ECO's layouts is
-routed yet, so release 1.3 has no sign-off result.
+routed yet, so release 1.3 has no sign-off result. Run 27 is the ECO of the RTL that ``eco/rtl13.patch`` now holds.
 
 The rule in the models
 ----------------------
@@ -74,7 +74,7 @@ they are a miss, and signoff/pending carries them (latency_crossed_instants).
    PASS  lock         2 of 2 items passed, 0 s
    PASS  design       14 of 14 items passed, 18 s
    PASS  bench        18 of 18 items passed, 113 s
-   PASS  coverage     7 of 7 items passed, 124 s       lines 1,112 of 1,112, branches 439 of 439
+   PASS  coverage     7 of 7 items passed, 124 s       lines 1,105 of 1,105, branches 439 of 439
    PASS  mutants      2 of 2 items passed, 261 s       all 28 of 30 (one proved equivalent), control 19 of 20
 
 The survivors are release 1.2's three. An earlier run of the same check, before the cross rows used a period of 112,
@@ -126,14 +126,23 @@ given by hand so that release 1.2's stages were not checked again), at four thre
        at -63.4 ps at SS on estimated wires (3 endpoints). Its incremental global route had not ended when this record
        was written
 
+   * - 27
+     - As run 25, with the landing edge compared with the grant in the cycle after the decision, from the
+       registered edge, in place of the per-quotient grant sums (now ``eco/rtl13.patch``)
+     - 5,871 cells and 356 flops, 492 cells removed
+     - Func repair +5.8 ps at SS on estimated wires (190 cells), shift repair, no start cell changed. The incremental
+       global route ended at once (8,854 nets given new guides), and detailed routing was running when this record
+       was written
+
 A global route of the new nets alone on run 25's repaired database (a scratch script outside the repository with the
 flow's layers and adjustment, two congestion iterations, 17 s) ended with a total overflow of 6,145 over 2,854 report
 entries (the report's worst horizontal and vertical figures 19 and 14). 2,510 of those entries lie in x 40 to 100 um
 and y 160 to 200 um, where the lanes and the new cells stand, and the start's own wires take 28 to 32% of every
-layer. The edit places
-each new cell within 20 um of its cone, so the patch adds about a quarter to the cells of that area. Two ways out are
-open: spreading the new cells (run 26), and a smaller patch, where the per-quotient sums of the landing edge and the
-grant compare are the largest part.
+layer. The edit places each new cell within 20 um of its cone. Spreading the new cells (run 26) made it worse: the
+same global route of its repaired database gave a total overflow of 6,957 and 3,552 entries, with 46% more routing
+demand. A smaller patch did better: run 27 drops the four-operand sums that compared each
+quotient's edge with the grant, and compares the registered edge instead, which takes 36% fewer cells, and its
+incremental global route ended at once.
 
 The repair's start-cell check is a new step in ``flow/eco_route.tcl``: after repair_design and after the setup repair,
 a start cell whose master changed gets it back and stays dont_touch while its paths are mended again. Release 1.2's
@@ -142,6 +151,6 @@ ECO changed no start cell, so the step does nothing there.
 What is open
 ------------
 
-- The ECO's route, and with it every layout figure, sign-off of ``signoff/reconciler_eco13.toml``, the views, the own
-  checks on the new database, the routed picture and the release's clean ``make signoff``.
+- The ECO's detailed route (run 27), and with it every layout figure, sign-off of ``signoff/reconciler_eco13.toml``,
+  the views, the own checks on the new database, the routed picture and the release's clean ``make signoff``.
 - The cross rows over the limit (latency_crossed_instants) and the k = 3 compare fault above.

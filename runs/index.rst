@@ -299,7 +299,7 @@ after detailed routing, with hold at FF. Cells are placed standard cells without
      - not routed
      - `Grant allowance ECO for release 1.3 <eco_release13.rst>`_
    * - 25
-     - working tree, run 20's build folder (the RTL of eco/rtl13.patch)
+     - working tree, run 20's build folder
      - ECO repairs; incremental global route
      - 9,163 cells and 384 flops added, 490 removed, 576 added by the func repair
      - not read
@@ -319,6 +319,17 @@ after detailed routing, with hold at FF. Cells are placed standard cells without
      - +36.0 at SS, +8.0 at FF (estimates)
      - not read
      - not routed
+     - `Grant allowance ECO for release 1.3 <eco_release13.rst>`_
+   * - 27
+     - working tree, run 20's build folder (the RTL of eco/rtl13.patch)
+     - ECO repairs, incremental global route; detailed route running
+     - 5,871 cells and 356 flops added, 492 removed, 190 added by the func repair
+     - not read
+     - +5.8 / 0 (after repair, estimates)
+     - not read
+     - +36.6 at SS, +8.0 at FF (estimates)
+     - incremental global route ended at once
+     - not read
      - `Grant allowance ECO for release 1.3 <eco_release13.rst>`_
 
 The placed picture of run 7 is placed.png (macros hatched, cells blue), and the routed picture is routed.png, written by the

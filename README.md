@@ -11,21 +11,22 @@ and clocking are in `doc/specification.rst`, and what is seen at the pins and re
 **Release 1.2 (commit c54274f) is the block as signed off.** Its own `make signoff` on a clean checkout ends both its
 configurations in **SIGNOFF PASS** with every own check passing (flow run 21). Release 1.3 changes the grant allowance
 so that the latency limit holds when the grant comes just before the update. Its RTL, bench, model and review have
-landed and meet the limit in simulation, but its ECO on release 1.2's database has not routed yet: the global route of
-the patch does not converge in the lanes' area (runs/eco_release13.rst). Release 1.3 is therefore not signed off.
-`make signoff` now runs release 1.3's ECO after releases 1.1 and 1.2, and that route has not yet been seen to end.
+landed and meet the limit in simulation, but its ECO on release 1.2's database has not been routed to the end yet
+(runs/eco_release13.rst). Release 1.3 is therefore not signed off. `make signoff` now runs release 1.3's ECO after
+releases 1.1 and 1.2, and that route has not yet been seen to end.
 
 ## Targets and results
 
 Release 1.2's figures come from flow run 20 at commit 65efaa1, which run 21 at commit c54274f gave again. Release 1.3's
-come from its RTL and bench at commit c7002ba and from ECO run 25 in run 20's build folder; it has no routed layout yet.
+come from its RTL and bench (the RTL of the commit that changed this line) and from ECO run 27 in run 20's build folder;
+it has no routed layout yet.
 
 | Target | Specification | Release 1.2 (runs 20 and 21) | Release 1.3 | Source |
 |---|---|---|---|---|
 | Throughput | 2 updates per core cycle sustained | 2.000 | 2.000 | sign-off bench, workload run |
 | Latency, last flit at the pins to the word at a fabric port | at most 18 core cycles | 16; 20 to 21 with the grant sampled 0 to 2 cycles before the value flit (open) | 16; 17 to 18 at every grant offset and with the next instant's grant; 19 to 21 when the grant also opens 1 to 3 empty instants (open) | sign-off bench, latency run; `make latency-grant`, `make release13-latency-grant` |
-| Cells | about 50,000 (estimate) | 94,493 synthesized, 102,485 placed and routed; the planned size is corrected to about 94,000 in the specification (Cells and thresholds) | not routed; the edit adds 9,547 cells and removes 490 (run 25) | sign-off size and placement |
-| Setup at SS, func | closed | +7.8 ps (run 12 had +11.3 ps) | +5.0 ps on estimated wires after the ECO's repair (run 25), not routed | sign-off slack; ECO repair report |
+| Cells | about 50,000 (estimate) | 94,493 synthesized, 102,485 placed and routed; the planned size is corrected to about 94,000 in the specification (Cells and thresholds) | not routed; the edit adds 6,227 cells and removes 492 (run 27) | sign-off size and placement |
+| Setup at SS, func | closed | +7.8 ps (run 12 had +11.3 ps) | +5.8 ps on estimated wires after the ECO's repair (run 27), not routed | sign-off slack; ECO repair report |
 | Hold, func | closed at SS and FF | +37.7 ps at SS, +8.0 ps at FF | not routed | sign-off slack |
 | Shift mode | closed | setup +5.22 ns at SS; hold +26.3 ps at SS (run 12: +38.4) and +8.0 ps at FF | not routed | sign-off slack |
 | core_clk insertion, from the corner pin | at most 350 ps | 327.5 ps at SS, 261.5 at TT, 229.4 at FF (release 1.0: 389.2 ps at SS, a miss) | not routed | `make eco-clock-report` |
@@ -46,8 +47,8 @@ come from its RTL and bench at commit c7002ba and from ECO run 25 in run 20's bu
 | Scan chains | eight, flush through each | all eight pass (2,615 to 2,623 flops on the core chains, 485 on link_clk, 138 on cfg_clk) | not routed | `make eco-scan-flush` |
 | Four-state reset | no control output unknown | passes on the patched RTL, all three cases | not run | `make eco-reset-xcheck` |
 | Credit limit under the crossing model | the link side holds only a value that CREDIT_LIMIT has held | 8 seeds pass: 4,800 reloads and 10,368 stepped writes, 0 mixed loads | not run (release 1.3 does not touch the credit path) | `make limit-crossing` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 93.3% and 95.0% | 100% and 100% (1,112 lines, 439 branches); 93.3% and 95.0% | sign-off coverage and mutants |
-| ECO size | the patch's own size | cells added 129 (at most 254), removed 39, resized 0, moved 0; nets rerouted 325 (at most 462) | edit: 9,547 cells added, 490 removed, no start cell moved or resized; ceilings 19,094 and 24,186 nets | sign-off frozen and goals |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 93.3% and 95.0% | 100% and 100% (1,105 lines, 439 branches); 93.3% and 95.0% | sign-off coverage and mutants |
+| ECO size | the patch's own size | cells added 129 (at most 254), removed 39, resized 0, moved 0; nets rerouted 325 (at most 462) | edit: 6,227 cells added, 492 removed, no start cell moved or resized; ceilings 12,454 cells and 17,316 nets | sign-off frozen and goals |
 
 ## Releases
 
@@ -56,7 +57,7 @@ come from its RTL and bench at commit c7002ba and from ECO run 25 in run 20's bu
 | 1.0 | c673189 | 13 | the first layout | SIGNOFF PASS, but core_clk insertion 389.2 ps at SS over the 350 ps limit |
 | 1.1 | 019d063 | 17, 18 | core_clk tree rebuilt; views written without the inputs' driving cell | SIGNOFF PASS (28 checks, 29 with the release bars), every own check, insertion 327.5 ps (runs/clock_release11.rst) |
 | 1.2 | c54274f | 20, 21 | a CREDIT_LIMIT write just before a core reset fixed by a functional ECO on release 1.1's database | SIGNOFF PASS in both configurations from a clean checkout, 30 checks with the release bars (runs/eco_release12.rst) |
-| 1.3 | not declared | 22 to 26 | the grant allowance, so that the latency limit holds behind a grant that comes just before the update | RTL, bench, model and review landed; the ECO's global route does not converge yet (runs/eco_release13.rst) |
+| 1.3 | not declared | 22 to 27 | the grant allowance, so that the latency limit holds behind a grant that comes just before the update | RTL, bench, model and review landed; the ECO is not yet routed to the end (runs/eco_release13.rst) |
 
 ## Done and open
 
@@ -79,12 +80,12 @@ with a repair that gives start cells their masters back; its configuration `sign
 frozen list written by `flow/eco_except.py` and ceilings from the edit's size.
 
 Open (the sign-off open items stand in `signoff/pending` with their figures):
-- Release 1.3's ECO does not route yet. Its func repair meets setup at SS on estimated wires (+5.0 ps, run 25), but
-  the global route of about 9,500 new nets, most of them in the lanes' area (x 40 to 100 um, y 160 to 200 um), had
-  not converged after 69 minutes in run 24, and run 25's had not ended after 45 minutes when this README was written.
-  Run 26 spreads the new cells with padding, which costs 63 ps of setup after its repair, and its route had not ended
-  either. Until one routes, release 1.3 has no layout figure, sign-off result, views or own
-  checks on a database, and the latency limit stays open in signoff/pending (latency_unsettled_grant).
+- Release 1.3's ECO is not yet routed to the end. The first patches were too large for the lanes' area (x 40 to 100
+  um, y 160 to 200 um): their global routes did not converge (runs 24 to 26). Run 27, the committed RTL, adds 36% fewer
+  cells, its func repair meets setup at SS on estimated wires (+5.8 ps), and its global route ended at once, but its
+  detailed route was still running when this README was written. Until it routes and signs off, release 1.3 has no
+  layout figure, sign-off result, views or own checks on a database, and the latency limit stays open in
+  signoff/pending (latency_unsettled_grant).
 - The release moves through at most one instant a cycle, so a grant that also opens empty instants ahead of the update's
   adds a cycle for each: 19 to 21 cycles with 1 to 3 such instants (latency_crossed_instants).
 - Three of the four bench cases that the model's early-allowance traces call for (Protocol models, Testbench cases)
