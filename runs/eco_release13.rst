@@ -131,8 +131,9 @@ given by hand so that release 1.2's stages were not checked again), at four thre
        registered edge, in place of the per-quotient grant sums (now ``eco/rtl13.patch``)
      - 5,871 cells and 356 flops, 492 cells removed
      - Func repair +5.8 ps at SS on estimated wires (190 cells), shift repair, no start cell changed. The incremental
-       global route ended at once (8,854 nets given new guides), and detailed routing was running when this record
-       was written
+       global route ended at once (8,854 nets given new guides). Detailed routing at 8 threads (19.6 GB) left 25,126
+       violations after its first pass and 8,391 after the first repair iteration, and was in its second at 03:22,
+       when this record was written
 
 A global route of the new nets alone on run 25's repaired database (a scratch script outside the repository with the
 flow's layers and adjustment, two congestion iterations, 17 s) ended with a total overflow of 6,145 over 2,854 report

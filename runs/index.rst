@@ -322,7 +322,7 @@ after detailed routing, with hold at FF. Cells are placed standard cells without
      - `Grant allowance ECO for release 1.3 <eco_release13.rst>`_
    * - 27
      - working tree, run 20's build folder (the RTL of eco/rtl13.patch)
-     - ECO repairs, incremental global route; detailed route running
+     - ECO repairs, incremental global route; detailed route running (8,391 violations after its first repair iteration)
      - 5,871 cells and 356 flops added, 492 removed, 190 added by the func repair
      - not read
      - +5.8 / 0 (after repair, estimates)

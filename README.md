@@ -83,7 +83,8 @@ Open (the sign-off open items stand in `signoff/pending` with their figures):
 - Release 1.3's ECO is not yet routed to the end. The first patches were too large for the lanes' area (x 40 to 100
   um, y 160 to 200 um): their global routes did not converge (runs 24 to 26). Run 27, the committed RTL, adds 36% fewer
   cells, its func repair meets setup at SS on estimated wires (+5.8 ps), and its global route ended at once, but its
-  detailed route was still running when this README was written. Until it routes and signs off, release 1.3 has no
+  detailed route was still running when this README was written (25,126 violations after the first pass, 8,391 after
+  the first repair iteration). Until it routes and signs off, release 1.3 has no
   layout figure, sign-off result, views or own checks on a database, and the latency limit stays open in
   signoff/pending (latency_unsettled_grant).
 - The release moves through at most one instant a cycle, so a grant that also opens empty instants ahead of the update's
@@ -110,7 +111,7 @@ Verilator, Icarus Verilog, and rumur for the models, with the ASAP7 platform of 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: the eco sources of releases 1.2 and 1.3, then sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants for the three configurations side by side; the flow through placement; early sign-off on the placed database; the floorplan check; the gated-flop share. `.ci/run` calls it (17 minutes 23 seconds on c7002ba; 16 to 21 minutes on 50a4b1a, 119cba5 and 530935c with two configurations one after another) |
+| `make ci` | the landing checks: the eco sources of releases 1.2 and 1.3, then sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants for the three configurations side by side; the flow through placement; early sign-off on the placed database; the floorplan check; the gated-flop share. `.ci/run` calls it (18 minutes 56 seconds on 87dd6bc, 17 minutes 23 seconds on c7002ba; 16 to 21 minutes on 50a4b1a, 119cba5 and 530935c with two configurations one after another) |
 | `make signoff` | every stage to GDS, `signoff run signoff/reconciler.toml --record`, the views and the own checks of release 1.1; release 1.2's ECO, its sign-off, views and own checks; then the same for release 1.3. 3 hours 46 minutes for releases 1.1 and 1.2 in run 21 (clean checkout; 22 GB at the peak). Fails on any miss; release 1.3's route has not yet been seen to end |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage into `build/reconciler/`, each stage redone only when its inputs' content changes |
 | `make views` | abstract LEF, netlist, SPEF, SDC, GDS and a Liberty timing model at SS, TT and FF in `build/reconciler/views/` |
