@@ -6,14 +6,14 @@ export TMPDIR := /tmp
 BUILD := build/reconciler
 SIGNOFF_CONFIG := signoff/reconciler.toml
 
-.PHONY: all ci bench early floorplan-check model signoff release-check eco-release-check eco13-release-check own-checks \
-  gated-share-final lint clean
+.PHONY: all ci bench early floorplan-check floorplan-check-fault model signoff release-check own-checks gated-share-final \
+  lint clean
 
 all: place
 
 include flow.mk
-include eco.mk
 include checks.mk
+include tests/tests.mk
 include layout_checks.mk
 -include model/model.mk
 
@@ -28,27 +28,34 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.odb
 
 floorplan-check: place
-	openroad -exit -no_init scripts/check_floorplan.tcl
+	CHECK_DB=$(BUILD)/5_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The floorplan check failing on the placed design with both staging macros mirrored, pins to the east
+FLOORPLAN_FAULT := $(BUILD)/checks/staging_pins_east
+floorplan-check-fault: place
+	@mkdir -p $(FLOORPLAN_FAULT)
+	ODB=$(BUILD)/5_place.odb FAULT_ODB=$(FLOORPLAN_FAULT)/5_place.odb openroad -exit -no_init tests/cases/staging_pins_east.tcl
+	@status=0; \
+	CHECK_DB=$(FLOORPLAN_FAULT)/5_place.odb openroad -exit -no_init scripts/check_floorplan.tcl \
+	  > $(FLOORPLAN_FAULT)/check.log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|check_floorplan)' $(FLOORPLAN_FAULT)/check.log; \
+	if [ $$status -ne 0 ] \
+	  && [ $$(grep -cE '^FAIL  \S*u_staging\S* pins face east in MY \([0-9]+ pins\), egress channel to the west$$' $(FLOORPLAN_FAULT)/check.log) -eq 2 ]; then \
+	  echo "floorplan-check-fault: the check fails on both staging macros facing east, as it must"; \
+	else \
+	  echo "floorplan-check-fault: the check did not fail on both staging macros facing east ($(FLOORPLAN_FAULT)/check.log)"; exit 1; \
+	fi
 
 ci:
 	bash scripts/ci_checks.sh
 
-# Every stage to GDS, the sign-off command in both modes at every corner, the hand-off views, then
-# the project's own checks, for release 1.1 and then for the ECOs of releases 1.2 and 1.3. Each step
-# runs even when an earlier one fails.
+# Every stage to GDS, the sign-off command in both modes at every corner, the hand-off views, then the
+# project's own checks. Each step runs even when an earlier one fails.
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) eco-final || status=1; \
-	signoff run $(ECO_CONFIG) --record || status=1; \
-	$(MAKE) eco-views || status=1; \
-	$(MAKE) -k eco-own-checks || status=1; \
-	$(MAKE) release13-eco-final || status=1; \
-	signoff run signoff/reconciler_eco13.toml --record || status=1; \
-	$(MAKE) release13-eco-views || status=1; \
-	$(MAKE) -k release13-eco-own-checks || status=1; \
 	exit $$status
 
 # The sign-off command with the release bars, on the final database that make signoff built; its
@@ -56,12 +63,8 @@ signoff: final
 release-check: final
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff_release/reconciler
 
-eco-release-check: eco-final
-	signoff run $(ECO_CONFIG) --release --out $(ECO_RELEASE_OUT)
-
-eco13-release-check: release13-eco-release-check
-
-own-checks: scan-flush reset-xcheck clock-report enable-timing outline-check gated-share-final
+own-checks: scan-flush reset-xcheck limit-crossing head-order latency-phase clock-report enable-timing outline-check \
+  gated-share-final
 
 gated-share-final: final
 	ODB=$(BUILD)/8_final.odb openroad -exit -no_init scripts/gated_share.tcl

@@ -42,18 +42,28 @@ reset-xcheck-fault:
 	  echo "reset-xcheck-fault: the check did not fail on fab0_last and fab1_last alone"; exit 1; \
 	fi
 
-# Credit-limit reload under the crossing model, and the same test failing on the link receiver of
-# the frozen RTL (commit 8164c59), which reloaded the held limit after a core reset
-.PHONY: limit-crossing limit-crossing-fault limit-crossing-release11
-# On the patched RTL and bench of release 1.2: 4,800 limit reloads over 8 seeds, and the reset steps
-limit-crossing: eco-source
-	RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH)" \
+# Credit-limit reload under the crossing model, on the RTL and the patched bench, and the same test failing on
+# release 1.1's RTL (commit 87dd6bc) and on the link receiver of the frozen RTL (commit 8164c59), which reloaded
+# the held limit after a core reset
+.PHONY: limit-crossing limit-crossing-fault limit-crossing-release11 limit-crossing-toggle-mutant
+RELEASE11_DIR := $(CHECK_WORK)/release11
+RELEASE11_RTL = $(subst rtl/,$(RELEASE11_DIR)/rtl/,$(XCHECK_RTL))
+
+# 4,800 limit reloads over 8 seeds, and the reset steps
+limit-crossing: tests-source
+	RTL_FILES="$(XCHECK_RTL)" BENCH_FILES="$(TESTS_BENCH)" \
 	  bash tests/cases/limit_crossing.sh $(CHECK_WORK)/limit_crossing 1 2 3 4 5 6 7 8
 
+$(RELEASE11_DIR)/applied:
+	rm -rf $(RELEASE11_DIR)
+	mkdir -p $(RELEASE11_DIR)
+	git archive 87dd6bc rtl | tar -x -C $(RELEASE11_DIR)
+	touch $@
+
 # Release 1.1's RTL under the patched bench: the reset steps must find the mixed loads
-limit-crossing-release11: eco-source
+limit-crossing-release11: tests-source $(RELEASE11_DIR)/applied
 	@status=0; \
-	RTL_FILES="$(XCHECK_RTL)" BENCH_FILES="$(ECO_BENCH)" \
+	RTL_FILES="$(RELEASE11_RTL)" BENCH_FILES="$(TESTS_BENCH)" \
 	  bash tests/cases/limit_crossing.sh $(CHECK_WORK)/limit_crossing_release11 1 2 3 4 \
 	  > $(CHECK_WORK)/limit_crossing_release11.log 2>&1 || status=$$?; \
 	cat $(CHECK_WORK)/limit_crossing_release11.log; \
@@ -63,12 +73,12 @@ limit-crossing-release11: eco-source
 	  echo "limit-crossing-release11: release 1.1 did not fail the reset steps"; exit 1; \
 	fi
 
-limit-crossing-fault:
+limit-crossing-fault: tests-source
 	@mkdir -p $(CHECK_WORK)/limit_crossing_fault
 	git show 8164c59:rtl/link_receiver.sv > $(CHECK_WORK)/limit_crossing_fault/link_receiver.sv
 	@status=0; \
 	RTL_FILES="$(subst rtl/link_receiver.sv,$(CHECK_WORK)/limit_crossing_fault/link_receiver.sv,$(XCHECK_RTL))" \
-	  BENCH_FILES="$(ECO_BENCH)" bash tests/cases/limit_crossing.sh $(CHECK_WORK)/limit_crossing_fault 1 2 3 4 > $(CHECK_WORK)/limit_crossing_fault.log 2>&1 || status=$$?; \
+	  BENCH_FILES="$(TESTS_BENCH)" bash tests/cases/limit_crossing.sh $(CHECK_WORK)/limit_crossing_fault 1 2 3 4 > $(CHECK_WORK)/limit_crossing_fault.log 2>&1 || status=$$?; \
 	cat $(CHECK_WORK)/limit_crossing_fault.log; \
 	if [ $$status -ne 0 ] && grep -q 'more than the limit' $(CHECK_WORK)/limit_crossing_fault.log; then \
 	  echo "limit-crossing-fault: the test fails on the old reload, as it must"; \
@@ -76,52 +86,19 @@ limit-crossing-fault:
 	  echo "limit-crossing-fault: the test did not fail on the old reload"; exit 1; \
 	fi
 
-# Latency against the grant's offset before the value flit, on the patched RTL and bench of release 1.2
-# (release13-latency-grant: of release 1.3), then the bench's latency run with seed 50 on the same build
-.PHONY: latency-grant latency-seed50
-latency-grant: eco-source
-	RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH)" bash tests/cases/latency_grant.sh $(CHECK_WORK)/latency_grant
-
-latency-seed50: latency-grant
-	$(CHECK_WORK)/latency_grant/obj/Vreconciler_tb +test=latency +seed=50 +period_ns=1.176 > $(CHECK_WORK)/latency_seed50.log 2>&1 || true
-	@grep -E '^(FIGURE|ERROR|NOTE  latency [0-9])' $(CHECK_WORK)/latency_seed50.log || true
-	@grep -qx 'BENCH PASS' $(CHECK_WORK)/latency_seed50.log && ! grep -q 'BENCH FAIL' $(CHECK_WORK)/latency_seed50.log
-
 # Sign-off's mutant toggle_seen stuck at 1 survives its zero-delay bench; the crossing model must catch it.
-.PHONY: limit-crossing-toggle-mutant
-limit-crossing-toggle-mutant: eco-source
+limit-crossing-toggle-mutant: tests-source
 	@mkdir -p $(CHECK_WORK)/toggle_mutant
-	sed 's/toggle_seen <= toggle_sample;/toggle_seen <= 1'"'"'b1;/' $(ECO_SRC)/rtl/link_receiver.sv \
+	sed 's/toggle_seen <= toggle_sample;/toggle_seen <= 1'"'"'b1;/' rtl/link_receiver.sv \
 	  > $(CHECK_WORK)/toggle_mutant/link_receiver.sv
-	! cmp -s $(ECO_SRC)/rtl/link_receiver.sv $(CHECK_WORK)/toggle_mutant/link_receiver.sv
+	! cmp -s rtl/link_receiver.sv $(CHECK_WORK)/toggle_mutant/link_receiver.sv
 	@status=0; \
-	RTL_FILES="$(subst $(ECO_SRC)/rtl/link_receiver.sv,$(CHECK_WORK)/toggle_mutant/link_receiver.sv,$(ECO_RTL))" \
-	  BENCH_FILES="$(ECO_BENCH)" bash tests/cases/limit_crossing.sh $(CHECK_WORK)/toggle_mutant/run 1 2 3 4 \
+	RTL_FILES="$(subst rtl/link_receiver.sv,$(CHECK_WORK)/toggle_mutant/link_receiver.sv,$(XCHECK_RTL))" \
+	  BENCH_FILES="$(TESTS_BENCH)" bash tests/cases/limit_crossing.sh $(CHECK_WORK)/toggle_mutant/run 1 2 3 4 \
 	  > $(CHECK_WORK)/toggle_mutant.log 2>&1 || status=$$?; \
 	tail -n 20 $(CHECK_WORK)/toggle_mutant.log; \
 	if [ $$status -ne 0 ] && grep -q 'FAIL' $(CHECK_WORK)/toggle_mutant.log; then \
 	  echo "limit-crossing-toggle-mutant: the crossing model fails on toggle_seen stuck at 1, so it kills the mutant"; \
 	else \
 	  echo "limit-crossing-toggle-mutant: the crossing model did not fail on toggle_seen stuck at 1"; exit 1; \
-	fi
-
-# Release 1.2's RTL under release 1.3's bench: with the limit applied at every grant offset, the rows
-# at offsets 0 to 2 and the grant of the next instant must miss it
-.PHONY: latency-grant-release12
-RELEASE12_RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-latency-grant-release12: eco-source
-	@mkdir -p $(CHECK_WORK)
-	@status=0; \
-	RTL_FILES="$(RELEASE12_RTL)" BENCH_FILES="$(ECO_BENCH)" bash tests/cases/latency_grant.sh $(CHECK_WORK)/latency_grant_release12 1 2 3 4 \
-	  > $(CHECK_WORK)/latency_grant_release12.log 2>&1 || status=$$?; \
-	cat $(CHECK_WORK)/latency_grant_release12.log; \
-	if [ $$status -ne 0 ] \
-	  && cat $(CHECK_WORK)/latency_grant_release12/seed_*.log | grep -Eq 'latency (19|2[0-9]) core cycles with the grant 0 cycles ahead' \
-	  && cat $(CHECK_WORK)/latency_grant_release12/seed_*.log | grep -Eq 'latency (19|2[0-9]) core cycles with the grant 0/next cycles ahead' \
-	  && { $(CHECK_WORK)/latency_grant_release12/obj/Vreconciler_tb +test=latency +seed=50 +period_ns=1.176 \
-	    > $(CHECK_WORK)/latency_seed50_release12.log 2>&1; true; } \
-	  && grep -Eq 'latency (19|2[0-9]) core cycles, over' $(CHECK_WORK)/latency_seed50_release12.log; then \
-	  echo "latency-grant-release12: release 1.2 misses the limit at offset 0, with the next instant's grant and in the latency run with seed 50, as it must"; \
-	else \
-	  echo "latency-grant-release12: release 1.2 did not miss the limit in all three"; exit 1; \
 	fi

@@ -472,9 +472,9 @@ Module-level synthesis put the rule's cost at about 1,460 cells a lane.
 Mutant survivors
 ----------------
 
-Three mutants of sign-off's draw survive the testbench, on release 1.1's RTL and again on release 1.2's patched RTL with
-its patched bench (sign-off's mutant run on the ECO's configuration). The new limit tests kill none of them in that run.
-Each row gives the reason no port-level test can see it, and the test outside sign-off's bench that catches it, if any.
+Four mutants of sign-off's draw survive its testbench on the RTL of flow run 28 (90% of all mutants and 95% of the
+control mutants killed). The first three also survived on the RTL of releases 1.1 and 1.2. Each row gives the reason
+sign-off's bench cannot see it, and the test outside that bench that catches it, if any.
 
 .. list-table::
    :header-rows: 1
@@ -493,8 +493,8 @@ Each row gives the reason no port-level test can see it, and the test outside si
      - ``make limit-crossing-toggle-mutant`` runs the crossing model on the patched RTL with toggle_seen stuck at 1,
        and it fails (mixed loads at the reset steps' offsets 0 to 3, senders holding 65 to 67 credits). It is not part
        of sign-off's mutant run, since that bench may not reach into the design.
-   * - ingress.sv line 127 (line 146 in release 1.2), one bit of the limit compare
-     - In release 1.2 the compare also reloads the copy's counter, so with the bit stuck the counter reloads whenever
+   * - ingress.sv line 148, one bit of the limit compare
+     - The compare also reloads the copy's counter, so with the bit stuck the counter reloads whenever
        it reaches 0 and a new copy waits for the next seventh cycle. That moves a copy by up to six cycles inside the
        1 to 8 cycles that the specification gives, which no port can see. Otherwise the compare feeds only the ingress
        region's gate wake term. The held copy and its toggle use their own compare,
@@ -502,9 +502,17 @@ Each row gives the reason no port-level test can see it, and the test outside si
        only that bit would need a credit more than 40 link cycles later against the old limit, but that credit needs a
        flit on the link, and the flit's arrival wakes the region first. This is reasoned, not shown by a run.
      - None.
-   * - lane.sv line 155, the retry term without map1_valid
+   * - lane.sv line 158, the retry term without map1_valid
      - The term differs only when a waiting head must be mapped again while the first mapping stage is full. A header
        enters the lookup stage only when no header ahead of it waits or is about to (Specification, Units), so the stage
        is empty whenever the retry is due, except at a run restart with traffic still in the stages, which the
        specification excludes.
      - None.
+   * - lane.sv line 587, bit 7 of the remainder stuck at 0 in the lane's own compare for the landing edge
+     - The compare picks the quotient's last bit pair for the early allowance's landing edge. The mutant makes the
+       remainder look smaller, so the compare picks a lower pair and the edge comes out whole periods too low. The lane
+       then allows an edge below the word's own, which only delays the release, and the word still leaves at its edge.
+       Sign-off's bench never sends a grant just before an update, so the early allowance never decides a latency
+       there.
+     - ``make latency-phase-mutant`` runs the latency test with the mutant, and it fails (up to 20 cycles in the rows
+       that cross empty instants).

@@ -228,6 +228,8 @@ straight from a flop.
      - south-west
      - chain outputs
 
+Every figure here holds with each clock within 0.3% of its rated frequency.
+
 In the functional mode scan_en and test_mode are held at 0. In scan shift both are 1 and scan_clk is the only clock.
 Chains 0 to 5 hold core_clk flops, chain 6 link_clk flops and chain 7 cfg_clk flops. The scan flops have only an inverting
 output, so a chain inverts its data once per stage. The chain lengths are set by the stitching step and reported by the
@@ -244,9 +246,10 @@ The calendar lists L instants (CALENDAR_LENGTH). Entry i holds a 16-bit delta an
 run starts is at T = START_TIME, and each later instant is at the previous instant's time plus the delta of its own entry.
 After entry L-1 the calendar wraps to entry 0, whose delta is used from the first wrap on. Every delta that is applied
 must be at least 1, so that no two instants share a time: domains due at one time share one entry's mask. Domain d is due
-at every instant whose mask has bit d, and these instants are the edges of d. Mask bits of d = DOMAINS and above are ignored. Software must
-program FIRST_EDGE[d], PERIOD[d] and the calendar so that the k-th edge of d after the run start is at
-FIRST_EDGE[d] + k x PERIOD[d], because the links are mapped with the period and the words are released with the calendar.
+at every instant whose mask has bit d, and these instants are the edges of d. Mask bits of d = DOMAINS and above are stored
+and read back, and the release ignores them. Software must program FIRST_EDGE[d], PERIOD[d] and the calendar so that the
+k-th edge of d after the run start is at FIRST_EDGE[d] + k x PERIOD[d], because the links are mapped with the period and
+the words are released with the calendar.
 
 Links
 -----
@@ -306,7 +309,13 @@ t = 995 lands on 1000, t = 1000 on 1010, t = 1149 on 1150, t = 1150 waits, and t
    the previous update of the order check.
 2. The timestamp is compared with that of the previous update read on the same link since the last core reset, link reset
    or run start. A lower timestamp is an order error (COUNT_ORDER, ERROR[0]), and the update is still handled by its own
-   timestamp. Updates dropped in steps 3 and 4 are order-checked as well.
+   timestamp. Updates dropped in steps 3 and 4 are order-checked as well. An update below the highest timestamp read on its
+   link since that reset or run start lands on its edge or, if the release has already passed that edge, is dropped as
+   late. Behind a head that waits beyond the window (Time grant) two more outcomes are possible for such an update, and
+   for one read after a run start that came while the head waited. If it lands on an edge that the release must leave
+   to bring the head into the window, it is dropped as late. If it lands between that edge and the head's bound on an
+   instant of another domain, the release can pass that instant while it is being mapped, and its word then leaves 16
+   periods of its domain late.
 3. A domain of DOMAINS or more, or a domain with its DOMAIN_ENABLE bit clear, drops the update (COUNT_BAD_DOMAIN,
    ERROR[2]). A domain with PERIOD[d] = 0 always falls here, because it cannot be enabled.
 4. A late update is dropped (COUNT_LATE, ERROR[1]).
@@ -327,13 +336,15 @@ The release uses G_eff, the least of four lane allowances, and a lane allows a g
 - Lane N allows G once every update whose last flit was at its link pins by the edge that sampled grant_valid, and which
   lands on an edge earlier than G, has been written to its bank or dropped. A lane with no such update allows G a few
   cycles after it arrives.
-- When only one update is left of those the lane counted for G, and it is being mapped, the lane finds the edge E_u on
-  which it lands. It allows G at once if E_u is not earlier than G, and otherwise allows E_u first and G once the update is
-  written. The release can then enter the update's instant before the word is written, and leaves it only after the
-  word has been released.
-- While the lane's head waits beyond the window, the lane allows min(G, t_head) as soon as every update it read ahead of
-  the head has been written or dropped. Updates behind the head need not be mapped, because per-link order puts them on
-  later edges. While an update ahead of the head is still on its way to its bank, the head allows nothing.
+- When only one update u (timestamp t_u) is left of those the lane counted for G, the lane allows min(G, t_u) while u
+  is still being mapped, since u lands on an edge later than t_u. Once it finds the edge E_u on which u lands, it allows G
+  at once if E_u is not earlier than G, and otherwise allows E_u first and G once u is written. The release can then
+  cross the instants below u's edge and enter u's instant before the word is written, and it leaves that instant only
+  after the word has been released.
+- While the lane's head waits beyond the window, the lane allows min(G, t_head - 14 x PERIOD[d]) as soon as every update
+  it read ahead of the head has been written or dropped, d being the head's domain. That is as far as the release must
+  go to bring the head into the window. The updates behind the head are read only after it, and nothing is assumed of
+  their timestamps. While an update ahead of the head is still on its way to its bank, the head allows nothing.
 - An allowance never decreases. G_eff exists once every lane has allowed a grant.
 
 The release enters instant I + 1 only when time(I + 1) <= G_eff and every word of instant I has been picked. An update for
@@ -440,7 +451,7 @@ writes are ignored and not counted. Bits not listed read 0 and ignore writes. Th
      - 0
    * - 0x0014
      - STATUS
-     - [0] running, [21:12] current instant index, [31] grant seen
+     - [0] running, [21:12] calendar entry of the current instant, [31] grant seen
      - RO
      - 0
    * - 0x0018
@@ -505,7 +516,8 @@ ERROR[4]. A CALENDAR read while running returns 0. The other rules of the map:
 - DOMAIN_ENABLE bit d can be set only while PERIOD[d] is not 0, otherwise it stays 0. Bits of d = DOMAINS and above read 0
   and cannot be set. Writing 0 to PERIOD[d] also clears DOMAIN_ENABLE bit d, so an enabled domain never has period 0.
   DOMAIN_ENABLE can be written while running. Disabling a domain drops its later updates, and its stored words are still
-  released at their edges.
+  released at their edges. A head of that domain waiting on the window is looked up again only when the release passes
+  an edge of the domain or a run starts, and it is dropped then if the domain is still disabled.
 - PERIOD[d], FIRST_EDGE_LO[d] and FIRST_EDGE_HI[d] for d = DOMAINS and above are unmapped, so they read 0, ignore
   writes and never count a write while running.
 - CALENDAR_LENGTH and CREDIT_LIMIT are stored as used: a written 0 reads back as 1, and a value above the maximum reads
@@ -549,7 +561,8 @@ no credits, counting credits from the third link_clk edge after link_rst_n rises
 keep their values.
 
 **Register port reset alone.** Both sides of the handshake return to idle, and cfg_ack is low through the reset. An access
-in progress when cfg_rst_n falls is never acknowledged, and it may or may not have been performed. A request that is
+in progress when cfg_rst_n falls can still be acknowledged up to the third cfg_clk edge after the fall, and is then
+performed. Otherwise it is never acknowledged, and it may or may not have been performed. A request that is
 still high when the reset ends belongs to that access, so it must fall before a new request is taken. A request raised
 after cfg_rst_n rises is performed once, when the reset has ended. The registers keep their values.
 
@@ -641,9 +654,12 @@ Requests that meet
        is free, so either value can be the one that leaves.
    * - A register access during a core reset
      - Performed before the reset (and then undone by it), after it on the reset registers, or both. Which one is free.
-       It is acknowledged once, cfg_ack does not rise during the reset, and the four-phase order holds at the pins. A
-       read returns the value after the reset when it is performed after it. A request raised after the reset is
-       performed normally.
+       It is acknowledged once, cfg_ack does not rise during the reset, and the four-phase order holds at the pins. It
+       is acknowledged at most 7 cfg_clk cycles plus 22 core_clk cycles after core_rst_n rises (3 core_clk cycles until
+       the reset ends inside, 3 cfg_clk cycles until the register port side sees that, then the bound of Register
+       port). A read returns the value after the reset when it is performed after it. A request raised after
+       core_rst_n rises is performed normally, and is acknowledged within the later of this bound and that of Register
+       port.
    * - A register access during a link reset
      - Performed as usual. A CREDIT_LIMIT write takes effect on the link side as in Resets (A credit limit write and a
        reset).

@@ -96,9 +96,10 @@ advances behind.
 
 A lane takes its snapshot when the grant arrives. It allows the grant once
 every update before the snapshot has passed its bank write, and while its
-head waits on the window it allows ``min(G, t_head)``, where G is the newest
-grant it has seen, once every update ahead of the head has passed its bank
-write (the first counterexample below). Allowances are taken as soon as their condition holds. A
+head waits on the window it allows ``min(G, t_head - P_d)``, where G is the
+newest grant it has seen and the model's window of three slots puts the bound
+one period below the head's timestamp, once every update ahead of the head has
+passed its bank write (the first counterexample below). Allowances are taken as soon as their condition holds. A
 later allowance only holds the release back, so this is the hardest case for
 the checks. Credits come back as soon as the lane frees the entries.
 
@@ -153,14 +154,13 @@ with its own bookkeeping, independent of the release's port record.
 Early allowance
 ~~~~~~~~~~~~~~~
 
-Release 1.3 lets a lane allow its tracked grant G before the last update of
-the snapshot is written. The promise (Interface, Time grant) covers only the
-updates that land on an edge below G, so an update that lands on G or above
-needs no hold, and one that lands below G needs only its own edge allowed
-before its word arrives. The model has the rule behind the switch
-``EARLY_LANDING``, which is true for ``make model``. With it set false the
-model checks release 1.2's rule. The model's second stage stands for the
-second mapping stage of the RTL and its third stage for the output register.
+A lane may allow its tracked grant G before the last update of the snapshot
+is written. The promise (Interface, Time grant) covers only the updates that
+land on an edge below G, so an update that lands on G or above needs no hold,
+and one that lands below G needs only its own edge allowed before its word
+arrives. The model has the rule behind the switch ``EARLY_LANDING``, which is
+true for ``make model``. The model's second stage stands for the second
+mapping stage of the RTL and its third stage for the output register.
 
 The lane applies the rule in a cycle in which its tracked grant has not
 passed the snapshot and every one of these conditions holds:
@@ -180,6 +180,14 @@ it is already higher, and G stays tracked until the pass and the bank write
 allow it as before. The release can then enter L but cannot leave it, because
 leaving needs ``time(L+1) <= G_eff``.
 
+One stage earlier, with the second and third stages empty, the lane allows
+``min(G, t)`` for the same update (switch ``EARLY_STAMP``), if that raises
+its allowance. The update lands on an edge later than its timestamp t, so the
+release may leave every instant up to t. The model's first stage stands for
+the RTL's lookup and first mapping stages, where the RTL takes this step. The
+step needs the same wait for writes in flight as the landing edge, and the
+model fails without it (``EARLY_STAMP_NEEDS_WRITES``).
+
 The pass allows one flit of slack, because a snapshot can end on a header
 whose value reached the pins after the sample. That update is not covered by
 the promise. The RTL's early rule takes the same slack, so that the update
@@ -188,20 +196,34 @@ before such a header counts as the last, and the switch
 update, so it lets the last update of the snapshot be skipped whenever it
 was sent after the grant, which includes every such header.
 
-The RTL registers the decision and sends it to g_eff beside the allowance
-register, so g_eff takes it at the edge at which it would take an allowance
-register loaded in the decision cycle. The model allows in the decision
-cycle, which gives the release the same timing. The RTL also needs the
-table ready (Design review, Grant allowance for release 1.3, G2), a
-condition that the model, which has no run starts, does not need. The RTL
-has no guard against a landing edge below the lane's allowance, and the
+The RTL registers each decision and writes it into g_eff's lane register and
+the lane's allowance register at the next edge, which is when g_eff would take
+an allowance register loaded in the decision cycle. The model allows in the
+decision cycle, which gives the release the same timing. The RTL also needs the
+table ready for the landing edge (Design review, Grant allowance for release
+1.3, G2), a condition that the model, which has no run starts, does not need.
+The RTL has no guard against a landing edge below the lane's allowance, and the
 model passes without the guard as well.
+
+Waiting head
+~~~~~~~~~~~~
+
+The bound of a waiting head is one period of its domain below its timestamp
+(switch ``HEAD_BOUND_WINDOW``), the model's counterpart of 14 periods in the
+RTL's ring of 16. The model's sender keeps per-link order. With the switch
+``ORDER_RESTART`` the order check of a link may restart once under a waiting
+head, as a run start does under a head read before it, and the update behind
+the head may then have a lower timestamp. ``make model-order-restart`` runs
+that variant, and it must end with a late drop of a covered update: the
+update behind the head lands on the edge that the release must leave to bring
+the head into the window (Counterexamples, Order restart under a waiting
+head). The specification lists that case (Release and grant, Waiting head).
 
 For example, lane 0 gets U0 (domain 1, t = 0, edge 2) and then G = 4 arrives.
 Lane 1 is empty and allows 4. When U0 reaches the second stage with nothing
 ahead of it, lane 0 allows 2, so the release leaves instant 1 and waits in
-instant 2 for U0's word. After U0's bank write lane 0 allows 4. Under release
-1.2's rule lane 0 allows nothing until that write, and the release enters
+instant 2 for U0's word. After U0's bank write lane 0 allows 4. Without the
+early rule lane 0 allows nothing until that write, and the release enters
 instant 2 only after it.
 
 The sender can send an update before the grant, between the grant and the
@@ -440,6 +462,22 @@ the snapshot, and its landing edge says nothing about the updates ahead of
 it. The fourth shows that per-link order does not order landing edges across
 domains.
 
+**Order restart under a waiting head.** ``make model-order-restart`` finds
+this trace, with the head rule as built:
+
+1. Link 0 sends U0 (domain 0, group 1, t = 3). With ``E_0 = 1`` it is two
+   periods ahead, so it waits at the head of lane 0.
+2. The rack master grants G = 1, and link 0's order check restarts.
+3. Link 0 sends U1 (domain 0, group 0, t = 0, edge 1) behind the head, and
+   G = 2 arrives, which the promise allows, since U1 is at the pins.
+4. Lane 0 allows ``min(2, 3 - 1) = 2``, which the head needs to come into the
+   window, and the release leaves instant 1.
+5. U0 maps to edge 4, and U1, read after it, is dropped as late.
+
+U1 cannot be read before the head maps, and the head cannot map before
+instant 1 is left. No allowance rule of a lane that reads its FIFO in order
+lands both, so the specification lists the case instead of a fix.
+
 Decisions the models fix
 ------------------------
 
@@ -470,7 +508,7 @@ models pass with them, so the RTL should follow them:
   need this cycle's registered write, since the allowance rule keeps any
   write for I out of the cycles in which ``time(I+1) <= G_eff``.
 
-The early allowance of release 1.3 left these points open, and the pipeline
+The early allowance left these points open, and the pipeline
 model passes with them:
 
 * The promise covers an update only when it lands strictly below G. An update
@@ -499,8 +537,9 @@ model passes with them:
 * The model takes a partial allowance only if it is not below the lane's
   present allowance. While the promise holds the landing edge is never below
   it, and the model also passes without that guard, which only keeps the
-  allowance monotonic when a master breaks the promise. The RTL has no guard,
-  and g_eff keeps the early value while the lane's own allowance catches up.
+  allowance monotonic when a master breaks the promise. The RTL has no guard
+  for the landing edge. Its timestamp step is taken only when it raises the
+  allowance, as in the model.
 
 Testbench cases
 ---------------
@@ -600,13 +639,13 @@ six core edges after the sampling edge, so an update sent after the grant is
 in the snapshot only when it comes before that first cycle. It counts whole
 updates, so a snapshot never ends on a header alone, and the slack switch
 above stands in for that case. ``G_eff`` reaches the advance test in the cycle
-after the allowance register, without the three registers of ``g_eff`` and the
-ready bit, which only makes the check harder. Flushes, disabled links and the
+after the allowance register, without g_eff's lane register and the ready
+bit, which only makes the check harder. Flushes, disabled links and the
 remap at a run start are not modelled, so the early rule's retry condition
 reduces to its wait condition, and the tracked grant is not replaced while the
 head waits (the head rule takes the newest grant instead). With two updates,
 at most one update of the snapshot is ahead of the one in the second stage.
 
 Neither model has resets, the register port, out-of-range domains, order
-errors, the calendar's wrap at its length, the wrap of 48-bit time or more
+errors (the pipeline model's order restart aside), the calendar's wrap at its length, the wrap of 48-bit time or more
 than four instants, and neither checks the duplicate counter.

@@ -213,35 +213,44 @@ The release moves from instant I to I + 1 when every due slot of I is empty, tim
 credit for its closing beat. The advance costs no cycle, and the picks of I + 1 start in the next cycle.
 
 G_eff is the least of the four lanes' allowances. It is valid only once all four lanes have given one since the run
-start, and each lane's last allowance is held. The times compare by the sign of the 48-bit difference. A lane takes a
-grant G from the grant capture register, waits a settling time, and takes a snapshot of its synchronized write pointer.
-The grant passes once the flits retired by the lane are within one of the snapshot (the snapshot may end on a header whose
-value has not arrived), or on a link flush. The lane then allows G once its count of updates in flight to each bank has
-reached zero, and a settled grant with nothing in flight is allowed at once. A lane keeps one settling grant, one newest
-pending grant and one tracked grant, and its allowance never decreases.
+start, and each lane's last allowance is held in a lane register of g_eff. The release never forms the least value. It
+compares the times of the next instant and of the one after it with each lane register and ANDs the four results into
+its ready bit. That is the same single compare that a least-of-four tree would need at its end, without the tree's two
+registers in front of it. The times compare by the sign of the 48-bit difference.
 
-A snapshot can hold updates that reached the pins after the grant was sampled, and an update that lands at or above G
-is not covered by the master's promise in any case. Holding G until such an update is written lets the release enter
-its instant only after the bank write and the allowance's way through g_eff, four to five cycles too late for the
-latency limit. Since release 1.3 the lane therefore looks at the last update of its snapshot while that update is in
-the second mapping stage, the output register is empty, every earlier update of the lane has been written, and the
-table is ready. From that stage's registers it finds the edge L on which the update lands and registers it. In the
-next cycle it compares the registered edge with G. If L >= G, or the update is to be dropped, the lane allows G. If L <
-G, it allows L, so that the release can enter the instant of L and wait there for the word. It cannot leave that
-instant before the lane allows more, and the lane allows G only once the word's bank write is counted, as before. The
-allowance of that next cycle goes straight to g_eff's lane register, so g_eff takes it at the same edge as it would
-take an allowance register loaded in the decision cycle. The lane's own allowance register and its tracked grant keep
-release 1.2's logic and take G after the bank write. Until then the lane holds its allowance back from g_eff, which
-keeps the early value, so the effective grant never falls back.
+A lane takes a grant G from the grant capture register, waits a settling time, and takes a snapshot of its synchronized
+write pointer. The grant passes once the flits retired by the lane are within one of the snapshot (the snapshot may end
+on a header whose value has not arrived), or on a link flush. The lane then allows G once its count of updates in flight
+to each bank has reached zero, and a settled grant with nothing in flight is allowed at once. A lane keeps one settling
+grant, one newest pending grant and one tracked grant, and its allowance never decreases.
+
+**Early allowance.** When the grant comes shortly before an update, the snapshot holds that update. Holding G until the
+word is written would let the release enter the update's instant only after the bank write, and every empty instant that
+the same grant opens below it would then cost a further cycle. So while the tracked grant has not passed and the last
+update of the snapshot is the only one left of it (every earlier update written, no later stage busy), the lane allows
+in two steps:
+
+1. While the update is in the lookup or the first mapping stage, the lane allows min(G, t). The update lands on an edge
+   later than t, so the release can already cross the instants up to t, which are those below the update's instant
+   when the grant opened empty ones. This step is taken only when it raises the allowance.
+2. While the update is in the second mapping stage, with the output register empty and the table ready, the lane finds
+   the edge L on which it lands and registers it. In the next cycle it compares L with G. If L >= G, or the update is to
+   be dropped, the lane allows G. If L < G, it allows L, so that the release can enter the instant of L and wait there
+   for the word. It cannot leave that instant before the lane allows more, and the lane allows G once the word's bank
+   write is counted.
+
+Each early allowance is written into g_eff's lane register and into the lane's own allowance register at the same edge,
+so g_eff sees it as soon as it would see an allowance register loaded in the decision cycle. An allowance lets the
+release stand in any instant at or below it and leave only instants whose successor is at or below it, so it is safe
+for every unwritten update that lands at or above it. Updates that reach the pins after the grant's sample land at or
+above G by the promise, and the instants have distinct times (Interface, Time).
 
 For example, take the update of the mapping example (t = 1047, P_d = 10, edge 1050) and a grant G = 1050 sampled at the
-edge at which its value flit reaches the pins. The snapshot six edges later holds the update. In the cycle in which its
-header is in the second mapping stage, the lane finds L = 1050 >= G and allows 1050, and the release enters the instant
-while the word is still on its way to the bank. With G = 1060 sampled at the same edge, the lane allows 1050 first, and
-1060 once the bank write is counted. An allowance lets the release stand in any instant at or below it and leave only
-instants whose successor is at or below it, so it is safe for every unwritten update that lands at or above it.
-Updates that reach the pins after the grant's sample land at or above G by the promise, and the instants have distinct
-times (Interface, Time).
+edge at which its value flit reaches the pins, with the release in instant 1010 and the instants 1020 to 1040 empty. The
+snapshot six edges later holds the update. While it is in the first stage, the lane allows 1047, and the release crosses
+1020, 1030 and 1040. In the second stage the lane finds L = 1050 >= G and allows 1050, and the release enters the
+instant while the word is still on its way to the bank. With G = 1060 sampled at the same edge, the lane allows 1047,
+then 1050, and 1060 once the bank write is counted.
 
 The settling time covers the path from the link pins to the synchronized pointer. A flit at the pins by the core_clk edge
 that samples grant_valid is registered at the next link_clk edge and written into the FIFO one link cycle later, within
@@ -251,38 +260,56 @@ grant_valid, from the pointer that the synchronizer held after the fifth, so one
 register has two ungated stages, and the grant reaches the lane's count after three edges (pin, capture and the ingress
 register).
 
-While its head waits on the window, a lane allows at most the head's timestamp, because per-link order puts everything
-behind the head on later edges. A worked example shows why. All periods are 10, the release is at instant 990, and link
-0's FIFO is full: its head is an update for domain 0 with t = 1150 (q = 15, waiting), and 31 updates for edge 1160 follow
-it. G = 1200 arrives. If the waiting head counted as settled, the release would run through the empty instants to 1170
-while the queue was still being mapped, and the 1160 updates would be dropped as late. With the rule, lane 0 allows only
-1150. The release advances to 1000 and then 1010, which brings the head into the window (delta = 140, q = 14, edge 1160).
-The 31 updates behind it map to 1160 as well, the lane passes its snapshot, and only then allows 1200. The second case
-that the rule covers is an update read after the snapshot but still in the mapper. If it was in the FIFO at the snapshot,
-the lane holds the grant until it is written. If it was not, it reached the pins after the grant, so by the master's
-promise its edge is not earlier than G, and the release cannot have left that edge.
+**Waiting head.** While its head waits on the window, a lane allows at most min(G, t_head - 14 x P_d), once every update
+ahead of the head has been written. That is as far as the release must go to bring the head into the window: it lets
+the release leave every edge of d up to t_head - 15 x P_d, and no edge above the bound. The updates behind the head are
+not read yet, and the bound does not assume that they follow the head in time. They usually do, but a run start
+restarts the order check under a head read before it, and an update that breaks the order is still mapped by its own
+timestamp.
 
-The protocol models (described in Protocol models) fixed five rules that the RTL follows:
+A worked example shows the rule. All periods are 10, the release is at instant 990, and link 0's FIFO is full: its head
+is an update for domain 0 with t = 1150 (q = 15, waiting), and 31 updates for edge 1160 follow it. G = 1200 arrives. If
+the waiting head counted as settled, the release would run through the empty instants to 1170 while the queue was still
+being mapped, and the 1160 updates would be dropped as late. With the rule, lane 0 allows 1010. The release advances to
+1000 and then 1010, which brings the head into the window (delta = 140, q = 14, edge 1160). The 31 updates behind it map
+to 1160 as well, the lane passes its snapshot, and only then allows 1200. In the same way, if the updates behind the head
+were read after a run start that came while the head waited, and lie between 1010 and 1150, they land on their edges,
+since the release stands in 1010 until the snapshot passes. An update read after the snapshot but still in the mapper
+is covered as well. If it was in the FIFO at the snapshot, the lane holds the grant until it is written. If it was not,
+it reached the pins after the grant, so by the master's promise its edge is not earlier than G.
 
-1. A waiting head raises its lane's allowance to min(G, t_head) only while the lane's count of issued but unwritten
-   updates is zero, so every update ahead of the head has reached its bank.
+Two cases behind a waiting head remain, and neither occurs while the updates of a link follow each other in time and no
+head is held across a run start. An update behind the head that lands on an edge which the release must leave to bring
+the head into the window cannot be read before that edge is left, so it is dropped as late. And if another domain has
+instants between the head's domain edge and the bound, an update behind the head that lands on one of them can be passed
+by the release while it is being mapped, and its word is then written into the slot of the edge 16 periods later.
+
+The protocol models (described in Protocol models) fixed these rules, which the RTL follows:
+
+1. A waiting head raises its lane's allowance to min(G, t_head - 14 x P_d) only while the lane's count of issued but
+   unwritten updates is zero, so every update ahead of the head has reached its bank. The model's window has three
+   slots, so its bound is one period below the head's timestamp.
 2. A registered bank write that matches (bank, slot, group) a pick of the same cycle or the read register of the previous
    cycle sets no ring, current or next bit and counts one duplicate, because the read returns the newer value.
 3. The allowance must not count a bank write before the occupancy bit is visible to the zero test. As built, a lane
-   counts the write in its own cycle, and the allowance register, the three registers of g_eff and the ready bit follow,
-   while the bit is visible two cycles after the write.
+   counts the write in its own cycle, and the allowance register, g_eff's lane register and the ready bit follow, while
+   the bit is visible two cycles after the write. The model lets the allowance see the write in the cycle in which the
+   bit becomes visible, which is one cycle earlier than the RTL.
 4. A waiting head maps again as soon as its domain's table entry differs from the n_d that its lookup stage read.
-5. Since release 1.3 a lane may allow early, while its tracked grant G has not passed, when the update in the second
+5. A lane may allow the landing edge early, while its tracked grant G has not passed, when the update in the second
    mapping stage is the last of the snapshot, does not wait and needs no retry, the output register is empty, and the
    lane's count of updates in flight settles in that cycle. The update's edge L is the one that its slot names. If L >=
    G, or the update is dropped, G is allowed. If L < G, the allowance rises to L without a new snapshot, and G follows by
    the pass and bank-write rule. The model ends the tracked grant at an early allowance of G, while the RTL keeps it to
-   the bank write, so a newer grant takes its snapshot later there, which only delays it. An update that lands on G may therefore reach
-   its bank after G is allowed, and the release waits in G until it does. The early allowance counts writes in flight as
-   the full allowance does, so rule 3 holds for it too. While the promise holds, L is never below the lane's allowance,
-   so the RTL has no guard against a lower L. A snapshot that ends on a header whose value came later may be taken as
-   ending one update earlier, as for the pass. The models pass with the rule and fail when any one of its conditions is
-   left out (Protocol models, Early allowance).
+   the bank write, so a newer grant takes its snapshot later there, which only delays it. An update that lands on G may
+   therefore reach its bank after G is allowed, and the release waits in G until it does. While the promise holds, L is
+   never below the lane's allowance, so the RTL has no guard against a lower L. A snapshot that ends on a header whose
+   value came later may be taken as ending one update earlier, as for the pass.
+6. A lane may allow min(G, t) early under the same conditions one or two stages earlier, while the update is in the
+   lookup or the first mapping stage and the second stage and the output register are empty. The allowance rises only.
+
+The models pass with these rules and fail when the landing-edge rule loses any one of its conditions, or the timestamp
+rule its wait for writes in flight (Protocol models, Early allowance).
 
 Egress framing
 --------------
@@ -342,66 +369,68 @@ loads. The bank write and the pick are a cycle each and are listed at the edge t
      - A + 16
 
 The bench's latency run printed 16 core cycles on the RTL of commit c2632cd, one more than before the lookup stage and 2
-cycles (2.4 ns) inside the limit. The margin covers a cycle lost to a read that wins over the bank write or to a crossbar
-conflict. The figure assumes that the release is already in the update's instant. When the grant that lets it enter the
-instant is sampled shortly before the flit, the update's own allowance decides when the release enters. Up to release
-1.2 the lane held the grant until the update's bank write, and such a case took 20 to 21 cycles (the latency run with
-seed 50 took 20). Since release 1.3 the lane allows the update's edge as soon as the update is in the second mapping
-stage (Release and grant), and the release enters the instant at A + 12.
+cycles (2.4 ns) inside the limit. The table assumes a value flit that reaches the pins half a link cycle before the
+link_clk edge that registers it. A flit that arrives just after a link_clk edge waits almost a whole link cycle for the
+next one, which costs one more core cycle, so the worst phase takes 17. The margin covers a cycle lost to a read that
+wins over the bank write or to a crossbar conflict. The figures assume that the release is already in the update's
+instant.
+
+When the grant that lets the release enter the instant is sampled shortly before the flit, the snapshot holds the update,
+and the early allowance (Release and grant) decides when the release enters. Its timestamp step reaches g_eff at A + 8,
+so the release crosses any empty instants from A + 10 on. Its landing-edge step reaches g_eff at A + 9 (A + 10 at the
+worst phase), the ready bit follows a cycle later, and the release enters the instant at the edge at which the pick of
+a settled grant would start. Each empty instant below the update's that the same grant opens costs a cycle only once
+the timestamp step's crossing runs past that edge, which with three of them happens at offset 0.
 
 The table gives the latency against the grant's offset, the number of core edges between the edge that samples the
-grant and the first edge that sees the value flit at the pins. It comes from the bench's latency_grant test (``make
-release13-latency-grant``: 33 seeds of 8 trials per row, one update at a time, fabP_ready high), with a grant of exactly
-the update's instant, and at offset 0 also with a grant of the next instant, which by the promise cannot come earlier.
-In these rows the release stands in the instant just before the update's. The limit is applied in every row. Release
-1.2's figures are given for comparison (``make latency-grant``).
+grant and the first edge that sees the value flit at the pins. It comes from the patched bench's latency_phase test
+(``make latency-phase``: 16 seeds of 128 trials per row, one update at a time, fabP_ready high). Each trial launches the
+value flit at one of eight phases of link_clk, from 10 ps after a rising edge on, and at one of 16 distances before the
+core edge A. Every domain has a period of 100, and the release stands in the instant just before the update's, or one to
+three instants further back in the rows that cross empty instants. The grant is exactly the update's instant, or at
+offset 0 also the next instant, which by the promise cannot come earlier. The limit is applied in every row, and the
+slowest trial of every row is a flit launched 10 ps after a link_clk edge. Release 1.2's figures come from the same test
+(``make latency-phase-release12``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 20 20 20
+   :widths: 34 12 18 18 18
 
    * - Grant offset (core cycles)
      - Trials
-     - Release 1.3
+     - Latency
      - Release 1.2
      - Limit
-   * - 0, 1 and 2
-     - 264 each
-     - 17 to 18
-     - 20 to 21
-     - 18, met in 1.3
-   * - 3
-     - 264
+   * - 0 to 8, and settled (40)
+     - 2,048 each
      - 15 to 17
-     - 16 to 20
-     - 18, met in 1.3
-   * - 4 to 8
-     - 264 each
-     - 15 to 16
-     - 15 to 16
-     - 18, met
-   * - settled (40)
-     - 264
-     - 15 to 16
-     - 15 to 16
+     - 15 to 22
      - 18, met
    * - 0, grant of the next instant
-     - 264
-     - 17 to 18
-     - 20 to 21
-     - 18, met in 1.3
+     - 2,048
+     - 15 to 17
+     - 20 to 22
+     - 18, met
+   * - 0 to 2, one empty instant crossed
+     - 2,048 each
+     - 15 to 17
+     - 16 to 23
+     - 18, met
+   * - 0 to 2, two empty instants crossed
+     - 2,048 each
+     - 15 to 17
+     - 17 to 24
+     - 18, met
+   * - 0 to 2, three empty instants crossed
+     - 2,048 each
+     - 16 to 18
+     - 18 to 25
+     - 18, met
 
-At offsets 0 to 2 the update is always in the snapshot, and the 18-cycle trials are those whose header reaches the
-second mapping stage at A + 7. The limit is then met with no cycle to spare, so a change that delays the decision, the
-allowance or g_eff by one cycle breaks it. At offset 3 the flit reaches the snapshot in some trials only, and from
-offset 4 on the update is never in it, so every trial takes 15 or 16 cycles, as with a settled grant.
-
-The release moves through at most one instant a cycle, even when the instants are empty. When a grant that arrives
-shortly before the flit also opens empty instants between the release and the update's instant, each of them adds a
-cycle. The same test sends updates one, two and three instants past the one after the release's (rows cross1 to cross3,
-offsets 0 to 2), and they take 18 to 19, 19 to 20 and 20 to 21 cycles, over the limit by up to the number of instants
-crossed. The bench checks these rows against 18 plus that number, which tests the rule's choice of edge, and the sign-off
-open list carries the case against the limit.
+Offset 0 with three empty instants is the slowest row, at 18 in every trial: the crossing that the timestamp step starts
+at A + 10 reaches the update's instant at A + 13. A fourth empty instant would add a cycle, so the limit holds for at
+most three empty instants opened by the same grant below the update's, and the release moves through at most one
+instant a cycle.
 
 Throughput
 ----------
@@ -714,6 +743,13 @@ repairs after placement added far more than the 4% and 490 um2 that the derivati
 (15,155 + 8,521) / 0.52 = 45,531 um2 of core, which at the aspect of 1.08 is 205.3 x 221.8 um, or a die of
 209.6 x 226.1 um with the same margin.
 
+The derivation now counts the tree and repair as 11.5% of the synthesized cell area and the hold buffers as 850 um2,
+both from run 9. The sign-off limit on the die is 47,500 um2, and a core derived above it is narrowed at the same aspect
+until the die fits, so the utilization rises instead. The RTL of flow run 28 synthesizes to 103,049 cells (12,804.6 um2),
+8,556 more than release 1.2's RTL, for the two steps of the early allowance and the waiting-head bound in the lanes. At 52% it asks for a
+core of 210.44 x 227.34 um (a die of 49,751 um2), so the core is narrowed to 205.58 x 221.94 um and the die is 209.90 x
+226.26 um (47,492 um2), with a planned utilization of 54.5%.
+
 .. code-block:: text
 
                north: link 0 .. link 3 pins, link_clk, link_rst_n
@@ -734,7 +770,8 @@ link's quarter of the width, with the link-side logic between them and the pins.
 two-by-two grid, 26 um above the south edge, 12 um apart across and 14 um apart up. Pair r holds banks 2r and 2r + 1,
 which face each other across a 12 um channel holding the pair's write queues and its address and read registers, with the
 left bank mirrored (MY) so that both pin edges face the channel. The staging buffers stand flush with the east edge, each
-beside its pair row and mirrored to face west, with a 24 um channel to the pairs. The release region sits west of the
+beside its pair row, with a 24 um channel to the pairs. They are placed in R0, which keeps their pins on the west edge,
+facing the egress logic in that channel rather than the fabric pins. The release region sits west of the
 pairs, so the pick's read addresses and the occupancy updates stay short, and the crossbar runs from the lanes south-east
 into the pair channels. The four calendar banks form a two-by-two block in the south-west, 22 um above the south edge, in
 two columns facing each other across a 12 um channel. A single column would take 4 x 42 = 168 um of the 211 um west edge

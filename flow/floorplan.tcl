@@ -79,6 +79,12 @@ if {$core_width < $fit_width || $core_height < $fit_height} {
   set core_height [snap [expr {ceil($core_width * $aspect_ratio / $row_height) * $row_height}] $row_height]
 }
 
+while {($core_width + 2 * $die_margin) * ($core_height + 2 * $die_margin) > $die_area_limit
+       && $core_width - $site_width >= $fit_width && ($core_width - $site_width) * $aspect_ratio >= $fit_height} {
+  set core_width [snap [expr {$core_width - $site_width}] $site_width]
+  set core_height [snap [expr {$core_width * $aspect_ratio}] $row_height]
+}
+
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
 initialize_floorplan -site $site_name \
@@ -157,10 +163,11 @@ foreach name $banks index {0 1 2 3 4 5 6 7} {
   }
 }
 
-# Egress staging on the east edge, port 0 beside the upper pair row, facing west
+# Egress staging flush with the east edge, port 0 beside the upper pair row. The macro carries its
+# pins on its west edge, so it stays unmirrored (R0) to keep them facing the egress channel.
 foreach name $stagings row {0 1} {
   set y [expr {$pair_row($row) + ($bank_height - $staging_height) / 2}]
-  put_macro $name [expr {$core_width - $staging_width}] $y MY
+  put_macro $name [expr {$core_width - $staging_width}] $y R0
 }
 
 # Rows cut around the macros, then taps and end caps

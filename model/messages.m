@@ -15,6 +15,11 @@ const
   -- has passed its bank write. Set it false to replay the plan as written.
   HEAD_WAIT_NEEDS_WRITES: true;
 
+  -- A waiting head raises the allowance only as far as the head needs to come
+  -- into the window, SLOTS - 2 periods below its timestamp. Set it false for
+  -- the head's own timestamp.
+  HEAD_BOUND_WINDOW: true;
+
 type
   Link: 0..LINKS-1;
   Domain: 0..DOMAINS-1;
@@ -257,6 +262,9 @@ begin
        & (!HEAD_WAIT_NEEDS_WRITES
           | WrittenBefore(l, fifo[l].entry[0].id - l * UPDATES_PER_LINK)) then
       a := update[fifo[l].entry[0].id].stamp;
+      if HEAD_BOUND_WINDOW then
+        a := a - (SLOTS - 2) * Period(update[fifo[l].entry[0].id].domain);
+      end;
       if Newest(l) < a then a := Newest(l); end;
       if a > lane[l].allowed then
         lane[l].allowed := a;

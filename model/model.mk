@@ -77,4 +77,22 @@ model-faults:
 	check landing_output_full release_pipeline "EARLY_NEEDS_EMPTY_OUTPUT: true" "EARLY_NEEDS_EMPTY_OUTPUT: false" \
 	  "bank write after its edge was released, update below the grant" && \
 	check landing_not_last release_pipeline "EARLY_NEEDS_LAST: true" "EARLY_NEEDS_LAST: false" \
-	  "bank write after its edge was released, update below the grant"
+	  "bank write after its edge was released, update below the grant" && \
+	check stamp_in_flight release_pipeline "EARLY_STAMP_NEEDS_WRITES: true" "EARLY_STAMP_NEEDS_WRITES: false" \
+	  "slot overwritten by a word of another edge"
+
+# With the link's order check restarting under a waiting head, an update behind the head may land on
+# the edge that the release must leave before the head fits the window. The pipeline model must find
+# that drop, which the specification lists (Release and grant, Waiting head).
+.PHONY: model-order-restart
+model-order-restart:
+	mkdir -p $(MODEL_BUILD)/faults
+	sed -e "s/^  ORDER_RESTART: false;/  ORDER_RESTART: true;/" model/release_pipeline.m > $(MODEL_BUILD)/faults/order_restart.m
+	rumur --threads 4 --output $(MODEL_BUILD)/faults/order_restart.c $(MODEL_BUILD)/faults/order_restart.m
+	cc -O2 -mcx16 -o $(MODEL_BUILD)/faults/order_restart $(MODEL_BUILD)/faults/order_restart.c -lpthread
+	timeout $(MODEL_LIMIT) $(MODEL_BUILD)/faults/order_restart > $(MODEL_BUILD)/faults/order_restart.log 2>&1 || true
+	@if grep -q "update dropped as late although the grant promise held" $(MODEL_BUILD)/faults/order_restart.log; then \
+	  echo "model-order-restart: found \"update dropped as late although the grant promise held\""; \
+	else \
+	  echo "model-order-restart: the drop was not found ($(MODEL_BUILD)/faults/order_restart.log)"; exit 1; \
+	fi

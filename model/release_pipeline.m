@@ -43,6 +43,23 @@ const
   EARLY_NEEDS_EMPTY_OUTPUT: true;
   EARLY_NEEDS_LAST: true;
 
+  -- While the same update is in the first stage, the lane allows the least of
+  -- the grant and its timestamp, since the update lands on a later edge. Set
+  -- EARLY_STAMP_NEEDS_WRITES false to drop the wait for writes in flight,
+  -- which must fail.
+  EARLY_STAMP: true;
+  EARLY_STAMP_NEEDS_WRITES: true;
+
+  -- A waiting head raises its lane's allowance only as far as the head needs
+  -- to come into the window, SLOTS - 2 periods below its timestamp. Set it
+  -- false for the head's own timestamp, which trusts per-link order.
+  HEAD_BOUND_WINDOW: true;
+
+  -- The link's order check may restart once under a waiting head, as a run
+  -- start does under a head read before it. Updates behind the head may then
+  -- have lower timestamps, and the promise still holds.
+  ORDER_RESTART: false;
+
   -- A snapshot that ends on a header whose value came later is one flit
   -- longer. Set it true to let the early rule treat the update of that header
   -- as outside the snapshot, as the pass does. The model knows such an
@@ -96,6 +113,7 @@ type
     mark: Count;
     pending: Time;
     allowed: Time;
+    restarted: boolean;
   end;
 
   Write: record
@@ -385,6 +403,18 @@ ruleset l: Lane do
   end;
 end;
 
+-- A run start under a head read before it restarts the order check, and the
+-- updates behind the head need not follow it in time.
+ruleset l: Lane do
+  rule "order check restarts under a waiting head"
+    ORDER_RESTART & !s.lane[l].restarted & s.lane[l].headWait & s.made < UPDATES
+  ==>
+  begin
+    s.lane[l].restarted := true;
+    s.lane[l].lastStamp := 0;
+  end;
+end;
+
 -- The promise: every update landing on an edge before G is already in a FIFO.
 ruleset g: 1..LAST+1 do
   rule "rack master sends a grant"
@@ -436,6 +466,8 @@ var o: State;
     settled: boolean;
     full: boolean;
     early: boolean;
+    stampEarly: boolean;
+    bound: -4*LAST..LAST+1;
     partial: boolean;
     landing: 0..4*LAST;
     stage: 1..MAPPER_LAG;
@@ -640,9 +672,34 @@ begin
     elsif partial then
       if landing >= a then a := landing; end;
     end;
+    -- early allowance from the timestamp in the first stage
+    stampEarly := EARLY_STAMP & o.lane[l].settling > 0 & o.lane[l].retired < o.lane[l].mark
+      & (o.lane[l].mark - o.lane[l].retired = 1
+         | EARLY_HEADER_SLACK & o.lane[l].mark - o.lane[l].retired = 2
+           & o.update[o.lane[l].fifo[1]].floor >= o.lane[l].settling)
+      & o.lane[l].stage[1].valid & !o.lane[l].stage[2].valid & !o.lane[l].stage[3].valid
+      & (!EARLY_STAMP_NEEDS_WRITES | settled);
+    -- an update to be dropped needs no edge
+    if stampEarly then
+      bound := o.lane[l].settling;
+      if !o.update[o.lane[l].stage[1].id].bad then
+        bound := Least(bound, o.update[o.lane[l].stage[1].id].stamp);
+      end;
+      if bound > a then
+        a := bound;
+      end;
+    end;
+    cover "early allowance from the timestamp raises the lane's allowance"
+      !EARLY_STAMP | stampEarly & !o.update[o.lane[l].stage[1].id].bad
+                     & Least(o.lane[l].settling, o.update[o.lane[l].stage[1].id].stamp) > o.lane[l].allowed;
+
     if o.lane[l].headWait & o.lane[l].count > 0 & settled then
-      if Least(o.lane[l].newest, o.update[o.lane[l].fifo[0]].stamp) > a then
-        a := Least(o.lane[l].newest, o.update[o.lane[l].fifo[0]].stamp);
+      bound := o.update[o.lane[l].fifo[0]].stamp;
+      if HEAD_BOUND_WINDOW then
+        bound := bound - (SLOTS - 2) * Period(o.update[o.lane[l].fifo[0]].domain);
+      end;
+      if Least(o.lane[l].newest, bound) > a then
+        a := Least(o.lane[l].newest, bound);
       end;
     end;
     s.lane[l].allowed := a;
@@ -844,6 +901,7 @@ begin
     s.lane[l].retired := 0;
     s.lane[l].outstanding := 0;
     s.lane[l].lastStamp := 0;
+    s.lane[l].restarted := false;
     s.lane[l].newest := 0;
     s.lane[l].settling := 0;
     s.lane[l].mark := 0;

@@ -44,6 +44,8 @@ module ingress
 
   output logic [LANES-1:0]                      lane_allow_valid,
   output logic [LANES-1:0][TIME_BITS-1:0]       lane_allow_time,
+  output logic [LANES-1:0]                      lane_early_valid,
+  output logic [LANES-1:0][TIME_BITS-1:0]       lane_early_time,
   output logic [LANES-1:0]                      lane_order_error,
   output logic [LANES-1:0]                      lane_late_drop,
   output logic [LANES-1:0]                      lane_bad_domain_drop,
@@ -109,12 +111,31 @@ module ingress
   logic [LANES-1:0][6:0] limit_held;
   logic [LANES-1:0]      limit_toggle;
   logic                  limit_change;
+  logic [5:0]            reset_delay;
+  logic                  reset_late;
+  logic [2:0]            limit_quiet;
+
+  // The copy changes at most once in seven cycles and never within seven cycles of a link reset's end,
+  // so the link side always loads a still word. A core reset reaches the copy six cycles late, after
+  // the link side has loaded a write just ahead of it.
+  always_ff @(posedge clk) begin
+    reset_delay <= {reset_delay[4:0], reset};
+  end
+
+  assign reset_late = reset_delay[5];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || reset_late || core_link_reset || (limit_quiet == 3'd0 && limit_change))
+      limit_quiet <= 3'd6;
+    else if (limit_quiet != 3'd0)
+      limit_quiet <= limit_quiet - 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_late) begin
       limit_held <= {LANES{7'd64}};
       limit_toggle <= '0;
-    end else begin
+    end else if (!reset && limit_quiet == 3'd0) begin
       for (int n = 0; n < LANES; n++) begin
         if (cfg_credit_limit[n] != limit_held[n]) begin
           limit_held[n] <= cfg_credit_limit[n];
@@ -214,6 +235,8 @@ module ingress
       .lane_accept        (lane_accept[n]),
       .allow_valid        (lane_allow_valid[n]),
       .allow_time         (lane_allow_time[n]),
+      .early_valid        (lane_early_valid[n]),
+      .early_time         (lane_early_time[n]),
       .order_error        (lane_order_error[n]),
       .late_drop          (lane_late_drop[n]),
       .bad_domain_drop    (lane_bad_domain_drop[n]),

@@ -48,6 +48,8 @@ module lane
 
   output logic                                  allow_valid,
   output logic [TIME_BITS-1:0]                  allow_time,
+  output logic                                  early_valid,
+  output logic [TIME_BITS-1:0]                  early_time,
   output logic                                  order_error,
   output logic                                  late_drop,
   output logic                                  bad_domain_drop,
@@ -120,6 +122,7 @@ module lane
   logic [2:0]           map2_group;
   logic [15:0]          map2_period;
   logic [17:0]          map2_period3;
+  logic [19:0]          map2_period14;
   logic [19:0]          map2_remainder;
   logic [1:0]           map2_quotient;
   logic [3:0]           map2_index;
@@ -352,6 +355,7 @@ module lane
       map2_group <= map1_group;
       map2_period <= map1_period;
       map2_period3 <= map1_period3;
+      map2_period14 <= {map1_period, 4'b0000} - {3'b000, map1_period, 1'b0};
       map2_index <= map1_index;
       map2_current <= current;
       map2_late <= negative && !current;
@@ -530,6 +534,7 @@ module lane
   logic                 full_allow;
   logic                 head_allow;
   logic                 take_snapshot;
+  logic [TIME_BITS-1:0] head_bound;
   logic [TIME_BITS-1:0] head_lead;
 
   // allowance
@@ -538,9 +543,128 @@ module lane
   logic [TIME_BITS-1:0] candidate_lead;
   logic [TIME_BITS-1:0] tracked_lead;
 
+  // landing edge of the update in the second mapping stage
+  logic [3:0][17:0]      multiple;
+  logic [4:0][21:0]      landing_sum;
+  logic [3:1][20:0]      short_sum;
+  logic [4:0]            pick;
+  logic [19:0]           landing_low;
+  logic [4:0]            carry;
+  logic                  early;
+  logic                  early_part;
+  logic                  landing_at_grant;
+
+  // held for the cycle after the decision
+  logic                  early_held;
+  logic                  drop_held;
+  logic [4:0]            pick_held;
+  logic [4:0]            carry_held;
+  logic [19:0]           landing_low_held;
+  logic [TIME_BITS-21:0] time_high_held;
+  logic [TIME_BITS-21:0] time_high_next_held;
+  logic [TIME_BITS-1:0]  landing_held;
+  logic [TIME_BITS-1:0]  landing_gap;
+
+  // The edge lies (k + 1) periods above the timestamp less the remainder, where k is the quotient's
+  // last two bits. Every k gets its own sums, and k is found by compares of our own, so that the
+  // choice comes last and the slot's compares carry no extra load. A current-edge update always
+  // leaves the second stage with twelve periods taken off its negative remainder, so its edge lies
+  // 2^20 less that sum above the timestamp.
+  assign multiple[0] = {2'b00, map2_period};
+  assign multiple[1] = {1'b0, map2_period, 1'b0};
+  assign multiple[2] = map2_period3;
+  assign multiple[3] = {map2_period, 2'b00};
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      landing_sum[k] = {2'b00, map2_time[19:0]} + {4'h0, multiple[k]} - {2'b00, map2_remainder};
+    end
+    landing_sum[4] = {2'b01, map2_time[19:0]} - {2'b00, map2_remainder} - {2'b00, map2_period3, 2'b00};
+    for (int k = 0; k < 5; k++) begin
+      carry[k] = landing_sum[k][20];
+    end
+    for (int k = 1; k < 4; k++)
+      short_sum[k] = {3'b000, multiple[k - 1]} - {1'b0, map2_remainder} - 21'd1;
+  end
+
+  // one-hot choice: current edge, then k = 3, 2, 1 and 0
+  assign pick[4] = map2_current;
+  assign pick[3] = !map2_current && short_sum[3][20];
+  assign pick[2] = !map2_current && !short_sum[3][20] && short_sum[2][20];
+  assign pick[1] = !map2_current && !short_sum[3][20] && !short_sum[2][20] && short_sum[1][20];
+  assign pick[0] = !map2_current && !short_sum[3][20] && !short_sum[2][20] && !short_sum[1][20];
+
+  always_comb begin
+    landing_low = '0;
+    for (int k = 0; k < 5; k++)
+      landing_low = landing_low | (landing_sum[k][19:0] & {20{pick[k]}});
+  end
+
+  // The promise covers only edges below the grant, so an update that lands at or above it is not
+  // owed. When the last update of the snapshot is in the second stage with nothing ahead of it in
+  // flight, the lane allows the grant, or only the update's own edge when that lies below the grant,
+  // so that the release can enter the instant and wait there for the word. As for the pass, a
+  // snapshot one flit longer ends on a header whose value had not arrived. While run is clear or the
+  // table reloads, a mapping can be stale, so nothing is allowed early.
+  assign early = tracked_valid && !tracked_passed && distance[6:1] == 6'd1 && map2_valid && !map2_wait && !map2_retry_needed
+               && !out_valid && in_flight_settled && table_ready && !flush;
+
+  // The decision's parts are registered and joined in the next cycle, whose allowance goes to the
+  // effective grant beside the allowance register. That register takes it a cycle later, so the
+  // release sees it as soon as it would see an allowance register loaded in the decision cycle.
+  always_ff @(posedge clk) begin
+    drop_held <= drop;
+    pick_held <= pick;
+    carry_held <= carry;
+    landing_low_held <= landing_low;
+    time_high_held <= map2_time[TIME_BITS-1:20];
+    time_high_next_held <= map2_time[TIME_BITS-1:20] + 28'd1;
+    if (reset)
+      early_held <= 1'b0;
+    else
+      early_held <= early;
+  end
+
+  assign landing_gap = landing_held - tracked_time;
+  assign landing_at_grant = !landing_gap[TIME_BITS-1];
+  assign early_part = early_held && !drop_held && !landing_at_grant;
+  assign landing_held = {|(carry_held & pick_held) ? time_high_next_held : time_high_held, landing_low_held};
+
+  // While the same update is still in the lookup or the first stage, its timestamp is already a
+  // safe allowance, since it lands on a later edge. The release can then cross the empty instants
+  // below it one or two cycles before the landing edge is known.
+  logic                 stamp_early;
+  logic                 stamp_held;
+  logic [TIME_BITS-1:0] stamp_time_held;
+  logic [TIME_BITS-1:0] stamp_source;
+  logic [TIME_BITS-1:0] stamp_lead;
+  logic [TIME_BITS-1:0] stamp_rise;
+  logic                 stamp_below;
+  logic                 stamp_raises;
+
+  assign stamp_source = map1_valid ? map1_time : lookup_time;
+  assign stamp_lead = stamp_source - tracked_time;
+  assign stamp_rise = stamp_source - allow_time;
+  assign stamp_below = stamp_lead[TIME_BITS-1];
+  // The tracked grant is never below the allowance, so only a timestamp below it needs the check.
+  assign stamp_raises = !allow_valid || !stamp_below || !stamp_rise[TIME_BITS-1];
+  assign stamp_early = tracked_valid && !tracked_passed && distance[6:1] == 6'd1 && (lookup_valid || map1_valid) && !map2_valid
+                     && !out_valid && in_flight_settled && stamp_raises && !flush;
+
+  always_ff @(posedge clk) begin
+    stamp_time_held <= stamp_below ? stamp_source : tracked_time;
+    if (reset)
+      stamp_held <= 1'b0;
+    else
+      stamp_held <= stamp_early;
+  end
+
+  assign early_valid = early_held || stamp_held;
+  assign early_time = !early_held ? stamp_time_held : (early_part ? landing_held : tracked_time);
+
+
   // A settled grant also replaces the tracked one while the head waits on the window. The
-  // tracked snapshot can hold the head itself, so it would never pass, and the allowance is
-  // bounded by the head's timestamp whichever grant is tracked.
+  // tracked snapshot can hold the head itself, so it would never pass.
   assign settle_done = settle_active && settle_count == 3'd0;
   assign take_snapshot = settle_done && (!tracked_valid || full_allow || head_allow);
   assign distance = tracked_pointer - retired;
@@ -553,10 +677,14 @@ module lane
   // or in the passing cycle itself when nothing of the snapshot is still in flight.
   assign full_allow = tracked_valid && ((tracked_passed && owed_settled) || (pass && in_flight_settled));
 
-  // While the head waits on the window, everything older must have reached its bank, and
-  // then the lane allows at most the head's own timestamp.
+  // While the head waits on the window, everything older must have reached its bank. The lane
+  // then allows only as far as the head needs to come into the window, 14 periods below its
+  // timestamp. Updates behind the head are not read yet, and they need not follow it in time,
+  // because a run start restarts the order check under a head read before it and an order error
+  // is still mapped by its own timestamp.
   assign head_allow = tracked_valid && map2_valid && map2_wait && !out_valid && in_flight_clear;
-  assign head_lead = map2_time - tracked_time;
+  assign head_bound = map2_time - {{(TIME_BITS-20){1'b0}}, map2_period14};
+  assign head_lead = map2_time - {{(TIME_BITS-20){1'b0}}, map2_period14} - tracked_time;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -626,7 +754,7 @@ module lane
   // The head's time is chosen first, because that takes a subtraction of its own.
   always_ff @(posedge clk) begin
     if (head_lead[TIME_BITS-1])
-      candidate_time <= map2_time;
+      candidate_time <= head_bound;
     else
       candidate_time <= tracked_time;
     if (reset)
@@ -647,6 +775,9 @@ module lane
         allow_valid <= 1'b1;
         allow_time <= tracked_time;
       end
+    end else if (early_valid) begin
+      allow_valid <= 1'b1;
+      allow_time <= early_time;
     end else if (candidate_valid && (!allow_valid || !candidate_lead[TIME_BITS-1])) begin
       allow_valid <= 1'b1;
       allow_time <= candidate_time;
@@ -664,6 +795,6 @@ module lane
   assign work_next = flush || flush_ack || macro_valid || flit_valid || value_valid || lookup_valid || map1_valid || map2_valid
                    || out_valid
                    || (fifo_ready && table_ready) || settle_active || tracked_valid || candidate_valid
-                   || !in_flight_clear || !owed_clear || order_pulse || late_pulse || bad_pulse;
+                   || !in_flight_clear || !owed_clear || order_pulse || late_pulse || bad_pulse || early_valid;
 
 endmodule

@@ -29,6 +29,8 @@ module release_unit
   output logic [31:0]           cal_access_rdata,
   input  logic [3:0]            lane_allow_valid,
   input  logic [3:0][47:0]      lane_allow_time,
+  input  logic [3:0]            lane_early_valid,
+  input  logic [3:0][47:0]      lane_early_time,
   input  logic [7:0]            bank_write_valid,
   input  logic [7:0][7:0]       bank_write_address,
   output logic                  advance_valid,
@@ -80,20 +82,6 @@ module release_unit
     write_address <= bank_write_address;
   end
 
-  // Effective grant
-  logic        grant_valid;
-  logic [47:0] grant_time;
-
-  g_eff u_g_eff (
-    .clk              (clk),
-    .reset            (reset),
-    .clear            (cfg_run_start),
-    .lane_allow_valid (lane_allow_valid),
-    .lane_allow_time  (lane_allow_time),
-    .grant_valid      (grant_valid),
-    .grant_time       (grant_time)
-  );
-
   // Calendar
   logic        advance;
   logic        next_valid;
@@ -106,6 +94,26 @@ module release_unit
   logic [47:0] after_time;
   logic [15:0] after_mask;
   logic        calendar_busy;
+
+  // Effective grant
+  logic grant_valid;
+  logic next_granted;
+  logic after_granted;
+
+  g_eff u_g_eff (
+    .clk              (clk),
+    .reset            (reset),
+    .clear            (cfg_run_start),
+    .lane_allow_valid (lane_allow_valid),
+    .lane_allow_time  (lane_allow_time),
+    .lane_early_valid (lane_early_valid),
+    .lane_early_time  (lane_early_time),
+    .next_time        (next_time),
+    .after_time       (after_time),
+    .grant_valid      (grant_valid),
+    .next_granted     (next_granted),
+    .after_granted    (after_granted)
+  );
 
   calendar u_calendar (
     .clk                 (clk),
@@ -237,18 +245,13 @@ module release_unit
 
   assign after_vector = after_word | after_set;
 
-  // Time of the next instant against the grant
-  // Times compare modulo 2^48, by the sign of the difference
-  function automatic logic at_or_before(input logic [47:0] early, input logic [47:0] late);
-    return signed'(48'(late - early)) >= 48'sd0;
-  endfunction
-
+  // Next instant against the grant
   logic ready;
   logic next_ok;
   logic after_ok;
 
-  assign next_ok = next_valid & (next_virtual | (grant_valid & at_or_before(next_time, grant_time)));
-  assign after_ok = after_valid & (after_virtual | (grant_valid & at_or_before(after_time, grant_time)));
+  assign next_ok = next_valid & (next_virtual | next_granted);
+  assign after_ok = after_valid & (after_virtual | after_granted);
 
   always_ff @(posedge clk) begin
     if (reset | cfg_run_start)

@@ -57,7 +57,7 @@ set utilization [expr {$used / ($core_width * $core_height)}]
 verdict [expr {$utilization >= [lindex $utilization_window 0] && $utilization <= [lindex $utilization_window 1]}] \
   [format "utilization %.1f %% (%.0f to %.0f %%)" [expr {100 * $utilization}] [expr {100 * [lindex $utilization_window 0]}] [expr {100 * [lindex $utilization_window 1]}]]
 
-# Macros: count, placement status, orientation and region
+# Macros: count, placement status and region
 set expected {fakeregfile_64x64 4 fakeram7_256x32 4 fakeram_256x64 8 fakeregfile_128x64 2}
 dict for {master count} $expected {
   set found [lsort -dictionary [lmap inst $macros {expr {[[$inst getMaster] getName] eq $master ? [$inst getName] : [continue]}}]]
@@ -68,7 +68,6 @@ foreach inst $macros {
   verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "[$inst getName] fixed ([$inst getPlacementStatus])"
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
   dict set boxes [$inst getName] [list $x0 $y0 $x1 $y1]
-  dict set orients [$inst getName] [$inst getOrient]
   verdict [expr {$x0 >= $core_x0 - 1e-3 && $y0 >= $core_y0 - 1e-3 && $x1 <= $core_x1 + 1e-3 && $y1 <= $core_y1 + 1e-3}] "[$inst getName] inside the core"
 }
 proc centre {name} {
@@ -84,12 +83,43 @@ set row_height 0.27
 set middle_x [expr {($core_x0 + $core_x1) / 2}]
 set middle_y [expr {($core_y0 + $core_y1) / 2}]
 
+# Pin side of a macro as placed: the LEF shapes of its signal pins, moved by the instance's
+# orientation and location, each taken to the nearest edge of the macro
+proc pin_side {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set counts {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lassign [box_um [$iterm getBBox]] px0 py0 px1 py1
+    set distances [list west [expr {$px0 - $x0}] east [expr {$x1 - $px1}] south [expr {$py0 - $y0}] north [expr {$y1 - $py1}]]
+    set nearest [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+    dict incr counts $nearest
+  }
+  set count [tcl::mathop::+ 0 {*}[dict values $counts]]
+  if {[dict size $counts] == 1} {
+    set side [lindex [dict keys $counts] 0]
+  } elseif {[dict size $counts] == 0} {
+    set side "nowhere"
+  } else {
+    set side "several sides ($counts)"
+  }
+  return [list $side $count [$inst getOrient]]
+}
+proc pins_face {name wanted toward} {
+  lassign [pin_side $name] side count orient
+  verdict [expr {$side eq $wanted}] "$name pins face $side in $orient ($count pins), $toward to the $wanted"
+}
+
 # Lane FIFOs along the north edge, lane 0 westmost, pins facing west
 set last_x -1
 foreach name [dict get $by_master fakeregfile_64x64] {
   lassign [dict get $boxes $name] x0 y0 x1 y1
   verdict [flush [expr {$core_y1 - $y1}]] "$name flush with the north edge"
   verdict [expr {$x0 > $last_x}] "$name east of the previous lane"
+  pins_face $name west "ingress logic"
   set last_x $x0
 }
 
@@ -100,10 +130,10 @@ foreach name $calendar {
   verdict [expr {$x < $middle_x && $y < $middle_y}] "$name in the south-west quarter"
 }
 proc facing {left right} {
-  global boxes orients minimum_channel
+  global boxes minimum_channel
   set gap [expr {[lindex [dict get $boxes $right] 0] - [lindex [dict get $boxes $left] 2]}]
-  verdict [expr {[dict get $orients $left] eq "MY" && [dict get $orients $right] eq "R0"}] \
-    "$left (MY) and $right (R0) face each other ([dict get $orients $left], [dict get $orients $right])"
+  pins_face $left east "channel"
+  pins_face $right west "channel"
   verdict [expr {$gap >= $minimum_channel}] [format "channel between $left and $right %.2f um" $gap]
 }
 lassign $calendar calendar0 calendar1 calendar2 calendar3
@@ -130,7 +160,7 @@ verdict [expr {($bank_x0 + $bank_x1) / 2 > $middle_x}] [format "value pairs in t
 lassign [dict get $by_master fakeregfile_128x64] staging0 staging1
 foreach name [list $staging0 $staging1] {
   verdict [flush [expr {$core_x1 - [lindex [dict get $boxes $name] 2]}]] "$name flush with the east edge"
-  verdict [expr {[dict get $orients $name] eq "MY"}] "$name mirrored to face west ([dict get $orients $name])"
+  pins_face $name west "egress channel"
 }
 verdict [expr {[lindex [centre $staging0] 1] > [lindex [centre $staging1] 1]}] "port 0 staging north of port 1"
 

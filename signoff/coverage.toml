@@ -8,7 +8,7 @@ reason = "The CALENDAR_LENGTH register stores a written value clamped to 1 to 10
 [[coverage.exclude]]
 module = "link_receiver"
 text = ["if (credit_limit == 7'd0)", "else if (credit_limit > 7'd64)"]
-reason = "The limit arrives from the CREDIT_LIMIT register, which resets to 64 and stores a written value clamped to 1 to 64. In release 1.1 a limit of 0 or above 64 reaches the link side only as a mixed load of a write just before a core reset, which zero-delay simulation cannot produce (Design review, Limit write before a core reset)."
+reason = "The limit arrives from the held copy of the CREDIT_LIMIT register, which takes only the stored value, clamped to 1 to 64, or 64 at a core reset, and changes at most once in seven core cycles, so with every reset at least as long as its minimum in Interface (Resets) the link side never loads a word in motion and never sees a limit of 0 or above 64. A core reset shorter than its minimum inside a link reset can still give a mixed load (Design review, Credit limit fix for release 1.2, L4), and the bench drives no such reset."
 
 [[coverage.exclude]]
 module = "lane"

@@ -14,6 +14,10 @@ set tree_and_repair_share 0.115
 
 set die_margin 2.16
 
+# The sign-off outline limit on the die. A core derived above it is narrowed to the limit at the
+# same aspect, and the planned utilization rises instead.
+set die_area_limit 47500.0
+
 # Row keep-out around every macro
 set macro_halo 2.0
 

@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# Head order cases A (run restart under a waiting head) and B (order error behind it), every grant gap, several seeds
+# Usage: head_order.sh WORK [SEED ...]; the simulator is WORK/obj/Vreconciler_tb (bench_build.sh).
+set -euo pipefail
+
+work=$1
+shift
+seeds=("$@")
+if [ ${#seeds[@]} -eq 0 ]; then
+  seeds=(1 2 3 4 5 6 7 8)
+fi
+simulator=$work/obj/Vreconciler_tb
+if [ ! -x "$simulator" ]; then
+  echo "head-order: no simulator at $simulator"
+  exit 1
+fi
+
+rm -f "$work"/head_order_*.log
+status=0
+for seed in "${seeds[@]}"; do
+  for case in a b; do
+    log=$work/head_order_${case}_$seed.log
+    "$simulator" +test=head_order_$case +seed="$seed" +period_ns=1.176 > "$log" 2>&1 || true
+    label="seed $seed case ${case^^}"
+    if grep -qx 'BENCH PASS' "$log" && ! grep -q 'BENCH FAIL' "$log" && [ "$(grep -c '^CHECK head order' "$log")" -eq 4 ]; then
+      echo "$label: PASS ($(grep -c '^HEAD .*, left in ' "$log") words at their edges, 4 grant gaps)"
+    else
+      echo "$label: FAIL ($(grep -c 'MISS$' "$log" || true) words in another instant, $(grep -c 'never left$' "$log" || true) never left)"
+      grep -E '^(CHECK head order|HEAD .*(MISS|never left)$|HEAD head order .*COUNT)|^ERROR' "$log" | head -40 || true
+      status=1
+    fi
+  done
+done
+exit $status

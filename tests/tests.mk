@@ -1,0 +1,124 @@
+# Test runs of the patched testbench: head order behind a waiting head, and latency at every launch phase
+# The bench is tb/ with tests/bench.patch applied, in $(TESTS_SRC). The new release is tested on rtl/, and releases
+# 1.2 and 1.3 on copies of release 1.1's RTL at $(TESTS_BASE) with the ECO patches of that commit applied.
+
+TESTS_WORK ?= build/tests
+TESTS_SRC := $(TESTS_WORK)/src
+TESTS_BASE := 87dd6bc
+TESTS_SEEDS := 1 2 3 4 5 6 7 8
+TESTS_LATENCY_SEEDS := $(shell seq 1 16)
+
+TESTS_RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TESTS_BENCH = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' \
+  | sed 's|tb/reconciler_stimulus.sv|$(TESTS_SRC)/tb/reconciler_stimulus.sv|; s|tb/reconciler_tb.sv|$(TESTS_SRC)/tb/reconciler_tb.sv|')
+
+.PHONY: tests-source head-order head-order-release12 head-order-release13 latency-phase latency-phase-release12 \
+  latency-phase-release13
+
+# Patched copy of the bench
+tests-source: $(TESTS_SRC)/applied
+$(TESTS_WORK)/stamps/source.sha: FORCE
+	@mkdir -p $(TESTS_WORK)/stamps
+	@sha256sum tests/bench.patch tb/*.sv > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(TESTS_SRC)/applied: $(TESTS_WORK)/stamps/source.sha
+	rm -rf $(TESTS_SRC)
+	mkdir -p $(TESTS_SRC)
+	cp -r tb $(TESTS_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(TESTS_SRC) < tests/bench.patch
+	touch $@
+
+# Releases 1.2 and 1.3 as they were built, whatever rtl/ holds now
+$(TESTS_WORK)/release12/applied:
+	rm -rf $(TESTS_WORK)/release12
+	mkdir -p $(TESTS_WORK)/release12
+	git archive $(TESTS_BASE) rtl | tar -x -C $(TESTS_WORK)/release12
+	git show $(TESTS_BASE):eco/rtl.patch | patch -p1 --no-backup-if-mismatch -d $(TESTS_WORK)/release12
+	touch $@
+
+$(TESTS_WORK)/release13/applied: $(TESTS_WORK)/release12/applied
+	rm -rf $(TESTS_WORK)/release13
+	mkdir -p $(TESTS_WORK)/release13
+	cp -r $(TESTS_WORK)/release12/rtl $(TESTS_WORK)/release13/
+	git show $(TESTS_BASE):eco/rtl13.patch | patch -p1 --no-backup-if-mismatch -d $(TESTS_WORK)/release13
+	touch $@
+
+# One simulator for each RTL
+$(TESTS_WORK)/new/obj/Vreconciler_tb: $(TESTS_SRC)/applied $(wildcard rtl/*.sv) design.json tests/cases/bench_build.sh
+	RTL_FILES="$(TESTS_RTL)" BENCH_FILES="$(TESTS_BENCH)" bash tests/cases/bench_build.sh $(TESTS_WORK)/new
+
+$(TESTS_WORK)/release%/obj/Vreconciler_tb: $(TESTS_SRC)/applied $(TESTS_WORK)/release%/applied tests/cases/bench_build.sh
+	RTL_FILES="$(subst rtl/,$(TESTS_WORK)/release$*/rtl/,$(TESTS_RTL))" BENCH_FILES="$(TESTS_BENCH)" \
+	  bash tests/cases/bench_build.sh $(TESTS_WORK)/release$*
+
+# Head order on the new release, every word at its own edge in both cases
+head-order: $(TESTS_WORK)/new/obj/Vreconciler_tb
+	bash tests/cases/head_order.sh $(TESTS_WORK)/new $(TESTS_SEEDS)
+
+# Releases 1.2 and 1.3 let the release pass the edges behind a head read before the run start, or behind an order
+# error: the first word behind the head leaves 16 periods late in 1270, and with a grant every cycle eight more are
+# dropped as late. The test must find that in every seed.
+head-order-release12 head-order-release13: head-order-release1%: $(TESTS_WORK)/release1%/obj/Vreconciler_tb
+	@status=0; \
+	bash tests/cases/head_order.sh $(TESTS_WORK)/release1$* $(TESTS_SEEDS) > $(TESTS_WORK)/head_order_release1$*.log 2>&1 \
+	  || status=$$?; \
+	cat $(TESTS_WORK)/head_order_release1$*.log; \
+	found=0; \
+	for seed in $(TESTS_SEEDS); do \
+	  grep -q '^HEAD A gap 1 update 1: domain 1 group 1 t 1105, edge 1110, left in 1270, MISS$$' \
+	    $(TESTS_WORK)/release1$*/head_order_a_$$seed.log \
+	  && grep -q '^ERROR.* COUNT_LATE: register 0104 reads 00000008, expected 00000000$$' \
+	    $(TESTS_WORK)/release1$*/head_order_a_$$seed.log \
+	  && grep -q '^HEAD B gap 1 order error: domain 1 group 0 t 1108, edge 1110, left in 1270, MISS$$' \
+	    $(TESTS_WORK)/release1$*/head_order_b_$$seed.log \
+	  && found=$$((found + 1)); \
+	done; \
+	if [ $$status -ne 0 ] && [ $$found -eq $(words $(TESTS_SEEDS)) ]; then \
+	  echo "head-order-release1$*: release 1.$* sends the words behind the head late in every seed, as it must"; \
+	else \
+	  echo "head-order-release1$*: release 1.$* did not fail as expected ($$found of $(words $(TESTS_SEEDS)) seeds)"; exit 1; \
+	fi
+
+# Latency at every launch phase on the new release: every row within 18 core cycles
+latency-phase: $(TESTS_WORK)/new/obj/Vreconciler_tb
+	bash tests/cases/latency_phase.sh $(TESTS_WORK)/new $(TESTS_LATENCY_SEEDS)
+
+# At the worst launch phase releases 1.2 and 1.3 take more than 18 core cycles at offsets 0 and 1 and with the next
+# instant's grant, so the test must fail in those three rows there.
+latency-phase-release12 latency-phase-release13: latency-phase-release1%: $(TESTS_WORK)/release1%/obj/Vreconciler_tb
+	@status=0; \
+	bash tests/cases/latency_phase.sh $(TESTS_WORK)/release1$* $(TESTS_LATENCY_SEEDS) \
+	  > $(TESTS_WORK)/latency_phase_release1$*.log 2>&1 || status=$$?; \
+	cat $(TESTS_WORK)/latency_phase_release1$*.log; \
+	if [ $$status -ne 0 ] \
+	  && grep -Eq '^0 +[0-9]+ +[0-9]+ +(19|2[0-9]) ' $(TESTS_WORK)/latency_phase_release1$*.log \
+	  && grep -Eq '^1 +[0-9]+ +[0-9]+ +(19|2[0-9]) ' $(TESTS_WORK)/latency_phase_release1$*.log \
+	  && grep -Eq '^0/next +[0-9]+ +[0-9]+ +(19|2[0-9]) ' $(TESTS_WORK)/latency_phase_release1$*.log; then \
+	  echo "latency-phase-release1$*: release 1.$* misses the limit at offsets 0 and 1 and with the next instant's grant, as it must"; \
+	else \
+	  echo "latency-phase-release1$*: release 1.$* did not miss the limit in all three rows"; exit 1; \
+	fi
+
+# Sign-off's mutant of the lane's own compare for the quotient's last bit pair (bit 7 of the remainder stuck at 0 in
+# short_sum) survives its bench, which has no grant just before an update. The latency test must fail on it.
+.PHONY: latency-phase-mutant
+LANE_MUTANT := $(TESTS_WORK)/mutant/rtl/lane.sv
+$(LANE_MUTANT): rtl/lane.sv
+	@mkdir -p $(dir $@)
+	sed "s/short_sum\[k\] = {3'b000, multiple\[k - 1\]} - {1'b0, map2_remainder} - 21'd1;/short_sum[k] = {3'b000, multiple[k - 1]} - {1'b0, map2_remainder[19:8], 1'b0, map2_remainder[6:0]} - 21'd1;/" $< > $@
+	! cmp -s $< $@
+
+$(TESTS_WORK)/mutant/obj/Vreconciler_tb: $(TESTS_SRC)/applied $(LANE_MUTANT) tests/cases/bench_build.sh
+	RTL_FILES="$(subst rtl/lane.sv,$(LANE_MUTANT),$(TESTS_RTL))" BENCH_FILES="$(TESTS_BENCH)" \
+	  bash tests/cases/bench_build.sh $(TESTS_WORK)/mutant
+
+latency-phase-mutant: $(TESTS_WORK)/mutant/obj/Vreconciler_tb
+	@status=0; \
+	bash tests/cases/latency_phase.sh $(TESTS_WORK)/mutant 1 2 3 4 > $(TESTS_WORK)/latency_phase_mutant.log 2>&1 || status=$$?; \
+	tail -n 21 $(TESTS_WORK)/latency_phase_mutant.log; \
+	if [ $$status -ne 0 ] && grep -Eq '^0/cross1 +[0-9]+ +[0-9]+ +(19|2[0-9]) ' $(TESTS_WORK)/latency_phase_mutant.log; then \
+	  echo "latency-phase-mutant: the latency test fails on the mutant, as it must"; \
+	else \
+	  echo "latency-phase-mutant: the latency test did not fail on the mutant"; exit 1; \
+	fi
