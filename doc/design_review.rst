@@ -469,10 +469,71 @@ arithmetic (57.7 million cases over periods 1 to 65535, edges at the 48-bit wrap
 from a master that broke its promise was reasoned only: it is handled as in release 1.2, and Interface gives no outcome.
 Module-level synthesis put the rule's cost at about 1,460 cells a lane.
 
+Release 2.0
+-----------
+
+The waiting head's bound, the timestamp step of the early allowance and g_eff's per-lane compares went to a reviewer
+with no part in them, with the requirements, the interface's link, grant and performance sections, the specification's
+mapping, grant and latency sections, the RTL and the pipeline model. The reviewer traced the rules through the RTL, ran
+the patched bench with directed cases of its own and ran three variants of the model. Its findings and what followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 7 28 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - R1
+     - Domain 0 has its edges at 1100, 1110 and so on, and every other domain at 1105, 1115 and so on. The release
+       stands in 1100, and seven words for 1110 on link 1 keep it in 1110 for a few cycles. Link 0's head (domain 0,
+       t = 1255) waits with its bound at 1115, and behind it comes an order error (domain 0, t = 1108). With grants
+       1110 to 1250 the release leaves 1110 while the order error is being mapped, and its word leaves in 1270, with
+       COUNT_LATE at 0. The documents named only other domains' instants for this outcome.
+     - medium
+     - The bound lets the release pass every instant above the last edge of the head's domain at or below t_head - 15
+       x P_d, and that includes the domain's own next edges when other instants lie between them. Both documents now
+       say so (Specification, Release and grant, Waiting head, and Interface, Links). A bound at the head's next own
+       edge would remove the own-domain part only, and the RTL is not changed for this release. The signoff open list
+       carries the case (waiting_head_order).
+     - ``make head-order-own-domain`` runs the case and fails on the RTL of flow run 28, as a listed miss.
+   * - R2
+     - The latency limit is missed when the empty instants that the grant opens lie above the update's timestamp,
+       which the timestamp step cannot cross: 19 cycles with three such instants (domain 0 at a period of 448, the
+       others at 112, t = L - 447, one launch phase), and in the even plan 19 with four empty instants and 20 with
+       five. Over every launch phase the bench's rows give 20 with three instants above the timestamp and 19 with two.
+     - medium
+     - The release moves one instant a cycle, and only instants at or below the timestamp can be crossed before the
+       landing edge is known. The signoff open list gives the measured figures (latency_crossed_instants).
+     - ``make latency-crossing`` runs those rows and fails on them, as a listed miss.
+   * - R3
+     - ``make model`` passed with the old bound as well, so it did not check the new one, and the order restart run
+       stopped at the first late drop.
+     - low
+     - With the order restart in ``make model``, a late drop behind the restarted head now counts as a drop. The
+       model passes with the new bound and fails with the old one.
+     - ``make model`` and the fault variant head_own_stamp of ``make model-faults``. The second case of R1 is outside
+       the model, whose two domains have periods of 1 and 2.
+   * - R4
+     - A comment in g_eff.sv still described the early allowance as arriving a cycle before the lane's register.
+     - low
+     - Corrected. It changes no logic.
+     - None (text).
+
+The reviewer found these safe by reasoning: the timestamp step with a header whose value has not arrived, dropped
+updates, disabled links, a retried waiting head, a newer grant arriving mid-way, flushes, core resets, run clear and run
+start; the early value in the lane's own allowance register beside the full allowance and the head's candidate; the
+bound's arithmetic modulo 2^48; deadlock with the grant below the bound, interleaved domains, waiting heads on several
+lanes and a disabled head domain; and rule 3 without g_eff's two stages, where a bank write counted in cycle k + 1
+reaches the earliest advance in k + 4, two cycles after the occupancy bit shows. Resets during an early allowance were
+reasoned only, and the timing of the per-lane compares was left to the flow.
+
 Mutant survivors
 ----------------
 
-Four mutants of sign-off's draw survive its testbench on the RTL of flow run 28 (90% of all mutants and 95% of the
+Five mutants of sign-off's draw survive its testbench on the RTL of flow run 29 (86.7% of all mutants and 95% of the
 control mutants killed). The first three also survived on the RTL of releases 1.1 and 1.2. Each row gives the reason
 sign-off's bench cannot see it, and the test outside that bench that catches it, if any.
 
@@ -516,3 +577,9 @@ sign-off's bench cannot see it, and the test outside that bench that catches it,
        there.
      - ``make latency-phase-mutant`` runs the latency test with the mutant, and it fails (up to 20 cycles in the rows
        that cross empty instants).
+   * - mapper_table.sv line 72, bit 18 of the high half's increment inverted
+     - The table loads the high half of E_d plus one only when the period's add carries out of the low 16 bits, so
+       the mutant moves E_d by 2^34 only when an edge crosses a multiple of 65,536. Sign-off's bench never maps an
+       update across such a crossing.
+     - ``make edge-carry-mutant`` runs the patched bench's edge_carry test, in which every domain's edges cross such a
+       multiple while updates are mapped, with the mutant, and it fails.

@@ -311,11 +311,11 @@ t = 995 lands on 1000, t = 1000 on 1010, t = 1149 on 1150, t = 1150 waits, and t
    or run start. A lower timestamp is an order error (COUNT_ORDER, ERROR[0]), and the update is still handled by its own
    timestamp. Updates dropped in steps 3 and 4 are order-checked as well. An update below the highest timestamp read on its
    link since that reset or run start lands on its edge or, if the release has already passed that edge, is dropped as
-   late. Behind a head that waits beyond the window (Time grant) two more outcomes are possible for such an update, and
-   for one read after a run start that came while the head waited. If it lands on an edge that the release must leave
-   to bring the head into the window, it is dropped as late. If it lands between that edge and the head's bound on an
-   instant of another domain, the release can pass that instant while it is being mapped, and its word then leaves 16
-   periods of its domain late.
+   late. Behind a head that waits beyond the window (Time grant), such an update, and one read after a run start that
+   came while the head waited, may also be dropped as late when it lands on an edge that the release must leave to bring
+   the head into the window. If it lands on an instant above the last edge of the head's domain at or below t_head - 15
+   x PERIOD[d] and at or below the head's bound, the release can pass that instant while the update is being mapped,
+   and the word then leaves 16 periods of its domain late, uncounted.
 3. A domain of DOMAINS or more, or a domain with its DOMAIN_ENABLE bit clear, drops the update (COUNT_BAD_DOMAIN,
    ERROR[2]). A domain with PERIOD[d] = 0 always falls here, because it cannot be enabled.
 4. A late update is dropped (COUNT_LATE, ERROR[1]).
@@ -345,7 +345,8 @@ The release uses G_eff, the least of four lane allowances, and a lane allows a g
   it read ahead of the head has been written or dropped, d being the head's domain. That is as far as the release must
   go to bring the head into the window. The updates behind the head are read only after it, and nothing is assumed of
   their timestamps. While an update ahead of the head is still on its way to its bank, the head allows nothing.
-- An allowance never decreases. G_eff exists once every lane has allowed a grant.
+- An allowance never decreases, except for an update that lands below a waiting head's bound (Links, Drops and errors),
+  which lowers it to that update's edge. G_eff exists once every lane has allowed a grant.
 
 The release enters instant I + 1 only when time(I + 1) <= G_eff and every word of instant I has been picked. An update for
 the instant being released is released whenever it arrives.
@@ -686,7 +687,9 @@ already granted, fabP_ready high and no other traffic queued. It is counted from
 value flit is at the link pins to the core_clk edge of the transfer. "Already granted" means that a grant not earlier
 than the update's edge was sampled no later than that first edge. The master may send a grant later than the edge only
 once the value flit is at the pins, so such a grant is sampled at that first edge, while a grant equal to the edge may
-come any number of cycles before it. The testbench prints the latency as ``FIGURE latency_cycles N``.
+come any number of cycles before it. When the grant also opens empty instants below the update's instant, the limit
+holds for at most three of them, of which at most one may lie above the update's timestamp, and each further one adds
+a cycle. The testbench prints the latency as ``FIGURE latency_cycles N``.
 
 Throughput is two updates per core cycle sustained, one per fabric port, while no bank holds more than half of an
 instant's due words and fabP_ready is high. It is measured at the fabric ports over the drain of a backlog of full slots

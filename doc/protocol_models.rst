@@ -210,14 +210,18 @@ Waiting head
 
 The bound of a waiting head is one period of its domain below its timestamp
 (switch ``HEAD_BOUND_WINDOW``), the model's counterpart of 14 periods in the
-RTL's ring of 16. The model's sender keeps per-link order. With the switch
-``ORDER_RESTART`` the order check of a link may restart once under a waiting
-head, as a run start does under a head read before it, and the update behind
-the head may then have a lower timestamp. ``make model-order-restart`` runs
-that variant, and it must end with a late drop of a covered update: the
-update behind the head lands on the edge that the release must leave to bring
-the head into the window (Counterexamples, Order restart under a waiting
-head). The specification lists that case (Release and grant, Waiting head).
+RTL's ring of 16. With the switch ``ORDER_RESTART``, which ``make model``
+sets, the order check of a link may restart once under a waiting head, as a
+run start does under a head read before it, and the update behind the head may
+then have a lower timestamp. A late drop behind the restarted head counts as a
+drop, as the specification allows (Release and grant, Waiting head). The model
+passes with the bound and fails with the head's own timestamp as the bound.
+``make model-order-restart`` reports that drop as an error instead, and it must
+find it: the update behind the head lands on the edge that the release must
+leave to bring the head into the window (Counterexamples, Order restart under a
+waiting head). The second case of the specification, an instant that the
+release passes while the update is being mapped, is outside the model, whose
+two domains have periods of 1 and 2.
 
 For example, lane 0 gets U0 (domain 1, t = 0, edge 2) and then G = 4 arrives.
 Lane 1 is empty and allows 4. When U0 reaches the second stage with nothing
@@ -243,8 +247,10 @@ Runs on this host with rumur 2025.02.02, verifier C built with
 ``cc -O2 -mcx16``. ``make model`` runs its three verifiers side by side with
 four threads each. The fault variants use one thread, so the search stays
 breadth first and gives the shortest trace, and they run without the early
-rule's header slack, which only widens the rule. Other jobs shared the host
-during these runs, so the times vary by about ten percent.
+rule's header slack, which only widens the rule. The reported order restart runs on
+four threads with the slack, since one thread did not reach the drop within
+the 300 s limit. Other jobs shared the host during these runs, so the times
+vary by about ten percent.
 
 .. list-table::
    :header-rows: 1
@@ -255,85 +261,88 @@ during these runs, so the times vary by about ten percent.
      - Time
      - Result
    * - messages
-     - 20,822,301
-     - 70,672,644
-     - 136 s
+     - 20,384,945
+     - 68,953,668
+     - 151 s
      - no error
    * - release_pipeline (table two cycles late)
-     - 14,490,587
-     - 31,808,844
-     - 105 s
+     - 17,436,561
+     - 39,119,298
+     - 150 s
      - no error
    * - release_pipeline (table one cycle late)
-     - 11,304,879
-     - 23,900,352
-     - 81 s
-     - no error
-   * - release_pipeline, early rule without the header slack (by hand)
-     - 8,834,271
-     - 19,762,966
-     - 56 s
-     - no error
-   * - release_pipeline, release 1.2's rule (by hand)
-     - 9,725,407
-     - 21,593,807
-     - 60 s
-     - no error
-   * - release_pipeline, partial allowance without its guard (by hand)
-     - 8,834,271
-     - 19,762,966
-     - 59 s
+     - 13,752,293
+     - 29,927,930
+     - 125 s
      - no error
    * - messages, head wait as first planned
-     - 956,518
-     - 1,876,465
-     - 12 s
+     - 956,496
+     - 1,874,783
+     - 23 s
      - bank write after its edge was released
    * - release_pipeline, late write sets its bit
-     - 5,583,133
-     - 10,799,474
-     - 118 s
+     - 5,895,343
+     - 11,553,243
+     - 132 s
      - pick read a word that was never written
    * - release_pipeline, allowance sees a write early
-     - 7,813,179
-     - 16,888,132
-     - 178 s
+     - 7,925,587
+     - 17,345,816
+     - 189 s
      - slot overwritten by a word of another edge
    * - release_pipeline, waiting head maps again only on an advance
-     - 7,748,595
-     - 16,593,651
-     - 174 s
+     - 5,655,718
+     - 10,916,927
+     - 108 s
      - deadlock
    * - release_pipeline, early rule allows the grant over a lower landing edge
-     - 558,203
-     - 686,862
-     - 7 s
+     - 587,767
+     - 714,578
+     - 8 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, early rule with a write in flight
-     - 8,457,328
-     - 18,673,661
-     - 216 s
+     - 8,354,962
+     - 18,554,723
+     - 178 s
      - word released at another edge, update below the grant
    * - release_pipeline, early rule with the output register full
-     - 1,016,141
-     - 1,306,465
-     - 15 s
+     - 1,071,887
+     - 1,375,119
+     - 17 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, early rule on an update that is not the last
-     - 1,865,749
-     - 2,597,100
-     - 28 s
+     - 2,032,129
+     - 2,858,676
+     - 35 s
      - bank write after its edge was released, update below the grant
+   * - release_pipeline, timestamp step with a write in flight
+     - 8,071,888
+     - 17,504,552
+     - 198 s
+     - slot overwritten by a word of another edge
+   * - release_pipeline, waiting head bounded by its own timestamp
+     - 10,079,796
+     - 22,144,664
+     - 267 s
+     - bank write after its edge was released, update below the grant
+   * - release_pipeline, late drop behind a restarted head reported (four threads)
+     - 2,418,109
+     - 4,171,315
+     - 12 s
+     - update dropped as late although the grant promise held
 
-``make model`` took 2 min 43 s in all, and it fails if any run reports an
-error, a deadlock or a cover that is never hit. ``make model-faults``
-rebuilds the eight variants from the switches at the top of each model and
-passes only if each fails with its own message. It took 16 min 7 s. With the
+In ``make model`` the three verifiers ran side by side for 151 s, the time of
+the longest, after their builds. It fails if any run reports an error, a
+deadlock or a cover that is never hit. ``make model-faults``
+rebuilds the ten variants from the switches at the top of each model and
+passes only if each fails with its own message. The nine it had before took
+19 min 28 s, and the tenth, run alone, 267 s of its 300 s limit.
+``make model-order-restart`` passes only if it finds the late drop. With the
 header slack on, the variant with a write in flight did not end within the
-300 s limit, which is why the variants run without it. The logs with the full traces are in ``build/model``. We also
-removed the bypass into the prepared vector by hand once, and the pipeline
-model then failed with ``update never released`` (the case of the design
-review's finding R2).
+300 s limit, which is why the variants run without it. The logs with the full
+traces are in ``build/model``. We also removed the bypass into the prepared
+vector by hand once, and the pipeline model then failed with ``update never
+released`` (the case of the design review's finding R2).
 
 With the early allowance and the drop added, the pipeline model first had
 12.8 million states (76 s), which left ``make model`` at about five minutes.
@@ -601,10 +610,18 @@ trace scaled to the full design (ring of 16, where ``q >= 15`` waits):
        an earlier edge of another domain, both before the grant.
      - The second word leaves in its own instant, before that instant's last
        beat.
+   * - Updates behind a waiting head, out of order
+     - A head with ``q = 15`` on link 0, then 14 updates with lower
+       timestamps behind it, sent across a run start (case A) or after an
+       order error (case B), and grants one to four cycles apart.
+     - Every word leaves in its own instant, none is dropped as late, and the
+       head lands 16 periods on.
 
 The first of the four early-allowance rows is in the bench as the latency_grant
 test's row with the next instant's grant. The other three are not in the bench
-yet.
+yet. The last row is the patched bench's head_order_a and head_order_b tests
+(``make head-order``). The order restart trace above has no bench case, since
+its outcome is the drop that the specification lists.
 
 What the models leave out
 -------------------------

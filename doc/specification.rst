@@ -222,7 +222,8 @@ A lane takes a grant G from the grant capture register, waits a settling time, a
 write pointer. The grant passes once the flits retired by the lane are within one of the snapshot (the snapshot may end
 on a header whose value has not arrived), or on a link flush. The lane then allows G once its count of updates in flight
 to each bank has reached zero, and a settled grant with nothing in flight is allowed at once. A lane keeps one settling
-grant, one newest pending grant and one tracked grant, and its allowance never decreases.
+grant, one newest pending grant and one tracked grant, and its allowance never decreases but in the case behind a
+waiting head given below.
 
 **Early allowance.** When the grant comes shortly before an update, the snapshot holds that update. Holding G until the
 word is written would let the release enter the update's instant only after the bank write, and every empty instant that
@@ -280,9 +281,12 @@ it reached the pins after the grant, so by the master's promise its edge is not 
 
 Two cases behind a waiting head remain, and neither occurs while the updates of a link follow each other in time and no
 head is held across a run start. An update behind the head that lands on an edge which the release must leave to bring
-the head into the window cannot be read before that edge is left, so it is dropped as late. And if another domain has
-instants between the head's domain edge and the bound, an update behind the head that lands on one of them can be passed
-by the release while it is being mapped, and its word is then written into the slot of the edge 16 periods later.
+the head into the window cannot be read before that edge is left, so it is dropped as late. And the bound lets the
+release pass every instant above the last edge of d at or below t_head - 15 x P_d and up to the bound, which takes in
+the instants of other domains and, when they lie between the edges of d, the next edges of d as well. An update behind
+the head that lands on such an instant is read only after the head maps. It is dropped as late if the release has
+passed its instant by then, and if the release passes the instant while the update is being mapped, its word is written
+into the slot of the edge 16 periods later and leaves there, uncounted (Design review, Release 2.0, R1).
 
 The protocol models (described in Protocol models) fixed these rules, which the RTL follows:
 
@@ -302,9 +306,10 @@ The protocol models (described in Protocol models) fixed these rules, which the 
    G, or the update is dropped, G is allowed. If L < G, the allowance rises to L without a new snapshot, and G follows by
    the pass and bank-write rule. The model ends the tracked grant at an early allowance of G, while the RTL keeps it to
    the bank write, so a newer grant takes its snapshot later there, which only delays it. An update that lands on G may
-   therefore reach its bank after G is allowed, and the release waits in G until it does. While the promise holds, L is
-   never below the lane's allowance, so the RTL has no guard against a lower L. A snapshot that ends on a header whose
-   value came later may be taken as ending one update earlier, as for the pass.
+   therefore reach its bank after G is allowed, and the release waits in G until it does. The RTL has no guard
+   against an L below the lane's allowance, which only an update behind a waiting head that lands below the head's
+   bound can have, and the allowance then falls back to L. A snapshot that ends on a header whose value came later may
+   be taken as ending one update earlier, as for the pass.
 6. A lane may allow min(G, t) early under the same conditions one or two stages earlier, while the update is in the
    lookup or the first mapping stage and the second stage and the output register are empty. The allowance rises only.
 
@@ -428,9 +433,12 @@ slowest trial of every row is a flit launched 10 ps after a link_clk edge. Relea
      - 18, met
 
 Offset 0 with three empty instants is the slowest row, at 18 in every trial: the crossing that the timestamp step starts
-at A + 10 reaches the update's instant at A + 13. A fourth empty instant would add a cycle, so the limit holds for at
-most three empty instants opened by the same grant below the update's, and the release moves through at most one
-instant a cycle.
+at A + 10 reaches the update's instant at A + 13. The release moves through at most one instant a cycle, and before the
+landing edge is known it crosses only the instants at or below the timestamp. The limit therefore holds with at most
+three empty instants opened by the same grant below the update's, at most one of them above the update's timestamp.
+The patched bench's latency_cross test (``make latency-crossing``, 2,048 trials a row) gives the rows beyond that, which
+stay open: 19 cycles with four empty instants and 20 with five, and with domain 0 at a period of 448 and the others at
+112, 19 cycles with two of three empty instants above the timestamp and 20 with all three.
 
 Throughput
 ----------

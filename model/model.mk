@@ -79,15 +79,17 @@ model-faults:
 	check landing_not_last release_pipeline "EARLY_NEEDS_LAST: true" "EARLY_NEEDS_LAST: false" \
 	  "bank write after its edge was released, update below the grant" && \
 	check stamp_in_flight release_pipeline "EARLY_STAMP_NEEDS_WRITES: true" "EARLY_STAMP_NEEDS_WRITES: false" \
-	  "slot overwritten by a word of another edge"
+	  "slot overwritten by a word of another edge" && \
+	check head_own_stamp release_pipeline "HEAD_BOUND_WINDOW: true" "HEAD_BOUND_WINDOW: false" \
+	  "bank write after its edge was released, update below the grant"
 
 # With the link's order check restarting under a waiting head, an update behind the head may land on
-# the edge that the release must leave before the head fits the window. The pipeline model must find
-# that drop, which the specification lists (Release and grant, Waiting head).
+# the edge that the release must leave before the head fits the window. With that drop reported as an
+# error, the pipeline model must find it, which the specification lists (Release and grant, Waiting head).
 .PHONY: model-order-restart
 model-order-restart:
 	mkdir -p $(MODEL_BUILD)/faults
-	sed -e "s/^  ORDER_RESTART: false;/  ORDER_RESTART: true;/" model/release_pipeline.m > $(MODEL_BUILD)/faults/order_restart.m
+	sed -e "s/^  RESTART_LATE_IS_DROP: true;/  RESTART_LATE_IS_DROP: false;/" model/release_pipeline.m > $(MODEL_BUILD)/faults/order_restart.m
 	rumur --threads 4 --output $(MODEL_BUILD)/faults/order_restart.c $(MODEL_BUILD)/faults/order_restart.m
 	cc -O2 -mcx16 -o $(MODEL_BUILD)/faults/order_restart $(MODEL_BUILD)/faults/order_restart.c -lpthread
 	timeout $(MODEL_LIMIT) $(MODEL_BUILD)/faults/order_restart > $(MODEL_BUILD)/faults/order_restart.log 2>&1 || true

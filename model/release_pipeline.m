@@ -57,8 +57,11 @@ const
 
   -- The link's order check may restart once under a waiting head, as a run
   -- start does under a head read before it. Updates behind the head may then
-  -- have lower timestamps, and the promise still holds.
-  ORDER_RESTART: false;
+  -- have lower timestamps, and the promise still holds. Such an update may be
+  -- dropped as late, which the specification allows behind a waiting head. Set
+  -- RESTART_LATE_IS_DROP false to report that drop as an error.
+  ORDER_RESTART: true;
+  RESTART_LATE_IS_DROP: true;
 
   -- A snapshot that ends on a header whose value came later is one flit
   -- longer. Set it true to let the early rule treat the update of that header
@@ -579,10 +582,11 @@ begin
   tableMoves := !isundefined(o.advancePipe[MAPPER_LAG]);
   for l: Lane do
     late := o.lane[l].stage[3].valid & o.lane[l].stage[3].result = LATE;
-    if late then
+    if late & !(RESTART_LATE_IS_DROP & o.lane[l].restarted) then
       error "update dropped as late although the grant promise held";
     end;
-    dropped := o.lane[l].stage[3].valid & o.lane[l].stage[3].result = DROP;
+    dropped := o.lane[l].stage[3].valid
+      & (o.lane[l].stage[3].result = DROP | late & RESTART_LATE_IS_DROP & o.lane[l].restarted);
     hold := o.lane[l].stage[3].valid & !accepted[l] & !dropped;
     if dropped then
       Retire(o.lane[l].stage[3].id);

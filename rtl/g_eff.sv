@@ -19,7 +19,7 @@ module g_eff (
 
   // Lane registers
   // Each lane's last allowance is held, so a lane may send it once or every cycle. An early
-  // allowance arrives a cycle before the lane's own register holds it.
+  // allowance is taken here at the edge at which the lane's own register takes it.
   logic [3:0]       lane_seen;
   logic [3:0][47:0] lane_time;
 

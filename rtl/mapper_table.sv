@@ -57,23 +57,26 @@ module mapper_table
       logic        step;
       logic [15:0] step_period;
       logic [16:0] low_sum;
+      logic [TIME_BITS-17:0] high_next;
 
       // The period register of the configuration is used as it stands, because a period can
       // be written only while run is clear and the lanes map nothing then.
       assign period[d] = cfg_period[d];
 
       // The sum keeps the entry when no advance is due, so no hold path is needed. Only the
-      // low half sees the period, and the high half takes its carry.
+      // low half sees the period. The high half is incremented from the register beside it and
+      // chosen by the carry, since the advance reaches the carry late through its fanout.
       assign step = advance_registered && advance_mask_registered[d];
       assign step_period = step ? cfg_period[d] : 16'd0;
       assign low_sum = {1'b0, edge_time[d][15:0]} + {1'b0, step_period};
+      assign high_next = edge_time[d][TIME_BITS-1:16] + 1'b1;
 
       always_ff @(posedge clk) begin
         if (reload) begin
           edge_time[d] <= cfg_first_edge[d];
           edge_index[d] <= 4'd0;
         end else begin
-          edge_time[d] <= {edge_time[d][TIME_BITS-1:16] + {31'd0, low_sum[16]}, low_sum[15:0]};
+          edge_time[d] <= {low_sum[16] ? high_next : edge_time[d][TIME_BITS-1:16], low_sum[15:0]};
           edge_index[d] <= edge_index[d] + {3'd0, step};
         end
       end

@@ -13,7 +13,7 @@ TESTS_BENCH = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(op
   | sed 's|tb/reconciler_stimulus.sv|$(TESTS_SRC)/tb/reconciler_stimulus.sv|; s|tb/reconciler_tb.sv|$(TESTS_SRC)/tb/reconciler_tb.sv|')
 
 .PHONY: tests-source head-order head-order-release12 head-order-release13 latency-phase latency-phase-release12 \
-  latency-phase-release13
+  latency-phase-release13 head-order-own-domain latency-crossing
 
 # Patched copy of the bench
 tests-source: $(TESTS_SRC)/applied
@@ -56,6 +56,12 @@ $(TESTS_WORK)/release%/obj/Vreconciler_tb: $(TESTS_SRC)/applied $(TESTS_WORK)/re
 head-order: $(TESTS_WORK)/new/obj/Vreconciler_tb
 	bash tests/cases/head_order.sh $(TESTS_WORK)/new $(TESTS_SEEDS)
 
+# Case C: an order error behind a waiting head that lands on the head's own domain edge 1110, below the head's bound
+# of 1115. It must leave in 1110 or be counted late. Release 2.0 sends it in 1270 with COUNT_LATE at 0, so this target
+# fails in every seed and is kept out of the landing checks as a known miss.
+head-order-own-domain: $(TESTS_WORK)/new/obj/Vreconciler_tb
+	HEAD_CASES=c bash tests/cases/head_order.sh $(TESTS_WORK)/new 1 2 3 4
+
 # Releases 1.2 and 1.3 let the release pass the edges behind a head read before the run start, or behind an order
 # error: the first word behind the head leaves 16 periods late in 1270, and with a grant every cycle eight more are
 # dropped as late. The test must find that in every seed.
@@ -83,6 +89,12 @@ head-order-release12 head-order-release13: head-order-release1%: $(TESTS_WORK)/r
 # Latency at every launch phase on the new release: every row within 18 core cycles
 latency-phase: $(TESTS_WORK)/new/obj/Vreconciler_tb
 	bash tests/cases/latency_phase.sh $(TESTS_WORK)/new $(TESTS_LATENCY_SEEDS)
+
+# Latency across four and five empty instants in the even plan, and across one to three empty instants above the
+# update's timestamp with two rates, every row against 18 core cycles. Release 2.0 is over the limit in most of these
+# rows, so this target fails and is kept out of the landing checks as a known miss.
+latency-crossing: $(TESTS_WORK)/new/obj/Vreconciler_tb
+	LATENCY_TEST=latency_cross bash tests/cases/latency_phase.sh $(TESTS_WORK)/new $(TESTS_LATENCY_SEEDS)
 
 # At the worst launch phase releases 1.2 and 1.3 take more than 18 core cycles at offsets 0 and 1 and with the next
 # instant's grant, so the test must fail in those three rows there.

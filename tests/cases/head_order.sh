@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Head order cases A (run restart under a waiting head) and B (order error behind it), every grant gap, several seeds
-# Usage: head_order.sh WORK [SEED ...]; the simulator is WORK/obj/Vreconciler_tb (bench_build.sh).
+# Usage: head_order.sh WORK [SEED ...]; the simulator is WORK/obj/Vreconciler_tb (bench_build.sh). HEAD_CASES picks
+# other cases, for example HEAD_CASES=c for the order error on the head's own domain edge.
 set -euo pipefail
 
 work=$1
@@ -15,10 +16,13 @@ if [ ! -x "$simulator" ]; then
   exit 1
 fi
 
-rm -f "$work"/head_order_*.log
+cases=(${HEAD_CASES:-a b})
+for case in "${cases[@]}"; do
+  rm -f "$work"/head_order_"$case"_*.log
+done
 status=0
 for seed in "${seeds[@]}"; do
-  for case in a b; do
+  for case in "${cases[@]}"; do
     log=$work/head_order_${case}_$seed.log
     "$simulator" +test=head_order_$case +seed="$seed" +period_ns=1.176 > "$log" 2>&1 || true
     label="seed $seed case ${case^^}"
