@@ -753,10 +753,10 @@ repairs after placement added far more than the 4% and 490 um2 that the derivati
 
 The derivation now counts the tree and repair as 11.5% of the synthesized cell area and the hold buffers as 850 um2,
 both from run 9. The sign-off limit on the die is 47,500 um2, and a core derived above it is narrowed at the same aspect
-until the die fits, so the utilization rises instead. The RTL of flow run 28 synthesizes to 103,049 cells (12,804.6 um2),
-8,556 more than release 1.2's RTL, for the two steps of the early allowance and the waiting-head bound in the lanes. At 52% it asks for a
-core of 210.44 x 227.34 um (a die of 49,751 um2), so the core is narrowed to 205.58 x 221.94 um and the die is 209.90 x
-226.26 um (47,492 um2), with a planned utilization of 54.5%.
+until the die fits, so the utilization rises instead. The RTL of flow run 29 synthesizes to 103,539 cells (12,830.3
+um2), 9,046 more than release 1.2's RTL, mostly for the two steps of the early allowance and the waiting-head bound in
+the lanes. At 52% it asks for a core of 210.55 x 227.34 um (a die of 49,776 um2), so the core is narrowed to 205.58 x
+221.94 um and the die is 209.90 x 226.26 um (47,492 um2), with a planned utilization of 54.6%.
 
 .. code-block:: text
 

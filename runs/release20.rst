@@ -86,9 +86,10 @@ floorplan check finds every macro's pin side from its LEF shapes and fails on th
 (``make floorplan-check-fault``). On placements of release 1.1's RTL in both orientations, a probe whose script is not kept measured the 420 staging
 nets at 6,269 um in R0 against 8,315 um in MY, and neither placement had a placement or congestion fault.
 
-The mends add 8,556 cells to release 1.2's RTL, 103,049 in all at synthesis. At 52% the derived die would be 49,751 um2,
-above the sign-off limit of 47,500 um2, so the floorplan narrows the core at the same aspect: core 205.58 x 221.94 um,
-die 209.90 x 226.26 um (47,492 um2), planned utilization 54.5%, which the open list carries.
+The mends add 9,046 cells to release 1.2's RTL, 103,539 in all at synthesis in run 29 (103,049 in run 28). At 52% the
+derived die would be 49,776 um2, above the sign-off limit of 47,500 um2, so the floorplan narrows the core at the same
+aspect: core 205.58 x 221.94 um, die 209.90 x 226.26 um (47,492 um2), planned utilization 54.6%, which the open list
+carries.
 
 Run 28: the first layout
 ------------------------

@@ -1,4 +1,5 @@
-# Test runs of the patched testbench: head order behind a waiting head, and latency at every launch phase
+# Test runs of the patched testbench: head order behind a waiting head, latency at every launch phase, and edge times
+# across a multiple of 2^16
 # The bench is tb/ with tests/bench.patch applied, in $(TESTS_SRC). The new release is tested on rtl/, and releases
 # 1.2 and 1.3 on copies of release 1.1's RTL at $(TESTS_BASE) with the ECO patches of that commit applied.
 
@@ -133,4 +134,59 @@ latency-phase-mutant: $(TESTS_WORK)/mutant/obj/Vreconciler_tb
 	  echo "latency-phase-mutant: the latency test fails on the mutant, as it must"; \
 	else \
 	  echo "latency-phase-mutant: the latency test did not fail on the mutant"; exit 1; \
+	fi
+
+# Edge times of every domain across a multiple of 2^16 while its updates are mapped: low in the range, at 2^32, and at
+# 2^40 + k x 2^16. Every word must leave at its own edge, with the counters as expected.
+.PHONY: edge-carry edge-carry-mutant
+EDGE_CARRY_SEEDS := 1 2 3 4
+
+# One line a seed for the simulator in $(1), with status 1 unless every seed passes
+edge_carry_run = status=0; \
+	rm -f $(1)/edge_carry_*.log; \
+	for seed in $(EDGE_CARRY_SEEDS); do \
+	  log=$(1)/edge_carry_$$seed.log; \
+	  $(1)/obj/Vreconciler_tb +test=edge_carry +seed=$$seed +period_ns=1.176 > $$log 2>&1 || true; \
+	  if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "seed $$seed: pass, $$(grep -c '^CARRY' $$log) domain crossings with words below and after"; \
+	  else \
+	    echo "seed $$seed: FAIL"; \
+	    grep -E '^(ERROR|SUMMARY)' $$log | head -8 || true; \
+	    status=1; \
+	  fi; \
+	done
+
+edge-carry: $(TESTS_WORK)/new/obj/Vreconciler_tb
+	@$(call edge_carry_run,$(TESTS_WORK)/new); exit $$status
+
+# Sign-off's mutant of the mapper table inverts bit 18 of high_next for domain 6, and it survives its bench, which never
+# takes E_6 across a multiple of 2^16 while updates for it are mapped. The sed flips that bit for domain 6 alone. The
+# edge carry test must fail on it in every seed, with words of domain 6 missing.
+CARRY_MUTANT := $(TESTS_WORK)/carry_mutant/rtl/mapper_table.sv
+$(CARRY_MUTANT): rtl/mapper_table.sv
+	@mkdir -p $(dir $@)
+	sed "s/assign high_next = edge_time\[d\]\[TIME_BITS-1:16\] + 1'b1;/assign high_next = (edge_time[d][TIME_BITS-1:16] + 1'b1) ^ ((d == 6) ? 32'h0004_0000 : 32'h0000_0000);/" $< > $@
+	! cmp -s $< $@
+
+$(TESTS_WORK)/carry_mutant/obj/Vreconciler_tb: $(TESTS_SRC)/applied $(CARRY_MUTANT) $(wildcard rtl/*.sv) design.json \
+  tests/cases/bench_build.sh
+	RTL_FILES="$(subst rtl/mapper_table.sv,$(CARRY_MUTANT),$(TESTS_RTL))" BENCH_FILES="$(TESTS_BENCH)" \
+	  bash tests/cases/bench_build.sh $(TESTS_WORK)/carry_mutant
+
+edge-carry-mutant: $(TESTS_WORK)/carry_mutant/obj/Vreconciler_tb
+	@status=0; \
+	($(call edge_carry_run,$(TESTS_WORK)/carry_mutant); exit $$status) > $(TESTS_WORK)/edge_carry_mutant.log 2>&1 \
+	  || status=$$?; \
+	cat $(TESTS_WORK)/edge_carry_mutant.log; \
+	found=0; \
+	for seed in $(EDGE_CARRY_SEEDS); do \
+	  grep -qx 'BENCH FAIL' $(TESTS_WORK)/carry_mutant/edge_carry_$$seed.log \
+	  && grep -Eq '^ERROR.* domain 6 ' $(TESTS_WORK)/carry_mutant/edge_carry_$$seed.log \
+	  && found=$$((found + 1)); \
+	done; \
+	if [ $$status -ne 0 ] && [ $$found -eq $(words $(EDGE_CARRY_SEEDS)) ]; then \
+	  echo "edge-carry-mutant: the edge carry test fails on the mutant in every seed, as it must"; \
+	else \
+	  echo "edge-carry-mutant: the edge carry test did not fail on the mutant ($$found of $(words $(EDGE_CARRY_SEEDS)) seeds)"; \
+	  exit 1; \
 	fi
