@@ -25,7 +25,10 @@ ECO_INPUTS := $(BUILD)/7_2_route.odb $(FLOW)/eco.tcl $(FLOW)/settings/eco.tcl $(
   $(FLOW)/settings/detail_place.tcl $(FLOW)/settings/floorplan.tcl $(FLOW)/platform.tcl $(SDC_FUNC)
 ECO_SHIFT_INPUTS := $(BUILD)/7_3_eco.odb $(FLOW)/eco.tcl $(FLOW)/settings/eco.tcl $(FLOW)/settings/route.tcl $(FLOW)/settings/cts.tcl \
   $(FLOW)/settings/cts_repair.tcl $(FLOW)/settings/detail_place.tcl $(FLOW)/settings/floorplan.tcl $(FLOW)/platform.tcl $(SDC_SHIFT)
-FINAL_INPUTS := $(BUILD)/7_4_eco_shift.odb $(FLOW)/final.tcl $(FLOW)/gds.sh $(FLOW)/layout_image.py $(FLOW)/platform.tcl $(SDC_FUNC)
+ECO_SLEW_INPUTS := $(BUILD)/7_4_eco_shift.odb $(FLOW)/eco_slew.tcl $(FLOW)/settings/eco.tcl $(FLOW)/settings/route.tcl \
+  $(FLOW)/settings/cts.tcl $(FLOW)/settings/cts_repair.tcl $(FLOW)/settings/detail_place.tcl $(FLOW)/settings/floorplan.tcl \
+  $(FLOW)/platform.tcl $(SDC_FUNC)
+FINAL_INPUTS := $(BUILD)/7_5_eco_slew.odb $(FLOW)/final.tcl $(FLOW)/gds.sh $(FLOW)/layout_image.py $(FLOW)/platform.tcl $(SDC_FUNC)
 
 .PHONY: synth floorplan pdn scan place cts grt route eco final views FORCE
 FORCE:
@@ -38,7 +41,7 @@ place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
 grt: $(BUILD)/7_1_grt.odb
 route: $(BUILD)/7_2_route.odb
-eco: $(BUILD)/7_4_eco_shift.odb
+eco: $(BUILD)/7_5_eco_slew.odb
 final: $(BUILD)/8_final.gds
 views: $(BUILD)/views/reconciler_FF.lib
 
@@ -79,7 +82,9 @@ $(STAMPS)/eco.sha: $(BUILD)/7_2_route.odb FORCE
 	$(call stamp,$(ECO_INPUTS))
 $(STAMPS)/eco_shift.sha: $(BUILD)/7_3_eco.odb FORCE
 	$(call stamp,$(ECO_SHIFT_INPUTS))
-$(STAMPS)/final.sha: $(BUILD)/7_4_eco_shift.odb FORCE
+$(STAMPS)/eco_slew.sha: $(BUILD)/7_4_eco_shift.odb FORCE
+	$(call stamp,$(ECO_SLEW_INPUTS))
+$(STAMPS)/final.sha: $(BUILD)/7_5_eco_slew.odb FORCE
 	$(call stamp,$(FINAL_INPUTS))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
@@ -118,6 +123,10 @@ $(BUILD)/7_3_eco.odb: $(STAMPS)/eco.sha
 # makes synchronous, such as a crossing into a synchronizer
 $(BUILD)/7_4_eco_shift.odb: $(STAMPS)/eco_shift.sha
 	$(call run_stage,7_4_eco_shift,ECO_ROUND=3 ECO_FROM=7_3_eco ECO_TO=7_4_eco_shift SDC_FUNC=$(SDC_SHIFT) openroad -exit -no_init -threads 8 $(FLOW)/eco.tcl)
+
+# Load pins that the extracted wires still leave over their slew limit get a buffer of their own.
+$(BUILD)/7_5_eco_slew.odb: $(STAMPS)/eco_slew.sha
+	$(call run_stage,7_5_eco_slew,openroad -exit -no_init -threads 8 $(FLOW)/eco_slew.tcl)
 
 $(BUILD)/8_final.gds: $(STAMPS)/final.sha
 	$(call run_stage,8_1_final,openroad -exit -no_init -threads 4 $(FLOW)/final.tcl)

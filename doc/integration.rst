@@ -6,99 +6,40 @@ drives two fabric ports on its east edge, and has the time grant and the registe
 scan_clk enter at the south-west corner, next to the chip PLL. Pins, protocols, registers and reset behaviour are
 specified in Interface, and the floorplan and clock plan in Specification.
 
-The block is routed and passes the sign-off command. Release 1.1 is commit 019d063, and its own ``make signoff`` on a
-clean checkout with an empty build folder (flow run 18) ends its sign-off with
+The block is routed and passes the sign-off command. Release 2.0 is commit {{REL_COMMIT}}, laid out from synthesis
+in flow run 29, and its sign-off on that run's database ended with
 
 .. code-block:: text
 
-   SIGNOFF PASS reconciler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   {{SIGNOFF_LINE}}
 
-The project's own checks then ran on run 18's final database, and every one of them passes:
+The project's own checks then ran on run 29's final database and RTL:
 
-.. list-table:: Own checks of flow run 18
+.. list-table:: Own checks of flow run 29
    :header-rows: 1
    :widths: 30 70
 
-   * - Check
-     - Result
-   * - clock-report
-     - pass at SS, TT and FF, core_clk's latest sink at 327.5 ps at SS (at most 350) with 56.5 ps of skew (at most 80)
-   * - enable-timing
-     - pass, every one of the 7 regional gates, worst enable slack 496.8 ps (release gate)
-   * - outline-check
-     - pass, utilization 51.1%, aspect 1.080, SLVT 5.0% of cells
-   * - gated-share
-     - pass, 98.9% of core_clk flops behind the regional gates (at least 85%)
-   * - scan-flush
-     - pass, 8 chains with 0 mismatches
-   * - reset-xcheck
-     - pass in each case (minimum, longest and repeated)
-   * - limit-crossing
-     - pass for each of the 4 seeds
+{{OWN_ROWS}}
 
-The block of release 1.1 therefore meets its timing, clock and layout targets, with the open items of the README. Its
-sign-off pending list kept two entries, each with its reason: the three mutant survivors and a credit-limit write made
-just before a core reset. Release 1.2 (below) fixes the second, and the list now holds the mutant survivors and the
-latency of an update whose grant is sampled less than four core cycles ahead of its value flit.
+Changes from release 1.2
+------------------------
 
-Run 18 gave every sign-off figure and every own-check figure of flow run 17, the run that first closed the new tree:
-run 17 was ``make signoff`` at commit f7b6a6e in a copy of earlier build folders (run record "Clock tree for release
-1.1", sections "Run 15: the new tree through sign-off" to "Run 18: release 1.1"). The two commits differ only in how
-the Liberty models are written (Views, below), so the models are run 18's and the other figures below name run 17,
-where they were first read, or both runs. Each topic keeps its measured figures in one table whose title names the run,
-so a later run's figures replace them table by table.
+Release 2.0 replaces release 1.2 and its views. Release 1.3, the grant allowance as an ECO on release 1.2's layout, was
+never delivered. Its rule is part of release 2.0.
 
-Release 1.2
------------
-
-Release 1.2 changes one function and nothing at the pins. A CREDIT_LIMIT write performed just before a core reset could
-reach the link side of release 1.1 as a mix of the written value and 64, so a sender could briefly hold a credit above
-its limit. Release 1.2 fixes this in the ingress, and Interface (Resets, A credit limit write and a reset) gives the
-outcome of every case: the link side only ever holds a value that CREDIT_LIMIT has held, 64 during a core reset and 1
-during a link reset. One bound moved. A write performed during a link reset is in use at most 20 link_clk cycles after
-link_rst_n rises, where release 1.1 took it at once. No other timing, reset length or register changes.
-
-The fix is an ECO on release 1.1's routed database (run record "Credit limit ECO for release 1.2", flow runs 20 and 21): 127
-cells added and 39 removed inside the ingress region, no start cell moved or resized, and 235 nets routed again. The
-views are written from the ECO's database into ``build/eco/views/`` by ``make eco-views``. The abstract LEF is byte for
-byte release 1.1's. The Liberty models differ from run 18's by at most 0.2 ps on any arc in the table below (linkN_credit
-clock to output 250.8 ps at SS, grant_time setup 121.8 / 62.7 / 31.9 ps at SS, TT and FF), printed by
-``runs/probes/liberty_table.py`` from both runs' models. The netlist, SPEF and GDS must be taken from release 1.2.
-
-The ECO's own sign-off configuration compares the final database with release 1.1's and ended, in run 20's build
-folder,
-
-.. code-block:: text
-
-   SIGNOFF PASS reconciler-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-with setup +7.8 ps at SS, hold +8.0 ps at FF in both modes, hold +26.3 ps at SS in shift, 0 pins over the slew and
-capacitance limits, IR drop 2.51% on VDD and 2.46% on VSS, and core_clk's insertion and skew unchanged (327.5 ps and
-56.5 ps at SS). Every own check of release 1.2 passed on that database and the patched RTL, and release 1.1's
-configuration, run again on the same build, still passed with every figure of run 18. Release 1.2 is commit c54274f:
-its own ``make signoff`` on a clean checkout with an empty build folder (flow run 21) gave the same two results and
-every own check again, ``signoff run --release`` on the ECO's configuration ended in SIGNOFF PASS on that build, and
-its views are byte for byte run 20's (the SPEF and GDS but for their dates). The views of release 1.2 replace release
-1.1's; release 1.1's stay buildable from the same commit with ``make views``.
-
-Release 1.3
------------
-
-Release 1.3 is not delivered yet: its RTL and bench are done, but the ECO that brings it onto release 1.2's database
-is not yet routed to the end (run record "Grant allowance ECO for release 1.3"). Release 1.2's views remain the ones to use. What the
-chip will see from release 1.3 is this:
-
-- Nothing changes at the pins, in the registers or in the timing of the ports. The grant's promise is the one
-  Interface (Time grant) has always given.
-- A lane may allow a grant, or the edge of the last update it counted for that grant, while that update is still being
-  mapped. The release can then stand in the update's instant before the word is written, and it leaves the instant only
-  once the word has been released. With a grant of an update's instant sampled 0 to 2 core cycles before its value
-  flit, or a grant of the next instant sampled with the value flit, the latency drops from 20 to 21 core cycles to 17
-  to 18 in simulation (Specification, Pipeline and latency).
-- Software must program every calendar delta as at least 1 (Interface, Time). Release 1.2 needed this already, but the
-  interface did not say so.
-- The release still enters one instant a cycle, so a grant that also opens empty instants ahead of the update's adds
-  one cycle for each of them.
+- The pins, their order and layers, the registers and the port constraints are unchanged. The outline is not: the die is
+  209.90 x 226.26 um (47,492 um2) against release 1.2's 209.63 x 225.99 um, and the pins move with the edges, so the
+  abstract LEF, the netlist, the SPEF, the GDS and the timing models must all be taken from release 2.0.
+- Updates queued behind a waiting head with a lower timestamp, after a run start that came while the head waited or
+  after an order error, now land on their edges in the cases that Interface (Links, Drops and errors) describes.
+  Release 1.2 could send such a word 16 periods late without counting it, and drop the ones after it as late.
+- With a grant of an update's instant sampled up to two core cycles before its value flit, or a grant of the next
+  instant sampled with it, the latency is at most 17 core cycles at any phase of the flit against link_clk, and 18 when
+  the grant also opens up to three empty instants below the update's, at most one of them above its timestamp
+  (Specification, Pipeline and latency). Release 1.2 took up to 22 and 25 cycles there. More empty instants add a cycle
+  each.
+- The egress staging macros stand in R0, with their pins toward the egress logic and away from the fabric pins.
+- Software must program every calendar delta as at least 1 (Interface, Time), which release 1.2 needed as well.
 
 Views
 -----

@@ -331,7 +331,30 @@ after detailed routing, with hold at FF. Cells are placed standard cells without
      - incremental global route ended at once
      - not read
      - `Grant allowance ECO for release 1.3 <eco_release13.rst>`_
+   * - 28
+     - 0378f82, release 2.0's first RTL, from synthesis in an emptied build folder
+     - global route; stopped in detailed routing
+     - 103,049 synthesized
+     - planned 54.5%, core 205.58 x 221.94 um
+     - -53.2 / -1,144.9 (global route, after repair, SS)
+     - not read apart
+     - +9.9 at FF (global route)
+     - 0
+     - not run
+     - `Release 2.0 <release20.rst>`_
+   * - 29
+     - 8238e74 (release 2.0's RTL, constraints and flow), from synthesis in run 28's build folder
+     - {{R29_STAGE}}
+     - {{R29_CELLS}}
+     - {{R29_UTIL}}
+     - {{R29_SETUP}}
+     - not read apart
+     - {{R29_HOLD}}
+     - 0
+     - {{R29_DRC}}
+     - `Release 2.0 <release20.rst>`_
 
 The placed picture of run 7 is placed.png (macros hatched, cells blue), and the routed picture is routed.png, written by the
-flow's final stage (flow/layout_image.py) for the run that the README names. routed_release12.png is run 20's, written by the
-ECO's own finishing stage; run 21 wrote both pictures again byte for byte.
+flow's final stage (flow/layout_image.py) for release 1.1. routed_release12.png is run 20's, written by the ECO's own finishing
+stage; run 21 wrote both pictures again byte for byte. routed_release20.png is run 29's, written by the flow's final
+stage.

@@ -117,3 +117,38 @@ The increment of the high half hung off the low sum's carry, so the late advance
 the high half plus one from its own register and lets the carry only choose between the two (``mapper_table.sv``),
 which takes the OR chain off the path. The stage took 20 minutes against about 8 in run 18, most of it in the repair of
 those endpoints. Run 28 was stopped in its detailed route, and run 29 started from synthesis on the changed RTL.
+
+Run 29: the layout of release 2.0
+---------------------------------
+
+Run 29 took the RTL with the mapper table's carry select (commit 8238e74; the RTL, constraints and flow did not change
+after it) through ``make final`` into the same build folder, with the thread counts that ``flow.mk`` pins.
+
+.. code-block:: text
+
+   stage            run 28                          run 29
+   synthesis        103,049 cells                   103,539 cells (12,830.3 um2)
+   placement        -11.1 ps / -46.3 ps, 27 fail    -2.7 ps / -14.6 ps, 11 fail (core_clk, ideal clocks at SS)
+   tree             latest sink 328.4 ps            latest sink 322.1 ps, spread 39.8 ps (placement parasitics)
+   global route     0 overflow, 22.97%              0 overflow, 23.06%
+     setup at SS    -63.2 before repair, -53.2 after     -45.1 before repair, +24.7 after
+     hold at FF     +9.9 after                      -4.2 before repair, +9.9 after
+   stage times      global route 1,203 s            synthesis 156 s, placement 299 s, tree 911 s, global route 673 s
+
+The worst placement paths of run 29 are the waiting head's candidate (-2.6 ps) and the lane's value register, and the
+mapper table's step is gone from the list. Global routing again read setup on the high half of E_d as the worst
+endpoint before the repair, and the repair closed it.
+
+Detailed routing took 51.6 minutes on 8 threads (37,525 violations after the first pass, 5,664 after the first repair
+iteration, 0 at the end, peak about 19 GB). The three ECO rounds then worked on extracted parasitics:
+
+.. code-block:: text
+
+   round            before (SS setup / FF hold)      repair                                           time
+   1, func          -13.2 / -12.7 ps                 1 cell resized for setup, 327 hold buffers       21.9 min
+   2, func          +10.3 / +3.9 ps                  8 hold buffers                                   22.6 min
+   3, shift         (shift constraints)              45 hold buffers                                  24.5 min
+   final, func      SS setup +10.0, SS hold +32.2, FF setup +203.2, FF hold +8.0 ps
+
+Each round routed its changed nets again to 0 violations. The whole flow took 2 hours 41 minutes (9,664 s of stage
+time).
