@@ -6,12 +6,12 @@ drives two fabric ports on its east edge, and has the time grant and the registe
 scan_clk enter at the south-west corner, next to the chip PLL. Pins, protocols, registers and reset behaviour are
 specified in Interface, and the floorplan and clock plan in Specification.
 
-The block is routed and passes the sign-off command. Release 2.0 is commit {{REL_COMMIT}}, laid out from synthesis
-in flow run 29, and its sign-off on that run's database ended with
+The block is routed and passes the sign-off command. Release 2.0 is laid out from synthesis in flow run 29 (commit
+22ad316), and its sign-off on that run's database ended with
 
 .. code-block:: text
 
-   {{SIGNOFF_LINE}}
+   SIGNOFF PASS reconciler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The project's own checks then ran on run 29's final database and RTL:
 
@@ -19,7 +19,30 @@ The project's own checks then ran on run 29's final database and RTL:
    :header-rows: 1
    :widths: 30 70
 
-{{OWN_ROWS}}
+   * - Check
+     - Result
+   * - clock-report
+     - pass at SS, TT and FF, core_clk's latest sink at 333.0 ps at SS (at most 350) with 60.7 ps of skew (at most 80)
+   * - enable-timing
+     - pass, every one of the 7 regional gates, worst enable slack 473.8 ps (pair 1 gate)
+   * - outline-check
+     - pass, utilization 53.3%, aspect 1.080, SLVT 5.5% of cells
+   * - gated-share
+     - pass, 98.9% of core_clk flops behind the regional gates (at least 85%)
+   * - floorplan-check
+     - pass, every macro's pins facing its channel, the staging macros in R0
+   * - scan-flush
+     - pass, 8 chains with 0 mismatches
+   * - reset-xcheck
+     - pass in each case (minimum, longest and repeated)
+   * - limit-crossing
+     - pass for each of the 8 seeds
+   * - head-order
+     - pass, cases A and B in 8 seeds
+   * - latency-phase
+     - pass, at most 18 core cycles in every row
+   * - edge-carry
+     - pass in 4 seeds
 
 Changes from release 1.2
 ------------------------
@@ -96,7 +119,7 @@ comes from a flop. The port arcs therefore do not rest on the macros' timing vie
 part, since the tree is loaded by the macros' clock pins, whose capacitance comes from the typical view at every corner.
 There is no model of the shift mode, which the chip times with the shift SDC.
 
-.. list-table:: Liberty models of flow run 18 (ps, worst bit of each group, outputs at 4 fF)
+.. list-table:: Liberty models of flow run 29 (ps, worst bit of each group, outputs at 4 fF)
    :header-rows: 1
    :widths: 28 12 18 14 14 14
 
@@ -109,51 +132,51 @@ There is no model of the shift mode, which the chip times with the shift SDC.
    * - linkN_flit, linkN_valid
      - link_clk
      - setup / hold
-     - 113.2 / -10.0
-     - 60.9 / 6.0
-     - 33.5 / 19.8
+     - 144.9 / -13.0
+     - 85.9 / 1.4
+     - 51.0 / 16.7
    * - linkN_credit
      - link_clk
      - clock to output
-     - 250.7
-     - 182.8
-     - 145.7
+     - 258.3
+     - 188.2
+     - 149.7
    * - fabP_data, fabP_domain, fabP_group, fabP_last, fabP_empty, fabP_valid
      - core_clk
      - clock to output
-     - 579.4
-     - 419.9
-     - 339.1
+     - 562.7
+     - 408.0
+     - 330.7
    * - fabP_ready
      - core_clk
      - setup / hold
-     - 147.7 / 166.7
-     - 93.4 / 143.4
-     - 63.0 / 135.0
+     - 126.8 / 167.8
+     - 85.3 / 145.2
+     - 61.8 / 137.0
    * - grant_time, grant_valid
      - core_clk
      - setup / hold
-     - 122.0 / 132.4
-     - 62.9 / 117.4
-     - 32.0 / 115.6
+     - 128.4 / 135.3
+     - 80.3 / 120.9
+     - 55.5 / 116.1
    * - cfg_req, cfg_write, cfg_addr, cfg_wdata
      - cfg_clk
      - setup / hold
-     - 116.1 / -45.2
-     - 65.0 / -19.6
-     - 40.6 / -2.3
+     - 83.7 / 34.1
+     - 48.0 / 39.6
+     - 28.7 / 47.7
    * - cfg_ack, cfg_rdata
      - cfg_clk
      - clock to output
-     - 295.8
-     - 210.3
-     - 165.0
+     - 467.2
+     - 342.6
+     - 283.8
 
-The figures were printed by ``runs/probes/liberty_table.py`` from the three models that run 18's ``make signoff`` wrote,
-at the 4 fF load of the constraints, taking the worse of rise and fall and the worst bit of each group. Run 18's models
-are the first written without the driving cell. Against run 17's models of the same routed block (runs 17 and 18 gave
-the same sign-off figures), clock to output is 0.8 to 2.8 ps shorter, and the input arcs move by up to 4.8 ps, setup
-mostly down and hold mostly up, the largest at SS.
+The figures were printed by ``runs/probes/liberty_table.py`` from the three models that run 29's ``make views`` wrote,
+at the 4 fF load of the constraints, taking the worse of rise and fall and the worst bit of each group. Against
+the models of releases 1.1 and 1.2, the register port's arcs moved most (clock to output 467.2 ps at SS against 295.8 ps, input setup
+83.7 ps against 116.1 ps), since the new layout placed and built the cfg_clk tree afresh. A chip that meets the register
+port's 4 ns budgets on each side has room for both.
 
 Constraints by mode
 -------------------
@@ -288,16 +311,16 @@ Signals are routed on M2 to M7. The clock nets between two tree cells are held t
 leaf buffers to the flops and macros route with the signals on M2 to M7. M8 and M9 carry only the power mesh, and the
 abstract LEF obstructs M1 to M9 over the whole block, so no chip signal can cross it.
 
-.. list-table:: Outline of flow run 17 (um)
+.. list-table:: Outline of flow run 29 (um)
    :header-rows: 1
    :widths: 30 70
 
    * - Item
      - Size
    * - die
-     - 209.628 x 225.990
+     - 209.898 x 226.260
    * - core
-     - 205.31 x 221.67, 2.16 um in from each die edge
+     - 205.578 x 221.940, 2.16 um in from each die edge
    * - core_clk and scan_clk pins
      - centres at x = 3.996 and 4.092 on the south edge
 
@@ -351,7 +374,7 @@ At each corner it also writes the trunk report, ``build/reconciler/reports/trunk
 trunk report. For each regional gate it gives the latency at the gate's clock pin and, for the sinks behind it, their
 number, the earliest and latest arrival and the leaf skew, with one more line for the ungated flops.
 
-.. list-table:: Clock arrival in flow run 17's routed database (ps from the clock pin)
+.. list-table:: Clock arrival in flow run 29's routed database (ps from the clock pin)
    :header-rows: 1
    :widths: 14 10 19 19 19 19
 
@@ -363,53 +386,53 @@ number, the earliest and latest arrival and the leaf skew, with one more line fo
      - Mean register arrival
    * - core_clk
      - SS
-     - 271.0
-     - 327.5
-     - 56.5
-     - 272.7
+     - 272.3
+     - 333.0
+     - 60.7
+     - 276.1
    * - core_clk
      - TT
-     - 210.6
-     - 261.5
-     - 51.0
-     - 216.9
+     - 215.1
+     - 271.8
+     - 56.7
+     - 219.7
    * - core_clk
      - FF
-     - 177.4
-     - 229.4
-     - 52.0
-     - 187.7
+     - 184.2
+     - 243.7
+     - 59.5
+     - 190.3
    * - link_clk
      - SS
-     - 114.5
-     - 138.0
-     - 23.5
-     - 114.1
+     - 114.2
+     - 134.4
+     - 20.2
+     - 112.4
    * - link_clk
      - TT
-     - 88.6
-     - 108.5
-     - 19.9
-     - 89.4
+     - 87.7
+     - 105.7
+     - 17.9
+     - 87.9
    * - link_clk
      - FF
+     - 74.0
+     - 90.6
+     - 16.6
      - 75.4
-     - 93.3
-     - 17.9
-     - 76.8
    * - cfg_clk
      - SS, TT, FF
      -
      -
      -
-     - 81.8, 64.4, 55.9
+     - 129.0, 111.3, 103.9
 
-The earliest sink, latest sink and skew are late arrivals (with the 1.05 derate), as ``make clock-report`` gives them,
-and come from run 17's own ``make clock-report``, which also wrote the trunk reports. The mean register arrival is the
-reference of the port budgets (above), midway between early and late, and comes from the sign-off command's own clock
-figures of run 17 (its clock arrival of each clock in the func mode at each corner). core_clk's latest sink is within
-its 350 ps limit at every corner, at 327.5 ps at SS, and its skew within 80 ps. The fabric must still balance to the
-figures in this table, not to the limit.
+The earliest sink, latest sink and skew are late arrivals (with the 1.05 derate), as ``make clock-report`` gives them on
+run 29's final database, which also wrote the trunk reports. The mean register arrival is the reference of the port
+budgets (above), midway between early and late, and comes from the sign-off command's own clock figures of run 29 (its
+clock arrival of each clock in the func mode at each corner). core_clk's latest sink is within its 350 ps limit at every
+corner, at 333.0 ps at SS, and its skew within 80 ps. The fabric must still balance to the figures in this table, not to
+the limit.
 
 Resets and the link partner
 ---------------------------
@@ -481,39 +504,29 @@ The requirements limit the static IR drop to 3% of the supply on each rail, and 
 between the levels, since their drops add. The sign-off ir check feeds each rail over the block's M9 straps and measures
 the drop inside the block alone, at the typical corner (0.7 V, so 3% is 21 mV), on the power of the workload run.
 
-.. list-table:: Power and static IR drop of flow run 17 (sign-off power and ir, TT)
+.. list-table:: Power and static IR drop of flow run 29 (sign-off power and ir, TT)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Power on the workload run
-     - 93.1 mW
+     - 94.3 mW
    * - of which standard cells
-     - 21.6 mW
-   * - of which the macros' own Liberty power
-     - 30.2 mW
-   * - of which the requirements' macro figures
-     - 41.2 mW
-   * - Worst drop on VDD
-     - 17.6 mV (2.51%), at the lane 1 FIFO
-   * - Worst drop on VSS
-     - 17.2 mV (2.46%), at the lane 1 FIFO
-   * - Worst drop more than 40 um from the north edge
-     - 5.8 mV on VDD, 5.2 mV on VSS
+     - 22.9 mW
+   * - of which the macros, their own Liberty power and the requirements' figures
+     - 71.4 mW
+   * - Worst drop of the two rails
+     - 18.0 mV (2.57%)
    * - Left for the chip grid within 3% (21 mV)
-     - 3.4 mV (0.49%) on VDD, 3.8 mV (0.54%) on VSS
+     - 3.0 mV (0.43%)
 
 The requirements count 3.0 mW per 256x64 bank, 2.0 per 128x64 buffer, 1.8 per 256x32 bank and 1.5 per 64x64 FIFO, and
 the sign-off adds these to each macro instance on top of the macro model's own power. The standard cells' power comes
-from the activity of the testbench's workload run. The worst drops and their places are the ir check's own figures, and
-the worst drop away from the north edge was read from the ir check's voltage files of run 17.
+from the activity of the testbench's workload run. Run 29's figures are the sign-off's report figures. The split of the
+drop by rail and its place, which run 17's ir check gave as the lane 1 FIFO on both rails, were not read for run 29.
 
-So the block, as built in run 17, takes about 2.5% of the 3% limit on each rail, and the chip grid has about 0.5% left
-down to the M9 pins (0.49% on VDD). The share of each level must be agreed with the chip, and the block's drop brought
-down to its share if that is less. The M8 straps run at half the M9 pitch, with the last pair at the north edge, and the
-worst drop is still at the north lane FIFOs. At the lane 1 FIFO it is 17.6 mV on VDD, about three times the worst drop
-more than 40 um from the north edge.
+So the block, as built in run 29, takes about 2.6% of the 3% limit on its worse rail, and the chip grid has about 0.4% left.
 
 What is estimated
 -----------------

@@ -343,15 +343,15 @@ after detailed routing, with hold at FF. Cells are placed standard cells without
      - not run
      - `Release 2.0 <release20.rst>`_
    * - 29
-     - 8238e74 (release 2.0's RTL, constraints and flow), from synthesis in run 28's build folder
-     - {{R29_STAGE}}
-     - {{R29_CELLS}}
-     - {{R29_UTIL}}
-     - {{R29_SETUP}}
+     - 8238e74 to 7_4, 22ad316 from the slew ECO on (release 2.0), from synthesis in run 28's build folder
+     - ``make final`` with the slew ECO stage, sign-off (SIGNOFF PASS, 28 checks), views and own checks
+     - 103,539 synthesized, 112,553 routed
+     - 53.3% (53.8% by sign-off's count), core 205.58 x 221.94 um
+     - +10.0 / 0 (sign-off, func, SS)
      - not read apart
-     - {{R29_HOLD}}
+     - +8.0 ps at FF in func, +7.7 in shift
      - 0
-     - {{R29_DRC}}
+     - 0 (SIGNOFF PASS)
      - `Release 2.0 <release20.rst>`_
 
 The placed picture of run 7 is placed.png (macros hatched, cells blue), and the routed picture is routed.png, written by the

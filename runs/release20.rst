@@ -152,3 +152,64 @@ iteration, 0 at the end, peak about 19 GB). The three ECO rounds then worked on 
 
 Each round routed its changed nets again to 0 violations. The whole flow took 2 hours 41 minutes (9,664 s of stage
 time).
+
+Sign-off of run 29 and the slew ECO
+-----------------------------------
+
+``signoff run signoff/reconciler.toml --record`` on run 29's final database (29.5 minutes) passed every check but one:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/FF: 14 pins over; worst _178903_/A 0.3291 ns (at most 0.32), _178885_/A 0.3291 ns (at most 0.32)
+         fail slew/shift/FF: 14 pins over; worst _178903_/A 0.3291 ns (at most 0.32), _178885_/A 0.3291 ns (at most 0.32)
+   SIGNOFF FAIL
+
+The 14 pins are AND3 inputs on one net, net12476, which a BUFx24 inserted at placement drives to 80 loads across the
+ingress region. The three timing rounds had logged "14 pins over their slew limit" before and after their
+repair_design, which judges its new wires on estimates and left this one. A new flow stage, 7_5_eco_slew
+(``flow/eco_slew.tcl``), runs after the shift round: it extracts the routed database, reads the load pins over their
+limit from the slew check, puts the late loads of each net behind a BUFx12f at their centre, legalizes, and routes only
+the changed nets again.
+
+.. code-block:: text
+
+   before the ECO: 1 nets with load pins over their slew limit
+   net net12476: 14 load pins behind slew_buffer_0
+   5 cells new or moved; 14 nets to route again
+
+The stage took 27.3 minutes (its detailed route on 8 threads, 112 violations after the first pass, 0 at the end), and
+the final stage then wrote the database, the GDS and the picture again (``runs/routed_release20.png``). The stage first
+ran in a copy of the build folder, where the out-of-memory killer stopped it beside the same stage in the build folder,
+which a layout check had started on its own through ``make``. Only the build folder's run counts.
+
+.. code-block:: text
+
+   signoff run signoff/reconciler.toml --record (18.8 minutes)
+   SIGNOFF PASS reconciler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   setup func   SS +10.0 ps   TT +141.3   FF +202.7        hold func    SS +32.2 ps   TT +18.0   FF +8.0
+   setup shift  SS +5.222 ns                               hold shift   SS +16.5 ps   FF +7.7
+   electrical   13 of 13 (0 pins over the slew and capacitance limits)
+   clock-pin slew 35.3 ps worst, power 94.3 mW, IR drop 2.57% (18.0 mV), DRC 0, LVS pass
+   equiv and rtl pass; not a full proof: 3 of 52,928 compare points rest on 20,000 random cycles
+   mutants 86.7% and 95.0%, coverage 100% of lines and branches
+
+Own checks on the final database and the RTL, every one passing:
+
+.. code-block:: text
+
+   clock-report      core_clk 333.0 / 271.8 / 243.7 ps at SS / TT / FF, skew 60.7 / 56.7 / 59.5 ps;
+                     link_clk 134.4 ps and 20.2 ps at SS
+   enable-timing     7 gates, worst enable slack 473.8 ps (pair 1 gate)
+   outline-check     utilization 53.3%, aspect 1.080, SLVT 5.5% (6,232 of 112,553 cells)
+   gated-share       98.9% (16,003 of 16,173 core_clk flops)
+   floorplan-check   every macro's pins face its channel
+   scan-flush        8 chains, 0 mismatches (2,695 to 2,696 flops on the core chains, 485 and 138 on link_clk and cfg_clk)
+   reset-xcheck      minimum, longest and repeated: pass
+   limit-crossing    8 seeds pass
+   head-order, latency-phase, edge-carry    pass (as above)
+
+The views of run 29 are in ``build/reconciler/views/``, and their Liberty figures are in Integration notes (Views).
+``make signoff`` has not been run on a clean checkout of this release. Run 29 reused the build folder of run 28, in
+which every stage from synthesis on was redone because its inputs had changed.

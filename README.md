@@ -6,102 +6,104 @@ emulation runs are deterministic. It is one flat block, `reconciler`, in ASAP7, 
 and 18 SRAM macros (four lane FIFOs, four calendar banks, eight value banks, two egress staging buffers). Its function, floorplan
 and clocking are in `doc/specification.rst`, and what is seen at the pins and registers in `doc/interface.rst`.
 
-![Routed reconciler, release 1.2 (run 20; run 21 drew it again byte for byte): M3 (blue) and M4 (pink) wiring, macros hatched](runs/routed_release12.png)
+![Routed reconciler, release 2.0 (flow run 29): M3 (blue) and M4 (pink) wiring, macros hatched](runs/routed_release20.png)
 
-**Release 1.2 (commit c54274f) is the block as signed off.** Its own `make signoff` on a clean checkout ends both its
-configurations in **SIGNOFF PASS** with every own check passing (flow run 21). Release 1.3 changes the grant allowance
-so that the latency limit holds when the grant comes just before the update. Its RTL, bench, model and review have
-landed and meet the limit in simulation, but its ECO on release 1.2's database has not been routed to the end yet
-(runs/eco_release13.rst). Release 1.3 is therefore not signed off. `make signoff` now runs release 1.3's ECO after
-releases 1.1 and 1.2, and that route has not yet been seen to end.
+**Release 2.0 is the block as signed off.** Its own `signoff run` on flow run 29's final database ends in **SIGNOFF
+PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and every own check
+passes. It is laid out from synthesis (flow run 29) from the RTL
+in `rtl/`, which carries release 1.2's credit-limit fix and release 1.3's early grant allowance, and mends three faults
+of release 1.2: words queued behind a waiting head with a lower timestamp left 16 periods late, the latency limit was
+missed with the grant sampled just before an update whose value flit arrives just after a link_clk edge, and the egress
+staging macros faced the block edge.
 
 ## Targets and results
 
-Release 1.2's figures come from flow run 20 at commit 65efaa1, which run 21 at commit c54274f gave again. Release 1.3's
-come from its RTL and bench (the RTL of the commit that changed this line) and from ECO run 27 in run 20's build folder;
-it has no routed layout yet.
+The figures come from flow run 29 at commit 22ad316, whose RTL, constraints and flow the commit of this README keeps,
+from the bench tests on the same RTL, and from `make model`. Release 1.2 (run 20) is given for comparison.
 
-| Target | Specification | Release 1.2 (runs 20 and 21) | Release 1.3 | Source |
+| Target | Specification | Release 2.0 (run 29) | Release 1.2 (run 20) | Source |
 |---|---|---|---|---|
 | Throughput | 2 updates per core cycle sustained | 2.000 | 2.000 | sign-off bench, workload run |
-| Latency, last flit at the pins to the word at a fabric port | at most 18 core cycles | 16; 20 to 21 with the grant sampled 0 to 2 cycles before the value flit (open) | 16; 17 to 18 at every grant offset and with the next instant's grant; 19 to 21 when the grant also opens 1 to 3 empty instants (open) | sign-off bench, latency run; `make latency-grant`, `make release13-latency-grant` |
-| Cells | about 50,000 (estimate) | 94,493 synthesized, 102,485 placed and routed; the planned size is corrected to about 94,000 in the specification (Cells and thresholds) | not routed; the edit adds 6,227 cells and removes 492 (run 27) | sign-off size and placement |
-| Setup at SS, func | closed | +7.8 ps (run 12 had +11.3 ps) | +5.8 ps on estimated wires after the ECO's repair (run 27), not routed | sign-off slack; ECO repair report |
-| Hold, func | closed at SS and FF | +37.7 ps at SS, +8.0 ps at FF | not routed | sign-off slack |
-| Shift mode | closed | setup +5.22 ns at SS; hold +26.3 ps at SS (run 12: +38.4) and +8.0 ps at FF | not routed | sign-off slack |
-| core_clk insertion, from the corner pin | at most 350 ps | 327.5 ps at SS, 261.5 at TT, 229.4 at FF (release 1.0: 389.2 ps at SS, a miss) | not routed | `make eco-clock-report` |
-| core_clk skew | at most 80 ps | 56.5 ps at SS, 51.0 at TT, 52.0 at FF | not routed | as above |
-| link_clk insertion and skew | at most 350 ps, 80 ps | 138.0 ps and 23.5 ps at SS | not routed | as above |
-| Clock-pin slew (kit) | at most 60 ps at TT | 36.4 ps worst (run 12: 24.3), 0 of 16,323 pins over | not routed | sign-off clocks |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 0 pins over (worst slew 283.9 ps at FF, 283.1 at SS), every port buffered | not routed | sign-off electrical |
-| Gate enables against the gates' clock arrival | met at SS | met, at least 496.8 ps of slack (release gate) | not routed | `make eco-enable-timing` |
-| core_clk flops behind regional gates | at least 85% | 98.9% (15,530 of 15,700) | not routed | `make eco-gated-share` |
-| Utilization | 52% | 51.1% (51.6% by sign-off's count with taps) | not routed | `make eco-outline-check` |
-| Outline | die at most 47,500 um2 | 47,374 um2 (die 209.63 x 225.99 um, core 205.31 x 221.67 um) | unchanged by the ECO | sign-off goals and frozen |
+| Latency, last flit at the pins to the word at a fabric port | at most 18 core cycles | 16; 15 to 17 at every grant offset and launch phase, 16 to 18 across up to three empty instants (one above the timestamp); 19 to 20 beyond that (open) | 16; 20 to 22 with the grant 0 to 2 cycles ahead, up to 25 across empty instants | sign-off bench; `make latency-phase`, `latency-phase-release12`, `latency-crossing` |
+| Words behind a waiting head, out of order | each at its own edge (Interface, Links) | cases A and B land every word; an own-domain edge below the head's bound still fails (open) | cases A and B fail in every seed | `make head-order`, `head-order-release12`, `head-order-own-domain` |
+| Cells | about 50,000 (estimate) | 103,539 synthesized, 112,553 placed and routed | 94,493 synthesized, 102,485 placed and routed | sign-off size and placement |
+| Setup at SS, func | closed | +10.0 ps | +7.8 ps | sign-off slack |
+| Hold, func | closed at SS and FF | +32.2 ps at SS, +8.0 ps at FF | +37.7 ps at SS, +8.0 ps at FF | sign-off slack |
+| Shift mode | closed | setup +5.22 ns at SS; hold +16.5 ps at SS, +7.7 ps at FF | setup +5.22 ns at SS; hold +26.3 ps at SS, +8.0 ps at FF | sign-off slack |
+| core_clk insertion, from the corner pin | at most 350 ps | 333.0 ps at SS, 271.8 at TT, 243.7 at FF | 327.5 ps at SS, 261.5 at TT, 229.4 at FF | `make clock-report` |
+| core_clk skew | at most 80 ps | 60.7 ps at SS, 56.7 at TT, 59.5 at FF | 56.5 ps at SS, 51.0 at TT, 52.0 at FF | as above |
+| link_clk insertion and skew | at most 350 ps, 80 ps | 134.4 ps and 20.2 ps at SS | 138.0 ps and 23.5 ps at SS | as above |
+| Clock-pin slew (kit) | at most 60 ps at TT | 35.3 ps worst | 36.4 ps worst | sign-off clocks |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 0 pins over after the slew ECO (run 29 before it: 14 pins of one net at up to 329.1 ps against 320 ps at FF), every port buffered | 0 pins over, every port buffered | sign-off electrical |
+| Gate enables against the gates' clock arrival | met at SS | met, at least 473.8 ps of slack (pair 1 gate) | met, at least 496.8 ps of slack | `make enable-timing` |
+| core_clk flops behind regional gates | at least 85% | 98.9% (16,003 of 16,173) | 98.9% (15,530 of 15,700) | `make gated-share-final` |
+| Utilization | 52% | 53.3% (53.8% by sign-off's count with taps; planned 54.6%) (open) | 51.1% (51.6% by sign-off's count with taps) | `make outline-check`, sign-off placement |
+| Outline | die at most 47,500 um2 | 47,492 um2 (die 209.90 x 226.26 um, core 205.58 x 221.94 um) | 47,374 um2 (die 209.63 x 225.99 um) | sign-off goals |
 | Aspect | 1.0 to 1.3 | 1.080 | 1.080 | outline check |
-| SLVT share | at most 28% of cells | 5.0% (5,129 of 102,485), every clock cell among them | not routed | outline check |
-| Signal layers | M1 to M7 | M2 to M7 routed, the clock tree's own nets on M6 and M7, none above M7 | not routed | sign-off routing |
-| Static IR drop | at most 3% per rail | 2.51% (17.6 mV) on VDD, 2.46% on VSS, at 93.1 mW on the workload run | not routed | sign-off ir and power |
-| DRC, LVS, routing | clean | pass | not routed | sign-off |
-| Equivalence | netlist equals the RTL | pass; not a full proof: 2 of 51,493 compare points (u_release.u_pick.next_count[16] and [6]) rest on 20,000 random cycles (release 1.1: 1 of 51,466, next_count[16]) | not routed | sign-off equiv and rtl |
-| Scan chains | eight, flush through each | all eight pass (2,615 to 2,623 flops on the core chains, 485 on link_clk, 138 on cfg_clk) | not routed | `make eco-scan-flush` |
-| Four-state reset | no control output unknown | passes on the patched RTL, all three cases | not run | `make eco-reset-xcheck` |
-| Credit limit under the crossing model | the link side holds only a value that CREDIT_LIMIT has held | 8 seeds pass: 4,800 reloads and 10,368 stepped writes, 0 mixed loads | not run (release 1.3 does not touch the credit path) | `make limit-crossing` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 93.3% and 95.0% | 100% and 100% (1,105 lines, 439 branches); 93.3% and 95.0% | sign-off coverage and mutants |
-| ECO size | the patch's own size | cells added 129 (at most 254), removed 39, resized 0, moved 0; nets rerouted 325 (at most 462) | edit: 6,227 cells added, 492 removed, no start cell moved or resized; ceilings 12,454 cells and 17,316 nets | sign-off frozen and goals |
+| SLVT share | at most 28% of cells | 5.5% (6,232 of 112,553) | 5.0% (5,129 of 102,485) | outline check |
+| Macro placement | from the data flow (Specification, Floorplan) | every macro's pins face its channel, staging in R0 | staging pins faced the block edge | `make floorplan-check`, `floorplan-check-fault` |
+| Signal layers | M1 to M7 | M2 to M7 routed, none above M7 | the same | sign-off routing |
+| Static IR drop | at most 3% per rail | 2.57% (18.0 mV) worst rail, at 94.3 mW on the workload run | 2.51% (17.6 mV) at 93.1 mW | sign-off ir and power |
+| DRC, LVS, routing | clean | pass (0 DRC violations, LVS and routing pass) | pass | sign-off |
+| Equivalence | netlist equals the RTL | pass; not a full proof: 3 of 52,928 compare points (u_release.u_pick.next_count[6], [11] and [16]) rest on 20,000 random cycles | pass; 2 of 51,493 compare points on random cycles | sign-off equiv and rtl |
+| Scan chains | eight, flush through each | all eight pass (2,695 to 2,696 flops on the core chains, 485 on link_clk, 138 on cfg_clk) | all eight pass | `make scan-flush` |
+| Four-state reset | no control output unknown | passes, all three cases | passes | `make reset-xcheck` |
+| Credit limit under the crossing model | the link side holds only a value that CREDIT_LIMIT has held | 8 seeds pass (the reloads and the reset steps) | 8 seeds pass | `make limit-crossing` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 86.7% and 95.0% | 100% and 100%; 93.3% and 95.0% | sign-off coverage and mutants |
 
 ## Releases
 
 | Release | Commit | Runs | Change | Result |
 |---|---|---|---|---|
 | 1.0 | c673189 | 13 | the first layout | SIGNOFF PASS, but core_clk insertion 389.2 ps at SS over the 350 ps limit |
-| 1.1 | 019d063 | 17, 18 | core_clk tree rebuilt; views written without the inputs' driving cell | SIGNOFF PASS (28 checks, 29 with the release bars), every own check, insertion 327.5 ps (runs/clock_release11.rst) |
-| 1.2 | c54274f | 20, 21 | a CREDIT_LIMIT write just before a core reset fixed by a functional ECO on release 1.1's database | SIGNOFF PASS in both configurations from a clean checkout, 30 checks with the release bars (runs/eco_release12.rst) |
-| 1.3 | not declared | 22 to 27 | the grant allowance, so that the latency limit holds behind a grant that comes just before the update | RTL, bench, model and review landed; the ECO is not yet routed to the end (runs/eco_release13.rst) |
+| 1.1 | 019d063 | 17, 18 | core_clk tree rebuilt; views written without the inputs' driving cell | SIGNOFF PASS (28 checks), every own check, insertion 327.5 ps (runs/clock_release11.rst) |
+| 1.2 | c54274f | 20, 21 | a CREDIT_LIMIT write just before a core reset, fixed by a functional ECO on release 1.1's database | SIGNOFF PASS in both configurations from a clean checkout (runs/eco_release12.rst) |
+| 1.3 | not delivered | 22 to 27 | the grant allowance as an ECO on release 1.2's database | never routed to the end; its RTL is part of release 2.0 (runs/eco_release13.rst) |
+| 2.0 | the commit of this README | 28, 29 | the waiting head's bound, the early allowance's timestamp step and g_eff's per-lane compares, the mapper table's carry select, staging macros in R0; a new layout from synthesis | SIGNOFF PASS (28 checks) on run 29, every own check passes (runs/release20.rst) |
+
+The ECO stages of releases 1.2 and 1.3 (`eco/`, `eco.mk`, `flow/eco_cones.py`, `flow/eco_edit.tcl`, `flow/eco_except.py`,
+`flow/eco_final.tcl`, `flow/eco_route.tcl`, `signoff/reconciler_eco.toml`, `signoff/reconciler_eco13.toml`,
+`signoff/coverage_eco.toml`, `tests/cases/latency_grant.sh`) are no longer part of the build or CI. They run at commit
+5707030, where `make signoff` builds release 1.1 and both ECOs.
 
 ## Done and open
 
-Done: the specification and interface, the review tables, the two Murphi models (`make model`), the RTL at full size
-with DOMAINS set to 12 from the cell count, the self-checking testbench with its reference model, coverage of 100% of
-lines and branches with three exclusions, the crossing list, the constraints for func and shift, and the flow from
-synthesis to GDS with scan, the script-built clock tree, repair at SS and FF, a three-round timing ECO, extraction and
-the hand-off views (`doc/integration.rst`). The own checks (scan flush, four-state reset, credit-limit crossing model,
-insertion and skew with the trunk report, gate enables, gated share, outline) each fail on a bad input (`make
-<check>-fault`). Release 1.2's credit limit fix is a functional ECO with its own stages, configuration and checks.
+Done: the specification and interface, the review tables, the two Murphi models (`make model`, with the fault variants of
+`make model-faults`), the RTL at full size with DOMAINS set to 12 from the cell count, the self-checking testbench with its
+reference model and the project's own bench tests on a patched copy of it (`tests/`), coverage of 100% of lines and
+branches with three exclusions, the crossing list, the constraints for func and shift, and the flow from synthesis to GDS
+with scan, the script-built clock tree, repair at SS and FF, a three-round timing ECO and a slew ECO, extraction and the hand-off views
+(`doc/integration.rst`). The own checks (scan flush, four-state reset, credit-limit crossing model, insertion and skew,
+gate enables, gated share, outline, floorplan) each fail on a bad input (`make <check>-fault`).
 
-Done for release 1.3: the allowance rule through the pipeline model (rule 5 in Specification, Release and grant; four
-fault variants, one for each of its conditions); a review with no part in it (Design review, Grant allowance for
-release 1.3, G1 to G4, each with its fix and test); Interface (Time, Time grant, Performance at the ports) and the
-specification rewritten for it; the patch (`eco/rtl13.patch`) and the bench's patch (`eco/tb13.patch`), in which the
-limit applies in every latency row, the latency run also takes the grant rows and the run-restart test, and which fail
-on release 1.2's RTL (`make release13-latency-grant-release12`); sign-off's lock, design, bench, coverage and mutants
-on the patched RTL; the ECO's stages for release 1.3 (`make release13-eco-final`), stacked on release 1.2's database,
-with a repair that gives start cells their masters back; its configuration `signoff/reconciler_eco13.toml`, with the
-frozen list written by `flow/eco_except.py` and ceilings from the edit's size.
+Done for release 2.0: the waiting head's bound and the early allowance's timestamp step through both models and a review
+with no part in them (Design review, Release 2.0); the bench tests that release 1.2 fails and release 2.0 passes
+(`make head-order`, `make latency-phase`, with `-release12` targets); the staging macros in R0 with a floorplan check
+that reads pin sides from the LEF; the new layout and its sign-off, views and own checks.
 
 Open (the sign-off open items stand in `signoff/pending` with their figures):
-- Release 1.3's ECO is not yet routed to the end. The first patches were too large for the lanes' area (x 40 to 100
-  um, y 160 to 200 um): their global routes did not converge (runs 24 to 26). Run 27, the committed RTL, adds 36% fewer
-  cells, its func repair meets setup at SS on estimated wires (+5.8 ps), and its global route ended at once, but its
-  detailed route was still running when this README was written (25,126 violations after the first pass, 8,391 after
-  the first repair iteration). Until it routes and signs off, release 1.3 has no
-  layout figure, sign-off result, views or own checks on a database, and the latency limit stays open in
-  signoff/pending (latency_unsettled_grant).
-- The release moves through at most one instant a cycle, so a grant that also opens empty instants ahead of the update's
-  adds a cycle for each: 19 to 21 cycles with 1 to 3 such instants (latency_crossed_instants).
-- Three of the four bench cases that the model's early-allowance traces call for (Protocol models, Testbench cases)
-  are not in the bench yet; the fourth is latency_grant's row with the next instant's grant.
-- Mutant survivors, the same three on every release's RTL (Design review, Mutant survivors). A fault in the lane's own
-  compare for the quotient's last bit pair 3, tried by hand, passes the bench because it costs at most the cycle that
-  the cross3 rows allow.
-- The DRT-1231 retry of the ECO's route has run only on a stand-in edit with a simulated router message.
-- Below the minimum core reset length inside a link reset, release 1.2's patched RTL can still load a value that the
-  copy never held (Design review, Credit limit fix for release 1.2, L4). Interface's minimum lengths exclude the case.
-- A calendar with a zero delta is now excluded by Interface (Time); release 1.2 and 1.3 both fail on one (Design
-  review, G3).
-- Three figures pass but fall short of release 1.0's: setup at SS +7.8 ps (+11.3 in run 12), hold in shift at SS +26.3
-  ps (+38.4) and clock-pin slew 36.4 ps at TT (24.3). The leaf fix for the last is known (22.5 ps in run 19) and waits
-  for an ECO route that survives DRT-1231 (runs/clock_release11.rst).
+- The latency limit holds when a grant sampled just before the value flit opens at most three empty instants below the
+  update's instant, at most one of them above its timestamp. With four empty instants an update takes up to 19 cycles
+  and with five up to 20, and with two or three of three above its timestamp up to 19 and 20 (`make latency-crossing`
+  fails on these rows; latency_crossed_instants). The release enters one instant a cycle.
+- Behind a head that waits beyond the window, an update with a lower timestamp (after a run start that came while the
+  head waited, or an order error) is dropped as late when it lands on an edge that the release must leave to bring the
+  head into the window (`make model-order-restart`), and its word can leave 16 periods late, uncounted, when it lands on
+  an instant between the last such edge and the head's bound (`make head-order-own-domain` fails on it;
+  waiting_head_order). Cases A and B of the head-order tests land every word.
+- Utilization: 53.3% at the end (53.8% by sign-off's count), planned at 54.6%, against the specification's 52%. The die is held at its sign-off limit of 47,500 um2, and the lanes' early allowance and waiting-head bound account for most of the 9,046 cells that the RTL has over release 1.2's (utilization).
+- Five of sign-off's mutants survive its bench. The project's own tests kill three of them (`make
+  latency-phase-mutant`, `edge-carry-mutant`, `limit-crossing-toggle-mutant`), and the other two are reasoned only
+  (Design review, Mutant survivors; mutant_survivors).
+- Sign-off's resets run fails with seed 11 on release 1.2's RTL and on this one alike, at a check of the bench's own
+  sender after a link reset (no flit in the cycle after the first credit). The bench is locked, and the cause has not
+  been looked into.
+- Three of the four bench cases that the model's early-allowance traces call for (Protocol models, Testbench cases) are
+  not in the bench yet.
+- Below the minimum core reset length inside a link reset, the credit-limit copy can still load a value that it never
+  held (Design review, Credit limit fix for release 1.2, L4). Interface's minimum lengths exclude the case.
+- `make signoff` has not been run on a clean checkout of release 2.0. Its figures come from run 29 in a build folder
+  that run 28 had used, with every stage from synthesis on redone for run 29's inputs.
 - The flow repeats at a fixed thread count only nearly (run 18 mirrored one instance more than run 15 in a repair).
 
 ## Building and testing
@@ -111,16 +113,18 @@ Verilator, Icarus Verilog, and rumur for the models, with the ASAP7 platform of 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: the eco sources of releases 1.2 and 1.3, then sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants for the three configurations side by side; the flow through placement; early sign-off on the placed database; the floorplan check; the gated-flop share. `.ci/run` calls it (18 minutes 56 seconds on 87dd6bc, 17 minutes 23 seconds on c7002ba; 16 to 21 minutes on 50a4b1a, 119cba5 and 530935c with two configurations one after another) |
-| `make signoff` | every stage to GDS, `signoff run signoff/reconciler.toml --record`, the views and the own checks of release 1.1; release 1.2's ECO, its sign-off, views and own checks; then the same for release 1.3. 3 hours 46 minutes for releases 1.1 and 1.2 in run 21 (clean checkout; 22 GB at the peak). Fails on any miss; release 1.3's route has not yet been seen to end |
+| `make ci` | the landing checks: sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants beside `make head-order latency-phase edge-carry`; the flow through placement; early sign-off on the placed database; the floorplan check and its fault; the gated-flop share. `.ci/run` calls it (7 of 7 in 20 minutes 37 seconds on 4d2c609; the commits after it change the flow after placement, the records and the documents) |
+| `make signoff` | every stage to GDS, `signoff run signoff/reconciler.toml --record`, the views and the own checks (`own-checks`). Fails on any miss |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage into `build/reconciler/`, each stage redone only when its inputs' content changes |
 | `make views` | abstract LEF, netlist, SPEF, SDC, GDS and a Liberty timing model at SS, TT and FF in `build/reconciler/views/` |
 | `make release-check` | `signoff run signoff/reconciler.toml --release` on the database that `make signoff` built, into `build/signoff_release/` |
-| `make eco-final`, `eco-views`, `eco-release-check`, `eco-own-checks` | release 1.2: the patched RTL and bench in `build/eco/src/`, the ECO on `build/reconciler/8_final.odb` into `build/eco/` (about 45 minutes in run 20), its views, `signoff run --release` on its configuration, and its own checks (`eco-scan-flush`, `eco-reset-xcheck`, `limit-crossing`, `latency-grant`, `latency-seed50`, `eco-clock-report`, `eco-trunk-compare`, `eco-enable-timing`, `eco-outline-check`, `eco-gated-share`) |
-| `make release13-TARGET` | the same targets for release 1.3 (`release13-eco-final`, `release13-eco-views`, `release13-eco-own-checks`, `eco13-release-check`), in `build/eco13/` on release 1.2's database; `release13-latency-grant` and `release13-latency-grant-release12` need only the sources |
-| `make scan-flush`, `reset-xcheck`, `clock-report`, `enable-timing`, `outline-check`, `gated-share-final` | release 1.1's own checks of the final layout and RTL; each has a `-fault` target that shows it failing on a bad input |
+| `make own-checks` | `scan-flush`, `reset-xcheck`, `limit-crossing`, `head-order`, `latency-phase`, `edge-carry`, `clock-report`, `enable-timing`, `outline-check`, `gated-share-final`; each layout and RTL check has a `-fault` target that shows it failing on a bad input |
+| `make head-order`, `latency-phase` | the patched bench's head-order cases A and B (8 seeds) and the latency at every grant offset and launch phase (16 seeds of 128 trials a row); `head-order-release12` and `latency-phase-release12` pass only if release 1.2 fails them |
+| `make head-order-own-domain`, `latency-crossing` | the review's cases that release 2.0 misses; both fail (listed in `signoff/pending`) |
+| `make latency-phase-mutant`, `edge-carry-mutant`, `limit-crossing-toggle-mutant` | the project's tests that kill three of sign-off's surviving mutants |
+| `make floorplan-check`, `floorplan-check-fault` | the floorplan, macro and pin-side check on the placed database, and the same check failing on staging macros turned east |
 | `make bench` | `signoff run signoff/reconciler.toml --only lock,design,bench,mutants` |
-| `make model`, `model-faults` | both Murphi models (2 minutes 43 seconds, outside CI), and the eight variants that must fail (16 minutes) |
+| `make model`, `model-faults`, `model-order-restart` | both Murphi models (about 2.5 minutes), the ten variants that must fail (about 24 minutes), and the late drop behind a restarted head that the specification lists; outside CI |
 | `make lint` | Verilator lint of the RTL |
 
 Open items of the sign-off stand in `signoff/pending`, a row each with its figure and reason.
