@@ -147,7 +147,7 @@ with ``make model``. A row whose test fails or does not exist yet is not covered
        request, performs an access with unknown words, and every core and link output is still unknown 2,000 cycles
        later.
      - high
-     - Interface (Resets) now asks 36 ns of core reset when the core and the register port are reset together, three
+     - Interface (Resets) now asks 37 ns of core reset when the core and the register port are reset together, three
        cfg cycles for the port to drop its request and five core cycles to see it.
      - ``make reset-xcheck`` passes at 36 ns from the unknown state. Its first run, at 24 ns, failed as described.
    * - Limit reload

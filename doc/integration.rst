@@ -451,7 +451,7 @@ so its clock must run while it is low. Each pin must stay low for at least its m
      - 24 ns
      - alone, or overlapping other resets from a known state
    * - core_rst_n
-     - 36 ns
+     - 37 ns
      - at power-up, or whenever core_rst_n and cfg_rst_n fall together from an unknown state
    * - link_rst_n
      - 13 ns
@@ -461,7 +461,7 @@ so its clock must run while it is low. Each pin must stay low for at least its m
      - every case
 
 At power-up the chip asserts all three together, with every clock running, and releases core_rst_n no earlier than
-36 ns, link_rst_n no earlier than 13 ns and cfg_rst_n no earlier than 90 ns after they fall. Interface sets no order for
+37 ns, link_rst_n no earlier than 13 ns and cfg_rst_n no earlier than 90 ns after they fall. Interface sets no order for
 their release. The longer core reset lets the core side see the register
 port's request level drop before it leaves reset, since it would otherwise take an unknown request as an access. No port
 accepts a transfer while the logic behind it is in reset, and fabP_valid, every linkN_credit and cfg_ack are low from

@@ -228,7 +228,7 @@ straight from a flop.
      - south-west
      - chain outputs
 
-Every figure here holds with each clock within 0.3% of its rated frequency.
+Every figure here holds with each clock within 1% of its rated frequency.
 
 In the functional mode scan_en and test_mode are held at 0. In scan shift both are 1 and scan_clk is the only clock.
 Chains 0 to 5 hold core_clk flops, chain 6 link_clk flops and chain 7 cfg_clk flops. The scan flops have only an inverting
@@ -556,7 +556,7 @@ lanes, including a header waiting for its value, and returns its FIFO pointers t
 words already in the banks stay and are released as usual. linkN_credit stays low through the reset, and flits that
 arrive during it are ignored. The link side issues no credit until it has seen the core's flush acknowledge go high and
 fall again, so the first credit comes at the earliest on the third link_clk edge after link_rst_n rises and at the latest
-8 link_clk cycles plus 4 core_clk cycles (15 ns) after it. Flits that arrive before that first credit are not stored but
+8 link_clk cycles plus 4 core_clk cycles (15.1 ns with both clocks 1% slow) after it. Flits that arrive before that first credit are not stored but
 count for the flit position. The link partner's transmitter is reset by the same pin and must restart with a header and
 no credits, counting credits from the third link_clk edge after link_rst_n rises. The registers, including CREDIT_LIMIT,
 keep their values.
@@ -633,7 +633,8 @@ The lengths hold for resets alone and for overlapping resets from a known state.
 cfg_rst_n fall together from an unknown state, the core reset must also outlast the register port's own reset, since
 the core side otherwise synchronizes an unknown request level and performs an access with unknown words. The port side
 drops its request level within 3 cfg cycles of the pin, and the core sees that within 3 core cycles, so core_rst_n must
-then stay low for at least 3 x 10 + 3 x 1.176 + 2 x 1.176 = 35.9 ns, taken as **36 ns**. The four-state reset check
+then stay low for at least 3 x 10 + 3 x 1.176 + 2 x 1.176 = 35.9 ns, or 36.3 ns with both clocks 1% slow, taken as
+**37 ns**. The four-state reset check
 found this case: with core_rst_n low for 24 ns every core and link output was still unknown 2,000 core cycles later.
 
 Requests that meet
