@@ -24,7 +24,7 @@ from the bench tests on the same RTL, and from `make model`. Release 1.2 (run 20
 | Target | Specification | Release 2.0 (run 29) | Release 1.2 (run 20) | Source |
 |---|---|---|---|---|
 | Throughput | 2 updates per core cycle sustained | 2.000 | 2.000 | sign-off bench, workload run |
-| Latency, last flit at the pins to the word at a fabric port | at most 18 core cycles | 16; 15 to 17 at every grant offset and launch phase, 16 to 18 across up to three empty instants (one above the timestamp); 19 to 20 beyond that (open) | 16; 20 to 22 with the grant 0 to 2 cycles ahead, up to 25 across empty instants | sign-off bench; `make latency-phase`, `latency-phase-release12`, `latency-crossing` |
+| Latency, last flit at the pins to the word at a fabric port | at most 18 core cycles | 16; 15 to 17 at every grant offset and launch phase, 16 to 18 across up to three empty instants, at most one of them above the timestamp; 19 to 20 beyond that (open) | 16; 20 to 22 with the grant 0 to 2 cycles ahead, up to 25 across empty instants | sign-off bench; `make latency-phase`, `latency-phase-release12`, `latency-crossing` |
 | Words behind a waiting head, out of order | each at its own edge (Interface, Links) | cases A and B land every word; an own-domain edge below the head's bound still fails (open) | cases A and B fail in every seed | `make head-order`, `head-order-release12`, `head-order-own-domain` |
 | Cells | about 50,000 (estimate) | 103,539 synthesized, 112,553 placed and routed | 94,493 synthesized, 102,485 placed and routed | sign-off size and placement |
 | Setup at SS, func | closed | +10.0 ps | +7.8 ps | sign-off slack |
