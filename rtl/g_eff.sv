@@ -8,9 +8,14 @@ module g_eff (
   input  logic             clear,
   input  logic [3:0]       lane_allow_valid,
   input  logic [3:0][47:0] lane_allow_time,
+  input  logic [3:0]       lane_edge_valid,
+  input  logic [3:0][47:0] lane_edge_time,
   input  logic [3:0]       lane_early_valid,
   input  logic [3:0][47:0] lane_early_time,
+  input  logic [47:0]      current_time,
+  input  logic             current_virtual,
   input  logic [47:0]      next_time,
+  input  logic             next_virtual,
   input  logic [47:0]      after_time,
   output logic             grant_valid,
   output logic             next_granted,
@@ -30,6 +35,20 @@ module g_eff (
       lane_seen <= lane_seen | lane_allow_valid | lane_early_valid;
   end
 
+  // Edge bounds: a lane whose head waits on the window lets the release leave only instants at
+  // or below the edge that the head must see passed. They follow the lanes' own registers a cycle
+  // later, as the allowance registers do.
+  logic [3:0]       edge_seen;
+  logic [3:0][47:0] edge_time;
+
+  always_ff @(posedge clk) begin
+    if (reset | clear)
+      edge_seen <= 4'd0;
+    else
+      edge_seen <= lane_edge_valid;
+    edge_time <= lane_edge_time;
+  end
+
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
       if (lane_early_valid[n])
@@ -47,10 +66,17 @@ module g_eff (
   logic [3:0] next_within;
   logic [3:0] after_within;
 
+  // Leaving the current instant needs the next one within the allowance and, under an edge
+  // bound, the current one at or below the edge; a virtual instant is never held by an edge.
+  logic [3:0] next_free;
+  logic [3:0] after_free;
+
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      next_within[n] = covers(next_time, lane_time[n]);
-      after_within[n] = covers(after_time, lane_time[n]);
+      next_free[n] = !edge_seen[n] || current_virtual;
+      after_free[n] = !edge_seen[n] || next_virtual;
+      next_within[n] = covers(next_time, lane_time[n]) && (next_free[n] || covers(current_time, edge_time[n]));
+      after_within[n] = covers(after_time, lane_time[n]) && (after_free[n] || covers(next_time, edge_time[n]));
     end
   end
 

@@ -44,6 +44,8 @@ module ingress
 
   output logic [LANES-1:0]                      lane_allow_valid,
   output logic [LANES-1:0][TIME_BITS-1:0]       lane_allow_time,
+  output logic [LANES-1:0]                      lane_edge_valid,
+  output logic [LANES-1:0][TIME_BITS-1:0]       lane_edge_time,
   output logic [LANES-1:0]                      lane_early_valid,
   output logic [LANES-1:0][TIME_BITS-1:0]       lane_early_time,
   output logic [LANES-1:0]                      lane_order_error,
@@ -235,6 +237,8 @@ module ingress
       .lane_accept        (lane_accept[n]),
       .allow_valid        (lane_allow_valid[n]),
       .allow_time         (lane_allow_time[n]),
+      .allow_edge_valid   (lane_edge_valid[n]),
+      .allow_edge_time    (lane_edge_time[n]),
       .early_valid        (lane_early_valid[n]),
       .early_time         (lane_early_time[n]),
       .order_error        (lane_order_error[n]),

@@ -48,6 +48,8 @@ module lane
 
   output logic                                  allow_valid,
   output logic [TIME_BITS-1:0]                  allow_time,
+  output logic                                  allow_edge_valid,
+  output logic [TIME_BITS-1:0]                  allow_edge_time,
   output logic                                  early_valid,
   output logic [TIME_BITS-1:0]                  early_time,
   output logic                                  order_error,
@@ -122,7 +124,6 @@ module lane
   logic [2:0]           map2_group;
   logic [15:0]          map2_period;
   logic [17:0]          map2_period3;
-  logic [19:0]          map2_period14;
   logic [19:0]          map2_remainder;
   logic [1:0]           map2_quotient;
   logic [3:0]           map2_index;
@@ -355,7 +356,6 @@ module lane
       map2_group <= map1_group;
       map2_period <= map1_period;
       map2_period3 <= map1_period3;
-      map2_period14 <= {map1_period, 4'b0000} - {3'b000, map1_period, 1'b0};
       map2_index <= map1_index;
       map2_current <= current;
       map2_late <= negative && !current;
@@ -534,13 +534,13 @@ module lane
   logic                 full_allow;
   logic                 head_allow;
   logic                 take_snapshot;
-  logic [TIME_BITS-1:0] head_bound;
-  logic [TIME_BITS-1:0] head_lead;
 
   // allowance
   logic                 candidate_valid;
   logic [TIME_BITS-1:0] candidate_time;
+  logic [TIME_BITS-1:0] candidate_edge;
   logic [TIME_BITS-1:0] candidate_lead;
+  logic                 candidate_take;
   logic [TIME_BITS-1:0] tracked_lead;
 
   // landing edge of the update in the second mapping stage
@@ -678,13 +678,15 @@ module lane
   assign full_allow = tracked_valid && ((tracked_passed && owed_settled) || (pass && in_flight_settled));
 
   // While the head waits on the window, everything older must have reached its bank. The lane
-  // then allows only as far as the head needs to come into the window, 14 periods below its
-  // timestamp. Updates behind the head are not read yet, and they need not follow it in time,
-  // because a run start restarts the order check under a head read before it and an order error
-  // is still mapped by its own timestamp.
+  // then allows the tracked grant with an edge bound: the release may leave only instants at or
+  // below the head domain's edge that the head's lookup read, which is the edge the release must
+  // leave to bring the head nearer the window. The release therefore stops in the instant after
+  // the last such edge and cannot pass any instant that an update behind the head can land on.
+  // Updates behind the head are not read yet, and they need not follow it in time, because a run
+  // start restarts the order check under a head read before it and an order error is still
+  // mapped by its own timestamp. No header enters the lookup stage behind a waiting head, so the
+  // lookup stage still holds the edge that the head read.
   assign head_allow = tracked_valid && map2_valid && map2_wait && !out_valid && in_flight_clear;
-  assign head_bound = map2_time - {{(TIME_BITS-20){1'b0}}, map2_period14};
-  assign head_lead = map2_time - {{(TIME_BITS-20){1'b0}}, map2_period14} - tracked_time;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -751,12 +753,9 @@ module lane
 
   // head candidate, then the monotonic allowance
   // A full allowance goes straight to the allowance register, since its time is a register.
-  // The head's time is chosen first, because that takes a subtraction of its own.
   always_ff @(posedge clk) begin
-    if (head_lead[TIME_BITS-1])
-      candidate_time <= head_bound;
-    else
-      candidate_time <= tracked_time;
+    candidate_time <= tracked_time;
+    candidate_edge <= lookup_edge;
     if (reset)
       candidate_valid <= 1'b0;
     else
@@ -765,6 +764,7 @@ module lane
 
   assign tracked_lead = tracked_time - allow_time;
   assign candidate_lead = candidate_time - allow_time;
+  assign candidate_take = !full_allow && !early_valid && candidate_valid && (!allow_valid || !candidate_lead[TIME_BITS-1]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -778,10 +778,22 @@ module lane
     end else if (early_valid) begin
       allow_valid <= 1'b1;
       allow_time <= early_time;
-    end else if (candidate_valid && (!allow_valid || !candidate_lead[TIME_BITS-1])) begin
+    end else if (candidate_take) begin
       allow_valid <= 1'b1;
       allow_time <= candidate_time;
     end
+  end
+
+  // The head's edge bound holds until the tracked grant is fully allowed, so it also restrains
+  // the early allowances of the updates behind the head. It follows every new head candidate,
+  // which moves it to the next edge of the head's domain after each lookup that still waits.
+  always_ff @(posedge clk) begin
+    if (reset || full_allow)
+      allow_edge_valid <= 1'b0;
+    else if (candidate_take)
+      allow_edge_valid <= 1'b1;
+    if (candidate_take)
+      allow_edge_time <= candidate_edge;
   end
 
   // link reset confirmation, high through a core reset as well

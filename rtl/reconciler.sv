@@ -219,6 +219,8 @@ module reconciler
 
   logic [3:0]        lane_allow_valid;
   logic [3:0][47:0]  lane_allow_time;
+  logic [3:0]        lane_edge_valid;
+  logic [3:0][47:0]  lane_edge_time;
   logic [3:0]        lane_early_valid;
   logic [3:0][47:0]  lane_early_time;
   logic [3:0]        lane_order_error;
@@ -370,6 +372,8 @@ module reconciler
     .queue_credit          (queue_credit),
     .lane_allow_valid      (lane_allow_valid),
     .lane_allow_time       (lane_allow_time),
+    .lane_edge_valid       (lane_edge_valid),
+    .lane_edge_time        (lane_edge_time),
     .lane_early_valid      (lane_early_valid),
     .lane_early_time       (lane_early_time),
     .lane_order_error      (lane_order_error),
@@ -421,6 +425,8 @@ module reconciler
     .cal_access_rdata    (cal_access_rdata),
     .lane_allow_valid    (lane_allow_valid),
     .lane_allow_time     (lane_allow_time),
+    .lane_edge_valid     (lane_edge_valid),
+    .lane_edge_time      (lane_edge_time),
     .lane_early_valid    (lane_early_valid),
     .lane_early_time     (lane_early_time),
     .bank_write_valid    (bank_write_valid),

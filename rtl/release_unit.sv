@@ -29,6 +29,8 @@ module release_unit
   output logic [31:0]           cal_access_rdata,
   input  logic [3:0]            lane_allow_valid,
   input  logic [3:0][47:0]      lane_allow_time,
+  input  logic [3:0]            lane_edge_valid,
+  input  logic [3:0][47:0]      lane_edge_time,
   input  logic [3:0]            lane_early_valid,
   input  logic [3:0][47:0]      lane_early_time,
   input  logic [7:0]            bank_write_valid,
@@ -95,6 +97,10 @@ module release_unit
   logic [15:0] after_mask;
   logic        calendar_busy;
 
+  // Current instant's virtual flag and time, read by the effective grant
+  logic        current_virtual;
+  logic [47:0] current_time;
+
   // Effective grant
   logic grant_valid;
   logic next_granted;
@@ -106,6 +112,11 @@ module release_unit
     .clear            (cfg_run_start),
     .lane_allow_valid (lane_allow_valid),
     .lane_allow_time  (lane_allow_time),
+    .lane_edge_valid  (lane_edge_valid),
+    .lane_edge_time   (lane_edge_time),
+    .current_time     (current_time),
+    .current_virtual  (current_virtual),
+    .next_virtual     (next_virtual),
     .lane_early_valid (lane_early_valid),
     .lane_early_time  (lane_early_time),
     .next_time        (next_time),
@@ -144,7 +155,6 @@ module release_unit
   // Current instant
   logic [15:0]      current_mask;
   logic [9:0]       current_index;
-  logic             current_virtual;
   logic [15:0][3:0] slot;
   logic [15:0]      mask_next;
   logic [15:0]      mask_after;
@@ -185,6 +195,12 @@ module release_unit
       current_virtual <= next_virtual;
       slot <= slot_next;
     end
+  end
+
+  // The current instant's time, for the lanes' edge bounds. A virtual instant has none.
+  always_ff @(posedge clk) begin
+    if (advance)
+      current_time <= next_time;
   end
 
   // Bank write hits

@@ -6,6 +6,7 @@
 TESTS_WORK ?= build/tests
 TESTS_SRC := $(TESTS_WORK)/src
 TESTS_BASE := 87dd6bc
+TESTS_BASE20 := 96dd489
 TESTS_SEEDS := 1 2 3 4 5 6 7 8
 TESTS_LATENCY_SEEDS := $(shell seq 1 16)
 
@@ -14,7 +15,7 @@ TESTS_BENCH = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(op
   | sed 's|tb/reconciler_stimulus.sv|$(TESTS_SRC)/tb/reconciler_stimulus.sv|; s|tb/reconciler_tb.sv|$(TESTS_SRC)/tb/reconciler_tb.sv|')
 
 .PHONY: tests-source head-order head-order-release12 head-order-release13 latency-phase latency-phase-release12 \
-  latency-phase-release13 head-order-own-domain latency-crossing
+  latency-phase-release13 head-order-own-domain head-order-release20 latency-crossing
 
 # Patched copy of the bench
 tests-source: $(TESTS_SRC)/applied
@@ -45,6 +46,13 @@ $(TESTS_WORK)/release13/applied: $(TESTS_WORK)/release12/applied
 	git show $(TESTS_BASE):eco/rtl13.patch | patch -p1 --no-backup-if-mismatch -d $(TESTS_WORK)/release13
 	touch $@
 
+# Release 2.0 as it was laid out in flow run 29
+$(TESTS_WORK)/release20/applied:
+	rm -rf $(TESTS_WORK)/release20
+	mkdir -p $(TESTS_WORK)/release20
+	git archive $(TESTS_BASE20) rtl | tar -x -C $(TESTS_WORK)/release20
+	touch $@
+
 # One simulator for each RTL
 $(TESTS_WORK)/new/obj/Vreconciler_tb: $(TESTS_SRC)/applied $(wildcard rtl/*.sv) design.json tests/cases/bench_build.sh
 	RTL_FILES="$(TESTS_RTL)" BENCH_FILES="$(TESTS_BENCH)" bash tests/cases/bench_build.sh $(TESTS_WORK)/new
@@ -57,11 +65,28 @@ $(TESTS_WORK)/release%/obj/Vreconciler_tb: $(TESTS_SRC)/applied $(TESTS_WORK)/re
 head-order: $(TESTS_WORK)/new/obj/Vreconciler_tb
 	bash tests/cases/head_order.sh $(TESTS_WORK)/new $(TESTS_SEEDS)
 
-# Case C: an order error behind a waiting head that lands on the head's own domain edge 1110, below the head's bound
-# of 1115. It must leave in 1110 or be counted late. Release 2.0 sends it in 1270 with COUNT_LATE at 0, so this target
-# fails in every seed and is kept out of the landing checks as a known miss.
+# Case C: an order error behind a waiting head that lands on the head's own domain edge 1110, with other domains'
+# instants between the head domain's edges. It must leave in 1110 or be counted late.
 head-order-own-domain: $(TESTS_WORK)/new/obj/Vreconciler_tb
-	HEAD_CASES=c bash tests/cases/head_order.sh $(TESTS_WORK)/new 1 2 3 4
+	HEAD_CASES=c bash tests/cases/head_order.sh $(TESTS_WORK)/new $(TESTS_SEEDS)
+
+# Release 2.0's bound of t_head - 14 P_d let the release leave 1110 while the order error was mapped, and its word left
+# in 1270 with COUNT_LATE at 0. Case C must find that in every seed.
+head-order-release20: $(TESTS_WORK)/release20/obj/Vreconciler_tb
+	@status=0; \
+	HEAD_CASES=c bash tests/cases/head_order.sh $(TESTS_WORK)/release20 $(TESTS_SEEDS) \
+	  > $(TESTS_WORK)/head_order_release20.log 2>&1 || status=$$?; \
+	cat $(TESTS_WORK)/head_order_release20.log; \
+	found=0; \
+	for seed in $(TESTS_SEEDS); do \
+	  grep -Eq '^HEAD C .* t 1108, edge 1110, left in 1270, MISS$$' $(TESTS_WORK)/release20/head_order_c_$$seed.log \
+	  && found=$$((found + 1)); \
+	done; \
+	if [ $$status -ne 0 ] && [ $$found -eq $(words $(TESTS_SEEDS)) ]; then \
+	  echo "head-order-release20: release 2.0 sends the order error on the head's own domain edge in 1270 in every seed, as it must"; \
+	else \
+	  echo "head-order-release20: release 2.0 did not fail as expected ($$found of $(words $(TESTS_SEEDS)) seeds)"; exit 1; \
+	fi
 
 # Releases 1.2 and 1.3 let the release pass the edges behind a head read before the run start, or behind an order
 # error: the first word behind the head leaves 16 periods late in 1270, and with a grant every cycle eight more are
