@@ -494,11 +494,11 @@ the patched bench with directed cases of its own and ran three variants of the m
        COUNT_LATE at 0. The documents named only other domains' instants for this outcome.
      - medium
      - The bound lets the release pass every instant above the last edge of the head's domain at or below t_head - 15
-       x P_d, and that includes the domain's own next edges when other instants lie between them. Both documents now
-       say so (Specification, Release and grant, Waiting head, and Interface, Links). A bound at the head's next own
-       edge would remove the own-domain part only, and the RTL is not changed for this release. The signoff open list
-       carries the case (waiting_head_order).
-     - ``make head-order-own-domain`` runs the case and fails on the RTL of flow run 28, as a listed miss.
+       x P_d, and that includes the domain's own next edges when other instants lie between them. A bound at the
+       head's next own edge would have removed the own-domain part only. Release 2.1 replaces the bound by an edge
+       bound (below).
+     - ``make head-order-own-domain`` runs the case. It passes on release 2.1, and ``make head-order-release20``
+       shows it failing on release 2.0 in every seed.
    * - R2
      - The latency limit is missed when the empty instants that the grant opens lie above the update's timestamp,
        which the timestamp step cannot cross: 19 cycles with three such instants (domain 0 at a period of 448, the
@@ -530,6 +530,37 @@ lanes and a disabled head domain; and rule 3 without g_eff's two stages, where a
 reaches the earliest advance in k + 4, two cycles after the occupancy bit shows. Resets during an early allowance were
 reasoned only, and the timing of the per-lane compares was left to the flow.
 
+Release 2.1
+-----------
+
+Release 2.1 removes the cause of R1. A waiting head no longer gives its lane an allowance below G. The lane allows its
+tracked grant with an edge bound, the head domain's edge E_d that the head's lookup read, and g_eff lets the release
+leave an instant only if its time is at or below every lane's edge bound. The release then stops in the instant right
+after the last edge of d that it must leave, and the updates behind the head are read only after the head maps, which
+is after that edge has been left. Each of them lands on an instant that the release cannot leave before the lane allows
+G in full, or on one it has left already, which the lookup sees as late. No slot can then name an edge 16 periods later.
+
+Both protocol models carry the edge bound. ``make model`` passes, and its fault variants fail with the head's own
+timestamp as the bound and with the bound ignored by the release (Protocol models, Results). Their one waiting head
+never moves its bound to a later edge, and they have no instants between the head domain's edges, so the following was
+reasoned, not checked by a model or a formal tool:
+
+- The allowance register under the bound only rises, so the ready bit registered a cycle earlier is never more
+  permissive than the bound in force. The bound itself rises with each new lookup of the head, and a lookup made while
+  the table is about to move is marked stale and done again, so a stale bound is only stricter.
+- Once the head maps, the bound holds at the last edge of d that had to be left. The lookups behind the head start at
+  least two cycles after the head's own lookup, which came after the table had moved for every advance before it.
+- A virtual instant at a run start is never held by a bound, and a run start reloads the table, so the head is looked
+  up again and the bound follows it down.
+- No deadlock: the bound holds the release only in the instant after the edge the head needs passed, the head then maps
+  without waiting for the release, and the lane's full allowance then depends only on its own snapshot and writes.
+- The early steps behind the head only set the allowance under the bound. The timestamp step is never taken there,
+  since it must raise an allowance that already equals G, which costs only latency.
+
+g_eff has one more 48-bit compare a lane for each of its two instants, and the release a register of the current
+instant's time. The intrinsic case stays: an update behind the head that lands on an edge which the release must leave
+is dropped as late, and counted (``make model-order-restart``).
+
 Mutant survivors
 ----------------
 
@@ -554,7 +585,7 @@ sign-off's bench cannot see it, and the test outside that bench that catches it,
      - ``make limit-crossing-toggle-mutant`` runs the crossing model on the patched RTL with toggle_seen stuck at 1,
        and it fails (mixed loads at the reset steps' offsets 0 to 3, senders holding 65 to 67 credits). It is not part
        of sign-off's mutant run, since that bench may not reach into the design.
-   * - ingress.sv line 148, one bit of the limit compare
+   * - ingress.sv line 150, one bit of the limit compare
      - The compare also reloads the copy's counter, so with the bit stuck the counter reloads whenever
        it reaches 0 and a new copy waits for the next seventh cycle. That moves a copy by up to six cycles inside the
        1 to 8 cycles that the specification gives, which no port can see. Otherwise the compare feeds only the ingress
@@ -563,7 +594,7 @@ sign-off's bench cannot see it, and the test outside that bench that catches it,
        only that bit would need a credit more than 40 link cycles later against the old limit, but that credit needs a
        flit on the link, and the flit's arrival wakes the region first. This is reasoned, not shown by a run.
      - None.
-   * - lane.sv line 158, the retry term without map1_valid
+   * - lane.sv line 159, the retry term without map1_valid
      - The term differs only when a waiting head must be mapped again while the first mapping stage is full. A header
        enters the lookup stage only when no header ahead of it waits or is about to (Specification, Units), so the stage
        is empty whenever the retry is due, except at a run restart with traffic still in the stages, which the

@@ -312,10 +312,9 @@ t = 995 lands on 1000, t = 1000 on 1010, t = 1149 on 1150, t = 1150 waits, and t
    timestamp. Updates dropped in steps 3 and 4 are order-checked as well. An update below the highest timestamp read on its
    link since that reset or run start lands on its edge or, if the release has already passed that edge, is dropped as
    late. Behind a head that waits beyond the window (Time grant), such an update, and one read after a run start that
-   came while the head waited, may also be dropped as late when it lands on an edge that the release must leave to bring
-   the head into the window. If it lands on an instant above the last edge of the head's domain at or below t_head - 15
-   x PERIOD[d] and at or below the head's bound, the release can pass that instant while the update is being mapped,
-   and the word then leaves 16 periods of its domain late, uncounted.
+   came while the head waited, is also dropped as late when it lands on an edge of the head's domain that the release
+   must leave to bring the head into the window, or on an instant below such an edge. Every other update behind the
+   head lands on its own edge.
 3. A domain of DOMAINS or more, or a domain with its DOMAIN_ENABLE bit clear, drops the update (COUNT_BAD_DOMAIN,
    ERROR[2]). A domain with PERIOD[d] = 0 always falls here, because it cannot be enabled.
 4. A late update is dropped (COUNT_LATE, ERROR[1]).
@@ -341,15 +340,18 @@ The release uses G_eff, the least of four lane allowances, and a lane allows a g
   at once if E_u is not earlier than G, and otherwise allows E_u first and G once u is written. The release can then
   cross the instants below u's edge and enter u's instant before the word is written, and it leaves that instant only
   after the word has been released.
-- While the lane's head waits beyond the window, the lane allows min(G, t_head - 14 x PERIOD[d]) as soon as every update
-  it read ahead of the head has been written or dropped, d being the head's domain. That is as far as the release must
-  go to bring the head into the window. The updates behind the head are read only after it, and nothing is assumed of
-  their timestamps. While an update ahead of the head is still on its way to its bank, the head allows nothing.
-- An allowance never decreases, except for an update that lands below a waiting head's bound (Links, Drops and errors),
-  which lowers it to that update's edge. G_eff exists once every lane has allowed a grant.
+- While the lane's head waits beyond the window, the lane allows G with an edge bound as soon as every update it read
+  ahead of the head has been written or dropped. The bound is E_d, the head domain's current edge, which the release
+  must leave to bring the head nearer the window. Under the bound the release leaves an instant only if its time is at
+  or below E_d, so it stops in the instant after E_d. The bound follows the head to each next edge of d while the head
+  still waits, and holds until the lane allows G in full. The updates behind the head are read only after it, and
+  nothing is assumed of their timestamps. While an update ahead of the head is still on its way to its bank, the head
+  allows nothing.
+- An allowance never decreases, except for an update behind a waiting head that lands below G, which lowers it to that
+  update's edge. G_eff exists once every lane has allowed a grant.
 
-The release enters instant I + 1 only when time(I + 1) <= G_eff and every word of instant I has been picked. An update for
-the instant being released is released whenever it arrives.
+The release enters instant I + 1 only when time(I + 1) <= G_eff, every word of instant I has been picked and no lane's
+edge bound lies below time(I). An update for the instant being released is released whenever it arrives.
 
 Runs
 ----

@@ -96,10 +96,11 @@ advances behind.
 
 A lane takes its snapshot when the grant arrives. It allows the grant once
 every update before the snapshot has passed its bank write, and while its
-head waits on the window it allows ``min(G, t_head - P_d)``, where G is the
-newest grant it has seen and the model's window of three slots puts the bound
-one period below the head's timestamp, once every update ahead of the head has
-passed its bank write (the first counterexample below). Allowances are taken as soon as their condition holds. A
+head waits on the window it allows G, the newest grant it has seen, with an
+edge bound at the head domain's edge from the head's latest lookup, once every
+update ahead of the head has passed its bank write (the first counterexample
+below). The release then leaves an instant only at or below every lane's edge
+bound. Allowances are taken as soon as their condition holds. A
 later allowance only holds the release back, so this is the hardest case for
 the checks. Credits come back as soon as the lane frees the entries.
 
@@ -208,20 +209,39 @@ model passes without the guard as well.
 Waiting head
 ~~~~~~~~~~~~
 
-The bound of a waiting head is one period of its domain below its timestamp
-(switch ``HEAD_BOUND_WINDOW``), the model's counterpart of 14 periods in the
-RTL's ring of 16. With the switch ``ORDER_RESTART``, which ``make model``
-sets, the order check of a link may restart once under a waiting head, as a
-run start does under a head read before it, and the update behind the head may
-then have a lower timestamp. A late drop behind the restarted head counts as a
-drop, as the specification allows (Release and grant, Waiting head). The model
-passes with the bound and fails with the head's own timestamp as the bound.
-``make model-order-restart`` reports that drop as an error instead, and it must
-find it: the update behind the head lands on the edge that the release must
-leave to bring the head into the window (Counterexamples, Order restart under a
-waiting head). The second case of the specification, an instant that the
-release passes while the update is being mapped, is outside the model, whose
-two domains have periods of 1 and 2.
+A waiting head allows the newest grant with an edge bound at its domain's
+edge from the head's latest lookup (switch ``HEAD_EDGE_BOUND``), and the
+release advances only while the current instant is at or below every lane's
+edge bound. The bound moves with each new lookup that still waits, and it
+clears only at a full allowance whose tracked grant is at least the lane's
+allowance, since an older tracked grant's full allowance would otherwise drop
+it while the newest grant's snapshot is still being mapped. The early steps
+never clear it. In the pipeline model the rule fires when the third stage
+holds the wait result and its table entry, and not in a cycle with a full
+allowance, as in the RTL. In the message model a full allowance that clears
+the bound sets it again in the same step if the head still waits, since the
+model would otherwise stop in a false deadlock.
+
+With the switch ``ORDER_RESTART``, which ``make model`` sets, the order check
+of a link may restart once under a waiting head, as a run start does under a
+head read before it, and the update behind the head may then have a lower
+timestamp. A late drop behind the restarted head counts as a drop, as the
+specification allows (Release and grant, Waiting head). The model passes with
+the edge bound and fails with the head's own timestamp as the bound
+(``HEAD_EDGE_BOUND`` false) and with the bound ignored by the release
+(``EDGE_BOUND_HOLDS_RELEASE`` false). ``make model-order-restart`` reports the
+late drop as an error instead, and it must find it: the update behind the head
+lands on the edge that the release must leave to bring the head into the
+window (Counterexamples, Order restart under a waiting head).
+
+Release 2.0's bound of ``t_head - 14 P_d``, one period below the timestamp in
+the model's window of three slots, does not fail in either model: a scratch
+copy of the pipeline model with it explored the same 17,436,561 states without
+an error. Only a domain 0 head with t = 3 against E_0 = 1 can wait there, so
+the bound is always 1 and never moves to a later edge, and the instants that
+the old bound let the release pass, between the edges of the head's domain,
+do not occur with periods of 1 and 2. The patched bench's head_order_c test
+covers them (``make head-order-own-domain``).
 
 For example, lane 0 gets U0 (domain 1, t = 0, edge 2) and then G = 4 arrives.
 Lane 1 is empty and allows 4. When U0 reaches the second stage with nothing
@@ -261,82 +281,89 @@ vary by about ten percent.
      - Time
      - Result
    * - messages
-     - 20,384,945
-     - 68,953,668
-     - 151 s
+     - 21,027,053
+     - 70,821,208
+     - 130 s
      - no error
    * - release_pipeline (table two cycles late)
-     - 17,436,561
-     - 39,119,298
-     - 150 s
+     - 18,601,725
+     - 41,893,158
+     - 130 s
      - no error
    * - release_pipeline (table one cycle late)
-     - 13,752,293
-     - 29,927,930
-     - 125 s
+     - 15,238,684
+     - 33,494,805
+     - 109 s
      - no error
    * - messages, head wait as first planned
-     - 956,496
-     - 1,874,783
-     - 23 s
+     - 955,134
+     - 1,873,907
+     - 9 s
      - bank write after its edge was released
    * - release_pipeline, late write sets its bit
-     - 5,895,343
-     - 11,553,243
-     - 132 s
+     - 6,160,039
+     - 12,018,863
+     - 118 s
      - pick read a word that was never written
    * - release_pipeline, allowance sees a write early
-     - 7,925,587
-     - 17,345,816
-     - 189 s
+     - 9,121,128
+     - 19,845,351
+     - 173 s
      - slot overwritten by a word of another edge
    * - release_pipeline, waiting head maps again only on an advance
-     - 5,655,718
-     - 10,916,927
-     - 108 s
+     - 5,911,620
+     - 11,380,405
+     - 111 s
      - deadlock
    * - release_pipeline, early rule allows the grant over a lower landing edge
-     - 587,767
-     - 714,578
-     - 8 s
+     - 588,167
+     - 714,730
+     - 6 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, early rule with a write in flight
-     - 8,354,962
-     - 18,554,723
-     - 178 s
+     - 10,474,678
+     - 23,348,459
+     - 235 s
      - word released at another edge, update below the grant
    * - release_pipeline, early rule with the output register full
-     - 1,071,887
-     - 1,375,119
-     - 17 s
+     - 1,073,485
+     - 1,376,979
+     - 16 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, early rule on an update that is not the last
-     - 2,032,129
-     - 2,858,676
-     - 35 s
+     - 2,046,587
+     - 2,879,812
+     - 31 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, timestamp step with a write in flight
-     - 8,071,888
-     - 17,504,552
-     - 198 s
+     - 9,313,961
+     - 20,088,044
+     - 185 s
      - slot overwritten by a word of another edge
    * - release_pipeline, waiting head bounded by its own timestamp
      - 10,079,796
      - 22,144,664
-     - 267 s
+     - 189 s
+     - bank write after its edge was released, update below the grant
+   * - release_pipeline, edge bound ignored by the release
+     - 11,105,006
+     - 24,197,060
+     - 221 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, late drop behind a restarted head reported (four threads)
-     - 2,418,109
-     - 4,171,315
-     - 12 s
+     - 8,871,874
+     - 16,809,153
+     - 44 s
      - update dropped as late although the grant promise held
 
-In ``make model`` the three verifiers ran side by side for 151 s, the time of
-the longest, after their builds. It fails if any run reports an error, a
-deadlock or a cover that is never hit. ``make model-faults``
-rebuilds the ten variants from the switches at the top of each model and
-passes only if each fails with its own message. The nine it had before took
-19 min 28 s, and the tenth, run alone, 267 s of its 300 s limit.
+In ``make model`` the three verifiers ran side by side for 130 s, the time of
+the longest, after their builds (2 min 33 s in all). It fails if any run
+reports an error, a deadlock or a cover that is never hit. ``make
+model-faults`` rebuilds the eleven variants from the switches at the top of
+each model and passes only if each fails with its own message. It took 25 min
+54 s, and its slowest variants, the write in flight (235 s) and the ignored
+edge bound (221 s), come closest to the 300 s limit. These figures are from
+the models of release 2.1.
 ``make model-order-restart`` passes only if it finds the late drop. With the
 header slack on, the variant with a write in flight did not end within the
 300 s limit, which is why the variants run without it. The logs with the full
@@ -474,13 +501,16 @@ domains.
 **Order restart under a waiting head.** ``make model-order-restart`` finds
 this trace, with the head rule as built:
 
-1. Link 0 sends U0 (domain 0, group 1, t = 3). With ``E_0 = 1`` it is two
-   periods ahead, so it waits at the head of lane 0.
-2. The rack master grants G = 1, and link 0's order check restarts.
-3. Link 0 sends U1 (domain 0, group 0, t = 0, edge 1) behind the head, and
-   G = 2 arrives, which the promise allows, since U1 is at the pins.
-4. Lane 0 allows ``min(2, 3 - 1) = 2``, which the head needs to come into the
-   window, and the release leaves instant 1.
+1. The rack master grants G = 1.
+2. Link 0 sends U0 (domain 0, group 0, t = 3). With ``E_0 = 1`` it is two
+   periods ahead, so it waits at the head of lane 0, and link 0's order check
+   restarts.
+3. Link 0 sends U1 (domain 0, group 1, t = 0, edge 1) behind the head, and
+   G = 2 and then G = 5 arrive, which the promise allows, since U1 is at the
+   pins.
+4. Lane 0 allows the grant with an edge bound at ``E_0 = 1``, the edge that
+   the head needs passed to come into the window, and the release leaves
+   instant 1 and stops in the next.
 5. U0 maps to edge 4, and U1, read after it, is dropped as late.
 
 U1 cannot be read before the head maps, and the head cannot map before
@@ -617,9 +647,18 @@ trace scaled to the full design (ring of 16, where ``q >= 15`` waits):
      - Every word leaves in its own instant, none is dropped as late, and the
        head lands 16 periods on.
 
-The first of the four early-allowance rows is in the bench as the latency_grant
-test's row with the next instant's grant. The other three are not in the bench
-yet. The last row is the patched bench's head_order_a and head_order_b tests
+The first of the four early-allowance rows is the patched bench's
+latency_phase test in its row with the next instant's grant (``make
+latency-phase``). The other three are the patched
+bench's early_in_flight, early_output and early_behind tests (``make
+early-cases``). Each trial also checks inside the design that its condition
+occurred (the write waiting in its bank queue, the update held in the output
+register, the second update still in the snapshot), and each case fails in
+every seed on a lane with the matching condition of the landing-edge rule
+removed (``make early-cases-mutant``). The output-register and behind cases
+queue their updates while run is clear and read them back at the run start,
+because in a running run the settling time lets the update ahead leave the
+second stage before the snapshot is tracked. The last row is the patched bench's head_order_a and head_order_b tests
 (``make head-order``). The order restart trace above has no bench case, since
 its outcome is the drop that the specification lists.
 

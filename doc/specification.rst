@@ -149,7 +149,8 @@ comes before domain b + 8. The rules as built:
   write two or more cycles after the pick is a repeat.
 - Any bank write into the current instant holds the advance for that cycle, except one matched to the previous pick.
 - The advance needs both queue entries (next and after) present, the registered ready bit (time of the next instant
-  <= G_eff, from the cycle before) and, for a real instant, a credit on both ports.
+  <= G_eff and time of the current instant within every edge bound, from the cycle before) and, for a real instant, a
+  credit on both ports.
 - At run start the queue starts with two virtual instants with no domains, so instant 0 is entered by an ordinary advance
   once T(0) <= G_eff. Virtual instants produce no beats and no advance event.
 - The fuller bank's word goes to port 0 and the other to port 1. They swap if the repeat rule or the credits require it,
@@ -216,7 +217,9 @@ G_eff is the least of the four lanes' allowances. It is valid only once all four
 start, and each lane's last allowance is held in a lane register of g_eff. The release never forms the least value. It
 compares the times of the next instant and of the one after it with each lane register and ANDs the four results into
 its ready bit. That is the same single compare that a least-of-four tree would need at its end, without the tree's two
-registers in front of it. The times compare by the sign of the 48-bit difference.
+registers in front of it. The times compare by the sign of the 48-bit difference. A lane register can also hold an edge
+bound (Waiting head below). For such a lane g_eff also compares the current instant's time, and for the ready bit of
+the next cycle the next instant's, with the bound, and a virtual instant is never held by it.
 
 A lane takes a grant G from the grant capture register, waits a settling time, and takes a snapshot of its synchronized
 write pointer. The grant passes once the flits retired by the lane are within one of the snapshot (the snapshot may end
@@ -261,38 +264,44 @@ grant_valid, from the pointer that the synchronizer held after the fifth, so one
 register has two ungated stages, and the grant reaches the lane's count after three edges (pin, capture and the ingress
 register).
 
-**Waiting head.** While its head waits on the window, a lane allows at most min(G, t_head - 14 x P_d), once every update
-ahead of the head has been written. That is as far as the release must go to bring the head into the window: it lets
-the release leave every edge of d up to t_head - 15 x P_d, and no edge above the bound. The updates behind the head are
-not read yet, and the bound does not assume that they follow the head in time. They usually do, but a run start
-restarts the order check under a head read before it, and an update that breaks the order is still mapped by its own
-timestamp.
+**Waiting head.** While its head waits on the window, a lane allows its tracked grant G with an edge bound, once every
+update ahead of the head has been written. The bound is the edge E_d that the head's lookup read, which is the edge the
+release must leave before the head can come nearer the window. g_eff then lets the release leave an instant only if its
+time is at or below the bound, as well as the next instant within G. The release therefore leaves E_d and stops in the
+instant right after it. When the table moves, the head is looked up again, and if it still waits the bound moves to the
+new E_d. Once the head maps, the bound stays on the last edge that the release had to leave, and it holds until the lane
+allows G in full. The early steps above only change the allowance under it.
+
+The updates behind the head are not read yet, and the bound does not assume that they follow the head in time. They
+usually do, but a run start restarts the order check under a head read before it, and an update that breaks the order
+is still mapped by its own timestamp. Such an update is read only after the head maps, when the release stands in the
+instant after the last edge it had to leave and cannot go further until the lane allows G. It lands on its own edge if
+that is still ahead, and it is dropped as late otherwise.
 
 A worked example shows the rule. All periods are 10, the release is at instant 990, and link 0's FIFO is full: its head
 is an update for domain 0 with t = 1150 (q = 15, waiting), and 31 updates for edge 1160 follow it. G = 1200 arrives. If
 the waiting head counted as settled, the release would run through the empty instants to 1170 while the queue was still
-being mapped, and the 1160 updates would be dropped as late. With the rule, lane 0 allows 1010. The release advances to
-1000 and then 1010, which brings the head into the window (delta = 140, q = 14, edge 1160). The 31 updates behind it map
-to 1160 as well, the lane passes its snapshot, and only then allows 1200. In the same way, if the updates behind the head
+being mapped, and the 1160 updates would be dropped as late. With the rule, lane 0 allows 1200 with an edge bound of
+990. The release leaves 990 and stops in 1000, the head is looked up again and still waits, and the bound moves to 1000.
+The release then leaves 1000 and stops in 1010, which brings the head into the window (delta = 140, q = 14, edge 1160).
+The 31 updates behind it map to 1160 as well, the lane passes its snapshot, and only then allows 1200 in full. In the same way, if the updates behind the head
 were read after a run start that came while the head waited, and lie between 1010 and 1150, they land on their edges,
 since the release stands in 1010 until the snapshot passes. An update read after the snapshot but still in the mapper
 is covered as well. If it was in the FIFO at the snapshot, the lane holds the grant until it is written. If it was not,
 it reached the pins after the grant, so by the master's promise its edge is not earlier than G.
 
-Two cases behind a waiting head remain, and neither occurs while the updates of a link follow each other in time and no
-head is held across a run start. An update behind the head that lands on an edge which the release must leave to bring
-the head into the window cannot be read before that edge is left, so it is dropped as late. And the bound lets the
-release pass every instant above the last edge of d at or below t_head - 15 x P_d and up to the bound, which takes in
-the instants of other domains and, when they lie between the edges of d, the next edges of d as well. An update behind
-the head that lands on such an instant is read only after the head maps. It is dropped as late if the release has
-passed its instant by then, and if the release passes the instant while the update is being mapped, its word is written
-into the slot of the edge 16 periods later and leaves there, uncounted (Design review, Release 2.0, R1).
+One case behind a waiting head remains, and it does not occur while the updates of a link follow each other in time and
+no head is held across a run start. An update behind the head that lands on an edge which the release must leave to
+bring the head into the window, or on an instant below it, cannot be read before that edge is left, so it is dropped as
+late. Release 2.0 bounded the allowance at min(G, t_head - 14 x P_d) instead, which let the release pass the instants
+above the last such edge, the next edges of d among them, while an update behind the head was being mapped, and the
+word then left 16 periods late, uncounted (Design review, Release 2.0, R1).
 
 The protocol models (described in Protocol models) fixed these rules, which the RTL follows:
 
-1. A waiting head raises its lane's allowance to min(G, t_head - 14 x P_d) only while the lane's count of issued but
-   unwritten updates is zero, so every update ahead of the head has reached its bank. The model's window has three
-   slots, so its bound is one period below the head's timestamp.
+1. A waiting head gives its lane's allowance G with an edge bound at its domain's current edge only while the lane's
+   count of issued but unwritten updates is zero, so every update ahead of the head has reached its bank. The release
+   leaves an instant only at or below every lane's edge bound, and the bound holds until the lane allows G in full.
 2. A registered bank write that matches (bank, slot, group) a pick of the same cycle or the read register of the previous
    cycle sets no ring, current or next bit and counts one duplicate, because the read returns the newer value.
 3. The allowance must not count a bank write before the occupancy bit is visible to the zero test. As built, a lane
@@ -307,9 +316,10 @@ The protocol models (described in Protocol models) fixed these rules, which the 
    the pass and bank-write rule. The model ends the tracked grant at an early allowance of G, while the RTL keeps it to
    the bank write, so a newer grant takes its snapshot later there, which only delays it. An update that lands on G may
    therefore reach its bank after G is allowed, and the release waits in G until it does. The RTL has no guard
-   against an L below the lane's allowance, which only an update behind a waiting head that lands below the head's
-   bound can have, and the allowance then falls back to L. A snapshot that ends on a header whose value came later may
-   be taken as ending one update earlier, as for the pass.
+   against an L below the lane's allowance, which only an update behind a waiting head can have, because the allowance
+   there is G itself. The allowance then falls back to L, and the head's edge bound still holds the release below it.
+   A snapshot that ends on a header whose value came later may be taken as ending one update earlier, as for the
+   pass.
 6. A lane may allow min(G, t) early under the same conditions one or two stages earlier, while the update is in the
    lookup or the first mapping stage and the second stage and the output register are empty. The allowance rises only.
 

@@ -15,10 +15,11 @@ const
   -- has passed its bank write. Set it false to replay the plan as written.
   HEAD_WAIT_NEEDS_WRITES: true;
 
-  -- A waiting head raises the allowance only as far as the head needs to come
-  -- into the window, SLOTS - 2 periods below its timestamp. Set it false for
-  -- the head's own timestamp.
-  HEAD_BOUND_WINDOW: true;
+  -- A waiting head raises the allowance to the newest grant with an edge
+  -- bound, the head domain's edge that its lookup read. The release may leave
+  -- only instants at or below the bound until the tracked grant is allowed.
+  -- Set it false for the least of the grant and the head's own timestamp.
+  HEAD_EDGE_BOUND: true;
 
 type
   Link: 0..LINKS-1;
@@ -70,6 +71,7 @@ type
     settling: Time;
     snapshotMark: FlitCount;
     allowed: Time;
+    edgeBound: Time;
   end;
 
   WriteRequest: record
@@ -241,11 +243,18 @@ end;
 
 -- Allowances are taken as soon as their condition holds. A later allowance
 -- only holds the release back, so this is the hardest case for the checks.
+-- A waiting head's edge bound comes in the same step as its allowance, and a
+-- full allowance that ends the bound sets it again at once if the head still
+-- waits.
 procedure Allow();
 var a: Time;
 begin
   for l: Link do
     while lane[l].settling > 0 & WrittenBefore(l, lane[l].snapshotMark / 2) do
+      -- a tracked grant below the head's newest grant keeps the edge bound
+      if lane[l].settling >= lane[l].allowed then
+        lane[l].edgeBound := 0;
+      end;
       if lane[l].settling > lane[l].allowed then
         lane[l].allowed := lane[l].settling;
       end;
@@ -261,11 +270,14 @@ begin
     if lane[l].head = WAITING
        & (!HEAD_WAIT_NEEDS_WRITES
           | WrittenBefore(l, fifo[l].entry[0].id - l * UPDATES_PER_LINK)) then
-      a := update[fifo[l].entry[0].id].stamp;
-      if HEAD_BOUND_WINDOW then
-        a := a - (SLOTS - 2) * Period(update[fifo[l].entry[0].id].domain);
+      a := Newest(l);
+      if !HEAD_EDGE_BOUND then
+        if update[fifo[l].entry[0].id].stamp < a then
+          a := update[fifo[l].entry[0].id].stamp;
+        end;
+      elsif lane[l].settling > 0 then
+        lane[l].edgeBound := EdgeTime(update[fifo[l].entry[0].id].domain, lane[l].waitTable);
       end;
-      if Newest(l) < a then a := Newest(l); end;
       if a > lane[l].allowed then
         lane[l].allowed := a;
       end;
@@ -455,6 +467,7 @@ rule "release advances the instant"
   instant <= LAST
   & advanceCount < 2
   & instant + 1 <= LeastAllowance()
+  & forall l: Link do lane[l].edgeBound = 0 | instant <= lane[l].edgeBound end
   & forall d: Domain do forall g: Group do
       !Due(d, instant) | isundefined(word[d][released[d] % SLOTS][g])
     end end
@@ -520,6 +533,7 @@ begin
     lane[l].settling := 0;
     lane[l].snapshotMark := 0;
     lane[l].allowed := 0;
+    lane[l].edgeBound := 0;
   end;
   for u: UpdateId do
     undefine update[u];

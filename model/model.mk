@@ -80,7 +80,9 @@ model-faults:
 	  "bank write after its edge was released, update below the grant" && \
 	check stamp_in_flight release_pipeline "EARLY_STAMP_NEEDS_WRITES: true" "EARLY_STAMP_NEEDS_WRITES: false" \
 	  "slot overwritten by a word of another edge" && \
-	check head_own_stamp release_pipeline "HEAD_BOUND_WINDOW: true" "HEAD_BOUND_WINDOW: false" \
+	check head_own_stamp release_pipeline "HEAD_EDGE_BOUND: true" "HEAD_EDGE_BOUND: false" \
+	  "bank write after its edge was released, update below the grant" && \
+	check head_edge_ignored release_pipeline "EDGE_BOUND_HOLDS_RELEASE: true" "EDGE_BOUND_HOLDS_RELEASE: false" \
 	  "bank write after its edge was released, update below the grant"
 
 # With the link's order check restarting under a waiting head, an update behind the head may land on

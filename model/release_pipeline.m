@@ -50,10 +50,15 @@ const
   EARLY_STAMP: true;
   EARLY_STAMP_NEEDS_WRITES: true;
 
-  -- A waiting head raises its lane's allowance only as far as the head needs
-  -- to come into the window, SLOTS - 2 periods below its timestamp. Set it
-  -- false for the head's own timestamp, which trusts per-link order.
-  HEAD_BOUND_WINDOW: true;
+  -- A waiting head raises its lane's allowance to the newest grant with an
+  -- edge bound, the head domain's edge that its lookup read. The release may
+  -- leave only instants at or below the bound until the tracked grant is fully
+  -- allowed. Set it false for the least of the grant and the head's own
+  -- timestamp, which trusts per-link order. Set EDGE_BOUND_HOLDS_RELEASE
+  -- false to keep the grant but let the release pass the bound, which must
+  -- fail.
+  HEAD_EDGE_BOUND: true;
+  EDGE_BOUND_HOLDS_RELEASE: true;
 
   -- The link's order check may restart once under a waiting head, as a run
   -- start does under a head read before it. Updates behind the head may then
@@ -116,6 +121,7 @@ type
     mark: Count;
     pending: Time;
     allowed: Time;
+    edgeBound: Time;
     restarted: boolean;
   end;
 
@@ -670,6 +676,12 @@ begin
 
     if full then
       if o.lane[l].settling > a then a := o.lane[l].settling; end;
+      -- The head rule takes the newest grant, so a tracked grant below the
+      -- allowance keeps the edge bound. The bound also ends at an early
+      -- allowance of the grant, which the RTL holds until the bank write.
+      if o.lane[l].settling >= o.lane[l].allowed then
+        s.lane[l].edgeBound := 0;
+      end;
       s.lane[l].settling := o.lane[l].pending;
       s.lane[l].mark := (o.lane[l].pending > 0 ? o.lane[l].entered : 0);
       s.lane[l].pending := 0;
@@ -697,13 +709,18 @@ begin
       !EARLY_STAMP | stampEarly & !o.update[o.lane[l].stage[1].id].bad
                      & Least(o.lane[l].settling, o.update[o.lane[l].stage[1].id].stamp) > o.lane[l].allowed;
 
-    if o.lane[l].headWait & o.lane[l].count > 0 & settled then
-      bound := o.update[o.lane[l].fifo[0]].stamp;
-      if HEAD_BOUND_WINDOW then
-        bound := bound - (SLOTS - 2) * Period(o.update[o.lane[l].fifo[0]].domain);
+    -- waiting head
+    if HEAD_EDGE_BOUND then
+      if o.lane[l].stage[3].valid & o.lane[l].stage[3].result = WAIT & settled
+         & o.lane[l].settling > 0 & !full then
+        if o.lane[l].newest > a then a := o.lane[l].newest; end;
+        s.lane[l].edgeBound := EdgeTime(o.update[o.lane[l].stage[3].id].domain,
+                                        o.lane[l].stage[3].tableEdge);
       end;
-      if Least(o.lane[l].newest, bound) > a then
-        a := Least(o.lane[l].newest, bound);
+    elsif o.lane[l].headWait & o.lane[l].count > 0 & settled then
+      bound := Least(o.lane[l].newest, o.update[o.lane[l].fifo[0]].stamp);
+      if bound > a then
+        a := bound;
       end;
     end;
     s.lane[l].allowed := a;
@@ -807,11 +824,18 @@ begin
     end;
   end;
 
-  -- advance: slots drained, grant reached, a credit for every closing beat
+  -- advance: slots drained, grant reached, a credit for every closing beat,
+  -- and the instant at or below every lane's edge bound
   advance := o.instant <= LAST
     & (forall d: Domain do forall g: Group do !left[d][g] end end)
     & o.instant + 1 <= GrantEffective(o)
     & (forall p: Port do picked[p] | o.portCredit[p] > 0 end);
+  cover "an edge bound holds the release"
+    !HEAD_EDGE_BOUND
+    | advance & (exists l: Lane do o.lane[l].edgeBound > 0 & o.instant > o.lane[l].edgeBound end);
+  advance := advance
+    & (!EDGE_BOUND_HOLDS_RELEASE
+       | forall l: Lane do o.lane[l].edgeBound = 0 | o.instant <= o.lane[l].edgeBound end);
 
   for p: Port do
     if picked[p] then
@@ -911,6 +935,7 @@ begin
     s.lane[l].mark := 0;
     s.lane[l].pending := 0;
     s.lane[l].allowed := 0;
+    s.lane[l].edgeBound := 0;
   end;
   for d: Domain do
     s.table[d] := 0;
