@@ -63,8 +63,8 @@ signoff: final
 release-check: final
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff_release/reconciler
 
-own-checks: scan-flush reset-xcheck limit-crossing head-order head-order-own-domain latency-phase edge-carry clock-report \
-  enable-timing outline-check gated-share-final
+own-checks: scan-flush reset-xcheck limit-crossing head-order head-order-own-domain latency-phase edge-carry early-cases \
+  clock-report enable-timing outline-check gated-share-final
 
 gated-share-final: final
 	ODB=$(BUILD)/8_final.odb openroad -exit -no_init scripts/gated_share.tcl

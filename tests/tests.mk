@@ -65,25 +65,34 @@ $(TESTS_WORK)/release%/obj/Vreconciler_tb: $(TESTS_SRC)/applied $(TESTS_WORK)/re
 head-order: $(TESTS_WORK)/new/obj/Vreconciler_tb
 	bash tests/cases/head_order.sh $(TESTS_WORK)/new $(TESTS_SEEDS)
 
-# Case C: an order error behind a waiting head that lands on the head's own domain edge 1110, with other domains'
-# instants between the head domain's edges. It must leave in 1110 or be counted late.
+# Cases on the plan whose other domains' instants lie between the head domain's edges. C: an order error behind a
+# waiting head that lands on the head's own domain edge 1110, which must leave in 1110 or be counted late. D: a run
+# restart under the waiting head, with updates from 1105 on, each of which must leave in its own instant. E: an order
+# error on 1105 within one run, which must leave in 1105 or be counted late. In D and E the first update behind the
+# head must be looked up while the release stands in 1105.
 head-order-own-domain: $(TESTS_WORK)/new/obj/Vreconciler_tb
-	HEAD_CASES=c bash tests/cases/head_order.sh $(TESTS_WORK)/new $(TESTS_SEEDS)
+	HEAD_CASES="c d e" bash tests/cases/head_order.sh $(TESTS_WORK)/new $(TESTS_SEEDS)
 
 # Release 2.0's bound of t_head - 14 P_d let the release leave 1110 while the order error was mapped, and its word left
-# in 1270 with COUNT_LATE at 0. Case C must find that in every seed.
+# in 1270 with COUNT_LATE at 0. In case D the same bound took the release to 1115 before the first update behind the
+# head was looked up, so the updates for 1105 and 1110 were dropped as late. Both cases must fail in every seed, C with
+# its word in 1270 and D with the 1105 update late or in another instant.
 head-order-release20: $(TESTS_WORK)/release20/obj/Vreconciler_tb
 	@status=0; \
-	HEAD_CASES=c bash tests/cases/head_order.sh $(TESTS_WORK)/release20 $(TESTS_SEEDS) \
+	HEAD_CASES="c d" bash tests/cases/head_order.sh $(TESTS_WORK)/release20 $(TESTS_SEEDS) \
 	  > $(TESTS_WORK)/head_order_release20.log 2>&1 || status=$$?; \
 	cat $(TESTS_WORK)/head_order_release20.log; \
 	found=0; \
 	for seed in $(TESTS_SEEDS); do \
+	  log=$(TESTS_WORK)/release20/head_order_d_$$seed.log; \
 	  grep -Eq '^HEAD C .* t 1108, edge 1110, left in 1270, MISS$$' $(TESTS_WORK)/release20/head_order_c_$$seed.log \
+	  && { grep -Eq '^HEAD D .* t 1101, edge 1105, left in [0-9]+, MISS$$' $$log \
+	    || { grep -Eq '^HEAD D .* t 1101, edge 1105, never left$$' $$log \
+	      && grep -Eq '^HEAD head order D .*: COUNT_LATE [1-9][0-9]*, expected 0$$' $$log; }; } \
 	  && found=$$((found + 1)); \
 	done; \
 	if [ $$status -ne 0 ] && [ $$found -eq $(words $(TESTS_SEEDS)) ]; then \
-	  echo "head-order-release20: release 2.0 sends the order error on the head's own domain edge in 1270 in every seed, as it must"; \
+	  echo "head-order-release20: release 2.0 sends case C's order error in 1270 and loses case D's update for 1105 in every seed, as it must"; \
 	else \
 	  echo "head-order-release20: release 2.0 did not fail as expected ($$found of $(words $(TESTS_SEEDS)) seeds)"; exit 1; \
 	fi
@@ -215,3 +224,52 @@ edge-carry-mutant: $(TESTS_WORK)/carry_mutant/obj/Vreconciler_tb
 	  echo "edge-carry-mutant: the edge carry test did not fail on the mutant ($$found of $(words $(EDGE_CARRY_SEEDS)) seeds)"; \
 	  exit 1; \
 	fi
+
+# Early allowance cases on the new release: a write held in its bank queue ahead of the last snapshot update, the last
+# snapshot update held in the output register, and a snapshot update behind one that lands on the grant. Every word
+# must leave in its own instant, and each trial must show its case's condition inside the design.
+.PHONY: early-cases early-cases-mutant
+EARLY_CASES_ALL := in_flight output behind
+
+early-cases: $(TESTS_WORK)/new/obj/Vreconciler_tb
+	bash tests/cases/early_cases.sh $(TESTS_WORK)/new $(TESTS_SEEDS)
+
+# One mutant of the lane's landing-edge rule for each case: without the count of writes in flight, without the empty
+# output register, and without the test that the update in the second stage is the last of the snapshot. Each case
+# must fail on its own mutant in every seed, with one of its words out of its instant.
+EARLY_SED_in_flight := s/&& !out_valid && in_flight_settled && table_ready && !flush;/\&\& !out_valid \&\& table_ready \&\& !flush;/
+EARLY_SED_output := s/&& !out_valid && in_flight_settled && table_ready && !flush;/\&\& in_flight_settled \&\& table_ready \&\& !flush;/
+EARLY_SED_behind := s/assign early = tracked_valid && !tracked_passed && distance\[6:1\] == 6'd1 && map2_valid/assign early = tracked_valid \&\& !tracked_passed \&\& map2_valid/
+
+.PRECIOUS: $(TESTS_WORK)/early_mutant_%/rtl/lane.sv
+$(TESTS_WORK)/early_mutant_%/rtl/lane.sv: rtl/lane.sv
+	@mkdir -p $(dir $@)
+	sed "$(EARLY_SED_$*)" $< > $@
+	! cmp -s $< $@
+
+$(TESTS_WORK)/early_mutant_%/obj/Vreconciler_tb: $(TESTS_SRC)/applied $(TESTS_WORK)/early_mutant_%/rtl/lane.sv \
+  $(wildcard rtl/*.sv) design.json tests/cases/bench_build.sh
+	RTL_FILES="$(subst rtl/lane.sv,$(TESTS_WORK)/early_mutant_$*/rtl/lane.sv,$(TESTS_RTL))" BENCH_FILES="$(TESTS_BENCH)" \
+	  bash tests/cases/bench_build.sh $(TESTS_WORK)/early_mutant_$*
+
+early-cases-mutant: $(foreach case,$(EARLY_CASES_ALL),$(TESTS_WORK)/early_mutant_$(case)/obj/Vreconciler_tb)
+	@failed=0; \
+	for case in $(EARLY_CASES_ALL); do \
+	  work=$(TESTS_WORK)/early_mutant_$$case; \
+	  status=0; \
+	  EARLY_CASES=$$case bash tests/cases/early_cases.sh $$work $(TESTS_SEEDS) > $$work/early_cases.log 2>&1 || status=$$?; \
+	  grep -E '^seed ' $$work/early_cases.log; \
+	  found=0; \
+	  for seed in $(TESTS_SEEDS); do \
+	    grep -qx 'BENCH FAIL' $$work/early_$${case}_$$seed.log \
+	    && grep -Eq "^EARLY $$case trial .*MISS" $$work/early_$${case}_$$seed.log \
+	    && found=$$((found + 1)); \
+	  done; \
+	  if [ $$status -ne 0 ] && [ $$found -eq $(words $(TESTS_SEEDS)) ]; then \
+	    echo "early-cases-mutant: case $$case fails on its mutant in every seed, as it must"; \
+	  else \
+	    echo "early-cases-mutant: case $$case did not fail on its mutant ($$found of $(words $(TESTS_SEEDS)) seeds)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
