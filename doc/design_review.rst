@@ -564,7 +564,7 @@ is dropped as late, and counted (``make model-order-restart``).
 Mutant survivors
 ----------------
 
-Five mutants of sign-off's draw survive its testbench on the RTL of flow run 29 (86.7% of all mutants and 95% of the
+Five mutants of sign-off's draw survive its testbench on the RTL of flow runs 29 and 30 (86.7% of all mutants and 95% of the
 control mutants killed). The first three also survived on the RTL of releases 1.1 and 1.2. Each row gives the reason
 sign-off's bench cannot see it, and the test outside that bench that catches it, if any.
 

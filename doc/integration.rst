@@ -6,31 +6,31 @@ drives two fabric ports on its east edge, and has the time grant and the registe
 scan_clk enter at the south-west corner, next to the chip PLL. Pins, protocols, registers and reset behaviour are
 specified in Interface, and the floorplan and clock plan in Specification.
 
-The block is routed and passes the sign-off command. Release 2.0 is laid out from synthesis in flow run 29 (commit
-22ad316), and its sign-off on that run's database ended with
+The block is routed and passes the sign-off command. Release 2.1 is laid out from synthesis in flow run 30, a ``make
+signoff`` of commit 5897998 on a clean checkout, and its sign-off on that run's database ended with
 
 .. code-block:: text
 
    SIGNOFF PASS reconciler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The project's own checks then ran on run 29's final database and RTL:
+The project's own checks then ran on run 30's final database and RTL:
 
-.. list-table:: Own checks of flow run 29
+.. list-table:: Own checks of flow run 30
    :header-rows: 1
    :widths: 30 70
 
    * - Check
      - Result
    * - clock-report
-     - pass at SS, TT and FF, core_clk's latest sink at 333.0 ps at SS (at most 350) with 60.7 ps of skew (at most 80)
+     - pass at SS, TT and FF, core_clk's latest sink at 330.0 ps at SS (at most 350) with 46.7 ps of skew (at most 80)
    * - enable-timing
-     - pass, every one of the 7 regional gates, worst enable slack 473.8 ps (pair 1 gate)
+     - pass, every one of the 7 regional gates, worst enable slack 501.0 ps (pair 3 gate)
    * - outline-check
-     - pass, utilization 53.3%, aspect 1.080, SLVT 5.5% of cells
+     - pass, utilization 53.7%, aspect 1.080, SLVT 5.1% of cells
    * - gated-share
-     - pass, 98.9% of core_clk flops behind the regional gates (at least 85%)
+     - pass, 99.0% of core_clk flops behind the regional gates (at least 85%)
    * - floorplan-check
-     - pass, every macro's pins facing its channel, the staging macros in R0
+     - pass, every macro's pins facing its channel, the staging macros in R0 (landing checks, placed database)
    * - scan-flush
      - pass, 8 chains with 0 mismatches
    * - reset-xcheck
@@ -38,21 +38,33 @@ The project's own checks then ran on run 29's final database and RTL:
    * - limit-crossing
      - pass for each of the 8 seeds
    * - head-order
-     - pass, cases A and B in 8 seeds
+     - pass, cases A and B in 8 seeds, and case C in 8 seeds
    * - latency-phase
      - pass, at most 18 core cycles in every row
    * - edge-carry
      - pass in 4 seeds
 
+Changes from release 2.0
+------------------------
+
+Release 2.1 replaces release 2.0 and its views. The pins, their order and layers, the registers, the port constraints
+and the outline (209.90 x 226.26 um) are unchanged, but the layout is new, so every view must be taken from release 2.1.
+
+- Behind a head that waits beyond the window, an update with a lower timestamp, read after a run start that came while
+  the head waited or after an order error, now lands on its own edge unless that edge is one the release had to leave to
+  bring the head into the window, in which case it is dropped as late and counted (Interface, Links, Drops and errors).
+  Release 2.0 could send such a word 16 periods late, uncounted, when other domains' instants lay between the head
+  domain's edges.
+- The latency figures are those of release 2.0 (Specification, Pipeline and latency).
+
 Changes from release 1.2
 ------------------------
 
-Release 2.0 replaces release 1.2 and its views. Release 1.3, the grant allowance as an ECO on release 1.2's layout, was
+Release 2.0 replaced release 1.2 and its views. Release 1.3, the grant allowance as an ECO on release 1.2's layout, was
 never delivered. Its rule is part of release 2.0.
 
 - The pins, their order and layers, the registers and the port constraints are unchanged. The outline is not: the die is
-  209.90 x 226.26 um (47,492 um2) against release 1.2's 209.63 x 225.99 um, and the pins move with the edges, so the
-  abstract LEF, the netlist, the SPEF, the GDS and the timing models must all be taken from release 2.0.
+  209.90 x 226.26 um (47,492 um2) against release 1.2's 209.63 x 225.99 um, and the pins move with the edges.
 - Updates queued behind a waiting head with a lower timestamp, after a run start that came while the head waited or
   after an order error, now land on their edges in the cases that Interface (Links, Drops and errors) describes.
   Release 1.2 could send such a word 16 periods late without counting it, and drop the ones after it as late.
@@ -119,7 +131,7 @@ comes from a flop. The port arcs therefore do not rest on the macros' timing vie
 part, since the tree is loaded by the macros' clock pins, whose capacitance comes from the typical view at every corner.
 There is no model of the shift mode, which the chip times with the shift SDC.
 
-.. list-table:: Liberty models of flow run 29 (ps, worst bit of each group, outputs at 4 fF)
+.. list-table:: Liberty models of flow run 30 (ps, worst bit of each group, outputs at 4 fF)
    :header-rows: 1
    :widths: 28 12 18 14 14 14
 
@@ -132,51 +144,51 @@ There is no model of the shift mode, which the chip times with the shift SDC.
    * - linkN_flit, linkN_valid
      - link_clk
      - setup / hold
-     - 144.9 / -13.0
-     - 85.9 / 1.4
-     - 51.0 / 16.7
+     - 126.9 / -4.7
+     - 72.1 / 9.0
+     - 40.6 / 20.7
    * - linkN_credit
      - link_clk
      - clock to output
-     - 258.3
-     - 188.2
-     - 149.7
+     - 286.9
+     - 206.3
+     - 161.9
    * - fabP_data, fabP_domain, fabP_group, fabP_last, fabP_empty, fabP_valid
      - core_clk
      - clock to output
-     - 562.7
-     - 408.0
-     - 330.7
+     - 567.0
+     - 414.8
+     - 334.7
    * - fabP_ready
      - core_clk
      - setup / hold
-     - 126.8 / 167.8
-     - 85.3 / 145.2
-     - 61.8 / 137.0
+     - 142.7 / 130.0
+     - 103.3 / 118.8
+     - 87.6 / 122.6
    * - grant_time, grant_valid
      - core_clk
      - setup / hold
-     - 128.4 / 135.3
-     - 80.3 / 120.9
-     - 55.5 / 116.1
+     - 196.0 / 122.4
+     - 137.9 / 106.8
+     - 105.2 / 101.3
    * - cfg_req, cfg_write, cfg_addr, cfg_wdata
      - cfg_clk
      - setup / hold
-     - 83.7 / 34.1
-     - 48.0 / 39.6
-     - 28.7 / 47.7
+     - 83.3 / 28.3
+     - 47.4 / 33.2
+     - 25.1 / 44.5
    * - cfg_ack, cfg_rdata
      - cfg_clk
      - clock to output
-     - 467.2
-     - 342.6
-     - 283.8
+     - 412.0
+     - 301.1
+     - 238.2
 
-The figures were printed by ``runs/probes/liberty_table.py`` from the three models that run 29's ``make views`` wrote,
-at the 4 fF load of the constraints, taking the worse of rise and fall and the worst bit of each group. Against
-the models of releases 1.1 and 1.2, the register port's arcs moved most (clock to output 467.2 ps at SS against 295.8 ps, input setup
-83.7 ps against 116.1 ps), since the new layout placed and built the cfg_clk tree afresh. A chip that meets the register
-port's 4 ns budgets on each side has room for both.
+The figures were printed by ``runs/probes/liberty_table.py`` from the three models that run 30's ``make views`` wrote,
+one OpenROAD session a corner, at the 4 fF load of the constraints, taking the worse of rise and fall and the worst bit
+of each group. Against release 2.0's models (run 29), the grant inputs' setup moved most (196.0 ps at SS against
+128.4 ps), and the register port's clock to output fell from 467.2 to 412.0 ps, since the new layout placed the
+registers and built the trees afresh. A chip that meets the port budgets of the constraints has room for both.
 
 Constraints by mode
 -------------------
@@ -311,7 +323,7 @@ Signals are routed on M2 to M7. The clock nets between two tree cells are held t
 leaf buffers to the flops and macros route with the signals on M2 to M7. M8 and M9 carry only the power mesh, and the
 abstract LEF obstructs M1 to M9 over the whole block, so no chip signal can cross it.
 
-.. list-table:: Outline of flow run 29 (um)
+.. list-table:: Outline of flow runs 29 and 30 (um)
    :header-rows: 1
    :widths: 30 70
 
@@ -374,7 +386,7 @@ At each corner it also writes the trunk report, ``build/reconciler/reports/trunk
 trunk report. For each regional gate it gives the latency at the gate's clock pin and, for the sinks behind it, their
 number, the earliest and latest arrival and the leaf skew, with one more line for the ungated flops.
 
-.. list-table:: Clock arrival in flow run 29's routed database (ps from the clock pin)
+.. list-table:: Clock arrival in flow run 30's routed database (ps from the clock pin)
    :header-rows: 1
    :widths: 14 10 19 19 19 19
 
@@ -386,52 +398,52 @@ number, the earliest and latest arrival and the leaf skew, with one more line fo
      - Mean register arrival
    * - core_clk
      - SS
-     - 272.3
-     - 333.0
-     - 60.7
-     - 276.1
+     - 283.3
+     - 330.0
+     - 46.7
+     - 279.4
    * - core_clk
      - TT
-     - 215.1
-     - 271.8
-     - 56.7
-     - 219.7
+     - 219.0
+     - 268.1
+     - 49.1
+     - 221.9
    * - core_clk
      - FF
-     - 184.2
-     - 243.7
-     - 59.5
-     - 190.3
+     - 183.0
+     - 237.2
+     - 54.3
+     - 191.9
    * - link_clk
      - SS
-     - 114.2
-     - 134.4
-     - 20.2
-     - 112.4
+     - 115.7
+     - 136.9
+     - 21.2
+     - 114.3
    * - link_clk
      - TT
-     - 87.7
-     - 105.7
-     - 17.9
-     - 87.9
+     - 88.6
+     - 107.7
+     - 19.1
+     - 89.4
    * - link_clk
      - FF
-     - 74.0
-     - 90.6
-     - 16.6
-     - 75.4
+     - 74.3
+     - 92.3
+     - 17.9
+     - 76.5
    * - cfg_clk
      - SS, TT, FF
      -
      -
      -
-     - 129.0, 111.3, 103.9
+     - 126.4, 108.8, 101.7
 
 The earliest sink, latest sink and skew are late arrivals (with the 1.05 derate), as ``make clock-report`` gives them on
-run 29's final database, which also wrote the trunk reports. The mean register arrival is the reference of the port
-budgets (above), midway between early and late, and comes from the sign-off command's own clock figures of run 29 (its
+run 30's final database, which also wrote the trunk reports. The mean register arrival is the reference of the port
+budgets (above), midway between early and late, and comes from the sign-off command's own clock figures of run 30 (its
 clock arrival of each clock in the func mode at each corner). core_clk's latest sink is within its 350 ps limit at every
-corner, at 333.0 ps at SS, and its skew within 80 ps. The fabric must still balance to the figures in this table, not to
+corner, at 330.0 ps at SS, and its skew within 80 ps. The fabric must still balance to the figures in this table, not to
 the limit.
 
 Resets and the link partner
@@ -504,29 +516,29 @@ The requirements limit the static IR drop to 3% of the supply on each rail, and 
 between the levels, since their drops add. The sign-off ir check feeds each rail over the block's M9 straps and measures
 the drop inside the block alone, at the typical corner (0.7 V, so 3% is 21 mV), on the power of the workload run.
 
-.. list-table:: Power and static IR drop of flow run 29 (sign-off power and ir, TT)
+.. list-table:: Power and static IR drop of flow run 30 (sign-off power and ir, TT)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Power on the workload run
-     - 94.3 mW
+     - 94.5 mW
    * - of which standard cells
-     - 22.9 mW
+     - 23.0 mW
    * - of which the macros, their own Liberty power and the requirements' figures
      - 71.4 mW
    * - Worst drop of the two rails
-     - 18.0 mV (2.57%)
+     - 18.0 mV (2.57%) on VDD, 15.7 mV (2.24%) on VSS, both at the lane 1 FIFO
    * - Left for the chip grid within 3% (21 mV)
      - 3.0 mV (0.43%)
 
 The requirements count 3.0 mW per 256x64 bank, 2.0 per 128x64 buffer, 1.8 per 256x32 bank and 1.5 per 64x64 FIFO, and
 the sign-off adds these to each macro instance on top of the macro model's own power. The standard cells' power comes
-from the activity of the testbench's workload run. Run 29's figures are the sign-off's report figures. The split of the
-drop by rail and its place, which run 17's ir check gave as the lane 1 FIFO on both rails, were not read for run 29.
+from the activity of the testbench's workload run. Run 30's figures are the sign-off's report figures, and the split by
+rail and the place come from its ir items.
 
-So the block, as built in run 29, takes about 2.6% of the 3% limit on its worse rail, and the chip grid has about 0.4% left.
+So the block, as built in run 30, takes about 2.6% of the 3% limit on its worse rail, and the chip grid has about 0.4% left.
 
 What is estimated
 -----------------
@@ -538,7 +550,7 @@ rest on estimates:
   delays a 10% derate for that reason.
 * The clock tree arcs of the Liberty models and the clock arrivals above, in the part that comes from the macros'
   clock pin capacitance, which is the typical value at every corner. The latest link_clk sink at every corner is a lane
-  FIFO's write clock pin, and the latest core_clk sink at TT and FF is a lane FIFO's read clock pin.
+  FIFO's write clock pin, and the latest core_clk sink at SS and TT is a lane FIFO's read clock pin.
 * The IR drop, whose macro currents are the requirements' figures per macro added to the typical model's own power,
   not a measured SRAM current.
 * The cell power behind the IR drop, which comes from the activity of the testbench's sustained workload run (the run

@@ -353,8 +353,19 @@ after detailed routing, with hold at FF. Cells are placed standard cells without
      - 0
      - 0 (SIGNOFF PASS)
      - `Release 2.0 <release20.rst>`_
+   * - 30
+     - 5897998 (release 2.1), ``make signoff`` on a fresh clone with an empty build folder
+     - ``make signoff``: every stage with the slew ECO stage, sign-off (SIGNOFF PASS, 28 checks), views and own checks
+     - 104,599 synthesized, 113,105 routed
+     - 53.7% (54.2% by sign-off's count), core 205.58 x 221.94 um
+     - +7.7 / 0 (sign-off, func, SS)
+     - not read apart
+     - +8.1 ps at FF in func, +2.3 in shift
+     - 0
+     - 0 (SIGNOFF PASS)
+     - `Release 2.1 <release21.rst>`_
 
 The placed picture of run 7 is placed.png (macros hatched, cells blue), and the routed picture is routed.png, written by the
 flow's final stage (flow/layout_image.py) for release 1.1. routed_release12.png is run 20's, written by the ECO's own finishing
 stage; run 21 wrote both pictures again byte for byte. routed_release20.png is run 29's, written by the flow's final
-stage.
+stage. routed_release21.png is run 30's, written by the flow's final stage.

@@ -6,50 +6,49 @@ emulation runs are deterministic. It is one flat block, `reconciler`, in ASAP7, 
 and 18 SRAM macros (four lane FIFOs, four calendar banks, eight value banks, two egress staging buffers). Its function, floorplan
 and clocking are in `doc/specification.rst`, and what is seen at the pins and registers in `doc/interface.rst`.
 
-![Routed reconciler, release 2.0 (flow run 29): M3 (blue) and M4 (pink) wiring, macros hatched](runs/routed_release20.png)
+![Routed reconciler, release 2.1 (flow run 30): M3 (blue) and M4 (pink) wiring, macros hatched](runs/routed_release21.png)
 
-**Release 2.0 is the block as signed off.** Its own `signoff run` on flow run 29's final database ends in **SIGNOFF
-PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and every own check
-passes. It is laid out from synthesis (flow run 29) from the RTL
-in `rtl/`, which carries release 1.2's credit-limit fix and release 1.3's early grant allowance, and mends three faults
-of release 1.2: words queued behind a waiting head with a lower timestamp left 16 periods late, the latency limit was
-missed with the grant sampled just before an update whose value flit arrives just after a link_clk edge, and the egress
-staging macros faced the block edge.
+**Release 2.1 is the block as signed off.** `make signoff` on a clean checkout of commit 5897998 (flow run 30, from
+synthesis in an empty build folder) ends its `signoff run` in **SIGNOFF PASS** (28 checks passed; frozen, antenna,
+rebuilt, levels, faults and record not applicable), writes the views, and passes every own check. The RTL in `rtl/`
+carries release 1.2's credit-limit fix, release 1.3's early grant allowance and release 2.0's mends, and release 2.1
+gives a waiting head an edge bound in place of release 2.0's timestamp bound, so that no word behind the head can leave
+16 periods late.
 
 ## Targets and results
 
-The figures come from flow run 29 at commit 22ad316, whose RTL, constraints and flow the commit of this README keeps,
-from the bench tests on the same RTL, and from `make model`. Release 1.2 (run 20) is given for comparison.
+The figures come from flow run 30 at commit 5897998, whose RTL, constraints and flow the commit of this README keeps,
+from the bench tests on the same RTL, and from `make model`. Release 2.0 (run 29) is given for comparison.
 
-| Target | Specification | Release 2.0 (run 29) | Release 1.2 (run 20) | Source |
+| Target | Specification | Release 2.1 (run 30) | Release 2.0 (run 29) | Source |
 |---|---|---|---|---|
 | Throughput | 2 updates per core cycle sustained | 2.000 | 2.000 | sign-off bench, workload run |
-| Latency, last flit at the pins to the word at a fabric port | at most 18 core cycles | 16; 15 to 17 at every grant offset and launch phase, 16 to 18 across up to three empty instants, at most one of them above the timestamp; 19 to 20 beyond that (open) | 16; 20 to 22 with the grant 0 to 2 cycles ahead, up to 25 across empty instants | sign-off bench; `make latency-phase`, `latency-phase-release12`, `latency-crossing` |
-| Words behind a waiting head, out of order | each at its own edge (Interface, Links) | cases A and B land every word; an own-domain edge below the head's bound still fails (open) | cases A and B fail in every seed | `make head-order`, `head-order-release12`, `head-order-own-domain` |
-| Cells | about 50,000 (estimate) | 103,539 synthesized, 112,553 placed and routed | 94,493 synthesized, 102,485 placed and routed | sign-off size and placement |
-| Setup at SS, func | closed | +10.0 ps | +7.8 ps | sign-off slack |
-| Hold, func | closed at SS and FF | +32.2 ps at SS, +8.0 ps at FF | +37.7 ps at SS, +8.0 ps at FF | sign-off slack |
-| Shift mode | closed | setup +5.22 ns at SS; hold +16.5 ps at SS, +7.7 ps at FF | setup +5.22 ns at SS; hold +26.3 ps at SS, +8.0 ps at FF | sign-off slack |
-| core_clk insertion, from the corner pin | at most 350 ps | 333.0 ps at SS, 271.8 at TT, 243.7 at FF | 327.5 ps at SS, 261.5 at TT, 229.4 at FF | `make clock-report` |
-| core_clk skew | at most 80 ps | 60.7 ps at SS, 56.7 at TT, 59.5 at FF | 56.5 ps at SS, 51.0 at TT, 52.0 at FF | as above |
-| link_clk insertion and skew | at most 350 ps, 80 ps | 134.4 ps and 20.2 ps at SS | 138.0 ps and 23.5 ps at SS | as above |
-| Clock-pin slew (kit) | at most 60 ps at TT | 35.3 ps worst | 36.4 ps worst | sign-off clocks |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 0 pins over after the slew ECO (run 29 before it: 14 pins of one net at up to 329.1 ps against 320 ps at FF), every port buffered | 0 pins over, every port buffered | sign-off electrical |
-| Gate enables against the gates' clock arrival | met at SS | met, at least 473.8 ps of slack (pair 1 gate) | met, at least 496.8 ps of slack | `make enable-timing` |
-| core_clk flops behind regional gates | at least 85% | 98.9% (16,003 of 16,173) | 98.9% (15,530 of 15,700) | `make gated-share-final` |
-| Utilization | 52% | 53.3% (53.8% by sign-off's count with taps; planned 54.6%) (open) | 51.1% (51.6% by sign-off's count with taps) | `make outline-check`, sign-off placement |
-| Outline | die at most 47,500 um2 | 47,492 um2 (die 209.90 x 226.26 um, core 205.58 x 221.94 um) | 47,374 um2 (die 209.63 x 225.99 um) | sign-off goals |
+| Latency, last flit at the pins to the word at a fabric port | at most 18 core cycles | 16; 15 to 17 at every grant offset and launch phase, 15 to 18 across up to three empty instants, at most one of them above the timestamp; 19 to 20 beyond that (open) | the same | sign-off bench; `make latency-phase`, `latency-crossing` |
+| Words behind a waiting head, out of order | each at its own edge (Interface, Links) | cases A to E land every word (8 seeds); one on an edge that the release must leave is dropped as late and counted (open) | cases A and B land every word; C and D fail in every seed | `make head-order`, `head-order-own-domain`, `head-order-release20`, `model-order-restart` |
+| Cells | about 50,000 (estimate) | 104,599 synthesized, 113,105 placed and routed | 103,539 synthesized, 112,553 placed and routed | sign-off size and placement |
+| Setup at SS, func | closed | +7.7 ps | +10.0 ps | sign-off slack |
+| Hold, func | closed at SS and FF | +35.3 ps at SS, +8.1 ps at FF | +32.2 ps at SS, +8.0 ps at FF | sign-off slack |
+| Shift mode | closed | setup +5.16 ns at SS; hold +13.6 ps at SS, +2.3 ps at FF | setup +5.22 ns at SS; hold +16.5 ps at SS, +7.7 ps at FF | sign-off slack |
+| core_clk insertion, from the corner pin | at most 350 ps | 330.0 ps at SS, 268.1 at TT, 237.2 at FF | 333.0 ps at SS, 271.8 at TT, 243.7 at FF | `make clock-report` |
+| core_clk skew | at most 80 ps | 46.7 ps at SS, 49.1 at TT, 54.3 at FF | 60.7 ps at SS, 56.7 at TT, 59.5 at FF | as above |
+| link_clk insertion and skew | at most 350 ps, 80 ps | 136.9 ps and 21.2 ps at SS | 134.4 ps and 20.2 ps at SS | as above |
+| Clock-pin slew (kit) | at most 60 ps at TT | 43.7 ps worst | 35.3 ps worst | sign-off clocks |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 0 pins over (the slew stage found none), every port buffered | 0 pins over after the slew ECO, every port buffered | sign-off electrical |
+| Gate enables against the gates' clock arrival | met at SS | met, at least 501.0 ps of slack (pair 3 gate) | met, at least 473.8 ps of slack | `make enable-timing` |
+| core_clk flops behind regional gates | at least 85% | 99.0% (16,563 of 16,733) | 98.9% (16,003 of 16,173) | `make gated-share-final` |
+| Utilization | 52% | 53.7% (54.2% by sign-off's count with taps; planned 55.2%) (open) | 53.3% (53.8% by sign-off's count) | `make outline-check`, sign-off placement |
+| Outline | die at most 47,500 um2 | 47,492 um2 (die 209.90 x 226.26 um, core 205.58 x 221.94 um) | the same | sign-off goals |
 | Aspect | 1.0 to 1.3 | 1.080 | 1.080 | outline check |
-| SLVT share | at most 28% of cells | 5.5% (6,232 of 112,553) | 5.0% (5,129 of 102,485) | outline check |
-| Macro placement | from the data flow (Specification, Floorplan) | every macro's pins face its channel, staging in R0 | staging pins faced the block edge | `make floorplan-check`, `floorplan-check-fault` |
+| SLVT share | at most 28% of cells | 5.1% (5,724 of 113,105) | 5.5% (6,232 of 112,553) | outline check |
+| Macro placement | from the data flow (Specification, Floorplan) | every macro's pins face its channel, staging in R0 | the same | `make floorplan-check`, `floorplan-check-fault` |
 | Signal layers | M1 to M7 | M2 to M7 routed, none above M7 | the same | sign-off routing |
-| Static IR drop | at most 3% per rail | 2.57% (18.0 mV) worst rail, at 94.3 mW on the workload run | 2.51% (17.6 mV) at 93.1 mW | sign-off ir and power |
+| Static IR drop | at most 3% per rail | 2.57% (18.0 mV) on VDD, 2.24% on VSS, at 94.5 mW on the workload run | 2.57% (18.0 mV) at 94.3 mW | sign-off ir and power |
 | DRC, LVS, routing | clean | pass (0 DRC violations, LVS and routing pass) | pass | sign-off |
-| Equivalence | netlist equals the RTL | pass; not a full proof: 3 of 52,928 compare points (u_release.u_pick.next_count[6], [11] and [16]) rest on 20,000 random cycles | pass; 2 of 51,493 compare points on random cycles | sign-off equiv and rtl |
-| Scan chains | eight, flush through each | all eight pass (2,695 to 2,696 flops on the core chains, 485 on link_clk, 138 on cfg_clk) | all eight pass | `make scan-flush` |
+| Equivalence | netlist equals the RTL | pass; not a full proof: 1 of 54,592 compare points (u_release.u_pick.next_count[6]) rests on 20,000 random cycles | pass; 3 of 52,928 points on random cycles | sign-off equiv and rtl |
+| Scan chains | eight, flush through each | all eight pass (2,788 to 2,789 flops on the core chains, 485 on link_clk, 138 on cfg_clk) | all eight pass | `make scan-flush` |
 | Four-state reset | no control output unknown | passes, all three cases | passes | `make reset-xcheck` |
 | Credit limit under the crossing model | the link side holds only a value that CREDIT_LIMIT has held | 8 seeds pass (the reloads and the reset steps) | 8 seeds pass | `make limit-crossing` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 86.7% and 95.0% | 100% and 100%; 93.3% and 95.0% | sign-off coverage and mutants |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 86.7% and 95.0% | the same | sign-off coverage and mutants |
 
 ## Releases
 
@@ -59,7 +58,8 @@ from the bench tests on the same RTL, and from `make model`. Release 1.2 (run 20
 | 1.1 | 019d063 | 17, 18 | core_clk tree rebuilt; views written without the inputs' driving cell | SIGNOFF PASS (28 checks), every own check, insertion 327.5 ps (runs/clock_release11.rst) |
 | 1.2 | c54274f | 20, 21 | a CREDIT_LIMIT write just before a core reset, fixed by a functional ECO on release 1.1's database | SIGNOFF PASS in both configurations from a clean checkout (runs/eco_release12.rst) |
 | 1.3 | not delivered | 22 to 27 | the grant allowance as an ECO on release 1.2's database | never routed to the end; its RTL is part of release 2.0 (runs/eco_release13.rst) |
-| 2.0 | the commit of this README | 28, 29 | the waiting head's bound, the early allowance's timestamp step and g_eff's per-lane compares, the mapper table's carry select, staging macros in R0; a new layout from synthesis | SIGNOFF PASS (28 checks) on run 29, every own check passes (runs/release20.rst) |
+| 2.0 | 493431d | 28, 29 | the waiting head's bound, the early allowance's timestamp step and g_eff's per-lane compares, the mapper table's carry select, staging macros in R0; a new layout from synthesis | SIGNOFF PASS (28 checks) on run 29, every own check passes (runs/release20.rst) |
+| 2.1 | the commit of this README | 30 | the waiting head's edge bound; a new layout from synthesis by `make signoff` on a clean checkout | SIGNOFF PASS (28 checks) on run 30, every own check passes (runs/release21.rst) |
 
 The ECO stages of releases 1.2 and 1.3 (`eco/`, `eco.mk`, `flow/eco_cones.py`, `flow/eco_edit.tcl`, `flow/eco_except.py`,
 `flow/eco_final.tcl`, `flow/eco_route.tcl`, `signoff/reconciler_eco.toml`, `signoff/reconciler_eco13.toml`,
@@ -81,29 +81,36 @@ with no part in them (Design review, Release 2.0); the bench tests that release 
 (`make head-order`, `make latency-phase`, with `-release12` targets); the staging macros in R0 with a floorplan check
 that reads pin sides from the LEF; the new layout and its sign-off, views and own checks.
 
+Done for release 2.1: the waiting head's edge bound in the RTL and both models (with a fault variant that ignores it);
+cases C to E of the head-order test, of which release 2.0 fails C and D (`make head-order-release20`); the three early-allowance
+bench cases that the models' traces call for (`make early-cases`, each failing on its own mutant in `make
+early-cases-mutant`); and the layout by `make signoff` on a clean checkout (Design review, Release 2.1;
+runs/release21.rst).
+
 Open (the sign-off open items stand in `signoff/pending` with their figures):
 - The latency limit holds when a grant sampled just before the value flit opens at most three empty instants below the
   update's instant, at most one of them above its timestamp. With four empty instants an update takes up to 19 cycles
   and with five up to 20, and with two or three of three above its timestamp up to 19 and 20 (`make latency-crossing`
-  fails on these rows; latency_crossed_instants). The release enters one instant a cycle.
+  fails on these rows; latency_crossed_instants). The release enters one instant a cycle, since every instant closes
+  with a beat on each port.
 - Behind a head that waits beyond the window, an update with a lower timestamp (after a run start that came while the
-  head waited, or an order error) is dropped as late when it lands on an edge that the release must leave to bring the
-  head into the window (`make model-order-restart`), and its word can leave 16 periods late, uncounted, when it lands on
-  an instant between the last such edge and the head's bound (`make head-order-own-domain` fails on it;
-  waiting_head_order). Cases A and B of the head-order tests land every word.
-- Utilization: 53.3% at the end (53.8% by sign-off's count), planned at 54.6%, against the specification's 52%. The die is held at its sign-off limit of 47,500 um2, and the lanes' early allowance and waiting-head bound account for most of the 9,046 cells that the RTL has over release 1.2's (utilization).
+  head waited, or an order error) is dropped as late, and counted, when it lands on an edge that the release must leave
+  to bring the head into the window, or below it (`make model-order-restart`; waiting_head_order). The lane reads its
+  FIFO in order, so the update cannot be read before the head maps. Every other word behind the head lands on its edge
+  (`make head-order`, `make head-order-own-domain`).
+- Utilization: 53.7% at the end (54.2% by sign-off's count), planned at 55.2%, against the specification's 52%. The die is held at its sign-off limit of 47,500 um2, and the lanes' early allowance, the waiting head's edge bound and g_eff's compares account for most of the 10,106 cells that the RTL has over release 1.2's (utilization).
 - Five of sign-off's mutants survive its bench. The project's own tests kill three of them (`make
   latency-phase-mutant`, `edge-carry-mutant`, `limit-crossing-toggle-mutant`), and the other two are reasoned only
   (Design review, Mutant survivors; mutant_survivors).
-- Sign-off's resets run fails with seed 11 on release 1.2's RTL and on this one alike, at a check of the bench's own
-  sender after a link reset (no flit in the cycle after the first credit). The bench is locked, and the cause has not
-  been looked into.
-- Three of the four bench cases that the model's early-allowance traces call for (Protocol models, Testbench cases) are
-  not in the bench yet.
+- The locked bench's resets test, run by hand with `+seed=11` (sign-off runs it with its default seed), fails at its
+  check of a flit in the link cycle after the first credit of a link reset. The first credit comes 11.4 ns after the
+  reset ends, inside Interface (Resets). The bench's own sender holds the update back because it lands 17 edges ahead,
+  beyond the window, which happens when every link queue is empty at the reset and the flush grant is not capped. Of
+  seeds 1 to 40, exactly the eight with empty queues (11, 14, 16, 17, 22, 25, 30, 37) fail, and with the flush grant
+  capped 12 instants ahead in a private copy of the bench all 40 pass. The bench is locked, so the case stays as a
+  stimulus limit of the bench, and the RTL is not changed for it.
 - Below the minimum core reset length inside a link reset, the credit-limit copy can still load a value that it never
   held (Design review, Credit limit fix for release 1.2, L4). Interface's minimum lengths exclude the case.
-- `make signoff` has not been run on a clean checkout of release 2.0. Its figures come from run 29 in a build folder
-  that run 28 had used, with every stage from synthesis on redone for run 29's inputs.
 - The flow repeats at a fixed thread count only nearly (run 18 mirrored one instance more than run 15 in a repair).
 
 ## Building and testing
@@ -113,18 +120,19 @@ Verilator, Icarus Verilog, and rumur for the models, with the ASAP7 platform of 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants beside `make head-order latency-phase edge-carry`; the flow through placement; early sign-off on the placed database; the floorplan check and its fault; the gated-flop share. `.ci/run` calls it (7 of 7 in 16 minutes 38 seconds on 96dd489 and in 20 minutes 37 seconds on 4d2c609; the commits after 96dd489 change only documents) |
-| `make signoff` | every stage to GDS, `signoff run signoff/reconciler.toml --record`, the views and the own checks (`own-checks`). Fails on any miss |
+| `make ci` | the landing checks: sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants beside `make head-order head-order-own-domain latency-phase edge-carry early-cases`; the flow through placement; early sign-off on the placed database; the floorplan check and its fault; the gated-flop share. `.ci/run` calls it (@@CI@@) |
+| `make signoff` | every stage to GDS, `signoff run signoff/reconciler.toml --record`, the views and the own checks (`own-checks`). Fails on any miss. On a clean checkout of 5897998 it passed in 2 hours 29 minutes (run 30) |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage into `build/reconciler/`, each stage redone only when its inputs' content changes |
 | `make views` | abstract LEF, netlist, SPEF, SDC, GDS and a Liberty timing model at SS, TT and FF in `build/reconciler/views/` |
 | `make release-check` | `signoff run signoff/reconciler.toml --release` on the database that `make signoff` built, into `build/signoff_release/` |
-| `make own-checks` | `scan-flush`, `reset-xcheck`, `limit-crossing`, `head-order`, `latency-phase`, `edge-carry`, `clock-report`, `enable-timing`, `outline-check`, `gated-share-final`; each layout and RTL check has a `-fault` target that shows it failing on a bad input |
-| `make head-order`, `latency-phase` | the patched bench's head-order cases A and B (8 seeds) and the latency at every grant offset and launch phase (16 seeds of 128 trials a row); `head-order-release12` and `latency-phase-release12` pass only if release 1.2 fails them |
-| `make head-order-own-domain`, `latency-crossing` | the review's cases that release 2.0 misses; both fail (listed in `signoff/pending`) |
+| `make own-checks` | `scan-flush`, `reset-xcheck`, `limit-crossing`, `head-order`, `head-order-own-domain`, `latency-phase`, `edge-carry`, `early-cases`, `clock-report`, `enable-timing`, `outline-check`, `gated-share-final`; each layout and RTL check has a `-fault` target that shows it failing on a bad input (run 30's `make signoff` ran these at commit 5897998, before `early-cases` and cases D and E were added) |
+| `make head-order`, `head-order-own-domain`, `latency-phase` | the patched bench's head-order cases A and B, and C to E (8 seeds each), and the latency at every grant offset and launch phase (16 seeds of 128 trials a row); `head-order-release12` and `latency-phase-release12` pass only if release 1.2 fails them, and `head-order-release20` only if release 2.0 fails cases C and D |
+| `make early-cases`, `early-cases-mutant` | the three early-allowance cases of the models' traces (8 seeds), and each failing on its own lane mutant |
+| `make latency-crossing` | the latency rows beyond three empty instants; fails (listed in `signoff/pending`) |
 | `make latency-phase-mutant`, `edge-carry-mutant`, `limit-crossing-toggle-mutant` | the project's tests that kill three of sign-off's surviving mutants |
 | `make floorplan-check`, `floorplan-check-fault` | the floorplan, macro and pin-side check on the placed database, and the same check failing on staging macros turned east |
 | `make bench` | `signoff run signoff/reconciler.toml --only lock,design,bench,mutants` |
-| `make model`, `model-faults`, `model-order-restart` | both Murphi models (about 2.5 minutes), the ten variants that must fail (about 24 minutes), and the late drop behind a restarted head that the specification lists; outside CI |
+| `make model`, `model-faults`, `model-order-restart` | both Murphi models (about 2.5 minutes), the eleven variants that must fail (about 26 minutes), and the late drop behind a restarted head that the specification lists; outside CI |
 | `make lint` | Verilator lint of the RTL |
 
 Open items of the sign-off stand in `signoff/pending`, a row each with its figure and reason.
