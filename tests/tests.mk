@@ -1,7 +1,8 @@
-# Test runs of the patched testbench: head order behind a waiting head, latency at every launch phase, and edge times
-# across a multiple of 2^16
-# The bench is tb/ with tests/bench.patch applied, in $(TESTS_SRC). The new release is tested on rtl/, and releases
-# 1.2 and 1.3 on copies of release 1.1's RTL at $(TESTS_BASE) with the ECO patches of that commit applied.
+# Test runs of the patched testbench: head order behind a waiting head, latency at every launch phase, edge times
+# across a multiple of 2^16, and the early allowance's cases
+# The bench is tb/ with tests/bench.patch applied, in $(TESTS_SRC). The new release is tested on rtl/, releases 1.2 and
+# 1.3 on copies of release 1.1's RTL at $(TESTS_BASE) with the ECO patches of that commit applied, and release 2.0 on
+# its RTL at $(TESTS_BASE20).
 
 TESTS_WORK ?= build/tests
 TESTS_SRC := $(TESTS_WORK)/src
