@@ -340,15 +340,17 @@ The release uses G_eff, the least of four lane allowances, and a lane allows a g
   at once if E_u is not earlier than G, and otherwise allows E_u first and G once u is written. The release can then
   cross the instants below u's edge and enter u's instant before the word is written, and it leaves that instant only
   after the word has been released.
-- While the lane's head waits beyond the window, the lane allows G with an edge bound as soon as every update it read
-  ahead of the head has been written or dropped. The bound is E_d, the head domain's current edge, which the release
-  must leave to bring the head nearer the window. Under the bound the release leaves an instant only if its time is at
-  or below E_d, so it stops in the instant after E_d. The bound follows the head to each next edge of d while the head
-  still waits, and holds until the lane allows G in full. The updates behind the head are read only after it, and
-  nothing is assumed of their timestamps. While an update ahead of the head is still on its way to its bank, the head
-  allows nothing.
-- An allowance never decreases, except for an update behind a waiting head that lands below G, which lowers it to that
-  update's edge. G_eff exists once every lane has allowed a grant.
+- While the lane's head waits beyond the window, the lane allows the newest grant with an edge bound as soon as every
+  update it read ahead of the head has been written or dropped. Under the bound the release leaves an instant only if
+  its time is at or below the bound. The bound is the later of the last edge of the head's domain that the release must
+  leave to bring the head into the window, 16 periods below the head's own edge, and the time just below the last
+  grant that the lane allowed in full. The lane reaches that edge at one period a cycle from the cycle in which the
+  head first waits. The bound holds until the lane allows the grant whose snapshot held the head in full, and the
+  allowance then becomes that grant. The updates behind the head are read only after it, and nothing is assumed of
+  their timestamps. While an update ahead of the head is still on its way to its bank, the head allows nothing.
+- An allowance never decreases, except behind a waiting head. There the end of the edge bound lowers it from the newest
+  grant to the grant whose snapshot held the head, and an update behind the head that lands below that grant lowers it
+  to the update's edge. G_eff exists once every lane has allowed a grant.
 
 The release enters instant I + 1 only when time(I + 1) <= G_eff, every word of instant I has been picked and no lane's
 edge bound lies below time(I). An update for the instant being released is released whenever it arrives.

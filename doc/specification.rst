@@ -225,7 +225,7 @@ A lane takes a grant G from the grant capture register, waits a settling time, a
 write pointer. The grant passes once the flits retired by the lane are within one of the snapshot (the snapshot may end
 on a header whose value has not arrived), or on a link flush. The lane then allows G once its count of updates in flight
 to each bank has reached zero, and a settled grant with nothing in flight is allowed at once. A lane keeps one settling
-grant, one newest pending grant and one tracked grant, and its allowance never decreases but in the case behind a
+grant, one newest pending grant and one tracked grant, and its allowance never decreases but in the cases behind a
 waiting head given below.
 
 **Early allowance.** When the grant comes shortly before an update, the snapshot holds that update. Holding G until the
@@ -264,44 +264,55 @@ grant_valid, from the pointer that the synchronizer held after the fifth, so one
 register has two ungated stages, and the grant reaches the lane's count after three edges (pin, capture and the ingress
 register).
 
-**Waiting head.** While its head waits on the window, a lane allows its tracked grant G with an edge bound, once every
-update ahead of the head has been written. The bound is the edge E_d that the head's lookup read, which is the edge the
-release must leave before the head can come nearer the window. g_eff then lets the release leave an instant only if its
-time is at or below the bound, as well as the next instant within G. The release therefore leaves E_d and stops in the
-instant right after it. When the table moves, the head is looked up again, and if it still waits the bound moves to the
-new E_d. Once the head maps, the bound stays on the last edge that the release had to leave, and it holds until the lane
-allows G in full. The early steps above only change the allowance under it.
+**Waiting head.** While its head waits on the window, a lane allows the newest grant G_n with an edge bound, once every
+update ahead of the head has been written. The tracked grant stays tracked, because its snapshot holds the head. g_eff
+lets the release leave an instant only if its time is at or below the bound, as well as the next instant within G_n.
+The bound is the larger of two values:
+
+- B, the last edge of the head's domain that the release must leave before the head can map. That edge lies 16
+  periods below the head's own edge. B starts at the edge E_d that the head's first lookup read and grows by P_d in
+  every cycle in which t_head - B - 16 x P_d >= 0, so it reaches that edge at one period a cycle, independent of the
+  table. A release passes at most one edge of d a cycle, so B stays ahead of it. A lookup repeated because the table
+  moved keeps B, and a lookup after a run start starts it again.
+- F - 1, where F is the last grant that the lane allowed in full. Every update that lands below F reached the pins
+  before F was sampled, and the lane has written it.
+
+The bound holds until the lane allows the tracked grant in full. In that cycle the allowance falls from G_n to the
+tracked grant and the bound is cleared, and g_eff takes both at the same edge. The early steps above can also lower the
+allowance while the bound holds, which is safe for the same reason as outside it.
 
 The updates behind the head are not read yet, and the bound does not assume that they follow the head in time. They
 usually do, but a run start restarts the order check under a head read before it, and an update that breaks the order
-is still mapped by its own timestamp. Such an update is read only after the head maps, when the release stands in the
-instant after the last edge it had to leave and cannot go further until the lane allows G. It lands on its own edge if
-that is still ahead, and it is dropped as late otherwise.
+is still mapped by its own timestamp. Such an update is read only after the head maps, when the release stands at most
+one instant above the bound. An update that lands on an edge at or below B cannot be read before that edge is left, so
+it is dropped as late and counted. Every other update of the tracked snapshot lands on its own edge, because the release
+cannot leave the instant above the bound before the lane has written that snapshot. An update read after the snapshot
+reached the pins after the tracked grant was sampled, so by the master's promise it lands at or above that grant, which
+is where the full allowance stops the release.
 
-A worked example shows the rule. All periods are 10, the release is at instant 990, and link 0's FIFO is full: its head
-is an update for domain 0 with t = 1150 (q = 15, waiting), and 31 updates for edge 1160 follow it. G = 1200 arrives. If
-the waiting head counted as settled, the release would run through the empty instants to 1170 while the queue was still
-being mapped, and the 1160 updates would be dropped as late. With the rule, lane 0 allows 1200 with an edge bound of
-990. The release leaves 990 and stops in 1000, the head is looked up again and still waits, and the bound moves to 1000.
-The release then leaves 1000 and stops in 1010, which brings the head into the window (delta = 140, q = 14, edge 1160).
-The 31 updates behind it map to 1160 as well, the lane passes its snapshot, and only then allows 1200 in full. In the same way, if the updates behind the head
-were read after a run start that came while the head waited, and lie between 1010 and 1150, they land on their edges,
-since the release stands in 1010 until the snapshot passes. An update read after the snapshot but still in the mapper
-is covered as well. If it was in the FIFO at the snapshot, the lane holds the grant until it is written. If it was not,
-it reached the pins after the grant, so by the master's promise its edge is not earlier than G.
+A worked example shows the rule. All periods are 10, the release is at instant 990 with F = 990, and link 0's FIFO is
+full: its head is an update for domain 0 with t = 1150 (q = 15, waiting), and 31 updates for edge 1160 follow it.
+G = 1200 arrives. If the waiting head counted as settled, the release would run through the empty instants to 1170 while
+the queue was still being mapped, and the 1160 updates would be dropped as late. With the rule, B starts at 990 and
+steps once to 1000, since 1150 - 990 - 160 = 0, and lane 0 allows 1200 with an edge bound of 1000. The release leaves
+990 and 1000 and stops in 1010, which brings the head into the window (delta = 140, q = 14, edge 1160). The 31 updates
+behind it map to 1160 as well, the lane passes its snapshot, and only then allows 1200 in full. If the updates behind
+the head had been read after a run start that came while the head waited, and lay between 1010 and 1150, they would
+land on their edges, since the release stands in 1010 until the snapshot passes.
 
-One case behind a waiting head remains, and it does not occur while the updates of a link follow each other in time and
-no head is held across a run start. An update behind the head that lands on an edge which the release must leave to
-bring the head into the window, or on an instant below it, cannot be read before that edge is left, so it is dropped as
-late. Release 2.0 bounded the allowance at min(G, t_head - 14 x P_d) instead, which let the release pass the instants
-above the last such edge, the next edges of d among them, while an update behind the head was being mapped, and the
-word then left 16 periods late, uncounted (Design review, Release 2.0, R1).
+The rule costs no throughput. A head that waits for a slot of a backlog, as in the drain of Throughput below, maps as
+soon as the release leaves the instant that holds that slot, and its tracked snapshot holds only the few updates that
+reached the pins within the settling time of its grant. The bound therefore ends a few cycles after the head maps. A
+head far beyond the grant, for which the release must cross many empty instants, has B running ahead of the release
+from the cycle in which it first waits, so the release still enters one instant a cycle.
 
 The protocol models (described in Protocol models) fixed these rules, which the RTL follows:
 
-1. A waiting head gives its lane's allowance G with an edge bound at its domain's current edge only while the lane's
-   count of issued but unwritten updates is zero, so every update ahead of the head has reached its bank. The release
-   leaves an instant only at or below every lane's edge bound, and the bound holds until the lane allows G in full.
+1. A waiting head gives its lane's allowance the newest grant with an edge bound only while the lane's count of issued
+   but unwritten updates is zero, so every update ahead of the head has reached its bank. The bound is the larger of
+   the head domain's last edge that the release must leave and the last full allowance less one. The release leaves an
+   instant only at or below every lane's edge bound, and the bound holds until the lane allows its tracked grant in
+   full, which lowers the allowance to that grant in the same cycle.
 2. A registered bank write that matches (bank, slot, group) a pick of the same cycle or the read register of the previous
    cycle sets no ring, current or next bit and counts one duplicate, because the read returns the newer value.
 3. The allowance must not count a bank write before the occupancy bit is visible to the zero test. As built, a lane
@@ -317,11 +328,12 @@ The protocol models (described in Protocol models) fixed these rules, which the 
    the bank write, so a newer grant takes its snapshot later there, which only delays it. An update that lands on G may
    therefore reach its bank after G is allowed, and the release waits in G until it does. The RTL has no guard
    against an L below the lane's allowance, which only an update behind a waiting head can have, because the allowance
-   there is G itself. The allowance then falls back to L, and the head's edge bound still holds the release below it.
+   there is the newest grant. The allowance then falls back to L, and the head's edge bound still holds the release.
    A snapshot that ends on a header whose value came later may be taken as ending one update earlier, as for the
    pass.
 6. A lane may allow min(G, t) early under the same conditions one or two stages earlier, while the update is in the
-   lookup or the first mapping stage and the second stage and the output register are empty. The allowance rises only.
+   lookup or the first mapping stage and the second stage and the output register are empty. Outside an edge bound the
+   allowance rises only.
 
 The models pass with these rules and fail when the landing-edge rule loses any one of its conditions, or the timestamp
 rule its wait for writes in flight (Protocol models, Early allowance).

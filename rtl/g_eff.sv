@@ -36,8 +36,8 @@ module g_eff (
   end
 
   // Edge bounds: a lane whose head waits on the window lets the release leave only instants at
-  // or below the edge that the head must see passed. They follow the lanes' own registers a cycle
-  // later, as the allowance registers do.
+  // or below its bound. They follow the lanes' own registers a cycle later, at the same edge as
+  // the allowance registers, so that a lane can lower its allowance and clear its bound at once.
   logic [3:0]       edge_seen;
   logic [3:0][47:0] edge_time;
 

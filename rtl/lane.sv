@@ -96,6 +96,7 @@ module lane
   logic                 lookup_link_off;
   logic                 lookup_stale;
   logic                 lookup_remap;
+  logic                 lookup_keep;
   logic                 lookup_load;
   logic                 lookup_to_map1;
 
@@ -114,6 +115,7 @@ module lane
   logic                 map1_link_off;
   logic                 map1_stale;
   logic                 map1_remap;
+  logic                 map1_keep;
   logic                 map1_wait;
   logic                 map1_to_map2;
 
@@ -280,6 +282,7 @@ module lane
     if (lookup_load) begin
       lookup_stale <= table_change && source_changed;
       lookup_remap <= table_change && change_remap;
+      lookup_keep <= retry && !map2_remap;
     end else begin
       lookup_stale <= lookup_stale || (table_change && change_mask[lookup_domain]);
       lookup_remap <= lookup_remap || (table_change && change_remap);
@@ -325,6 +328,7 @@ module lane
     if (lookup_to_map1) begin
       map1_stale <= lookup_stale || (table_change && change_mask[lookup_domain]);
       map1_remap <= lookup_remap || (table_change && change_remap);
+      map1_keep <= lookup_keep;
     end else begin
       map1_stale <= map1_stale || (table_change && change_mask[map1_domain]);
       map1_remap <= map1_remap || (table_change && change_remap);
@@ -646,7 +650,8 @@ module lane
   assign stamp_lead = stamp_source - tracked_time;
   assign stamp_rise = stamp_source - allow_time;
   assign stamp_below = stamp_lead[TIME_BITS-1];
-  // The tracked grant is never below the allowance, so only a timestamp below it needs the check.
+  // A timestamp at or above the tracked grant gives the tracked grant, which is always safe, so
+  // only one below it needs the check.
   assign stamp_raises = !allow_valid || !stamp_below || !stamp_rise[TIME_BITS-1];
   assign stamp_early = tracked_valid && !tracked_passed && distance[6:1] == 6'd1 && (lookup_valid || map1_valid) && !map2_valid
                      && !out_valid && in_flight_settled && stamp_raises && !flush;
@@ -663,10 +668,10 @@ module lane
   assign early_time = !early_held ? stamp_time_held : (early_part ? landing_held : tracked_time);
 
 
-  // A settled grant also replaces the tracked one while the head waits on the window. The
-  // tracked snapshot can hold the head itself, so it would never pass.
+  // A tracked grant whose snapshot holds a waiting head stays tracked, so that it is allowed in
+  // full as soon as the few updates behind the head in that snapshot are written.
   assign settle_done = settle_active && settle_count == 3'd0;
-  assign take_snapshot = settle_done && (!tracked_valid || full_allow || head_allow);
+  assign take_snapshot = settle_done && (!tracked_valid || full_allow);
   assign distance = tracked_pointer - retired;
 
   // A write pointer snapshot may end on a header whose value had not arrived, so one flit
@@ -677,16 +682,48 @@ module lane
   // or in the passing cycle itself when nothing of the snapshot is still in flight.
   assign full_allow = tracked_valid && ((tracked_passed && owed_settled) || (pass && in_flight_settled));
 
-  // While the head waits on the window, everything older must have reached its bank. The lane
-  // then allows the tracked grant with an edge bound: the release may leave only instants at or
-  // below the head domain's edge that the head's lookup read, which is the edge the release must
-  // leave to bring the head nearer the window. The release therefore stops in the instant after
-  // the last such edge and cannot pass any instant that an update behind the head can land on.
-  // Updates behind the head are not read yet, and they need not follow it in time, because a run
-  // start restarts the order check under a head read before it and an order error is still
-  // mapped by its own timestamp. No header enters the lookup stage behind a waiting head, so the
-  // lookup stage still holds the edge that the head read.
-  assign head_allow = tracked_valid && map2_valid && map2_wait && !out_valid && in_flight_clear;
+  // While the head waits on the window and everything older has reached its bank, the lane allows
+  // the newest grant with an edge bound, so the release can bring the head into the window. The
+  // updates behind the head are not read yet and need not follow it in time (a run start restarts
+  // the order check, and an order error is mapped by its own timestamp), so the bound lets the
+  // release leave only the head domain's edges that it must leave, and any instant below the last
+  // grant allowed in full. The bound holds until the tracked grant is allowed in full.
+  assign head_allow = tracked_valid && map2_valid && map2_wait && !map2_remap && !out_valid && in_flight_clear;
+
+  // Head bound
+  // The last edge of the head's domain that the release must leave is the one 16 periods below
+  // the head's own edge. The bound starts at the edge that the head's first lookup read and steps
+  // one period a cycle towards it, so it keeps ahead of a release that passes one edge a cycle.
+  // A lookup repeated because the table moved keeps the bound, and one after a run start restarts it.
+  logic [TIME_BITS-1:0] head_bound;
+  logic [TIME_BITS-1:0] head_step_lead;
+
+  assign head_step_lead = map2_time - head_bound - {28'd0, map2_period, 4'b0000};
+
+  always_ff @(posedge clk) begin
+    if (map1_to_map2 && map1_wait && (!map1_keep || map1_remap))
+      head_bound <= lookup_edge;
+    else if (map2_valid && map2_wait && !head_step_lead[TIME_BITS-1])
+      head_bound <= head_bound + {32'd0, map2_period};
+  end
+
+  // last grant allowed in full, less one
+  logic                 full_seen;
+  logic [TIME_BITS-1:0] full_bound;
+  logic [TIME_BITS-1:0] bound_gap;
+  logic                 full_raise;
+
+  assign full_raise = full_allow && (!allow_valid || !tracked_lead[TIME_BITS-1] || allow_edge_valid);
+  assign bound_gap = head_bound - full_bound;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      full_seen <= 1'b0;
+    else if (full_raise)
+      full_seen <= 1'b1;
+    if (full_raise)
+      full_bound <= tracked_time - 48'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -751,11 +788,11 @@ module lane
     end
   end
 
-  // head candidate, then the monotonic allowance
+  // head candidate, then the allowance
   // A full allowance goes straight to the allowance register, since its time is a register.
   always_ff @(posedge clk) begin
-    candidate_time <= tracked_time;
-    candidate_edge <= lookup_edge;
+    candidate_time <= newest_time;
+    candidate_edge <= (!full_seen || !bound_gap[TIME_BITS-1]) ? head_bound : full_bound;
     if (reset)
       candidate_valid <= 1'b0;
     else
@@ -771,7 +808,7 @@ module lane
       allow_valid <= 1'b0;
       allow_time <= '0;
     end else if (full_allow) begin
-      if (!allow_valid || !tracked_lead[TIME_BITS-1]) begin
+      if (full_raise) begin
         allow_valid <= 1'b1;
         allow_time <= tracked_time;
       end
@@ -784,9 +821,8 @@ module lane
     end
   end
 
-  // The head's edge bound holds until the tracked grant is fully allowed, so it also restrains
-  // the early allowances of the updates behind the head. It follows every new head candidate,
-  // which moves it to the next edge of the head's domain after each lookup that still waits.
+  // The edge bound holds until the tracked grant is allowed in full, which also ends the newest
+  // grant's allowance, so it restrains the early allowances of the updates behind the head too.
   always_ff @(posedge clk) begin
     if (reset || full_allow)
       allow_edge_valid <= 1'b0;
