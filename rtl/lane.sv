@@ -631,6 +631,31 @@ module lane
 
   assign landing_gap = landing_held - tracked_time;
   assign landing_at_grant = !landing_gap[TIME_BITS-1];
+
+  // Updates on their way to a bank that land below the tracked grant
+  // The landing edge of each update is known in the cycle after it leaves the second stage, and
+  // the flag takes it a cycle later still. Every update already on its way when a snapshot is
+  // taken counts as below the new grant.
+  logic issue_held;
+  logic below;
+  logic below_now;
+
+  assign below_now = below || (issue_held && !drop_held && !landing_at_grant);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_held <= 1'b0;
+      below <= 1'b0;
+    end else begin
+      issue_held <= map2_to_out;
+      if (take_snapshot)
+        below <= !in_flight_clear || out_valid;
+      else if (below_now)
+        below <= 1'b1;
+      if (!take_snapshot && in_flight_clear && !out_valid && !issue_held)
+        below <= 1'b0;
+    end
+  end
   assign early_part = early_held && !drop_held && !landing_at_grant;
   assign landing_held = {|(carry_held & pick_held) ? time_high_next_held : time_high_held, landing_low_held};
 
@@ -679,8 +704,13 @@ module lane
   assign pass = tracked_valid && !tracked_passed && (flush || distance <= 7'd1);
 
   // The grant is allowed in the cycle whose bank writes settle the last update it waits for,
-  // or in the passing cycle itself when nothing of the snapshot is still in flight.
-  assign full_allow = tracked_valid && ((tracked_passed && owed_settled) || (pass && in_flight_settled));
+  // or in the passing cycle itself when nothing of the snapshot is still in flight. Under a head's
+  // edge bound it is also allowed once the snapshot has passed with every update still on its way
+  // landing at or above it, since the allowance itself keeps the release from leaving those edges.
+  // A bank busy with the release's reads of the same instant would otherwise hold the writes, and
+  // with them the release, until that instant's reads are done.
+  assign full_allow = tracked_valid && ((tracked_passed && owed_settled) || (pass && in_flight_settled)
+                                        || (allow_edge_valid && (tracked_passed || pass) && !below && !issue_held));
 
   // While the head waits on the window and everything older has reached its bank, the lane allows
   // the newest grant with an edge bound, so the release can bring the head into the window. The
@@ -693,18 +723,27 @@ module lane
   // Head bound
   // The last edge of the head's domain that the release must leave is the one 16 periods below
   // the head's own edge. The bound starts at the edge that the head's first lookup read and steps
-  // one period a cycle towards it, so it keeps ahead of a release that passes one edge a cycle.
-  // A lookup repeated because the table moved keeps the bound, and one after a run start restarts it.
+  // one period a cycle towards it, so it keeps ahead of a release that passes one edge a cycle. The
+  // step works from its own copy of the head, because a head looked up again after every advance
+  // is in the second stage only one cycle in three. A lookup repeated because the table moved
+  // keeps the bound, and one after a run start restarts it.
+  logic                 head_start;
   logic [TIME_BITS-1:0] head_bound;
+  logic [TIME_BITS-1:0] head_target;
+  logic [15:0]          head_period;
   logic [TIME_BITS-1:0] head_step_lead;
 
-  assign head_step_lead = map2_time - head_bound - {28'd0, map2_period, 4'b0000};
+  assign head_start = map1_to_map2 && map1_wait && (!map1_keep || map1_remap);
+  assign head_step_lead = head_target - head_bound;
 
   always_ff @(posedge clk) begin
-    if (map1_to_map2 && map1_wait && (!map1_keep || map1_remap))
+    if (head_start) begin
       head_bound <= lookup_edge;
-    else if (map2_valid && map2_wait && !head_step_lead[TIME_BITS-1])
-      head_bound <= head_bound + {32'd0, map2_period};
+      head_target <= map1_time - {28'd0, map1_period, 4'b0000};
+      head_period <= map1_period;
+    end else if (!head_step_lead[TIME_BITS-1]) begin
+      head_bound <= head_bound + {32'd0, head_period};
+    end
   end
 
   // last grant allowed in full, less one

@@ -1,13 +1,14 @@
 # Test runs of the patched testbench: head order behind a waiting head, latency at every launch phase, edge times
 # across a multiple of 2^16, and the early allowance's cases
 # The bench is tb/ with tests/bench.patch applied, in $(TESTS_SRC). The new release is tested on rtl/, releases 1.2 and
-# 1.3 on copies of release 1.1's RTL at $(TESTS_BASE) with the ECO patches of that commit applied, and release 2.0 on
-# its RTL at $(TESTS_BASE20).
+# 1.3 on copies of release 1.1's RTL at $(TESTS_BASE) with the ECO patches of that commit applied, and releases 2.0
+# and 2.1 on their RTL at $(TESTS_BASE20) and $(TESTS_BASE21).
 
 TESTS_WORK ?= build/tests
 TESTS_SRC := $(TESTS_WORK)/src
 TESTS_BASE := 87dd6bc
 TESTS_BASE20 := 96dd489
+TESTS_BASE21 := 5897998
 TESTS_SEEDS := 1 2 3 4 5 6 7 8
 TESTS_LATENCY_SEEDS := $(shell seq 1 16)
 
@@ -52,6 +53,13 @@ $(TESTS_WORK)/release20/applied:
 	rm -rf $(TESTS_WORK)/release20
 	mkdir -p $(TESTS_WORK)/release20
 	git archive $(TESTS_BASE20) rtl | tar -x -C $(TESTS_WORK)/release20
+	touch $@
+
+# Release 2.1 as it was signed off in flow run 30
+$(TESTS_WORK)/release21/applied:
+	rm -rf $(TESTS_WORK)/release21
+	mkdir -p $(TESTS_WORK)/release21
+	git archive $(TESTS_BASE21) rtl | tar -x -C $(TESTS_WORK)/release21
 	touch $@
 
 # One simulator for each RTL
@@ -270,6 +278,91 @@ early-cases-mutant: $(foreach case,$(EARLY_CASES_ALL),$(TESTS_WORK)/early_mutant
 	    echo "early-cases-mutant: case $$case fails on its mutant in every seed, as it must"; \
 	  else \
 	    echo "early-cases-mutant: case $$case did not fail on its mutant ($$found of $(words $(TESTS_SEEDS)) seeds)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Throughput behind waiting heads, at DOMAINS 12 and 16. Full: every domain at period 64 with instants 0 to 15 stored
+# and the heads of instant 16 waiting, each of instants 1 to 15 within 48 cycles (64 at DOMAINS 16) on both ports.
+# Bank: domains b and b + 8 alone at period 16, instants 0 to 14 stored, each of instants 1 to 14 within 16 cycles.
+# Empty: 1,000 empty instants opened by one grant with heads far beyond the window, within 30 cycles of the same plan
+# without a head and at most 1.05 cycles an instant.
+.PHONY: throughput throughput-release21
+THROUGHPUT_CONFIGS := new domains16
+
+# The RTL with DOMAINS at 16, the top of the accepted range
+$(TESTS_WORK)/domains16/applied: $(wildcard rtl/*.sv)
+	rm -rf $(TESTS_WORK)/domains16/rtl
+	mkdir -p $(TESTS_WORK)/domains16
+	cp -r rtl $(TESTS_WORK)/domains16/
+	sed -i 's/^  parameter int DOMAINS = 12$$/  parameter int DOMAINS = 16/' $(TESTS_WORK)/domains16/rtl/reconciler.sv
+	grep -qx '  parameter int DOMAINS = 16' $(TESTS_WORK)/domains16/rtl/reconciler.sv
+	touch $@
+
+$(TESTS_WORK)/domains16/obj/Vreconciler_tb: $(TESTS_SRC)/applied $(TESTS_WORK)/domains16/applied design.json \
+  tests/cases/bench_build.sh
+	RTL_FILES="$(subst rtl/,$(TESTS_WORK)/domains16/rtl/,$(TESTS_RTL))" BENCH_FILES="$(TESTS_BENCH)" \
+	  bash tests/cases/bench_build.sh $(TESTS_WORK)/domains16
+
+$(TESTS_WORK)/release21_domains16/applied: $(TESTS_WORK)/release21/applied
+	rm -rf $(TESTS_WORK)/release21_domains16/rtl
+	mkdir -p $(TESTS_WORK)/release21_domains16
+	cp -r $(TESTS_WORK)/release21/rtl $(TESTS_WORK)/release21_domains16/
+	sed -i 's/^  parameter int DOMAINS = 12$$/  parameter int DOMAINS = 16/' \
+	  $(TESTS_WORK)/release21_domains16/rtl/reconciler.sv
+	grep -qx '  parameter int DOMAINS = 16' $(TESTS_WORK)/release21_domains16/rtl/reconciler.sv
+	touch $@
+
+throughput: $(foreach config,$(THROUGHPUT_CONFIGS),$(TESTS_WORK)/$(config)/obj/Vreconciler_tb)
+	@status=0; \
+	for config in $(THROUGHPUT_CONFIGS); do \
+	  bash tests/cases/throughput.sh $(TESTS_WORK)/$$config $(TESTS_SEEDS) || status=1; \
+	done; \
+	exit $$status
+
+# Release 2.1 moved a waiting head's edge bound only when a lane took a new grant. In the full drain at DOMAINS 12 each
+# of instants 1 to 15 took 60 to 65 cycles, its words in the first 48 and an empty closing beat after the wait, with one
+# bank each stored instant took 39 cycles, and behind a head the empty instants took 10 cycles each. At DOMAINS 16 the
+# full drain loses time in instant 1 alone (77 or 78 cycles where 64 are due) and only in some seeds, so there it must
+# fail in at least one seed. Everything else must fail in every seed at both sizes: all 15 instants of the full drain
+# over on both ports at DOMAINS 12, the first stored instant of every bank over on both ports, and each run with heads
+# over its limit while the runs without a head pass.
+throughput-release21: $(TESTS_WORK)/release21/obj/Vreconciler_tb $(TESTS_WORK)/release21_domains16/obj/Vreconciler_tb
+	@failed=0; \
+	for config in release21 release21_domains16; do \
+	  work=$(TESTS_WORK)/$$config; \
+	  status=0; \
+	  bash tests/cases/throughput.sh $$work $(TESTS_SEEDS) > $$work/throughput.log 2>&1 || status=$$?; \
+	  grep -E '^seed ' $$work/throughput.log; \
+	  drains=0; \
+	  found=0; \
+	  for seed in $(TESTS_SEEDS); do \
+	    full=$$work/throughput_full_$$seed.log; \
+	    bank=$$work/throughput_bank_$$seed.log; \
+	    empty=$$work/throughput_empty_$$seed.log; \
+	    grep -Eq '^THROUGHPUT full instant 1 port 0: .*, over [0-9]+$$' $$full \
+	    && grep -Eq '^THROUGHPUT full instant 1 port 1: .*, over [0-9]+$$' $$full \
+	    && { [ $$config = release21_domains16 ] \
+	      || { grep -q '^THROUGHPUT full port 0: 15 of 15 instants over their drain time' $$full \
+	        && grep -q '^THROUGHPUT full port 1: 15 of 15 instants over their drain time' $$full; }; } \
+	    && drains=$$((drains + 1)); \
+	    banks=$$(grep -Ec '^THROUGHPUT bank [0-9]+: ' $$bank || true); \
+	    late=$$(grep -Ec '^THROUGHPUT bank [0-9]+ instant 1 port [01]: .*, over 16$$' $$bank || true); \
+	    [ $$banks -gt 0 ] && [ $$late -eq $$((2 * banks)) ] \
+	    && grep -Eq '^THROUGHPUT empty uniform no head: .*, PASS$$' $$empty \
+	    && grep -Eq '^THROUGHPUT empty uniform one head: .*, OVER$$' $$empty \
+	    && grep -Eq '^THROUGHPUT empty uniform four heads: .*, OVER$$' $$empty \
+	    && grep -Eq '^THROUGHPUT empty mixed no head: .*, PASS$$' $$empty \
+	    && grep -Eq '^THROUGHPUT empty mixed four heads: .*, OVER$$' $$empty \
+	    && found=$$((found + 1)); \
+	  done; \
+	  needed=$(words $(TESTS_SEEDS)); \
+	  [ $$config = release21_domains16 ] && needed=1; \
+	  if [ $$status -ne 0 ] && [ $$drains -ge $$needed ] && [ $$found -eq $(words $(TESTS_SEEDS)) ]; then \
+	    echo "throughput-release21: $$config fails as it must, the full drain in $$drains and the bank and the empty instants in $$found of $(words $(TESTS_SEEDS)) seeds"; \
+	  else \
+	    echo "throughput-release21: $$config did not fail as expected (full drain in $$drains seeds, at least $$needed needed; bank and empty instants in $$found of $(words $(TESTS_SEEDS)))"; \
 	    failed=1; \
 	  fi; \
 	done; \
