@@ -272,14 +272,21 @@ The bound is the larger of two values:
 - B, the last edge of the head's domain that the release must leave before the head can map. That edge lies 16
   periods below the head's own edge. B starts at the edge E_d that the head's first lookup read and grows by P_d in
   every cycle in which t_head - B - 16 x P_d >= 0, so it reaches that edge at one period a cycle, independent of the
-  table. A release passes at most one edge of d a cycle, so B stays ahead of it. A lookup repeated because the table
-  moved keeps B, and a lookup after a run start starts it again.
+  table. A release passes at most one edge of d a cycle, so B stays ahead of it. The lane steps B from its own copy of
+  t_head - 16 x P_d and P_d, because a head that is looked up again after every advance of its domain is in the second
+  stage only one cycle in three. A lookup repeated because the table moved keeps B, and a lookup after a run start
+  starts it again.
 - F - 1, where F is the last grant that the lane allowed in full. Every update that lands below F reached the pins
   before F was sampled, and the lane has written it.
 
 The bound holds until the lane allows the tracked grant in full. In that cycle the allowance falls from G_n to the
-tracked grant and the bound is cleared, and g_eff takes both at the same edge. The early steps above can also lower the
-allowance while the bound holds, which is safe for the same reason as outside it.
+tracked grant and the bound is cleared, and g_eff takes both at the same edge. Under the bound the lane allows the
+tracked grant in full as soon as its snapshot has passed and every update still on its way to a bank lands at or above
+that grant, since the allowance itself then keeps the release from leaving those edges. The lane learns each update's
+landing edge in the cycle after it leaves the second mapping stage, and every update already on its way when a snapshot
+is taken counts as landing below the new grant. Without this, a bank busy with the release's reads of the instant that
+the release stands in would hold the heads' writes, and the release with them, until those reads were done. The early
+steps above can also lower the allowance while the bound holds, which is safe for the same reason as outside it.
 
 The updates behind the head are not read yet, and the bound does not assume that they follow the head in time. They
 usually do, but a run start restarts the order check under a head read before it, and an update that breaks the order
@@ -312,7 +319,8 @@ The protocol models (described in Protocol models) fixed these rules, which the 
    but unwritten updates is zero, so every update ahead of the head has reached its bank. The bound is the larger of
    the head domain's last edge that the release must leave and the last full allowance less one. The release leaves an
    instant only at or below every lane's edge bound, and the bound holds until the lane allows its tracked grant in
-   full, which lowers the allowance to that grant in the same cycle.
+   full, which lowers the allowance to that grant in the same cycle. Under the bound that happens once the snapshot
+   has passed and every update still on its way to a bank lands at or above the tracked grant.
 2. A registered bank write that matches (bank, slot, group) a pick of the same cycle or the read register of the previous
    cycle sets no ring, current or next bit and counts one duplicate, because the read returns the newer value.
 3. The allowance must not count a bank write before the occupancy bit is visible to the zero test. As built, a lane
@@ -476,8 +484,12 @@ cycle, so they cost no cycle.
 The rate also falls below two while a port waits for fabric ready beyond its 128 beats of staging, or while the two picks
 need the same port for repeats. The links themselves deliver at most 4 x 781.25 / 2 / 850 = 1.84 updates per core cycle,
 so the figure is measured over the drain of a backlog of full slots spread evenly over all domains, with the links feeding
-later slots at full rate. The workload run measured 2.000 updates per cycle at commit ed7e160, and the same on the RTL
-of commit c2632cd.
+later slots at full rate and the master granting each instant as soon as its updates are at the pins. ``make
+throughput`` runs that drain with instants 0 to 15 stored and instants 16 to 31 fed, the same drain in one bank, and
+1,000 empty instants crossed while heads wait beyond the window, at DOMAINS 12 and 16. On the RTL of commit 4752836 it
+measured 2.000 updates per cycle (each of instants 1 to 15 in 48 cycles, 64 at DOMAINS 16), one word a cycle in every
+bank, and the 1,000 empty instants in 1,014 cycles against 1,013 without a waiting head. The sign-off bench's workload
+run also measures 2.000.
 
 The lanes take more than the links can send. A value leaves the lane's value queue in the cycle in which its header
 leaves the second mapping stage, and the next value arrives in that same cycle, so it goes into the queue's second

@@ -12,5 +12,5 @@ reason = "The limit arrives from the held copy of the CREDIT_LIMIT register, whi
 
 [[coverage.exclude]]
 module = "lane"
-text = ["if (!allow_valid || !tracked_lead[TIME_BITS-1]) begin"]
-reason = "Grants never decrease and a head allowance is never above the grant tracked with it, so a full allowance is never below the allowance held and the hold arm of this guard cannot be taken."
+text = ["if (full_raise) begin"]
+reason = "Grants never decrease, and an allowance above the tracked grant comes only from a head allowance, which sets the edge bound with it, so a full allowance always raises the allowance or ends a bound and the hold arm of this guard cannot be taken."

@@ -367,3 +367,29 @@ throughput-release21: $(TESTS_WORK)/release21/obj/Vreconciler_tb $(TESTS_WORK)/r
 	  fi; \
 	done; \
 	exit $$failed
+
+# Sign-off's mutant of the full allowance under a head's bound ('tracked_passed || pass' stuck at 0) survives its bench,
+# where no bank is busy with the release's reads while the heads' writes wait. The one-bank drain must fail on it,
+# with the first stored instant over its 16 cycles.
+.PHONY: throughput-mutant
+BOUND_MUTANT := $(TESTS_WORK)/bound_mutant/rtl/lane.sv
+$(BOUND_MUTANT): rtl/lane.sv
+	@mkdir -p $(dir $@)
+	sed 's/|| (allow_edge_valid \&\& (tracked_passed || pass) \&\& !below \&\& !issue_held));/|| (allow_edge_valid \&\& 1'"'"'b0 \&\& !below \&\& !issue_held));/' $< > $@
+	! cmp -s $< $@
+
+$(TESTS_WORK)/bound_mutant/obj/Vreconciler_tb: $(TESTS_SRC)/applied $(BOUND_MUTANT) tests/cases/bench_build.sh
+	RTL_FILES="$(subst rtl/lane.sv,$(BOUND_MUTANT),$(TESTS_RTL))" BENCH_FILES="$(TESTS_BENCH)" \
+	  bash tests/cases/bench_build.sh $(TESTS_WORK)/bound_mutant
+
+throughput-mutant: $(TESTS_WORK)/bound_mutant/obj/Vreconciler_tb
+	@status=0; \
+	THROUGHPUT_CASES=bank bash tests/cases/throughput.sh $(TESTS_WORK)/bound_mutant $(TESTS_SEEDS) \
+	  > $(TESTS_WORK)/throughput_mutant.log 2>&1 || status=$$?; \
+	grep -E '^seed ' $(TESTS_WORK)/throughput_mutant.log; \
+	late=$$(grep -Ec '^  THROUGHPUT bank [0-9]+ instant 1 port [01]: .*, over 16$$' $(TESTS_WORK)/throughput_mutant.log || true); \
+	if [ $$status -ne 0 ] && [ $$late -gt 0 ]; then \
+	  echo "throughput-mutant: the one-bank drain fails on the mutant, as it must ($$late ports of the first stored instant over 16 cycles)"; \
+	else \
+	  echo "throughput-mutant: the one-bank drain did not fail on the mutant"; exit 1; \
+	fi
