@@ -119,14 +119,14 @@ puts "after the repair: [sta::max_slew_violation_count] pins over their slew lim
 
 # Nets on a new, moved or resized cell lose their wires and are routed again.
 set touched {}
-set changed 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
-  incr changed
+  lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -134,6 +134,53 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# A cell beside a new or moved one can lose every access point of a pin whose old wire stays
+# (DRT-1231 in run 31, on a flop's scan enable). So the signal nets of the cells within half a
+# micron of a changed cell, in its own row and the rows above and below, are routed again as well.
+# Clock nets keep their wires, so that the tree's routing stays as built.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$dbu / 2}]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set column {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  for {set x [expr {[$box xMin] / $reach}]} {$x <= [$box xMax] / $reach} {incr x} {
+    dict lappend column $row,$x $inst
+  }
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  set near {}
+  for {set r [expr {$row - 1}]} {$r <= $row + 1} {incr r} {
+    for {set x [expr {[$box xMin] / $reach - 1}]} {$x <= [$box xMax] / $reach + 1} {incr x} {
+      if {[dict exists $column $r,$x]} {
+        foreach other [dict get $column $r,$x] {
+          dict set near [$other getName] $other
+        }
+      }
+    }
+  }
+  dict for {name other} $near {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr neighbours
+      }
+    }
+  }
+}
+puts "$neighbours nets of cells beside a changed one also lose their wires"
+set changed [llength $changed]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
