@@ -18,11 +18,14 @@ domain 1 has period 2 and first edge 2, so the calendar has four instants (times
 due at 2 and 4). With three slots, domain 0 reuses slot 0 at time 4, so a
 word of one edge can meet a slot that still holds an older edge. A ring of
 three slots maps ``q <= 1`` and waits at ``q >= 2``, which is the ring of 16
-with ``q <= 14`` scaled down. The sender may send any domain, group and
-timestamp in nondecreasing order per link, including a repeat of one
-(domain, group, edge), as long as the grant promise holds. It may start an
-update only if its edge is at or after every grant already sent, and the rack
-master sends a grant G only once every update landing before G is at the pins.
+with ``q <= 14`` scaled down. One more run of the pipeline model adds a fifth
+instant (time 5, domain 0 alone) and has one group, so that a head can wait
+two periods beyond the window (Waiting head below). The sender may send any
+domain, group and timestamp in nondecreasing order per link, including a
+repeat of one (domain, group, edge), as long as the grant promise holds. It
+may start an update only if its edge is at or after every grant already sent,
+and the rack master sends a grant G only once every update landing before G
+is at the pins.
 
 Properties
 ----------
@@ -60,11 +63,18 @@ above it.
      - ``beat of another instant after the port's last beat``,
        ``port missed the last beat of an instant``,
        ``repeat of a domain and group on the other port``
-   * - Grants and allowances never go backwards, and no lane allows beyond
-       the newest grant it has taken (pipeline model)
-     - ``lane allowance went backwards``, ``tracked grant went backwards``,
+   * - An update behind a waiting head that is dropped as late lands on an
+       edge that the release must leave to bring the head into the window,
+       or below one (pipeline model)
+     - ``update behind a waiting head dropped as late above the edges the
+       release must leave``
+   * - Grants never go backwards, an allowance drops only under an edge bound
+       as the waiting head rule allows, and no lane allows beyond the newest
+       grant it has taken (pipeline model)
+     - ``tracked grant went backwards``, ``lane allowance went backwards``,
        ``lane allowance above the newest grant``
-   * - Every branch of the early allowance is reached (pipeline model)
+   * - Every branch of the early allowance and of the waiting head rule is
+       reached
      - a cover that is never hit, which rumur counts as an error
    * - Nothing deadlocks
      - rumur's deadlock check (a state whose only moves leave it unchanged)
@@ -97,12 +107,12 @@ advances behind.
 A lane takes its snapshot when the grant arrives. It allows the grant once
 every update before the snapshot has passed its bank write, and while its
 head waits on the window it allows G, the newest grant it has seen, with an
-edge bound at the head domain's edge from the head's latest lookup, once every
-update ahead of the head has passed its bank write (the first counterexample
-below). The release then leaves an instant only at or below every lane's edge
-bound. Allowances are taken as soon as their condition holds. A
-later allowance only holds the release back, so this is the hardest case for
-the checks. Credits come back as soon as the lane frees the entries.
+edge bound, once every update ahead of the head has passed its bank write
+(the first counterexample below). The release then leaves an instant only at
+or below every lane's edge bound. Allowances are taken as soon as their
+condition holds. A later allowance only holds the release back, so this is
+the hardest case for the checks. Credits come back as soon as the lane frees
+the entries.
 
 Release pipeline model
 ----------------------
@@ -203,45 +213,10 @@ an allowance register loaded in the decision cycle. The model allows in the
 decision cycle, which gives the release the same timing. The RTL also needs the
 table ready for the landing edge (Design review, Grant allowance for release
 1.3, G2), a condition that the model, which has no run starts, does not need.
-The RTL has no guard against a landing edge below the lane's allowance, and the
-model passes without the guard as well.
-
-Waiting head
-~~~~~~~~~~~~
-
-A waiting head allows the newest grant with an edge bound at its domain's
-edge from the head's latest lookup (switch ``HEAD_EDGE_BOUND``), and the
-release advances only while the current instant is at or below every lane's
-edge bound. The bound moves with each new lookup that still waits, and it
-clears only at a full allowance whose tracked grant is at least the lane's
-allowance, since an older tracked grant's full allowance would otherwise drop
-it while the newest grant's snapshot is still being mapped. The early steps
-never clear it. In the pipeline model the rule fires when the third stage
-holds the wait result and its table entry, and not in a cycle with a full
-allowance, as in the RTL. In the message model a full allowance that clears
-the bound sets it again in the same step if the head still waits, since the
-model would otherwise stop in a false deadlock.
-
-With the switch ``ORDER_RESTART``, which ``make model`` sets, the order check
-of a link may restart once under a waiting head, as a run start does under a
-head read before it, and the update behind the head may then have a lower
-timestamp. A late drop behind the restarted head counts as a drop, as the
-specification allows (Release and grant, Waiting head). The model passes with
-the edge bound and fails with the head's own timestamp as the bound
-(``HEAD_EDGE_BOUND`` false) and with the bound ignored by the release
-(``EDGE_BOUND_HOLDS_RELEASE`` false). ``make model-order-restart`` reports the
-late drop as an error instead, and it must find it: the update behind the head
-lands on the edge that the release must leave to bring the head into the
-window (Counterexamples, Order restart under a waiting head).
-
-Release 2.0's bound of ``t_head - 14 P_d``, one period below the timestamp in
-the model's window of three slots, does not fail in either model: a scratch
-copy of the pipeline model with it explored the same 17,436,561 states without
-an error. Only a domain 0 head with t = 3 against E_0 = 1 can wait there, so
-the bound is always 1 and never moves to a later edge, and the instants that
-the old bound let the release pass, between the edges of the head's domain,
-do not occur with periods of 1 and 2. The patched bench's head_order_c test
-covers them (``make head-order-own-domain``).
+The RTL has no guard against a landing edge below the lane's allowance. The
+model keeps one, but under an edge bound it takes the landing edge, and the
+tracked grant from the timestamp step, even below the allowance, as the RTL
+does (Waiting head).
 
 For example, lane 0 gets U0 (domain 1, t = 0, edge 2) and then G = 4 arrives.
 Lane 1 is empty and allows 4. When U0 reaches the second stage with nothing
@@ -260,17 +235,94 @@ is an error. Covers check that the rule is taken with the landing edge
 below, on and above the grant and with a drop, and that it raises the
 allowance.
 
+Waiting head
+~~~~~~~~~~~~
+
+The models have release 2.2's rule. While its head waits on the window and
+every update ahead of it is written, a lane allows the newest grant with an
+edge bound (switch ``HEAD_EDGE_BOUND``), and the release leaves an instant
+only if it is at or below every lane's edge bound. The bound is the larger of
+the head bound B and F - 1, where F is the last grant that the lane allowed
+in full (B alone before the first one). B starts at the head domain's edge
+that the head's first lookup read. In each cycle in which the head still
+waits and ``t_head - B >= 3 P_d`` holds (16 periods in the design), B steps
+by one period, so it stops on the last edge that the release must leave to
+bring the head into the window, the head's own edge less three periods. A
+lookup repeated because the table moved keeps B.
+
+The tracked grant is not replaced while the head waits, and the bound holds
+until that grant is allowed in full. The allowance then drops to the tracked
+grant, which can lie below the newest grant, and the bound clears in the
+same cycle. While the bound holds, the early steps of the tracked grant's
+last update (``min(G, t)`` and the landing edge) can also lower the
+allowance. ``lane allowance went backwards`` accepts exactly these two drops.
+
+In the pipeline model the head rule fires when the third stage holds the wait
+result, and not in a cycle with a full allowance, as in the RTL. The model
+ends the bound at an early allowance of the grant, which the RTL holds until
+the bank write. In the message model a full allowance that clears the bound
+sets it again in the same step if the head still waits, since the model would
+otherwise stop in a false deadlock. Both models have the step of B, but with
+four instants a head waits at most one period beyond the window, so only the
+pipeline run with five instants takes it (cover ``the head bound steps``).
+
+For example, G = 4 arrives and both lanes, still empty, allow it in full, so
+F = 4. U0 (domain 0, t = 3, edge 4) then enters lane 0, and G = 5 arrives,
+which lane 0 tracks with U0 in its snapshot. U0 waits against ``E_0 = 1``, so
+B = 1, and lane 0 allows 5 with the bound ``max(1, 4 - 1) = 3``. The release
+leaves instants 1 to 3 while U0 maps again and stands in 4 until U0 is
+written. Release 2.1's bound of ``E_0 = 1`` held it in instant 2 until then.
+
+With the switch ``ORDER_RESTART``, which ``make model`` sets, the order check
+of a link may restart once under a waiting head, as a run start does under a
+head read before it, and the update behind the head may then have a lower
+timestamp. A late drop behind the restarted head counts as a drop if the
+update lands at or below the last edge that the release must leave, as the
+specification allows (Release and grant, Waiting head). A late drop above
+that edge is an error. ``make model-order-restart`` reports every late drop
+as an error instead, and it must find one, since the update behind the head
+can land on the edge that the release must leave to bring the head into the
+window (Counterexamples, Order restart under a waiting head).
+
+The pipeline model passes with the rule and fails with any one of these
+parts changed (Results):
+
+* the head's own timestamp as the bound (``HEAD_EDGE_BOUND`` false), or the
+  bound ignored by the release (``EDGE_BOUND_HOLDS_RELEASE`` false),
+* F in place of F - 1 (``BOUND_BELOW_FULL`` false), or B stepping one period
+  past the last edge that the release must leave (``HEAD_BOUND_STOPS``
+  false),
+* the allowance kept at the newest grant when the bound clears
+  (``FULL_ALLOWANCE_LOWERS`` false), the bound kept when the allowance drops
+  (``FULL_CLEARS_BOUND`` false), or the bound cleared as soon as the head maps
+  (``BOUND_HOLDS_TO_FULL`` false).
+
+Covers show that the new parts of the rule are reached: a full allowance that
+lowers the allowance under a bound, and the release leaving an instant above
+B and below F under a bound. The pipeline model also covers an early
+allowance that lowers the allowance under a bound and, with five instants, a
+step of B.
+
+Release 2.0's bound of ``t_head - 14 P_d``, one period below the timestamp in
+the model's window of three slots, did not fail in release 2.1's pipeline
+model: a scratch copy with it explored the same 17,436,561 states without an
+error. With four instants only a domain 0 head with t = 3 against E_0 = 1 can
+wait, so that bound is always 1, and the instants that it let the release
+pass, between the edges of the head's domain, do not occur with periods of 1
+and 2. The patched bench's head_order_c test covers them (``make
+head-order-own-domain``).
+
 Results
 -------
 
 Runs on this host with rumur 2025.02.02, verifier C built with
-``cc -O2 -mcx16``. ``make model`` runs its three verifiers side by side with
-four threads each. The fault variants use one thread, so the search stays
+``cc -O2 -mcx16``. ``make model`` runs its four verifiers side by side with
+three threads each. The fault variants use one thread, so the search stays
 breadth first and gives the shortest trace, and they run without the early
-rule's header slack, which only widens the rule. The reported order restart runs on
-four threads with the slack, since one thread did not reach the drop within
-the 300 s limit. Other jobs shared the host during these runs, so the times
-vary by about ten percent.
+rule's header slack, which only widens the rule. The reported order restart
+runs on four threads with the slack, since one thread did not reach the drop
+within the 300 s limit. Other jobs shared the host during the fault runs, so
+their times vary by about ten percent.
 
 .. list-table::
    :header-rows: 1
@@ -281,95 +333,132 @@ vary by about ten percent.
      - Time
      - Result
    * - messages
-     - 21,027,053
-     - 70,821,208
-     - 130 s
+     - 22,763,453
+     - 75,619,044
+     - 144 s
      - no error
    * - release_pipeline (table two cycles late)
-     - 18,601,725
-     - 41,893,158
-     - 130 s
+     - 18,274,059
+     - 41,073,166
+     - 132 s
      - no error
    * - release_pipeline (table one cycle late)
-     - 15,238,684
-     - 33,494,805
+     - 14,784,394
+     - 32,374,073
      - 109 s
      - no error
+   * - release_pipeline (five instants, one group)
+     - 12,562,800
+     - 29,936,314
+     - 87 s
+     - no error
    * - messages, head wait as first planned
-     - 955,134
-     - 1,873,907
+     - 962,931
+     - 1,882,983
      - 9 s
      - bank write after its edge was released
    * - release_pipeline, late write sets its bit
-     - 6,160,039
-     - 12,018,863
-     - 118 s
+     - 6,329,037
+     - 12,338,835
+     - 111 s
      - pick read a word that was never written
    * - release_pipeline, allowance sees a write early
-     - 9,121,128
-     - 19,845,351
-     - 173 s
+     - 9,303,936
+     - 20,275,653
+     - 184 s
      - slot overwritten by a word of another edge
    * - release_pipeline, waiting head maps again only on an advance
-     - 5,911,620
-     - 11,380,405
-     - 111 s
+     - 6,045,657
+     - 11,637,597
+     - 102 s
      - deadlock
    * - release_pipeline, early rule allows the grant over a lower landing edge
-     - 588,167
-     - 714,730
+     - 597,231
+     - 727,570
      - 6 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, early rule with a write in flight
-     - 10,474,678
-     - 23,348,459
-     - 235 s
+     - 10,554,424
+     - 23,506,207
+     - 212 s
      - word released at another edge, update below the grant
    * - release_pipeline, early rule with the output register full
-     - 1,073,485
-     - 1,376,979
-     - 16 s
+     - 1,089,387
+     - 1,396,503
+     - 13 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, early rule on an update that is not the last
-     - 2,046,587
-     - 2,879,812
-     - 31 s
+     - 2,084,775
+     - 2,929,186
+     - 27 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, timestamp step with a write in flight
-     - 9,313,961
-     - 20,088,044
-     - 185 s
+     - 9,484,801
+     - 20,504,661
+     - 181 s
      - slot overwritten by a word of another edge
    * - release_pipeline, waiting head bounded by its own timestamp
-     - 10,079,796
-     - 22,144,664
-     - 189 s
+     - 10,492,645
+     - 23,040,579
+     - 207 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, edge bound ignored by the release
-     - 11,105,006
-     - 24,197,060
-     - 221 s
+     - 11,117,116
+     - 24,283,169
+     - 217 s
+     - bank write after its edge was released, update below the grant
+   * - release_pipeline, F in place of F - 1
+     - 10,819,754
+     - 24,237,994
+     - 226 s
+     - bank write after its edge was released, update below the grant
+   * - release_pipeline, B one period past the last edge to leave (table one cycle late)
+     - 8,770,053
+     - 18,560,610
+     - 172 s
+     - update behind a waiting head dropped as late above the edges the release must leave
+   * - release_pipeline, allowance kept at the newest grant when the bound clears
+     - 11,120,856
+     - 25,235,984
+     - 223 s
+     - bank write after its edge was released, update below the grant
+   * - release_pipeline, bound kept when the allowance drops
+     - 4,390,918
+     - 7,729,138
+     - 66 s
+     - lane allowance went backwards
+   * - release_pipeline, bound cleared when the head maps
+     - 10,928,654
+     - 23,949,737
+     - 216 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, late drop behind a restarted head reported (four threads)
-     - 8,871,874
-     - 16,809,153
-     - 44 s
+     - 12,031,063
+     - 24,186,066
+     - 61 s
      - update dropped as late although the grant promise held
 
-In ``make model`` the three verifiers ran side by side for 130 s, the time of
-the longest, after their builds (2 min 33 s in all). It fails if any run
-reports an error, a deadlock or a cover that is never hit. ``make
-model-faults`` rebuilds the eleven variants from the switches at the top of
-each model and passes only if each fails with its own message. It took 25 min
-54 s, and its slowest variants, the write in flight (235 s) and the ignored
-edge bound (221 s), come closest to the 300 s limit. These figures are from
-the models of release 2.1.
-``make model-order-restart`` passes only if it finds the late drop. With the
-header slack on, the variant with a write in flight did not end within the
-300 s limit, which is why the variants run without it. The logs with the full
-traces are in ``build/model``. We also removed the bypass into the prepared
-vector by hand once, and the pipeline model then failed with ``update never
-released`` (the case of the design review's finding R2).
+In ``make model`` the four verifiers ran side by side for 144 s, the time of
+the longest, with their builds done. It fails if any run reports an error, a
+deadlock or a cover that is never hit, and every cover was hit. ``make
+model-faults`` rebuilds the sixteen variants from the switches at the top of
+each model and passes only if each fails with its own message. It took 41 min
+33 s, and its slowest variants, F in place of F - 1 (226 s) and the allowance
+kept at the newest grant (223 s), come closest to the 300 s limit. The names
+of the eleven older variants and their messages are unchanged, and the two
+older head variants now replace or ignore release 2.2's bound. ``make
+model-order-restart`` passes only if it finds the late drop (82 s with its
+build). With the header slack on, the
+variant with a write in flight did not end within the 300 s limit, which is
+why the variants run without it. The logs with the full traces are in
+``build/model``. We also removed the bypass into the prepared vector by hand
+once, and the pipeline model then failed with ``update never released`` (the
+case of the design review's finding R2).
+
+Release 2.2 added the head bound B and F to the pipeline model's lanes, which
+took it from release 2.1's 18,601,725 states to 19,578,305. Since B is never
+below the first edge, the model keeps F only when F - 1 lies above that edge,
+and it undefines F once no update can reach the lane, which leaves 18,274,059.
 
 With the early allowance and the drop added, the pipeline model first had
 12.8 million states (76 s), which left ``make model`` at about five minutes.
@@ -505,17 +594,61 @@ this trace, with the head rule as built:
 2. Link 0 sends U0 (domain 0, group 0, t = 3). With ``E_0 = 1`` it is two
    periods ahead, so it waits at the head of lane 0, and link 0's order check
    restarts.
-3. Link 0 sends U1 (domain 0, group 1, t = 0, edge 1) behind the head, and
-   G = 2 and then G = 5 arrive, which the promise allows, since U1 is at the
-   pins.
-4. Lane 0 allows the grant with an edge bound at ``E_0 = 1``, the edge that
-   the head needs passed to come into the window, and the release leaves
-   instant 1 and stops in the next.
+3. Link 0 sends U1 (domain 0, group 0, t = 0, edge 1) behind the head, and
+   G = 5 arrives, which the promise allows, since U1 is at the pins.
+4. Lane 0 allows 5 with the bound ``B = E_0 = 1``, the edge that the head
+   needs passed to come into the window, and the release leaves instant 1
+   and stops in the next.
 5. U0 maps to edge 4, and U1, read after it, is dropped as late.
 
 U1 cannot be read before the head maps, and the head cannot map before
 instant 1 is left. No allowance rule of a lane that reads its FIFO in order
 lands both, so the specification lists the case instead of a fix.
+
+**Release 2.2's head rule with one part changed.** Each trace starts with
+U0 (domain 0, t = 3, edge 4) waiting at the head of lane 0 against
+``E_0 = 1``, so B = 1, which is also the last edge that the release must
+leave.
+
+1. F in place of F - 1 (``BOUND_BELOW_FULL`` false). G = 4 arrives before
+   U0, and both lanes, still empty, allow it in full, so F = 4. Then U0
+   enters lane 0 and G = 5 arrives, which lane 0 tracks with U0 in its
+   snapshot. Lane 0 allows 5 with the bound ``max(1, 4) = 4``, and while U0
+   maps again the release leaves instants 2 to 4. Bank 0 writes U0 after
+   edge 4 was released. U0 came after the sample of G = 4, so it may land on
+   4, and only the instants below F are safe.
+2. B one period past the last edge to leave (``HEAD_BOUND_STOPS`` false,
+   table one cycle late). G = 2 is tracked with U0 in its snapshot, and B
+   steps to 2. Link 0's order check restarts, U1 (domain 0, t = 1, edge 2)
+   follows U0, and G = 3 arrives. Lane 0 allows 3 with the bound 2, so the
+   release leaves instant 2, and U1, read after U0 maps, is dropped as late
+   on an edge that the release did not have to leave.
+3. Allowance kept at the newest grant (``FULL_ALLOWANCE_LOWERS`` false). G = 2
+   is allowed in full, U0 enters lane 0 and U1 (domain 0, t = 3, edge 4)
+   lane 1, G = 4 is tracked by both lanes with its head in the snapshot, and
+   G = 5 follows. Both lanes allow 5 with the bound 1. Once the table moves,
+   both heads map to 4, and both lanes allow 4 early, which ends the bound,
+   but the allowance stays at 5. The release leaves instant 4 in the cycle in
+   which bank 0 writes U0, and U1 is written after that.
+4. Bound kept when the allowance drops (``FULL_CLEARS_BOUND`` false). G = 4 is
+   tracked with U0 in its snapshot and G = 5 follows, so lane 0 allows 5 with
+   the bound 1. U0 maps to 4, and lane 0 allows 4 early, below 5, while the
+   bound stays. The run stops on the allowance check. The release is held no
+   less than under the rule, but the bound would stay until a later full
+   allowance ended it.
+5. Bound cleared when the head maps (``BOUND_HOLDS_TO_FULL`` false). G = 2 is
+   tracked with U0 in its snapshot, and lane 0 allows 2 with the bound 1.
+   Link 0's order check restarts, U1 (domain 0, t = 1, edge 2) follows and
+   G = 3 arrives. When the table moves, U0 maps again and the bound clears,
+   so lane 0 allows 3, the release leaves instant 2, and bank 0 writes U1
+   after that.
+
+The first trace shows why the bound stops one below F. An update that lands
+on F can still be behind the head, or be the head itself, while every update
+below F was at the pins before F was sampled and has been written. The
+second and fifth show that B must stop on the last edge that the release
+must leave and hold until the tracked grant is allowed in full, because an
+update behind the head that breaks the order can land just above it.
 
 Decisions the models fix
 ------------------------
@@ -573,12 +706,13 @@ model passes with them:
 * A snapshot that ends on a header whose value came after the sample may
   have its early allowance decided on the update before that header, as the
   RTL does. The model passes with and without that slack.
-* The model takes a partial allowance only if it is not below the lane's
-  present allowance. While the promise holds the landing edge is never below
-  it, and the model also passes without that guard, which only keeps the
-  allowance monotonic when a master breaks the promise. The RTL has no guard
-  for the landing edge. Its timestamp step is taken only when it raises the
-  allowance, as in the model.
+* Without an edge bound the model takes a partial allowance only if it is
+  not below the lane's present allowance. While the promise holds the landing
+  edge is never below it there, and release 2.1's model also passed without
+  that guard. The RTL has no guard for the landing edge. Under an edge bound
+  both take the landing edge, or the tracked grant from the timestamp step,
+  even below the allowance (Waiting head). Otherwise the timestamp step is
+  taken only when it raises the allowance.
 
 Testbench cases
 ---------------
@@ -660,7 +794,8 @@ queue their updates while run is clear and read them back at the run start,
 because in a running run the settling time lets the update ahead leave the
 second stage before the snapshot is tracked. The last row is the patched bench's head_order_a and head_order_b tests
 (``make head-order``). The order restart trace above has no bench case, since
-its outcome is the drop that the specification lists.
+its outcome is the drop that the specification lists. The five traces of
+release 2.2's head rule have no bench case yet.
 
 What the models leave out
 -------------------------
@@ -698,10 +833,19 @@ above stands in for that case. ``G_eff`` reaches the advance test in the cycle
 after the allowance register, without g_eff's lane register and the ready
 bit, which only makes the check harder. Flushes, disabled links and the
 remap at a run start are not modelled, so the early rule's retry condition
-reduces to its wait condition, and the tracked grant is not replaced while the
-head waits (the head rule takes the newest grant instead). With two updates,
+reduces to its wait condition, and B is set only at a head's first lookup,
+where the RTL also sets it at a lookup after a run start. With two updates,
 at most one update of the snapshot is ahead of the one in the second stage.
 
+The pipeline model with five instants, two groups and no header slack
+explored 44,950,749 states without an error in 267 s, alone on four threads,
+which leaves no room to run it beside the other verifiers within the limit.
+The run with five instants therefore has one group, so two words in one slot
+are always a repeat or a slot reuse, and it runs without the header slack,
+which the runs with four instants check. The message model has only four instants,
+so its step of B never fires.
+
 Neither model has resets, the register port, out-of-range domains, order
-errors (the pipeline model's order restart aside), the calendar's wrap at its length, the wrap of 48-bit time or more
-than four instants, and neither checks the duplicate counter.
+errors (the pipeline model's order restart aside), the calendar's wrap at its
+length, the wrap of 48-bit time or more than five instants, and neither checks
+the duplicate counter.

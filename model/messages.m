@@ -16,9 +16,13 @@ const
   HEAD_WAIT_NEEDS_WRITES: true;
 
   -- A waiting head raises the allowance to the newest grant with an edge
-  -- bound, the head domain's edge that its lookup read. The release may leave
-  -- only instants at or below the bound until the tracked grant is allowed.
-  -- Set it false for the least of the grant and the head's own timestamp.
+  -- bound, the larger of the head bound B and F - 1, where F is the last
+  -- grant allowed in full. B starts at the head domain's edge that the head's
+  -- first lookup read and steps by one period up to the last edge that the
+  -- release must leave. The release may leave only instants at or below the
+  -- bound until the tracked grant is allowed in full, and the allowance then
+  -- drops to the tracked grant. Set it false for the least of the grant and
+  -- the head's own timestamp.
   HEAD_EDGE_BOUND: true;
 
 type
@@ -72,6 +76,8 @@ type
     snapshotMark: FlitCount;
     allowed: Time;
     edgeBound: Time;
+    headBound: Time;
+    full: Time;
   end;
 
   WriteRequest: record
@@ -248,16 +254,18 @@ end;
 -- waits.
 procedure Allow();
 var a: Time;
+    b: Time;
 begin
   for l: Link do
     while lane[l].settling > 0 & WrittenBefore(l, lane[l].snapshotMark / 2) do
-      -- a tracked grant below the head's newest grant keeps the edge bound
-      if lane[l].settling >= lane[l].allowed then
-        lane[l].edgeBound := 0;
-      end;
-      if lane[l].settling > lane[l].allowed then
+      -- under an edge bound the allowance drops to the tracked grant
+      cover "full allowance under an edge bound lowers the allowance"
+        !HEAD_EDGE_BOUND | lane[l].edgeBound > 0 & lane[l].settling < lane[l].allowed;
+      if lane[l].edgeBound > 0 | lane[l].settling >= lane[l].allowed then
         lane[l].allowed := lane[l].settling;
+        lane[l].full := lane[l].settling;
       end;
+      lane[l].edgeBound := 0;
       if lane[l].arrived > 0 then
         lane[l].settling := lane[l].arrived;
         lane[l].snapshotMark := sender[l].flitsSent;
@@ -276,7 +284,11 @@ begin
           a := update[fifo[l].entry[0].id].stamp;
         end;
       elsif lane[l].settling > 0 then
-        lane[l].edgeBound := EdgeTime(update[fifo[l].entry[0].id].domain, lane[l].waitTable);
+        b := lane[l].headBound;
+        if lane[l].full > 0 & lane[l].full - 1 > b then
+          b := lane[l].full - 1;
+        end;
+        lane[l].edgeBound := b;
       end;
       if a > lane[l].allowed then
         lane[l].allowed := a;
@@ -340,6 +352,10 @@ begin
       lane[l].head := WAITING;
       lane[l].waitTable := mapperTable[d];
       undefine lane[l].headEdge;
+      -- a repeated lookup keeps the bound of the first
+      if isundefined(lane[l].headBound) then
+        lane[l].headBound := e;
+      end;
     end;
   end;
 end;
@@ -366,6 +382,16 @@ ruleset l: Link do
   ==>
   begin
     MapHead(l);
+    Allow();
+  end;
+
+  rule "head bound steps towards the last edge the release must leave"
+    lane[l].head = WAITING
+    & update[fifo[l].entry[0].id].stamp - lane[l].headBound
+      >= SLOTS * Period(update[fifo[l].entry[0].id].domain)
+  ==>
+  begin
+    lane[l].headBound := lane[l].headBound + Period(update[fifo[l].entry[0].id].domain);
     Allow();
   end;
 
@@ -396,6 +422,7 @@ ruleset l: Link do
     sender[l].credits := sender[l].credits + 2;
     lane[l].head := EMPTY;
     undefine lane[l].headEdge;
+    undefine lane[l].headBound;
   end;
 
 end;
@@ -473,6 +500,12 @@ rule "release advances the instant"
     end end
 ==>
 begin
+  cover "the release leaves an instant above the head bound and below the last full allowance"
+    !HEAD_EDGE_BOUND
+    | exists l: Link do
+        lane[l].edgeBound > 0 & !isundefined(lane[l].headBound)
+        & instant > lane[l].headBound & instant < lane[l].full
+      end;
   for d: Domain do
     if Due(d, instant) then
       released[d] := released[d] + 1;
@@ -534,6 +567,8 @@ begin
     lane[l].snapshotMark := 0;
     lane[l].allowed := 0;
     lane[l].edgeBound := 0;
+    undefine lane[l].headBound;
+    lane[l].full := 0;
   end;
   for u: UpdateId do
     undefine update[u];

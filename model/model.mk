@@ -1,9 +1,11 @@
 # Protocol models, checked by rumur outside CI
 
 MODEL_BUILD := build/model
-MODEL_THREADS := 4
+MODEL_THREADS := 3
 MODEL_LIMIT := 300
 MODELS := messages release_pipeline
+VARIANTS := release_pipeline_lag1 release_pipeline_step
+VERIFIERS := $(MODELS) $(VARIANTS)
 
 .PHONY: model model-faults
 
@@ -12,19 +14,26 @@ $(MODEL_BUILD)/release_pipeline_lag1.m: model/release_pipeline.m
 	mkdir -p $(MODEL_BUILD)
 	sed "s/^  MAPPER_LAG: 2;/  MAPPER_LAG: 1;/" $< > $@
 
-$(MODEL_BUILD)/release_pipeline_lag1.c: $(MODEL_BUILD)/release_pipeline_lag1.m
+# With a fifth instant a head can wait two periods beyond the window, so its bound steps. One
+# group and no header slack keep this run within the limit.
+$(MODEL_BUILD)/release_pipeline_step.m: model/release_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e "s/^  LAST: 4;/  LAST: 5;/" -e "s/^  GROUPS: 2;/  GROUPS: 1;/" \
+	  -e "s/^  EARLY_HEADER_SLACK: true;/  EARLY_HEADER_SLACK: false;/" $< > $@
+
+$(addprefix $(MODEL_BUILD)/,$(addsuffix .c,$(VARIANTS))): $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	rumur --threads $(MODEL_THREADS) --output $@ $<
 
-# The three verifiers compile and run side by side, four threads each, which keeps make model
+# The four verifiers compile and run side by side, three threads each, which keeps make model
 # within five minutes.
 model:
-	$(MAKE) --no-print-directory -j 3 $(addprefix $(MODEL_BUILD)/,$(MODELS) release_pipeline_lag1)
-	@for name in $(MODELS) release_pipeline_lag1; do \
+	$(MAKE) --no-print-directory -j 4 $(addprefix $(MODEL_BUILD)/,$(VERIFIERS))
+	@for name in $(VERIFIERS); do \
 	  timeout $(MODEL_LIMIT) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 & \
 	done; \
 	status=0; \
 	wait || true; \
-	for name in $(MODELS) release_pipeline_lag1; do \
+	for name in $(VERIFIERS); do \
 	  echo "model $$name"; \
 	  grep -E "states, |error|not hit|No error found" $(MODEL_BUILD)/$$name.log | grep -v "^The following" | head -n 6; \
 	  if ! grep -q "No error found" $(MODEL_BUILD)/$$name.log || grep -q "not hit" $(MODEL_BUILD)/$$name.log; then \
@@ -38,7 +47,7 @@ $(MODEL_BUILD)/%.c: model/%.m
 	mkdir -p $(MODEL_BUILD)
 	rumur --threads $(MODEL_THREADS) --output $@ $<
 
-$(addprefix $(MODEL_BUILD)/,$(MODELS) release_pipeline_lag1): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
+$(addprefix $(MODEL_BUILD)/,$(VERIFIERS)): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
 
 # Each switch puts back a rule of the plan as first written, or a choice we
@@ -46,13 +55,15 @@ $(addprefix $(MODEL_BUILD)/,$(MODELS) release_pipeline_lag1): $(MODEL_BUILD)/%: 
 # holds the trace. One thread keeps the search breadth first, so the same
 # trace comes back on every run. The variants run without the early rule's
 # header slack, which only widens the rule and which make model checks, so
-# that each search ends within the limit.
+# that each search ends within the limit. A sixth argument changes one more
+# constant, such as the table lag.
 model-faults:
 	mkdir -p $(MODEL_BUILD)/faults
 	@check() { \
-	  name=$$1; model=$$2; from=$$3; to=$$4; expected=$$5; \
-	  sed -e "s/^  $$from;/  $$to;/" -e "s/^  EARLY_HEADER_SLACK: true;/  EARLY_HEADER_SLACK: false;/" \
+	  name=$$1; model=$$2; from=$$3; to=$$4; expected=$$5; extra=$${6:-}; \
+	  sed -e "s/^  $$from;/  $$to;/" -e "s/^  EARLY_HEADER_SLACK: true;/  EARLY_HEADER_SLACK: false;/" -e "$$extra" \
 	    model/$$model.m > $(MODEL_BUILD)/faults/$$name.m; \
+	  grep -q "^  $$to;" $(MODEL_BUILD)/faults/$$name.m || { echo "$$name: switch $$from not found"; exit 1; }; \
 	  rumur --threads 1 --output $(MODEL_BUILD)/faults/$$name.c $(MODEL_BUILD)/faults/$$name.m || exit 1; \
 	  cc -O2 -mcx16 -o $(MODEL_BUILD)/faults/$$name $(MODEL_BUILD)/faults/$$name.c -lpthread || exit 1; \
 	  timeout $(MODEL_LIMIT) $(MODEL_BUILD)/faults/$$name > $(MODEL_BUILD)/faults/$$name.log 2>&1; \
@@ -83,6 +94,17 @@ model-faults:
 	check head_own_stamp release_pipeline "HEAD_EDGE_BOUND: true" "HEAD_EDGE_BOUND: false" \
 	  "bank write after its edge was released, update below the grant" && \
 	check head_edge_ignored release_pipeline "EDGE_BOUND_HOLDS_RELEASE: true" "EDGE_BOUND_HOLDS_RELEASE: false" \
+	  "bank write after its edge was released, update below the grant" && \
+	check bound_at_full release_pipeline "BOUND_BELOW_FULL: true" "BOUND_BELOW_FULL: false" \
+	  "bank write after its edge was released, update below the grant" && \
+	check bound_past_edge release_pipeline "HEAD_BOUND_STOPS: true" "HEAD_BOUND_STOPS: false" \
+	  "update behind a waiting head dropped as late above the edges the release must leave" \
+	  "s/^  MAPPER_LAG: 2;/  MAPPER_LAG: 1;/" && \
+	check full_keeps_newest release_pipeline "FULL_ALLOWANCE_LOWERS: true" "FULL_ALLOWANCE_LOWERS: false" \
+	  "bank write after its edge was released, update below the grant" && \
+	check full_keeps_bound release_pipeline "FULL_CLEARS_BOUND: true" "FULL_CLEARS_BOUND: false" \
+	  "lane allowance went backwards" && \
+	check bound_ends_at_map release_pipeline "BOUND_HOLDS_TO_FULL: true" "BOUND_HOLDS_TO_FULL: false" \
 	  "bank write after its edge was released, update below the grant"
 
 # With the link's order check restarting under a waiting head, an update behind the head may land on

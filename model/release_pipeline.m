@@ -51,20 +51,32 @@ const
   EARLY_STAMP_NEEDS_WRITES: true;
 
   -- A waiting head raises its lane's allowance to the newest grant with an
-  -- edge bound, the head domain's edge that its lookup read. The release may
-  -- leave only instants at or below the bound until the tracked grant is fully
-  -- allowed. Set it false for the least of the grant and the head's own
-  -- timestamp, which trusts per-link order. Set EDGE_BOUND_HOLDS_RELEASE
-  -- false to keep the grant but let the release pass the bound, which must
-  -- fail.
+  -- edge bound, the larger of the head bound B and F - 1, where F is the last
+  -- grant allowed in full. B starts at the head domain's edge that the head's
+  -- first lookup read and steps one period a cycle up to the last edge that
+  -- the release must leave. The release may leave only instants at or below
+  -- the bound until the tracked grant is allowed in full, and the allowance
+  -- then drops to the tracked grant. Set HEAD_EDGE_BOUND false for the least
+  -- of the grant and the head's own timestamp, which trusts per-link order.
+  -- Each of the other switches set false breaks one part, and must fail: the
+  -- release passes the bound, the bound is F, B steps one period too far, the
+  -- allowance keeps the newest grant when the bound clears, the bound stays
+  -- when the allowance drops, and the bound clears as soon as the head maps.
   HEAD_EDGE_BOUND: true;
   EDGE_BOUND_HOLDS_RELEASE: true;
+  BOUND_BELOW_FULL: true;
+  HEAD_BOUND_STOPS: true;
+  FULL_ALLOWANCE_LOWERS: true;
+  FULL_CLEARS_BOUND: true;
+  BOUND_HOLDS_TO_FULL: true;
 
   -- The link's order check may restart once under a waiting head, as a run
   -- start does under a head read before it. Updates behind the head may then
   -- have lower timestamps, and the promise still holds. Such an update may be
-  -- dropped as late, which the specification allows behind a waiting head. Set
-  -- RESTART_LATE_IS_DROP false to report that drop as an error.
+  -- dropped as late if it lands on an edge that the release must leave to
+  -- bring the head into the window, or below one, which the specification
+  -- allows. A late drop above those edges is an error. Set
+  -- RESTART_LATE_IS_DROP false to report every such drop as an error.
   ORDER_RESTART: true;
   RESTART_LATE_IS_DROP: true;
 
@@ -122,7 +134,10 @@ type
     pending: Time;
     allowed: Time;
     edgeBound: Time;
+    headBound: Time;
+    full: Time;
     restarted: boolean;
+    lateLimit: Time;
   end;
 
   Write: record
@@ -418,9 +433,13 @@ ruleset l: Lane do
   rule "order check restarts under a waiting head"
     ORDER_RESTART & !s.lane[l].restarted & s.lane[l].headWait & s.made < UPDATES
   ==>
+  var u: UpdateId;
   begin
     s.lane[l].restarted := true;
     s.lane[l].lastStamp := 0;
+    -- the head's own edge less a ring of periods
+    u := s.lane[l].fifo[0];
+    s.lane[l].lateLimit := EdgeTime(s.update[u].domain, LandingEdge(s.update[u].domain, s.update[u].stamp) - SLOTS);
   end;
 end;
 
@@ -480,6 +499,11 @@ var o: State;
     partial: boolean;
     landing: 0..4*LAST;
     stage: 1..MAPPER_LAG;
+    remapped: boolean;
+    stepped: boolean;
+    headDomain: Domain;
+    bounded: boolean;
+    lowered: boolean;
 begin
   o := s;
 
@@ -591,6 +615,10 @@ begin
     if late & !(RESTART_LATE_IS_DROP & o.lane[l].restarted) then
       error "update dropped as late although the grant promise held";
     end;
+    if late & EdgeTime(o.update[o.lane[l].stage[3].id].domain, o.update[o.lane[l].stage[3].id].edge)
+              > o.lane[l].lateLimit then
+      error "update behind a waiting head dropped as late above the edges the release must leave";
+    end;
     dropped := o.lane[l].stage[3].valid
       & (o.lane[l].stage[3].result = DROP | late & RESTART_LATE_IS_DROP & o.lane[l].restarted);
     hold := o.lane[l].stage[3].valid & !accepted[l] & !dropped;
@@ -603,6 +631,7 @@ begin
       end;
       s.lane[l].retired := o.lane[l].retired + 1;
       s.lane[l].headWait := false;
+      undefine s.lane[l].headBound;
       for i: 0..FIFO_DEPTH-2 do
         if i + 1 < o.lane[l].count then
           s.lane[l].fifo[i] := o.lane[l].fifo[i+1];
@@ -616,6 +645,8 @@ begin
       s.lane[l].headWait := true;
     end;
     -- a waiting head maps again once its table entry has moved
+    remapped := false;
+    stepped := false;
     if hold then
       if o.lane[l].stage[3].result = WAIT
          & (WAIT_COMPARES_TABLE
@@ -625,10 +656,24 @@ begin
           ClearStage(s.lane[l].stage[i]);
         end;
         s.lane[l].read := 0;
+        remapped := true;
+      end;
+      -- head bound steps towards the last edge the release must leave
+      if o.lane[l].stage[3].result = WAIT then
+        headDomain := o.update[o.lane[l].stage[3].id].domain;
+        if o.update[o.lane[l].stage[3].id].stamp - o.lane[l].headBound
+           >= (HEAD_BOUND_STOPS ? SLOTS : SLOTS - 1) * Period(headDomain) then
+          s.lane[l].headBound := o.lane[l].headBound + Period(headDomain);
+          stepped := true;
+        end;
       end;
     else
       s.lane[l].stage[3] := o.lane[l].stage[2];
       s.lane[l].stage[2] := o.lane[l].stage[1];
+      -- a head's first lookup sets its bound, and a repeated lookup keeps it
+      if s.lane[l].stage[3].valid & s.lane[l].stage[3].result = WAIT & isundefined(s.lane[l].headBound) then
+        s.lane[l].headBound := EdgeTime(o.update[s.lane[l].stage[3].id].domain, s.lane[l].stage[3].tableEdge);
+      end;
       if s.lane[l].read < s.lane[l].count then
         s.lane[l].stage[1] := Map(o, s.lane[l].fifo[s.lane[l].read]);
         s.lane[l].read := s.lane[l].read + 1;
@@ -637,6 +682,8 @@ begin
       end;
     end;
     s.lane[l].outstanding := s.lane[l].outstanding - written[l];
+    -- With four instants no head waits more than one period beyond the window.
+    cover "the head bound steps" !HEAD_EDGE_BOUND | LAST < 5 | stepped;
 
     -- allowance, registered
     a := o.lane[l].allowed;
@@ -674,20 +721,28 @@ begin
     cover "early allowance over a header that came after the grant"
       !EARLY_LANDING | !EARLY_HEADER_SLACK | early & o.lane[l].mark - o.lane[l].retired = 2;
 
+    -- A full allowance ends the edge bound, and under a bound the allowance
+    -- drops to the tracked grant, which can lie below the newest grant that
+    -- the head rule allowed. The model also ends the bound at an early
+    -- allowance of the grant, which the RTL holds until the bank write.
+    bounded := HEAD_EDGE_BOUND & o.lane[l].edgeBound > 0;
     if full then
-      if o.lane[l].settling > a then a := o.lane[l].settling; end;
-      -- The head rule takes the newest grant, so a tracked grant below the
-      -- allowance keeps the edge bound. The bound also ends at an early
-      -- allowance of the grant, which the RTL holds until the bank write.
-      if o.lane[l].settling >= o.lane[l].allowed then
+      if bounded & FULL_ALLOWANCE_LOWERS | o.lane[l].settling >= a then
+        a := o.lane[l].settling;
+        -- B is never below the first edge, so an F - 1 at or below it is idle
+        s.lane[l].full := (o.lane[l].settling - 1 > FirstEdge(0) ? o.lane[l].settling : 0);
+      end;
+      if FULL_CLEARS_BOUND | !bounded then
         s.lane[l].edgeBound := 0;
       end;
       s.lane[l].settling := o.lane[l].pending;
       s.lane[l].mark := (o.lane[l].pending > 0 ? o.lane[l].entered : 0);
       s.lane[l].pending := 0;
     elsif partial then
-      if landing >= a then a := landing; end;
+      if landing >= a | bounded then a := landing; end;
     end;
+    cover "full allowance under an edge bound lowers the allowance"
+      !HEAD_EDGE_BOUND | full & bounded & o.lane[l].settling < o.lane[l].allowed;
     -- early allowance from the timestamp in the first stage
     stampEarly := EARLY_STAMP & o.lane[l].settling > 0 & o.lane[l].retired < o.lane[l].mark
       & (o.lane[l].mark - o.lane[l].retired = 1
@@ -701,21 +756,33 @@ begin
       if !o.update[o.lane[l].stage[1].id].bad then
         bound := Least(bound, o.update[o.lane[l].stage[1].id].stamp);
       end;
-      if bound > a then
+      if bound > a | bounded & bound = o.lane[l].settling then
         a := bound;
       end;
     end;
     cover "early allowance from the timestamp raises the lane's allowance"
       !EARLY_STAMP | stampEarly & !o.update[o.lane[l].stage[1].id].bad
                      & Least(o.lane[l].settling, o.update[o.lane[l].stage[1].id].stamp) > o.lane[l].allowed;
+    cover "early allowance under an edge bound lowers the allowance"
+      !HEAD_EDGE_BOUND | (partial | stampEarly) & bounded & a < o.lane[l].allowed;
 
-    -- waiting head
+    -- waiting head: the newest grant, bounded by the larger of B and F - 1
     if HEAD_EDGE_BOUND then
       if o.lane[l].stage[3].valid & o.lane[l].stage[3].result = WAIT & settled
          & o.lane[l].settling > 0 & !full then
         if o.lane[l].newest > a then a := o.lane[l].newest; end;
-        s.lane[l].edgeBound := EdgeTime(o.update[o.lane[l].stage[3].id].domain,
-                                        o.lane[l].stage[3].tableEdge);
+        bound := o.lane[l].headBound;
+        if o.lane[l].full > 0 then
+          if BOUND_BELOW_FULL then
+            if o.lane[l].full - 1 > bound then bound := o.lane[l].full - 1; end;
+          elsif o.lane[l].full > bound then
+            bound := o.lane[l].full;
+          end;
+        end;
+        s.lane[l].edgeBound := bound;
+      end;
+      if remapped & !BOUND_HOLDS_TO_FULL then
+        s.lane[l].edgeBound := 0;
       end;
     elsif o.lane[l].headWait & o.lane[l].count > 0 & settled then
       bound := Least(o.lane[l].newest, o.update[o.lane[l].fifo[0]].stamp);
@@ -725,8 +792,16 @@ begin
     end;
     s.lane[l].allowed := a;
 
+    -- The allowance drops only under an edge bound, to the tracked grant at
+    -- the full allowance that clears the bound, or to an early allowance of
+    -- the tracked grant's last update while the bound still holds.
     if a < o.lane[l].allowed then
-      error "lane allowance went backwards";
+      lowered := bounded
+        & (full & s.lane[l].edgeBound = 0 & a = o.lane[l].settling
+           | (partial | stampEarly) & s.lane[l].edgeBound = o.lane[l].edgeBound & a <= o.lane[l].settling);
+      if !lowered then
+        error "lane allowance went backwards";
+      end;
     end;
     if a > o.lane[l].newest then
       error "lane allowance above the newest grant";
@@ -744,6 +819,11 @@ begin
     end;
     if s.lane[l].settling != 0 & s.lane[l].settling < o.lane[l].settling then
       error "tracked grant went backwards";
+    end;
+
+    -- F is idle once no head can reach the lane
+    if s.made = UPDATES & s.lane[l].count = 0 then
+      undefine s.lane[l].full;
     end;
   end;
   s.grantCapture := 0;
@@ -833,6 +913,12 @@ begin
   cover "an edge bound holds the release"
     !HEAD_EDGE_BOUND
     | advance & (exists l: Lane do o.lane[l].edgeBound > 0 & o.instant > o.lane[l].edgeBound end);
+  cover "the release leaves an instant above the head bound and below the last full allowance"
+    !HEAD_EDGE_BOUND
+    | advance & (exists l: Lane do
+                   o.lane[l].edgeBound > 0 & !isundefined(o.lane[l].headBound)
+                   & o.instant > o.lane[l].headBound & o.instant < o.lane[l].full
+                 end);
   advance := advance
     & (!EDGE_BOUND_HOLDS_RELEASE
        | forall l: Lane do o.lane[l].edgeBound = 0 | o.instant <= o.lane[l].edgeBound end);
@@ -936,6 +1022,7 @@ begin
     s.lane[l].pending := 0;
     s.lane[l].allowed := 0;
     s.lane[l].edgeBound := 0;
+    s.lane[l].full := 0;
   end;
   for d: Domain do
     s.table[d] := 0;
