@@ -29,6 +29,17 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   exit
 }
 
+# Detailed route of the prepared database, one openroad run for each attempt, since the router of
+# a run that has stopped keeps its state
+if {[info exists ::env(ECO_ATTEMPT)]} {
+  set_thread_count $route_threads
+  read_db $results/7_3_eco_${round}_route_in.odb
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $tree_clock_layers
+  detailed_route -output_drc $reports/eco_${round}_route_drc.rpt -verbose 1
+  write_db $target
+  exit
+}
+
 set_thread_count $route_threads
 read_db $source
 set block [ord::get_db_block]
@@ -119,14 +130,14 @@ puts "after the repair: [sta::max_slew_violation_count] pins over their slew lim
 
 # Nets on a new, moved or resized cell lose their wires and are routed again.
 set touched {}
-set changed {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
-  lappend changed $inst
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -134,53 +145,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-
-# A cell beside a new or moved one can lose every access point of a pin whose old wire stays
-# (DRT-1231 in run 31, on a flop's scan enable). So the signal nets of the cells within half a
-# micron of a changed cell, in its own row and the rows above and below, are routed again as well.
-# Clock nets keep their wires, so that the tree's routing stays as built.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {$dbu / 2}]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set column {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] / $row_height}]
-  for {set x [expr {[$box xMin] / $reach}]} {$x <= [$box xMax] / $reach} {incr x} {
-    dict lappend column $row,$x $inst
-  }
-}
-set neighbours 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] / $row_height}]
-  set near {}
-  for {set r [expr {$row - 1}]} {$r <= $row + 1} {incr r} {
-    for {set x [expr {[$box xMin] / $reach - 1}]} {$x <= [$box xMax] / $reach + 1} {incr x} {
-      if {[dict exists $column $r,$x]} {
-        foreach other [dict get $column $r,$x] {
-          dict set near [$other getName] $other
-        }
-      }
-    }
-  }
-  dict for {name other} $near {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && ![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] $net
-        incr neighbours
-      }
-    }
-  }
-}
-puts "$neighbours nets of cells beside a changed one also lose their wires"
-set changed [llength $changed]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -196,6 +160,44 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco_$r
 filler_placement $decap_and_fill
 global_connect
 check_placement -verbose
-detailed_route -output_drc $reports/eco_${round}_route_drc.rpt -verbose 1
 
-write_db $target
+# The router can stop with DRT-1231 on a pin of a net that the round did not touch, whose kept wire
+# leaves the pin no access point (run 19, and the first round of run 31). The named pins' nets then
+# lose their wires and the route runs again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  write_db $results/7_3_eco_${round}_route_in.odb
+  set log $results/logs/eco_${round}_route_attempt_$attempt.log
+  set begin [clock seconds]
+  set failed [catch {exec env ECO_ATTEMPT=1 openroad -exit -no_init -threads $route_threads [info script] >& $log}]
+  puts "route attempt $attempt: [expr {[clock seconds] - $begin}] s, [expr {$failed ? "failed" : "done"}], log $log"
+  if {!$failed} {
+    break
+  }
+  set channel [open $log]
+  set output [read $channel]
+  close $channel
+  set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $output]]
+  if {[llength $pins] == 0} {
+    puts [join [lrange [split $output "\n"] end-30 end] "\n"]
+    error "route attempt $attempt failed without DRT-1231"
+  }
+  if {$attempt >= 3} {
+    error "the route still stops with DRT-1231 after $attempt attempts"
+  }
+  foreach line $pins {
+    regexp {Pin (\S+) does not have} $line all pin
+    set slash [string last / $pin]
+    set owner [string range $pin 0 [expr {$slash - 1}]]
+    set term [string range $pin [expr {$slash + 1}] end]
+    set inst [$block findInst $owner]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, which has no instance"
+    }
+    set net [[$inst findITerm $term] getNet]
+    puts "route attempt $attempt: DRT-1231 on $pin, net [$net getName] loses its wires"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
