@@ -153,6 +153,24 @@ dict for {name net} $touched {
 }
 puts "$changed cells new, moved or resized; [dict size $touched] nets to route again"
 
+# Scan-enable nets lose their wires in every round. The router's access points for a scan flop's SE
+# pin change with the cells around it, and a kept SE wire then stops the route with DRT-1231 on a
+# flop that the round did not touch (run 19, and twice in the first round of run 31).
+set scan_enable {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![dict exists $touched [[$iterm getNet] getName]]} {
+    dict set scan_enable [[$iterm getNet] getName] [$iterm getNet]
+  }
+}
+dict for {name net} $scan_enable {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "[dict size $scan_enable] scan-enable nets lose their wires as well"
+
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
 
 # Decap and fill go back before the router runs, so that it clears any wire that a new decap's
@@ -161,9 +179,9 @@ filler_placement $decap_and_fill
 global_connect
 check_placement -verbose
 
-# The router can stop with DRT-1231 on a pin of a net that the round did not touch, whose kept wire
-# leaves the pin no access point (run 19, and the first round of run 31). The named pins' nets then
-# lose their wires and the route runs again, at most three times.
+# The router can still stop with DRT-1231 on a pin of a net that the round did not touch, whose kept
+# wire leaves the pin no access point. The named pins' nets then lose their wires and the route runs
+# again, at most five times.
 for {set attempt 1} {1} {incr attempt} {
   write_db $results/7_3_eco_${round}_route_in.odb
   set log $results/logs/eco_${round}_route_attempt_$attempt.log
@@ -181,7 +199,7 @@ for {set attempt 1} {1} {incr attempt} {
     puts [join [lrange [split $output "\n"] end-30 end] "\n"]
     error "route attempt $attempt failed without DRT-1231"
   }
-  if {$attempt >= 3} {
+  if {$attempt >= 5} {
     error "the route still stops with DRT-1231 after $attempt attempts"
   }
   foreach line $pins {
