@@ -540,32 +540,49 @@ after the last edge of d that it must leave, and the updates behind the head are
 is after that edge has been left. Each of them lands on an instant that the release cannot leave before the lane allows
 G in full, or on one it has left already, which the lookup sees as late. No slot can then name an edge 16 periods later.
 
-Both protocol models carry the edge bound. ``make model`` passes, and its fault variants fail with the head's own
-timestamp as the bound and with the bound ignored by the release (Protocol models, Results). Their one waiting head
-never moves its bound to a later edge, and they have no instants between the head domain's edges, so the following was
-reasoned, not checked by a model or a formal tool:
+Its models, its reasoning and its layout are superseded by release 2.2, which keeps the bound's purpose and changes its
+value and its length (below). The intrinsic case stays: an update behind the head that lands on an edge which the
+release must leave is dropped as late, and counted (``make model-order-restart``).
 
-- The allowance register under the bound only rises, so the ready bit registered a cycle earlier is never more
-  permissive than the bound in force. The bound itself rises with each new lookup of the head, and a lookup made while
-  the table is about to move is marked stale and done again, so a stale bound is only stricter.
-- Once the head maps, the bound holds at the last edge of d that had to be left. The lookups behind the head start at
-  least two cycles after the head's own lookup, which came after the table had moved for every advance before it.
-- A virtual instant at a run start is never held by a bound, and a run start reloads the table, so the head is looked
-  up again and the bound follows it down.
-- No deadlock: the bound holds the release only in the instant after the edge the head needs passed, the head then maps
-  without waiting for the release, and the lane's full allowance then depends only on its own snapshot and writes.
-- The early steps behind the head only set the allowance under the bound. The timestamp step is never taken there,
-  since it must raise an allowance that already equals G, which costs only latency.
+Release 2.2
+-----------
 
-g_eff has one more 48-bit compare a lane for each of its two instants, and the release a register of the current
-instant's time. The intrinsic case stays: an update behind the head that lands on an edge which the release must leave
-is dropped as late, and counted (``make model-order-restart``).
+Release 2.2 keeps release 2.1's edge bound for the updates behind a waiting head and changes what the bound is and how
+long it lasts (Specification, Release and grant, Waiting head). The lane keeps its tracked grant while the head waits
+and allows the newest grant under the bound, the bound steps one period a cycle towards the last edge of the head's
+domain that the release must leave, and it includes the last full allowance less one. The bench's throughput cases
+(``make throughput``) and both protocol models (Protocol models, Results) cover the rule. The following was reasoned,
+not checked by a model or a formal tool:
+
+- The allowance falls from the newest grant to the tracked grant at the edge that clears the bound, and g_eff takes
+  both at its next edge. A ready bit registered a cycle earlier was decided under the bound, which is safe on its own,
+  because it lets the release leave only edges that the head needs left and instants below a grant allowed in full.
+- B is always at or below the head's last edge to leave, because it starts at an edge that the head's lookup read and
+  steps only while the next edge also lies 16 periods or more below the head's own edge. The step compares the sign of
+  a 48-bit difference, which is exact while the head is less than 2^47 above B.
+- F - 1 holds only instants below a grant that the lane has allowed in full. The head and every update behind it reached
+  the pins after F was sampled, so by the master's promise none of them lands below F.
+- A lookup repeated because the table moved keeps B. A run start marks the head for a new lookup, the lane gives no
+  head allowance while that mark stands, and the new lookup starts B again from the reloaded table.
+- Under the bound the tracked grant is allowed in full once its snapshot has passed and no update on its way to a bank
+  lands below it. Each update's landing edge is known in the cycle after it leaves the second stage, the allowance
+  waits through that cycle, and it reads the flag of such updates in the next, so no update is missed. An update already on its way when a
+  new snapshot is taken counts as below, so the next grant waits for its write, as outside the bound.
+- No deadlock: the tracked grant's snapshot holds the head, but the newest grant brings the head into the window, and
+  once it maps the full allowance depends only on the lane's own snapshot and writes.
+
+One weakness was found by reasoning and is not mended. A run start under a waiting head keeps the lane's bound from
+the previous run until the head has been looked up again, about eight cycles. If the new run's instants below that old
+bound lie above the head's new last edge to leave, the release can leave a few of them in that time, and an update
+behind the head that lands there is dropped as late and counted. Release 2.1 has the same window. The head-order cases
+restart on the same plan, where the two bounds agree.
 
 Mutant survivors
 ----------------
 
-Five mutants of sign-off's draw survive its testbench on the RTL of flow runs 29 and 30 (86.7% of all mutants and 95% of the
-control mutants killed). The first three also survived on the RTL of releases 1.1 and 1.2. Each row gives the reason
+Six mutants of sign-off's draw survive its testbench on the RTL of release 2.2 (flow run 31), the five of flow runs 29
+and 30 and one in the full allowance under a head's bound. The first three also survived on the RTL of releases 1.1 and
+1.2. Each row gives the reason
 sign-off's bench cannot see it, and the test outside that bench that catches it, if any.
 
 .. list-table::
@@ -594,13 +611,13 @@ sign-off's bench cannot see it, and the test outside that bench that catches it,
        only that bit would need a credit more than 40 link cycles later against the old limit, but that credit needs a
        flit on the link, and the flit's arrival wakes the region first. This is reasoned, not shown by a run.
      - None.
-   * - lane.sv line 159, the retry term without map1_valid
+   * - lane.sv line 161, the retry term without map1_valid
      - The term differs only when a waiting head must be mapped again while the first mapping stage is full. A header
        enters the lookup stage only when no header ahead of it waits or is about to (Specification, Units), so the stage
        is empty whenever the retry is due, except at a run restart with traffic still in the stages, which the
        specification excludes.
      - None.
-   * - lane.sv line 587, bit 7 of the remainder stuck at 0 in the lane's own compare for the landing edge
+   * - lane.sv line 591, bit 7 of the remainder stuck at 0 in the lane's own compare for the landing edge
      - The compare picks the quotient's last bit pair for the early allowance's landing edge. The mutant makes the
        remainder look smaller, so the compare picks a lower pair and the edge comes out whole periods too low. The lane
        then allows an edge below the word's own, which only delays the release, and the word still leaves at its edge.
@@ -614,3 +631,9 @@ sign-off's bench cannot see it, and the test outside that bench that catches it,
        update across such a crossing.
      - ``make edge-carry-mutant`` runs the patched bench's edge_carry test, in which every domain's edges cross such a
        multiple while updates are mapped, with the mutant, and it fails.
+   * - lane.sv line 713, ``tracked_passed || pass`` stuck at 0 in the full allowance under a head's bound
+     - The mutant leaves only the ordinary full allowance, which waits for every write of the snapshot. That delays the
+       release only when a bank is busy with the release's own reads while the heads' writes wait for it, which
+       sign-off's bench never arranges, and every word still leaves at its edge.
+     - ``make throughput-mutant`` runs the one-bank drain with the mutant, and it fails in every seed (the first stored
+       instant over its 16 cycles).

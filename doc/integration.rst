@@ -13,7 +13,12 @@ signoff`` of commit 5897998 on a clean checkout, and its sign-off on that run's 
 
    SIGNOFF PASS reconciler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The project's own checks then ran on run 30's final database and RTL:
+Release 2.2 changes the lanes' grant allowance behind a waiting head, so that the release keeps its full rate there
+(Specification, Release and grant, Waiting head). Its RTL is not laid out yet, so every view and figure in these notes
+is release 2.1's. Release 2.1 drains at 1.56 updates a cycle, not 2, when the links feed later slots while lanes' heads
+wait beyond the window (Specification, Throughput).
+
+The project's own checks ran on run 30's final database and RTL:
 
 .. list-table:: Own checks of flow run 30
    :header-rows: 1

@@ -364,6 +364,18 @@ after detailed routing, with hold at FF. Cells are placed standard cells without
      - 0
      - 0 (SIGNOFF PASS)
      - `Release 2.1 <release21.rst>`_
+   * - 31
+     - 6ecda1d (release 2.2) from synthesis, ``make signoff`` on a fresh clone with an empty build folder; the ECO stage
+       at 33b0e50, bfd8943 and ff8ac84 in the same build
+     - detailed route; the first ECO round's route stopped with DRT-1231 on pins of untouched flops in every attempt, and the run was stopped
+     - 109,695 synthesized (Yosys)
+     - planned 56.7%
+     - -26.9 / -464.6 (extracted, SS, before ECO round 1)
+     - not read apart
+     - -9.2 ps at FF before ECO round 1
+     - 0
+     - not run
+     - `Release 2.2 <release22.rst>`_
 
 The placed picture of run 7 is placed.png (macros hatched, cells blue), and the routed picture is routed.png, written by the
 flow's final stage (flow/layout_image.py) for release 1.1. routed_release12.png is run 20's, written by the ECO's own finishing

@@ -15,14 +15,24 @@ carries release 1.2's credit-limit fix, release 1.3's early grant allowance and 
 gives a waiting head an edge bound in place of release 2.0's timestamp bound, so that no word behind the head can leave
 16 periods late.
 
+**Release 2.2 is in `rtl/` but not yet laid out.** It gives the waiting head's edge bound back the release's full rate:
+the lane keeps its tracked grant, allows the newest grant under a bound that steps one period a cycle, and ends the
+bound as soon as the tracked snapshot is written (commits 92de85a and 4752836). The bench tests, sign-off's function
+checks and both models pass on it, and `make throughput` measures 2.000 updates a cycle where release 2.1 gives 1.56.
+Its layout, flow run 31 from synthesis on a clean checkout, routed with 0 violations, but the route of its first timing
+ECO round stopped on a pin without an access point (DRT-1231) in each of five attempts, each time on other untouched
+flops, and the run was stopped, so release 2.2 has no sign-off result yet (runs/release22.rst). Every layout figure below is release 2.1's, from RTL that differs
+from `rtl/` in the lanes.
+
 ## Targets and results
 
-The figures come from flow run 30 at commit 5897998, whose RTL, constraints and flow the commit of this README keeps,
-from the bench tests on the same RTL, and from `make model`. Release 2.0 (run 29) is given for comparison.
+The layout and sign-off figures come from flow run 30 at commit 5897998 (release 2.1). The throughput row and the bench
+tests are on the RTL of this commit (release 2.2), and the models are release 2.2's. Release 2.0 (run 29) is given for
+comparison.
 
 | Target | Specification | Release 2.1 (run 30) | Release 2.0 (run 29) | Source |
 |---|---|---|---|---|
-| Throughput | 2 updates per core cycle sustained | 2.000 | 2.000 | sign-off bench, workload run |
+| Throughput, drain of full slots with the links feeding later slots and each instant granted once its updates are at the pins | 2 updates per core cycle sustained; one word a cycle from one bank | release 2.2's RTL: 2.000 (48 cycles an instant, 64 at DOMAINS 16), one bank 1.000, 1,000 empty instants behind waiting heads in 1,014 cycles (1,013 without a head); release 2.1: 1.560 to 1.575 (60 to 65 cycles an instant), one bank 0.410 (39 cycles an instant), the empty instants in 10,005 cycles (open until release 2.2 is laid out) | not measured this way; the sign-off bench's workload run gives 2.000 | `make throughput`, `throughput-release21` |
 | Latency, last flit at the pins to the word at a fabric port | at most 18 core cycles | 16; 15 to 17 at every grant offset and launch phase, 15 to 18 across up to three empty instants, at most one of them above the timestamp; 19 to 20 beyond that (open) | the same | sign-off bench; `make latency-phase`, `latency-crossing` |
 | Words behind a waiting head, out of order | each at its own edge (Interface, Links) | cases A to E land every word (8 seeds); one on an edge that the release must leave is dropped as late and counted (open) | cases A and B land every word; C and D fail in every seed | `make head-order`, `head-order-own-domain`, `head-order-release20`, `model-order-restart` |
 | Cells | about 50,000 (estimate) | 104,599 synthesized, 113,105 placed and routed | 103,539 synthesized, 112,553 placed and routed | sign-off size and placement |
@@ -59,7 +69,8 @@ from the bench tests on the same RTL, and from `make model`. Release 2.0 (run 29
 | 1.2 | c54274f | 20, 21 | a CREDIT_LIMIT write just before a core reset, fixed by a functional ECO on release 1.1's database | SIGNOFF PASS in both configurations from a clean checkout (runs/eco_release12.rst) |
 | 1.3 | not delivered | 22 to 27 | the grant allowance as an ECO on release 1.2's database | never routed to the end; its RTL is part of release 2.0 (runs/eco_release13.rst) |
 | 2.0 | 493431d | 28, 29 | the waiting head's bound, the early allowance's timestamp step and g_eff's per-lane compares, the mapper table's carry select, staging macros in R0; a new layout from synthesis | SIGNOFF PASS (28 checks) on run 29, every own check passes (runs/release20.rst) |
-| 2.1 | the commit of this README | 30 | the waiting head's edge bound; a new layout from synthesis by `make signoff` on a clean checkout | SIGNOFF PASS (28 checks) on run 30, every own check passes (runs/release21.rst) |
+| 2.1 | 878e25a | 30 | the waiting head's edge bound; a new layout from synthesis by `make signoff` on a clean checkout | SIGNOFF PASS (28 checks) on run 30, every own check passes (runs/release21.rst) |
+| 2.2 | the commit of this README (RTL of 4752836) | 31 | the waiting head's bound without its throughput cost; the ECO rounds' route retry on DRT-1231 | not laid out yet: run 31 routed, its first ECO round stopped on DRT-1231 in every attempt (runs/release22.rst) |
 
 The ECO stages of releases 1.2 and 1.3 (`eco/`, `eco.mk`, `flow/eco_cones.py`, `flow/eco_edit.tcl`, `flow/eco_except.py`,
 `flow/eco_final.tcl`, `flow/eco_route.tcl`, `signoff/reconciler_eco.toml`, `signoff/reconciler_eco13.toml`,
@@ -87,7 +98,20 @@ bench cases that the models' traces call for (`make early-cases`, each failing o
 early-cases-mutant`); and the layout by `make signoff` on a clean checkout (Design review, Release 2.1;
 runs/release21.rst).
 
+Done for release 2.2 (RTL, tests and models, not the layout): the waiting head's bound at the full release rate in the
+RTL and both models; the throughput cases of the full-slot drain, the one-bank drain and the empty instants behind
+waiting heads at DOMAINS 12 and 16 (`make throughput`), which release 2.1 fails (`make throughput-release21`), and the
+test that kills sign-off's new surviving mutant (`make throughput-mutant`) (Design review, Release 2.2;
+runs/release22.rst).
+
 Open (the sign-off open items stand in `signoff/pending` with their figures):
+- Release 2.2 is not laid out. Flow run 31 (a clean checkout of 6ecda1d, then its ECO stage at ff8ac84) placed, built
+  the tree and routed the block with 0 violations, but its first ECO round stopped in detailed routing with DRT-1231 on
+  pins of flops that the round had not touched (SE, SI and D pins), first with the neighbours' nets rerouted, then with
+  a retry that takes the named pins' nets off, then with every scan-enable net taken off as well. The cause is not
+  found. Until release 2.2 is
+  signed off, the block as signed off is release 2.1, whose throughput behind a waiting head is 1.56 updates a cycle in
+  the drain above.
 - The latency limit holds when a grant sampled just before the value flit opens at most three empty instants below the
   update's instant, at most one of them above its timestamp. With four empty instants an update takes up to 19 cycles
   and with five up to 20, and with two or three of three above its timestamp up to 19 and 20 (`make latency-crossing`
@@ -97,11 +121,13 @@ Open (the sign-off open items stand in `signoff/pending` with their figures):
   head waited, or an order error) is dropped as late, and counted, when it lands on an edge that the release must leave
   to bring the head into the window, or below it (`make model-order-restart`; waiting_head_order). The lane reads its
   FIFO in order, so the update cannot be read before the head maps. Every other word behind the head lands on its edge
-  (`make head-order`, `make head-order-own-domain`).
+  (`make head-order`, `make head-order-own-domain`). Reasoning also finds that a run start under a waiting head keeps
+  the previous run's bound for about eight cycles, which can drop such an update as late when the new run's plan
+  differs (Design review, Release 2.2); no test covers that case.
 - Utilization: 53.7% at the end (54.2% by sign-off's count), planned at 55.2%, against the specification's 52%. The die is held at its sign-off limit of 47,500 um2, and the lanes' early allowance, the waiting head's edge bound and g_eff's compares account for most of the 10,106 cells that the RTL has over release 1.2's (utilization).
-- Five of sign-off's mutants survive its bench. The project's own tests kill three of them (`make
-  latency-phase-mutant`, `edge-carry-mutant`, `limit-crossing-toggle-mutant`), and the other two are reasoned only
-  (Design review, Mutant survivors; mutant_survivors).
+- Six of sign-off's mutants survive its bench on release 2.2's RTL (five on release 2.1's). The project's own tests kill
+  four of them (`make latency-phase-mutant`, `edge-carry-mutant`, `limit-crossing-toggle-mutant`, `throughput-mutant`),
+  and the other two are reasoned only (Design review, Mutant survivors; mutant_survivors).
 - The locked bench's resets test, run by hand with `+seed=11` (sign-off runs it with its default seed), fails at its
   check of a flit in the link cycle after the first credit of a link reset. The first credit comes 11.4 ns after the
   reset ends, inside Interface (Resets). The bench's own sender holds the update back because it lands 17 edges ahead,
@@ -120,14 +146,15 @@ Verilator, Icarus Verilog, and rumur for the models, with the ASAP7 platform of 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants beside `make head-order head-order-own-domain latency-phase edge-carry early-cases`; the flow through placement; early sign-off on the placed database; the floorplan check and its fault; the gated-flop share. `.ci/run` calls it (7 of 7 in 12 minutes 22 seconds on 20a445c, with an empty HOME on a clean clone; the commit after it changes only this README and a comment) |
+| `make ci` | the landing checks: sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants beside `make head-order head-order-own-domain latency-phase edge-carry early-cases throughput`; the flow through placement; early sign-off on the placed database; the floorplan check and its fault; the gated-flop share. `.ci/run` calls it (7 of 7 in 12 minutes 17 seconds on ff8ac84, with an empty HOME on a clean clone; the commits after it change only the models, the documents and the run records) |
 | `make signoff` | every stage to GDS, `signoff run signoff/reconciler.toml --record`, the views and the own checks (`own-checks`). Fails on any miss. On a clean checkout of 5897998 it passed in 2 hours 29 minutes (run 30) |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage into `build/reconciler/`, each stage redone only when its inputs' content changes |
 | `make views` | abstract LEF, netlist, SPEF, SDC, GDS and a Liberty timing model at SS, TT and FF in `build/reconciler/views/` |
 | `make release-check` | `signoff run signoff/reconciler.toml --release` on the database that `make signoff` built, into `build/signoff_release/` |
-| `make own-checks` | `scan-flush`, `reset-xcheck`, `limit-crossing`, `head-order`, `head-order-own-domain`, `latency-phase`, `edge-carry`, `early-cases`, `clock-report`, `enable-timing`, `outline-check`, `gated-share-final`; each layout and RTL check has a `-fault` target that shows it failing on a bad input (run 30's `make signoff` ran these at commit 5897998, before `early-cases` and cases D and E were added) |
+| `make own-checks` | `scan-flush`, `reset-xcheck`, `limit-crossing`, `head-order`, `head-order-own-domain`, `latency-phase`, `edge-carry`, `early-cases`, `throughput`, `clock-report`, `enable-timing`, `outline-check`, `gated-share-final`; each layout and RTL check has a `-fault` target that shows it failing on a bad input (run 30's `make signoff` ran these at commit 5897998, before `early-cases`, cases D and E and `throughput` were added) |
 | `make head-order`, `head-order-own-domain`, `latency-phase` | the patched bench's head-order cases A and B, and C to E (8 seeds each), and the latency at every grant offset and launch phase (16 seeds of 128 trials a row); `head-order-release12` and `latency-phase-release12` pass only if release 1.2 fails them, and `head-order-release20` only if release 2.0 fails cases C and D |
 | `make early-cases`, `early-cases-mutant` | the three early-allowance cases of the models' traces (8 seeds), and each failing on its own lane mutant |
+| `make throughput`, `throughput-release21`, `throughput-mutant` | the full-slot drain, the one-bank drain and 1,000 empty instants behind waiting heads at DOMAINS 12 and 16 (8 seeds, about 4 minutes with the two builds); the same passing only if release 2.1's RTL fails them; the one-bank drain failing on sign-off's surviving mutant of the full allowance under a bound |
 | `make latency-crossing` | the latency rows beyond three empty instants; fails (listed in `signoff/pending`) |
 | `make latency-phase-mutant`, `edge-carry-mutant`, `limit-crossing-toggle-mutant` | the project's tests that kill three of sign-off's surviving mutants |
 | `make floorplan-check`, `floorplan-check-fault` | the floorplan, macro and pin-side check on the placed database, and the same check failing on staging macros turned east |
