@@ -109,10 +109,13 @@ every update before the snapshot has passed its bank write, and while its
 head waits on the window it allows G, the newest grant it has seen, with an
 edge bound, once every update ahead of the head has passed its bank write
 (the first counterexample below). The release then leaves an instant only at
-or below every lane's edge bound. Allowances are taken as soon as their
-condition holds. A later allowance only holds the release back, so this is
-the hardest case for the checks. Credits come back as soon as the lane frees
-the entries.
+or below every lane's edge bound. Under a bound the lane also allows its
+tracked grant once every update of the snapshot is in a bank queue or
+written and none of its queued updates lands below that grant (Waiting
+head). Allowances are taken as soon as their condition holds, and the model
+checks them after every event, a lane's issue included. A later allowance
+only holds the release back, so this is the hardest case for the checks.
+Credits come back as soon as the lane frees the entries.
 
 Release pipeline model
 ----------------------
@@ -244,27 +247,53 @@ edge bound (switch ``HEAD_EDGE_BOUND``), and the release leaves an instant
 only if it is at or below every lane's edge bound. The bound is the larger of
 the head bound B and F - 1, where F is the last grant that the lane allowed
 in full (B alone before the first one). B starts at the head domain's edge
-that the head's first lookup read. In each cycle in which the head still
-waits and ``t_head - B >= 3 P_d`` holds (16 periods in the design), B steps
-by one period, so it stops on the last edge that the release must leave to
-bring the head into the window, the head's own edge less three periods. A
-lookup repeated because the table moved keeps B.
+that the head's first lookup read. It then steps by one period in every
+cycle in which ``t_head - B >= 3 P_d`` holds (16 periods in the design), so
+it stops on the last edge that the release must leave to bring the head into
+the window, the head's own edge less three periods. A lookup repeated because
+the table moved keeps B.
 
-The tracked grant is not replaced while the head waits, and the bound holds
-until that grant is allowed in full. The allowance then drops to the tracked
-grant, which can lie below the newest grant, and the bound clears in the
-same cycle. While the bound holds, the early steps of the tracked grant's
-last update (``min(G, t)`` and the landing edge) can also lower the
-allowance. ``lane allowance went backwards`` accepts exactly these two drops.
+The tracked grant G_t is not replaced while the head waits, and the bound
+holds until G_t is allowed in full. Under the bound that happens by the
+ordinary rule, or as soon as the snapshot has passed and no update on its way
+to a bank lands below G_t (switch ``BOUND_FULL_AT_PASS``). The allowance then
+drops to G_t, which can lie below the newest grant, and the bound clears in
+the same cycle. A word still on its way that lands at or above G_t stays
+safe, because the release cannot leave G_t on that allowance, and its write
+holds the next grant by the ordinary rule. While the bound holds, the early
+steps of the tracked grant's last update (``min(G, t)`` and the landing
+edge) can also lower the allowance. ``lane allowance went backwards`` accepts
+exactly these two drops.
+
+For the pass under a bound each lane keeps a flag of updates on their way
+that land below G_t. In the pipeline model an update is on its way from the
+third stage (the output register) until the lane counts its bank write. The
+lane compares its landing edge with G_t in the cycle after it leaves the
+second stage and allows nothing at the pass in that cycle, and the flag takes
+the result a cycle later, as in the RTL. A snapshot sets the flag if anything
+is on its way, and the flag clears once nothing is. The message model sets the
+flag when the lane puts an update that lands below G_t into its bank queue, or
+at a snapshot while one of the lane's updates is queued, and clears it at the
+bank write of the lane's last queued update.
 
 In the pipeline model the head rule fires when the third stage holds the wait
 result, and not in a cycle with a full allowance, as in the RTL. The model
 ends the bound at an early allowance of the grant, which the RTL holds until
-the bank write. In the message model a full allowance that clears the bound
+the pass. In the message model a full allowance that clears the bound
 sets it again in the same step if the head still waits, since the model would
 otherwise stop in a false deadlock. Both models have the step of B, but with
 four instants a head waits at most one period beyond the window, so only the
 pipeline run with five instants takes it (cover ``the head bound steps``).
+The RTL steps B in every cycle from its own copy of ``t_head - 16 P_d`` and
+``P_d``, taken when the head first waits, and not only while the head sits in
+the second stage. The pipeline model steps it in every cycle until the head
+leaves the lane, from the head's own entry. With five instants B takes its
+only step in the head's first cycle in the third stage, which is always a
+cycle in which the head waits, so the run cannot tell the two rules apart. A
+scratch copy that stopped on a step in any other cycle explored the same
+13,232,452 states without an error. The message model steps B only while the
+head waits. Both rules bring B to the same last edge, which is all that the
+bound needs.
 
 For example, G = 4 arrives and both lanes, still empty, allow it in full, so
 F = 4. U0 (domain 0, t = 3, edge 4) then enters lane 0, and G = 5 arrives,
@@ -295,13 +324,24 @@ parts changed (Results):
 * the allowance kept at the newest grant when the bound clears
   (``FULL_ALLOWANCE_LOWERS`` false), the bound kept when the allowance drops
   (``FULL_CLEARS_BOUND`` false), or the bound cleared as soon as the head maps
-  (``BOUND_HOLDS_TO_FULL`` false).
+  (``BOUND_HOLDS_TO_FULL`` false),
+* the full allowance at the pass taken with any write in flight
+  (``BOUND_PASS_NEEDS_LANDING`` false), which the message model also fails.
 
 Covers show that the new parts of the rule are reached: a full allowance that
-lowers the allowance under a bound, and the release leaving an instant above
-B and below F under a bound. The pipeline model also covers an early
-allowance that lowers the allowance under a bound and, with five instants, a
-step of B.
+lowers the allowance under a bound, a full allowance at the pass under a
+bound with a write that lands at or above G_t still in flight, and the
+release leaving an instant above B and below F under a bound. The pipeline
+model also covers an early allowance that lowers the allowance under a bound
+and, with five instants, a step of B.
+
+Without the flag at a snapshot (``BOUND_SNAPSHOT_COUNTS_FLIGHT`` false)
+neither model fails. The flag never decides, because a lane takes a bound
+only while nothing is on its way, which clears the flag, and a new snapshot
+is taken only at the full allowance that clears the bound. Every update that
+the flag sees under a bound therefore left the second stage after the bound
+was taken and is compared with the same G_t. The models keep the flag, as the
+RTL does.
 
 Release 2.0's bound of ``t_head - 14 P_d``, one period below the timestamp in
 the model's window of three slots, did not fail in release 2.1's pipeline
@@ -333,132 +373,159 @@ their times vary by about ten percent.
      - Time
      - Result
    * - messages
-     - 22,763,453
-     - 75,619,044
-     - 144 s
+     - 28,024,245
+     - 93,234,648
+     - 204 s
      - no error
    * - release_pipeline (table two cycles late)
-     - 18,274,059
-     - 41,073,166
-     - 132 s
+     - 19,340,827
+     - 43,292,783
+     - 143 s
      - no error
    * - release_pipeline (table one cycle late)
-     - 14,784,394
-     - 32,374,073
-     - 109 s
+     - 15,724,318
+     - 34,284,546
+     - 116 s
      - no error
    * - release_pipeline (five instants, one group)
-     - 12,562,800
-     - 29,936,314
-     - 87 s
+     - 13,232,452
+     - 31,443,662
+     - 92 s
      - no error
    * - messages, head wait as first planned
-     - 962,931
-     - 1,882,983
-     - 9 s
+     - 1,115,829
+     - 2,169,671
+     - 12 s
      - bank write after its edge was released
    * - release_pipeline, late write sets its bit
-     - 6,329,037
-     - 12,338,835
-     - 111 s
+     - 6,869,329
+     - 13,291,069
+     - 127 s
      - pick read a word that was never written
    * - release_pipeline, allowance sees a write early
-     - 9,303,936
-     - 20,275,653
-     - 184 s
+     - 9,868,952
+     - 21,407,531
+     - 199 s
      - slot overwritten by a word of another edge
    * - release_pipeline, waiting head maps again only on an advance
-     - 6,045,657
-     - 11,637,597
-     - 102 s
+     - 6,576,113
+     - 12,568,244
+     - 119 s
      - deadlock
    * - release_pipeline, early rule allows the grant over a lower landing edge
-     - 597,231
-     - 727,570
-     - 6 s
+     - 599,774
+     - 728,137
+     - 7 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, early rule with a write in flight
-     - 10,554,424
-     - 23,506,207
-     - 212 s
+     - 11,455,268
+     - 25,360,238
+     - 235 s
      - word released at another edge, update below the grant
    * - release_pipeline, early rule with the output register full
-     - 1,089,387
-     - 1,396,503
-     - 13 s
+     - 1,108,822
+     - 1,406,594
+     - 14 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, early rule on an update that is not the last
-     - 2,084,775
-     - 2,929,186
+     - 2,197,500
+     - 3,029,329
      - 27 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, timestamp step with a write in flight
-     - 9,484,801
-     - 20,504,661
-     - 181 s
+     - 10,263,683
+     - 21,994,361
+     - 204 s
      - slot overwritten by a word of another edge
    * - release_pipeline, waiting head bounded by its own timestamp
-     - 10,492,645
-     - 23,040,579
-     - 207 s
+     - 11,350,423
+     - 24,755,505
+     - 229 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, edge bound ignored by the release
-     - 11,117,116
-     - 24,283,169
-     - 217 s
+     - 12,008,859
+     - 26,069,693
+     - 245 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, F in place of F - 1
-     - 10,819,754
-     - 24,237,994
-     - 226 s
+     - 11,733,826
+     - 26,131,621
+     - 243 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, B one period past the last edge to leave (table one cycle late)
-     - 8,770,053
-     - 18,560,610
-     - 172 s
+     - 9,561,824
+     - 20,109,473
+     - 191 s
      - update behind a waiting head dropped as late above the edges the release must leave
    * - release_pipeline, allowance kept at the newest grant when the bound clears
-     - 11,120,856
-     - 25,235,984
-     - 223 s
+     - 12,037,340
+     - 27,154,999
+     - 253 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, bound kept when the allowance drops
-     - 4,390,918
-     - 7,729,138
-     - 66 s
+     - 4,770,956
+     - 8,253,238
+     - 72 s
      - lane allowance went backwards
    * - release_pipeline, bound cleared when the head maps
-     - 10,928,654
-     - 23,949,737
-     - 216 s
+     - 11,817,929
+     - 25,727,988
+     - 239 s
      - bank write after its edge was released, update below the grant
+   * - messages, full allowance at the pass with any write in flight
+     - 8,956,460
+     - 21,357,608
+     - 116 s
+     - bank write after its edge was released
+   * - release_pipeline, full allowance at the pass with any write in flight (table one cycle late)
+     - 9,616,276
+     - 20,992,070
+     - 203 s
+     - update never released, update below the grant
    * - release_pipeline, late drop behind a restarted head reported (four threads)
-     - 12,031,063
-     - 24,186,066
-     - 61 s
+     - 3,353,178
+     - 5,871,989
+     - 15 s
      - update dropped as late although the grant promise held
 
-In ``make model`` the four verifiers ran side by side for 144 s, the time of
-the longest, with their builds done. It fails if any run reports an error, a
-deadlock or a cover that is never hit, and every cover was hit. ``make
-model-faults`` rebuilds the sixteen variants from the switches at the top of
-each model and passes only if each fails with its own message. It took 41 min
-33 s, and its slowest variants, F in place of F - 1 (226 s) and the allowance
-kept at the newest grant (223 s), come closest to the 300 s limit. The names
-of the eleven older variants and their messages are unchanged, and the two
-older head variants now replace or ignore release 2.2's bound. ``make
-model-order-restart`` passes only if it finds the late drop (82 s with its
-build). With the header slack on, the
-variant with a write in flight did not end within the 300 s limit, which is
-why the variants run without it. The logs with the full traces are in
-``build/model``. We also removed the bypass into the prepared vector by hand
-once, and the pipeline model then failed with ``update never released`` (the
-case of the design review's finding R2).
+In ``make model`` the four verifiers ran side by side for 204 s, the time of
+the longest, with their builds done (3 min 45 s in all). It fails if any run
+reports an error, a deadlock or a cover that is never hit, and every cover was
+hit. ``make model-faults`` rebuilds the eighteen variants from the switches at
+the top of each model and passes only if each fails with its own message. It
+took 50 min 46 s, and its slowest variants, the allowance kept at the newest
+grant (253 s) and the edge bound ignored by the release (245 s), come closest
+to the 300 s limit. The names of the sixteen older variants and their messages
+are unchanged. The pipeline variant of the full allowance at the pass runs
+with the table one cycle late, because with the table two cycles late it took
+261 s beside other jobs. Its first error is ``update never released``, not a
+write after its edge, because the shortest trace has the bank write in the
+advance cycle (Counterexamples). ``make model-order-restart`` passes only if
+it finds the late drop (36 s with its build). Its four threads do not search
+breadth first, so its state count varies from run to run. With the header
+slack on, the variant with a write in flight did not end within the 300 s
+limit, which is why the variants run without it. The logs with the full
+traces are in ``build/model``. We also removed the bypass into the prepared
+vector by hand once, and the pipeline model then failed with ``update never
+released`` (the case of the design review's finding R2).
+
+Two scratch copies dropped the flag at a snapshot
+(``BOUND_SNAPSHOT_COUNTS_FLIGHT`` false) and ran to the end on one thread
+without the 300 s limit. The message
+model explored 26,484,329 states in 566 s and the pipeline model, without the
+header slack, 11,788,209 states in 259 s, both without an error (Waiting
+head). They are not part of ``make model-faults``, which takes only variants
+that must fail.
 
 Release 2.2 added the head bound B and F to the pipeline model's lanes, which
 took it from release 2.1's 18,601,725 states to 19,578,305. Since B is never
 below the first edge, the model keeps F only when F - 1 lies above that edge,
 and it undefines F once no update can reach the lane, which leaves 18,274,059.
+The full allowance at the pass added the flag to each lane of both models,
+and in the pipeline model also the marker of the cycle after an update leaves
+the second stage. The message model now also checks its allowances after each
+issue to a bank queue. This took the four runs of ``make model`` from 22,763,453, 18,274,059,
+14,784,394 and 12,562,800 states to the figures above.
 
 With the early allowance and the drop added, the pipeline model first had
 12.8 million states (76 s), which left ``make model`` at about five minutes.
@@ -650,6 +717,29 @@ second and fifth show that B must stop on the last edge that the release
 must leave and hold until the tracked grant is allowed in full, because an
 update behind the head that breaks the order can land just above it.
 
+**Full allowance at the pass with any write in flight.** With
+``BOUND_PASS_NEEDS_LANDING`` false a lane under a bound allows its tracked
+grant as soon as the snapshot has passed. The message model finds this trace:
+
+1. Link 0 sends U0 (domain 0, t = 3, edge 4), and the rack master grants
+   G = 5. Lane 1, which is empty, allows 5, and lane 0 tracks 5 with U0 in its
+   snapshot.
+2. U0 waits against ``E_0 = 1``, so lane 0 allows 5 with the bound 1, and the
+   release leaves instant 1.
+3. The table moves, U0 maps to edge 4, below the grant, and lane 0 puts it in
+   bank queue 0. The snapshot has passed, so the variant allows 5 in full and
+   the bound clears.
+4. The release leaves instants 2 to 4, and bank 0 writes U0 after that.
+
+The pipeline model, with the table one cycle late, finds the same case. G = 4
+is allowed in full first, so lane 0 allows 5 with the bound
+``max(1, 4 - 1) = 3``, and the release leaves instants 1 to 3. U0 maps to 4,
+and in the second stage its landing edge lowers the allowance to 4. Once U0
+has left the output register the variant allows 5, and the release leaves
+instant 4 in the cycle in which bank 0 writes U0. The bit of that write goes
+only into the ring array, so U0 is never released. With the rule, U0 sets the
+flag, and lane 0 allows 5 only after U0's bank write is counted.
+
 Decisions the models fix
 ------------------------
 
@@ -795,7 +885,8 @@ because in a running run the settling time lets the update ahead leave the
 second stage before the snapshot is tracked. The last row is the patched bench's head_order_a and head_order_b tests
 (``make head-order``). The order restart trace above has no bench case, since
 its outcome is the drop that the specification lists. The five traces of
-release 2.2's head rule have no bench case yet.
+release 2.2's head rule and the trace of the full allowance at the pass have
+no bench case yet.
 
 What the models leave out
 -------------------------
@@ -837,8 +928,25 @@ reduces to its wait condition, and B is set only at a head's first lookup,
 where the RTL also sets it at a lookup after a run start. With two updates,
 at most one update of the snapshot is ahead of the one in the second stage.
 
-The pipeline model with five instants, two groups and no header slack
-explored 44,950,749 states without an error in 267 s, alone on four threads,
+For the full allowance at the pass under a bound, the pipeline model clears
+the flag as soon as its count of writes in flight is zero, a cycle before the
+RTL's count shows it, and its pass has no one-flit slack, since it counts
+whole updates. The message model has no output register, so a snapshot there
+counts only the lane's updates in bank queues, and a mapped head that is not
+yet queued is compared with the new grant when it is queued. The RTL's head
+rule also waits while a remap after a run start is pending, which neither
+model has.
+
+The RTL steps B from its own copy of ``t_head - 16 P_d`` and ``P_d``, and it
+goes on stepping after the head has left, up to the same last edge, until the
+next head starts. The pipeline model steps from the head's own entry while the
+head is in the lane, and the message model only while the head waits. A lane
+reads B only while its head waits, so no bound changes, and with at most five
+instants B takes at most one step.
+
+Before the full allowance at the pass was added, the pipeline model with
+five instants, two groups and no header slack explored 44,950,749 states
+without an error in 267 s, alone on four threads,
 which leaves no room to run it beside the other verifiers within the limit.
 The run with five instants therefore has one group, so two words in one slot
 are always a repeat or a slot reuse, and it runs without the header slack,

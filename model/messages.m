@@ -25,6 +25,17 @@ const
   -- the head's own timestamp.
   HEAD_EDGE_BOUND: true;
 
+  -- Under an edge bound a lane also allows its tracked grant in full once
+  -- every update of the snapshot is in a bank queue or written, and no update
+  -- of the lane in a bank queue lands below that grant. Every update already
+  -- in a bank queue when a snapshot is taken counts as below the new grant.
+  -- Set BOUND_PASS_NEEDS_LANDING false to allow at the pass with any write in
+  -- flight, which must fail, and BOUND_SNAPSHOT_COUNTS_FLIGHT false to count
+  -- nothing at a snapshot.
+  BOUND_FULL_AT_PASS: true;
+  BOUND_PASS_NEEDS_LANDING: true;
+  BOUND_SNAPSHOT_COUNTS_FLIGHT: true;
+
 type
   Link: 0..LINKS-1;
   Domain: 0..DOMAINS-1;
@@ -75,6 +86,7 @@ type
     settling: Time;
     snapshotMark: FlitCount;
     allowed: Time;
+    below: boolean;
     edgeBound: Time;
     headBound: Time;
     full: Time;
@@ -247,6 +259,38 @@ begin
   end;
 end;
 
+function IssuedBefore(l: Link; n: 0..UPDATES_PER_LINK): boolean;
+begin
+  return forall k: Position do
+    k >= n | (update[Id(l, k)].made & update[Id(l, k)].state != SENDING & update[Id(l, k)].state != SENT)
+  end;
+end;
+
+function InFlight(l: Link): boolean;
+begin
+  return exists k: Position do
+    update[Id(l, k)].made & update[Id(l, k)].state = QUEUED
+  end;
+end;
+
+-- A snapshot counts every update already in a bank queue as below its grant.
+procedure TakeSnapshot(l: Link; g: Time);
+begin
+  lane[l].settling := g;
+  lane[l].snapshotMark := sender[l].flitsSent;
+  if BOUND_SNAPSHOT_COUNTS_FLIGHT then
+    lane[l].below := InFlight(l);
+  end;
+end;
+
+function FullAllowed(l: Link): boolean;
+begin
+  return lane[l].settling > 0
+    & (WrittenBefore(l, lane[l].snapshotMark / 2)
+       | BOUND_FULL_AT_PASS & lane[l].edgeBound > 0 & IssuedBefore(l, lane[l].snapshotMark / 2)
+         & (!BOUND_PASS_NEEDS_LANDING | !lane[l].below));
+end;
+
 -- Allowances are taken as soon as their condition holds. A later allowance
 -- only holds the release back, so this is the hardest case for the checks.
 -- A waiting head's edge bound comes in the same step as its allowance, and a
@@ -257,18 +301,19 @@ var a: Time;
     b: Time;
 begin
   for l: Link do
-    while lane[l].settling > 0 & WrittenBefore(l, lane[l].snapshotMark / 2) do
+    while FullAllowed(l) do
       -- under an edge bound the allowance drops to the tracked grant
       cover "full allowance under an edge bound lowers the allowance"
         !HEAD_EDGE_BOUND | lane[l].edgeBound > 0 & lane[l].settling < lane[l].allowed;
+      cover "full allowance under an edge bound with a write at or above the grant in flight"
+        !BOUND_FULL_AT_PASS | !WrittenBefore(l, lane[l].snapshotMark / 2);
       if lane[l].edgeBound > 0 | lane[l].settling >= lane[l].allowed then
         lane[l].allowed := lane[l].settling;
         lane[l].full := lane[l].settling;
       end;
       lane[l].edgeBound := 0;
       if lane[l].arrived > 0 then
-        lane[l].settling := lane[l].arrived;
-        lane[l].snapshotMark := sender[l].flitsSent;
+        TakeSnapshot(l, lane[l].arrived);
         lane[l].arrived := 0;
       else
         lane[l].settling := 0;
@@ -313,8 +358,7 @@ ruleset g: 1..LAST+1 do
         error "grant did not increase";
       end;
       if lane[l].settling = 0 then
-        lane[l].settling := g;
-        lane[l].snapshotMark := sender[l].flitsSent;
+        TakeSnapshot(l, g);
       else
         lane[l].arrived := g;
       end;
@@ -413,6 +457,9 @@ ruleset l: Link do
     bankQueue[d].entry[bankQueue[d].count] := r;
     bankQueue[d].count := bankQueue[d].count + 1;
     update[u].state := QUEUED;
+    if EdgeTime(d, update[u].edge) < lane[l].settling then
+      lane[l].below := true;
+    end;
     undefine update[u].stamp;
     Pop(fifo[l]);
     Pop(fifo[l]);
@@ -423,6 +470,7 @@ ruleset l: Link do
     lane[l].head := EMPTY;
     undefine lane[l].headEdge;
     undefine lane[l].headBound;
+    Allow();
   end;
 
 end;
@@ -463,6 +511,9 @@ ruleset d: Domain do
     end;
     word[d][r.slot][update[u].group] := u;
     update[u].state := WRITTEN;
+    if !InFlight(u / UPDATES_PER_LINK) then
+      lane[u / UPDATES_PER_LINK].below := false;
+    end;
     Allow();
   end;
 end;
@@ -566,6 +617,7 @@ begin
     lane[l].settling := 0;
     lane[l].snapshotMark := 0;
     lane[l].allowed := 0;
+    lane[l].below := false;
     lane[l].edgeBound := 0;
     undefine lane[l].headBound;
     lane[l].full := 0;

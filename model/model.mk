@@ -105,7 +105,11 @@ model-faults:
 	check full_keeps_bound release_pipeline "FULL_CLEARS_BOUND: true" "FULL_CLEARS_BOUND: false" \
 	  "lane allowance went backwards" && \
 	check bound_ends_at_map release_pipeline "BOUND_HOLDS_TO_FULL: true" "BOUND_HOLDS_TO_FULL: false" \
-	  "bank write after its edge was released, update below the grant"
+	  "bank write after its edge was released, update below the grant" && \
+	check pass_any_write messages "BOUND_PASS_NEEDS_LANDING: true" "BOUND_PASS_NEEDS_LANDING: false" \
+	  "bank write after its edge was released" && \
+	check pass_any_write_pipeline release_pipeline "BOUND_PASS_NEEDS_LANDING: true" "BOUND_PASS_NEEDS_LANDING: false" \
+	  "update never released, update below the grant" "s/^  MAPPER_LAG: 2;/  MAPPER_LAG: 1;/"
 
 # With the link's order check restarting under a waiting head, an update behind the head may land on
 # the edge that the release must leave before the head fits the window. With that drop reported as an

@@ -70,6 +70,18 @@ const
   FULL_CLEARS_BOUND: true;
   BOUND_HOLDS_TO_FULL: true;
 
+  -- Under an edge bound the lane also allows its tracked grant in full once
+  -- the snapshot has passed and no update on its way to a bank lands below
+  -- that grant. The lane learns each landing edge in the cycle after the
+  -- update leaves the second stage and waits through that cycle. Every update
+  -- already on its way when a snapshot is taken counts as below the new
+  -- grant. Set BOUND_PASS_NEEDS_LANDING false to allow at the pass with any
+  -- write in flight, which must fail, and BOUND_SNAPSHOT_COUNTS_FLIGHT false
+  -- to count nothing at a snapshot.
+  BOUND_FULL_AT_PASS: true;
+  BOUND_PASS_NEEDS_LANDING: true;
+  BOUND_SNAPSHOT_COUNTS_FLIGHT: true;
+
   -- The link's order check may restart once under a waiting head, as a run
   -- start does under a head read before it. Updates behind the head may then
   -- have lower timestamps, and the promise still holds. Such an update may be
@@ -132,6 +144,8 @@ type
     settling: Time;
     mark: Count;
     pending: Time;
+    issued: boolean;
+    below: boolean;
     allowed: Time;
     edgeBound: Time;
     headBound: Time;
@@ -504,6 +518,11 @@ var o: State;
     headDomain: Domain;
     bounded: boolean;
     lowered: boolean;
+    passed: boolean;
+    inFlight: boolean;
+    outHeld: boolean;
+    snapshot: boolean;
+    below: boolean;
 begin
   o := s;
 
@@ -646,7 +665,7 @@ begin
     end;
     -- a waiting head maps again once its table entry has moved
     remapped := false;
-    stepped := false;
+    s.lane[l].issued := false;
     if hold then
       if o.lane[l].stage[3].result = WAIT
          & (WAIT_COMPARES_TABLE
@@ -658,16 +677,8 @@ begin
         s.lane[l].read := 0;
         remapped := true;
       end;
-      -- head bound steps towards the last edge the release must leave
-      if o.lane[l].stage[3].result = WAIT then
-        headDomain := o.update[o.lane[l].stage[3].id].domain;
-        if o.update[o.lane[l].stage[3].id].stamp - o.lane[l].headBound
-           >= (HEAD_BOUND_STOPS ? SLOTS : SLOTS - 1) * Period(headDomain) then
-          s.lane[l].headBound := o.lane[l].headBound + Period(headDomain);
-          stepped := true;
-        end;
-      end;
     else
+      s.lane[l].issued := o.lane[l].stage[2].valid & o.lane[l].stage[2].result != WAIT;
       s.lane[l].stage[3] := o.lane[l].stage[2];
       s.lane[l].stage[2] := o.lane[l].stage[1];
       -- a head's first lookup sets its bound, and a repeated lookup keeps it
@@ -681,6 +692,19 @@ begin
         ClearStage(s.lane[l].stage[1]);
       end;
     end;
+
+    -- The head bound steps towards the last edge the release must leave in
+    -- every cycle until the head leaves, also while a repeated lookup takes
+    -- the head through the stages again. The head is the lane's oldest update.
+    stepped := false;
+    if !isundefined(o.lane[l].headBound) & !(accepted[l] | dropped) then
+      headDomain := o.update[o.lane[l].fifo[0]].domain;
+      if o.update[o.lane[l].fifo[0]].stamp - o.lane[l].headBound
+         >= (HEAD_BOUND_STOPS ? SLOTS : SLOTS - 1) * Period(headDomain) then
+        s.lane[l].headBound := o.lane[l].headBound + Period(headDomain);
+        stepped := true;
+      end;
+    end;
     s.lane[l].outstanding := s.lane[l].outstanding - written[l];
     -- With four instants no head waits more than one period beyond the window.
     cover "the head bound steps" !HEAD_EDGE_BOUND | LAST < 5 | stepped;
@@ -690,6 +714,18 @@ begin
     settled := ALLOW_SEES_WRITE_EARLY ? o.lane[l].outstanding - written[l] = 0
                                       : o.lane[l].outstanding = 0;
     full := o.lane[l].settling > 0 & o.lane[l].retired >= o.lane[l].mark & settled;
+
+    -- Under an edge bound the pass is enough once no update on its way lands
+    -- below the tracked grant and none left the second stage a cycle ago.
+    bounded := HEAD_EDGE_BOUND & o.lane[l].edgeBound > 0;
+    inFlight := o.lane[l].outstanding > 0;
+    passed := BOUND_FULL_AT_PASS & bounded & o.lane[l].settling > 0 & o.lane[l].retired >= o.lane[l].mark
+      & (!BOUND_PASS_NEEDS_LANDING | !o.lane[l].below & !o.lane[l].issued);
+    cover "full allowance under an edge bound with a write at or above the grant in flight"
+      !BOUND_FULL_AT_PASS | passed & inFlight;
+    if passed then
+      full := true;
+    end;
 
     -- early allowance from the landing edge in the second stage
     early := EARLY_LANDING & o.lane[l].settling > 0 & o.lane[l].retired < o.lane[l].mark
@@ -724,8 +760,7 @@ begin
     -- A full allowance ends the edge bound, and under a bound the allowance
     -- drops to the tracked grant, which can lie below the newest grant that
     -- the head rule allowed. The model also ends the bound at an early
-    -- allowance of the grant, which the RTL holds until the bank write.
-    bounded := HEAD_EDGE_BOUND & o.lane[l].edgeBound > 0;
+    -- allowance of the grant, which the RTL holds until the pass.
     if full then
       if bounded & FULL_ALLOWANCE_LOWERS | o.lane[l].settling >= a then
         a := o.lane[l].settling;
@@ -820,6 +855,19 @@ begin
     if s.lane[l].settling != 0 & s.lane[l].settling < o.lane[l].settling then
       error "tracked grant went backwards";
     end;
+
+    -- updates on their way that land below the tracked grant
+    outHeld := o.lane[l].stage[3].valid & o.lane[l].stage[3].result != WAIT;
+    below := o.lane[l].below
+      | o.lane[l].issued & o.lane[l].stage[3].result = TO_SLOT
+        & EdgeTime(o.update[o.lane[l].stage[3].id].domain, o.lane[l].stage[3].edge) < o.lane[l].settling;
+    snapshot := s.lane[l].settling > 0 & s.lane[l].settling != o.lane[l].settling;
+    if snapshot & BOUND_SNAPSHOT_COUNTS_FLIGHT then
+      below := inFlight | outHeld;
+    elsif !inFlight & !outHeld then
+      below := false;
+    end;
+    s.lane[l].below := below;
 
     -- F is idle once no head can reach the lane
     if s.made = UPDATES & s.lane[l].count = 0 then
@@ -1020,6 +1068,8 @@ begin
     s.lane[l].settling := 0;
     s.lane[l].mark := 0;
     s.lane[l].pending := 0;
+    s.lane[l].issued := false;
+    s.lane[l].below := false;
     s.lane[l].allowed := 0;
     s.lane[l].edgeBound := 0;
     s.lane[l].full := 0;
