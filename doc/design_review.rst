@@ -551,8 +551,9 @@ Release 2.2 keeps release 2.1's edge bound for the updates behind a waiting head
 long it lasts (Specification, Release and grant, Waiting head). The lane keeps its tracked grant while the head waits
 and allows the newest grant under the bound, the bound steps one period a cycle towards the last edge of the head's
 domain that the release must leave, and it includes the last full allowance less one. The bench's throughput cases
-(``make throughput``) and both protocol models (Protocol models, Results) cover the rule. The following was reasoned,
-not checked by a model or a formal tool:
+(``make throughput``) and both protocol models (Protocol models, Results) cover the rule, the full allowance under the
+bound with writes in flight among it, at the models' size of two domains and four or five instants. The following was
+reasoned, not checked by a model or a formal tool:
 
 - The allowance falls from the newest grant to the tracked grant at the edge that clears the bound, and g_eff takes
   both at its next edge. A ready bit registered a cycle earlier was decided under the bound, which is safe on its own,
@@ -564,10 +565,6 @@ not checked by a model or a formal tool:
   the pins after F was sampled, so by the master's promise none of them lands below F.
 - A lookup repeated because the table moved keeps B. A run start marks the head for a new lookup, the lane gives no
   head allowance while that mark stands, and the new lookup starts B again from the reloaded table.
-- Under the bound the tracked grant is allowed in full once its snapshot has passed and no update on its way to a bank
-  lands below it. Each update's landing edge is known in the cycle after it leaves the second stage, the allowance
-  waits through that cycle, and it reads the flag of such updates in the next, so no update is missed. An update already on its way when a
-  new snapshot is taken counts as below, so the next grant waits for its write, as outside the bound.
 - No deadlock: the tracked grant's snapshot holds the head, but the newest grant brings the head into the window, and
   once it maps the full allowance depends only on the lane's own snapshot and writes.
 

@@ -135,6 +135,7 @@ Open (the sign-off open items stand in `signoff/pending` with their figures):
   seeds 1 to 40, exactly the eight with empty queues (11, 14, 16, 17, 22, 25, 30, 37) fail, and with the flush grant
   capped 12 instants ahead in a private copy of the bench all 40 pass. The bench is locked, so the case stays as a
   stimulus limit of the bench, and the RTL is not changed for it.
+- The traces of the seven fault variants that the models gained for release 2.2's waiting-head rule have no testbench case yet.
 - Below the minimum core reset length inside a link reset, the credit-limit copy can still load a value that it never
   held (Design review, Credit limit fix for release 1.2, L4). Interface's minimum lengths exclude the case.
 - The flow repeats at a fixed thread count only nearly (run 18 mirrored one instance more than run 15 in a repair).
@@ -159,7 +160,7 @@ Verilator, Icarus Verilog, and rumur for the models, with the ASAP7 platform of 
 | `make latency-phase-mutant`, `edge-carry-mutant`, `limit-crossing-toggle-mutant` | the project's tests that kill three of sign-off's surviving mutants |
 | `make floorplan-check`, `floorplan-check-fault` | the floorplan, macro and pin-side check on the placed database, and the same check failing on staging macros turned east |
 | `make bench` | `signoff run signoff/reconciler.toml --only lock,design,bench,mutants` |
-| `make model`, `model-faults`, `model-order-restart` | both Murphi models (about 2.5 minutes), the eleven variants that must fail (about 26 minutes), and the late drop behind a restarted head that the specification lists; outside CI |
+| `make model`, `model-faults`, `model-order-restart` | both Murphi models in four runs (about 4 minutes with builds), the 18 variants that must fail (about 51 minutes), and the late drop behind a restarted head that the specification lists; outside CI |
 | `make lint` | Verilator lint of the RTL |
 
 Open items of the sign-off stand in `signoff/pending`, a row each with its figure and reason.
