@@ -112,13 +112,27 @@ the session. Run 31 therefore has no routed ECO database, no sign-off result, no
 Its build folder, with the routed database 7_2_route.odb and every attempt's log, stays on this machine's cache for the
 next session, which may not get it back.
 
+A probe after the run stopped narrows the cause. ``detailed_route`` on run 31's routed database 7_2_route.odb as it
+stands, with no ECO change at all and the flow's own route settings, stops after 47 seconds of its first iteration with
+the same message on the same pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_ingress.xbar_write_value\[199\]$_DFF_P_/SE does not have access point
+
+So the stops come from routing again over run 31's own wires, not from the ECO's edits, and the retries only moved the
+stop to the next such pin. Run 30's rounds routed over their database without it. A second probe ran ``pin_access``
+alone on the same database and found a preferred access point on every one of its 441,680 signal pins of core cells,
+that pin among them, so the router loses the pin only when it sets up a region with the pin's existing wire.
+
 What stays open
 ---------------
 
 Release 2.2 is not laid out, and the block as signed off stays release 2.1 (run 30). The ECO rounds' detailed route
 must get past the DRT-1231 stops on pins of flops that the round did not touch, which release 1.1's run 19 also met
-once and run 30's rounds did not. Their cause is not found: the pins named are not all beside a changed cell, and taking
-their nets' wires off lets the route pass them only to stop on others. The
+once and run 30's rounds did not. Why the router finds no access point on these pins is not known. Taking their nets'
+wires off lets the route pass them only to stop on others, and the router stops the same way on run 31's routed
+database with no ECO change, so a round needs every such pin found before its route, not one per attempt. The
 intrinsic case behind a waiting head, the latency rows beyond three empty instants and the utilization stay as in
 release 2.1 (runs/release21.rst). Release 2.2 adds 5,078 cells by Yosys's count, so its planned utilization is 56.7%
-against run 30's 55.2%, and the final figure will be above release 2.1's 53.7%.
+against run 30's 55.2%.

@@ -108,10 +108,10 @@ Open (the sign-off open items stand in `signoff/pending` with their figures):
 - Release 2.2 is not laid out. Flow run 31 (a clean checkout of 6ecda1d, then its ECO stage at ff8ac84) placed, built
   the tree and routed the block with 0 violations, but its first ECO round stopped in detailed routing with DRT-1231 on
   pins of flops that the round had not touched (SE, SI and D pins), first with the neighbours' nets rerouted, then with
-  a retry that takes the named pins' nets off, then with every scan-enable net taken off as well. The cause is not
-  found. Until release 2.2 is
-  signed off, the block as signed off is release 2.1, whose throughput behind a waiting head is 1.56 updates a cycle in
-  the drain above.
+  a retry that takes the named pins' nets off, then with every scan-enable net taken off as well. The router stops the
+  same way on run 31's routed database with no ECO change, so the stops come from routing again over that database's
+  own wires; why it finds no access point there is not known. Until release 2.2 is signed off, the block as signed off
+  is release 2.1, whose throughput behind a waiting head is 1.56 updates a cycle in the drain above.
 - The latency limit holds when a grant sampled just before the value flit opens at most three empty instants below the
   update's instant, at most one of them above its timestamp. With four empty instants an update takes up to 19 cycles
   and with five up to 20, and with two or three of three above its timestamp up to 19 and 20 (`make latency-crossing`
@@ -147,7 +147,7 @@ Verilator, Icarus Verilog, and rumur for the models, with the ASAP7 platform of 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants beside `make head-order head-order-own-domain latency-phase edge-carry early-cases throughput`; the flow through placement; early sign-off on the placed database; the floorplan check and its fault; the gated-flop share. `.ci/run` calls it (7 of 7 in 12 minutes 17 seconds on ff8ac84, with an empty HOME on a clean clone; the commits after it change only the models, the documents and the run records) |
+| `make ci` | the landing checks: sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants beside `make head-order head-order-own-domain latency-phase edge-carry early-cases throughput`; the flow through placement; early sign-off on the placed database; the floorplan check and its fault; the gated-flop share. `.ci/run` calls it (7 of 7 in 12 minutes 46 seconds on 6d25707, with an empty HOME on a clean clone; the commit after it changes only this README and a run record) |
 | `make signoff` | every stage to GDS, `signoff run signoff/reconciler.toml --record`, the views and the own checks (`own-checks`). Fails on any miss. On a clean checkout of 5897998 it passed in 2 hours 29 minutes (run 30) |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage into `build/reconciler/`, each stage redone only when its inputs' content changes |
 | `make views` | abstract LEF, netlist, SPEF, SDC, GDS and a Liberty timing model at SS, TT and FF in `build/reconciler/views/` |
