@@ -10,10 +10,10 @@ and clocking are in `doc/specification.rst`, and what is seen at the pins and re
 
 **Release 2.1 is the block as signed off.** `make signoff` on a clean checkout of commit 5897998 (flow run 30, from
 synthesis in an empty build folder) ends its `signoff run` in **SIGNOFF PASS** (28 checks passed; frozen, antenna,
-rebuilt, levels, faults and record not applicable), writes the views, and passes every own check. The RTL in `rtl/`
-carries release 1.2's credit-limit fix, release 1.3's early grant allowance and release 2.0's mends, and release 2.1
-gives a waiting head an edge bound in place of release 2.0's timestamp bound, so that no word behind the head can leave
-16 periods late.
+rebuilt, levels, faults and record not applicable), writes the views, and passes every own check. Its RTL carries
+release 1.2's credit-limit fix, release 1.3's early grant allowance and release 2.0's mends, and release 2.1 gives a
+waiting head an edge bound in place of release 2.0's timestamp bound, so that no word behind the head can leave 16
+periods late.
 
 **Release 2.2 is in `rtl/` but not yet laid out.** It gives the waiting head's edge bound back the release's full rate:
 the lane keeps its tracked grant, allows the newest grant under a bound that steps one period a cycle, and ends the
@@ -21,8 +21,8 @@ bound as soon as the tracked snapshot is written (commits 92de85a and 4752836). 
 checks and both models pass on it, and `make throughput` measures 2.000 updates a cycle where release 2.1 gives 1.56.
 Its layout, flow run 31 from synthesis on a clean checkout, routed with 0 violations, but the route of its first timing
 ECO round stopped on a pin without an access point (DRT-1231) in each of five attempts, each time on other untouched
-flops, and the run was stopped, so release 2.2 has no sign-off result yet (runs/release22.rst). Every layout figure below is release 2.1's, from RTL that differs
-from `rtl/` in the lanes.
+flops, and the run was stopped, so release 2.2 has no sign-off result yet (runs/release22.rst). Every layout figure
+below is release 2.1's, from RTL that differs from `rtl/` in the lanes.
 
 ## Targets and results
 
