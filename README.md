@@ -147,7 +147,7 @@ Verilator, Icarus Verilog, and rumur for the models, with the ASAP7 platform of 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants beside `make head-order head-order-own-domain latency-phase edge-carry early-cases throughput`; the flow through placement; early sign-off on the placed database; the floorplan check and its fault; the gated-flop share. `.ci/run` calls it (7 of 7 in 12 minutes 46 seconds on 6d25707, with an empty HOME on a clean clone; the commit after it changes only this README and a run record) |
+| `make ci` | the landing checks: sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants beside `make head-order head-order-own-domain latency-phase edge-carry early-cases throughput`; the flow through placement; early sign-off on the placed database; the floorplan check and its fault; the gated-flop share. `.ci/run` calls it (7 of 7 in 12 minutes 46 seconds on 6d25707, with an empty HOME on a clean clone; the commits after it change only this README and a run record) |
 | `make signoff` | every stage to GDS, `signoff run signoff/reconciler.toml --record`, the views and the own checks (`own-checks`). Fails on any miss. On a clean checkout of 5897998 it passed in 2 hours 29 minutes (run 30) |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage into `build/reconciler/`, each stage redone only when its inputs' content changes |
 | `make views` | abstract LEF, netlist, SPEF, SDC, GDS and a Liberty timing model at SS, TT and FF in `build/reconciler/views/` |
