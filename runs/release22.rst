@@ -123,7 +123,9 @@ the same message on the same pin:
 So the stops come from routing again over run 31's own wires, not from the ECO's edits, and the retries only moved the
 stop to the next such pin. Run 30's rounds routed over their database without it. A second probe ran ``pin_access``
 alone on the same database and found a preferred access point on every one of its 441,680 signal pins of core cells,
-that pin among them, so the router loses the pin only when it sets up a region with the pin's existing wire.
+that pin among them, and the routed database itself holds one preferred access point for it. A third probe read that
+database, confirmed the point and the net's wire, and ran ``detailed_route`` for one iteration in the same session, and
+it stopped on the same pin again. So the router loses the pin only when it routes again over the existing wires.
 
 What stays open
 ---------------
