@@ -829,18 +829,22 @@ module lane
 
   // head candidate, then the allowance
   // A full allowance goes straight to the allowance register, since its time is a register.
+  logic run_start;
+
+  assign run_start = table_change && change_remap;
+
   always_ff @(posedge clk) begin
     candidate_time <= newest_time;
     candidate_edge <= (!full_seen || !bound_gap[TIME_BITS-1]) ? head_bound : full_bound;
     if (reset)
       candidate_valid <= 1'b0;
     else
-      candidate_valid <= head_allow && !full_allow;
+      candidate_valid <= head_allow && !full_allow && !run_start;
   end
 
   assign tracked_lead = tracked_time - allow_time;
   assign candidate_lead = candidate_time - allow_time;
-  assign candidate_take = !full_allow && !early_valid && candidate_valid && (!allow_valid || !candidate_lead[TIME_BITS-1]);
+  assign candidate_take = !full_allow && !early_valid && !run_start && candidate_valid && (!allow_valid || !candidate_lead[TIME_BITS-1]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -851,6 +855,11 @@ module lane
         allow_valid <= 1'b1;
         allow_time <= tracked_time;
       end
+    end else if (run_start && allow_edge_valid) begin
+      // The head's bound belongs to the old plan, and the head is looked up again. Until then the lane allows
+      // only what it allowed in full, less one, or nothing if it never did.
+      allow_valid <= full_seen;
+      allow_time <= full_bound;
     end else if (early_valid) begin
       allow_valid <= 1'b1;
       allow_time <= early_time;
@@ -863,7 +872,7 @@ module lane
   // The edge bound holds until the tracked grant is allowed in full, which also ends the newest
   // grant's allowance, so it restrains the early allowances of the updates behind the head too.
   always_ff @(posedge clk) begin
-    if (reset || full_allow)
+    if (reset || full_allow || run_start)
       allow_edge_valid <= 1'b0;
     else if (candidate_take)
       allow_edge_valid <= 1'b1;
