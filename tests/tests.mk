@@ -1,14 +1,15 @@
 # Test runs of the patched testbench: head order behind a waiting head, latency at every launch phase, edge times
 # across a multiple of 2^16, and the early allowance's cases
 # The bench is tb/ with tests/bench.patch applied, in $(TESTS_SRC). The new release is tested on rtl/, releases 1.2 and
-# 1.3 on copies of release 1.1's RTL at $(TESTS_BASE) with the ECO patches of that commit applied, and releases 2.0
-# and 2.1 on their RTL at $(TESTS_BASE20) and $(TESTS_BASE21).
+# 1.3 on copies of release 1.1's RTL at $(TESTS_BASE) with the ECO patches of that commit applied, and releases 2.0,
+# 2.1 and 2.2 on their RTL at $(TESTS_BASE20), $(TESTS_BASE21) and $(TESTS_BASE22).
 
 TESTS_WORK ?= build/tests
 TESTS_SRC := $(TESTS_WORK)/src
 TESTS_BASE := 87dd6bc
 TESTS_BASE20 := 96dd489
 TESTS_BASE21 := 5897998
+TESTS_BASE22 := 4752836
 TESTS_SEEDS := 1 2 3 4 5 6 7 8
 TESTS_LATENCY_SEEDS := $(shell seq 1 16)
 
@@ -60,6 +61,13 @@ $(TESTS_WORK)/release21/applied:
 	rm -rf $(TESTS_WORK)/release21
 	mkdir -p $(TESTS_WORK)/release21
 	git archive $(TESTS_BASE21) rtl | tar -x -C $(TESTS_WORK)/release21
+	touch $@
+
+# Release 2.2 as it went into flow run 31
+$(TESTS_WORK)/release22/applied:
+	rm -rf $(TESTS_WORK)/release22
+	mkdir -p $(TESTS_WORK)/release22
+	git archive $(TESTS_BASE22) rtl | tar -x -C $(TESTS_WORK)/release22
 	touch $@
 
 # One simulator for each RTL
@@ -305,13 +313,14 @@ $(TESTS_WORK)/domains16/obj/Vreconciler_tb: $(TESTS_SRC)/applied $(TESTS_WORK)/d
 	RTL_FILES="$(subst rtl/,$(TESTS_WORK)/domains16/rtl/,$(TESTS_RTL))" BENCH_FILES="$(TESTS_BENCH)" \
 	  bash tests/cases/bench_build.sh $(TESTS_WORK)/domains16
 
-$(TESTS_WORK)/release21_domains16/applied: $(TESTS_WORK)/release21/applied
-	rm -rf $(TESTS_WORK)/release21_domains16/rtl
-	mkdir -p $(TESTS_WORK)/release21_domains16
-	cp -r $(TESTS_WORK)/release21/rtl $(TESTS_WORK)/release21_domains16/
+$(TESTS_WORK)/release21_domains16/applied $(TESTS_WORK)/release22_domains16/applied: \
+  $(TESTS_WORK)/release%_domains16/applied: $(TESTS_WORK)/release%/applied
+	rm -rf $(TESTS_WORK)/release$*_domains16/rtl
+	mkdir -p $(TESTS_WORK)/release$*_domains16
+	cp -r $(TESTS_WORK)/release$*/rtl $(TESTS_WORK)/release$*_domains16/
 	sed -i 's/^  parameter int DOMAINS = 12$$/  parameter int DOMAINS = 16/' \
-	  $(TESTS_WORK)/release21_domains16/rtl/reconciler.sv
-	grep -qx '  parameter int DOMAINS = 16' $(TESTS_WORK)/release21_domains16/rtl/reconciler.sv
+	  $(TESTS_WORK)/release$*_domains16/rtl/reconciler.sv
+	grep -qx '  parameter int DOMAINS = 16' $(TESTS_WORK)/release$*_domains16/rtl/reconciler.sv
 	touch $@
 
 throughput: $(foreach config,$(THROUGHPUT_CONFIGS),$(TESTS_WORK)/$(config)/obj/Vreconciler_tb)
@@ -393,3 +402,103 @@ throughput-mutant: $(TESTS_WORK)/bound_mutant/obj/Vreconciler_tb
 	else \
 	  echo "throughput-mutant: the one-bank drain did not fail on the mutant"; exit 1; \
 	fi
+
+# Run start under a waiting head with a new plan, at DOMAINS 12 and 16. A head for domain 0 (t = T + 1004) waits on
+# link 3 when run is cleared, the next run starts at S = T + 700 with PERIOD[0] at 100, 50 or 20, and 13 updates behind
+# the head land on instants 1 to 13 under the grant S + 140, sampled with run clear. Each word must leave in its own
+# instant, with COUNT_LATE at 0.
+.PHONY: run-start-head run-start-head-release22 throughput-late throughput-late-release22
+run-start-head: $(foreach config,$(THROUGHPUT_CONFIGS),$(TESTS_WORK)/$(config)/obj/Vreconciler_tb)
+	@status=0; \
+	for config in $(THROUGHPUT_CONFIGS); do \
+	  bash tests/cases/run_start_head.sh $(TESTS_WORK)/$$config $(TESTS_SEEDS) || status=1; \
+	done; \
+	exit $$status
+
+# On release 2.2, with PERIOD[0] at 100 or 50 (the head maps at its first lookup of the new run), the release enters
+# instants 1 to 14 in the 14 cycles after instant 0. Updates 0 to 6 leave 16 periods late (update 0 in instant 17) and
+# updates 7 to 12 are dropped as late (COUNT_LATE 6). With PERIOD[0] at 20 (the head still waits) the update for
+# instant 1 is dropped as late (COUNT_LATE 1) and the other 12 land. The test must find exactly that at both sizes in
+# every seed.
+run-start-head-release22: $(TESTS_WORK)/release22/obj/Vreconciler_tb \
+  $(TESTS_WORK)/release22_domains16/obj/Vreconciler_tb
+	@failed=0; \
+	for config in release22 release22_domains16; do \
+	  work=$(TESTS_WORK)/$$config; \
+	  status=0; \
+	  bash tests/cases/run_start_head.sh $$work $(TESTS_SEEDS) > $$work/run_start_head.log 2>&1 || status=$$?; \
+	  grep -E '^seed ' $$work/run_start_head.log; \
+	  found=0; \
+	  for seed in $(TESTS_SEEDS); do \
+	    for period in 100 50; do \
+	      grep -Eq "^RESTART period $$period update 0: domain 1 group 1 t S \+ [1-9], instant 1, left in instant 17, MISS$$" \
+	        $$work/run_start_head_$${period}_$$seed.log \
+	      && grep -q "^RESTART period $$period: 0 of 13 words on their edges, 7 in other instants, 6 never left, COUNT_LATE 6, FAIL$$" \
+	        $$work/run_start_head_$${period}_$$seed.log \
+	      || continue 2; \
+	    done; \
+	    grep -Eq '^RESTART period 20 update 0: domain 1 group 1 t S \+ [1-9], instant 1, never left$$' \
+	      $$work/run_start_head_20_$$seed.log \
+	    && grep -q '^RESTART period 20: 12 of 13 words on their edges, 0 in other instants, 1 never left, COUNT_LATE 1, FAIL$$' \
+	      $$work/run_start_head_20_$$seed.log \
+	    && found=$$((found + 1)); \
+	  done; \
+	  if [ $$status -ne 0 ] && [ $$found -eq $(words $(TESTS_SEEDS)) ]; then \
+	    echo "run-start-head-release22: $$config places the words behind the head late or drops them in every seed, as it must"; \
+	  else \
+	    echo "run-start-head-release22: $$config did not fail as expected ($$found of $(words $(TESTS_SEEDS)) seeds)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Drains with a late first grant, at DOMAINS 12 and 16. The grant of instant 17 comes 24 cycles after the links go on
+# past the stored instants, or later once every word below it is at the pins, and each later grant follows its words.
+# Full: every domain at period 64 with instants 0 to 15 stored, each of instants 1 to 15 within 48 cycles (64 at
+# DOMAINS 16). Bank: domains 0 and 8 alone at period 16 with instants 0 to 14 stored, each of instants 1 to 14 within 16
+# cycles, also with the previous run's last grant repeated every 1 to 8 cycles until the first grant.
+THROUGHPUT_LATE_CASES := full_late bank_late bank_repeat
+
+throughput-late: $(foreach config,$(THROUGHPUT_CONFIGS),$(TESTS_WORK)/$(config)/obj/Vreconciler_tb)
+	@status=0; \
+	for config in $(THROUGHPUT_CONFIGS); do \
+	  THROUGHPUT_CASES="$(THROUGHPUT_LATE_CASES)" bash tests/cases/throughput.sh $(TESTS_WORK)/$$config $(TESTS_SEEDS) \
+	    || status=1; \
+	done; \
+	exit $$status
+
+# On release 2.2, at both sizes in every seed, the one-bank drain with a late first grant takes 39 cycles for instant 1
+# and 36 or 39 for instant 2, and with the repeated grant every one of instants 1 to 14 takes 39 (0.410 words a cycle).
+# The full drain takes 61 to 63 cycles for instant 1 at DOMAINS 12 and 76 to 78 at DOMAINS 16, and its later instants
+# keep their drain time. Each case must fail in every seed with instant 1 over on both ports, and the repeated grant
+# with all 14 stored instants over.
+throughput-late-release22: $(TESTS_WORK)/release22/obj/Vreconciler_tb \
+  $(TESTS_WORK)/release22_domains16/obj/Vreconciler_tb
+	@failed=0; \
+	for config in release22 release22_domains16; do \
+	  work=$(TESTS_WORK)/$$config; \
+	  status=0; \
+	  THROUGHPUT_CASES="$(THROUGHPUT_LATE_CASES)" bash tests/cases/throughput.sh $$work $(TESTS_SEEDS) \
+	    > $$work/throughput_late.log 2>&1 || status=$$?; \
+	  grep -E '^seed ' $$work/throughput_late.log; \
+	  found=0; \
+	  for seed in $(TESTS_SEEDS); do \
+	    full=$$work/throughput_full_late_$$seed.log; \
+	    bank=$$work/throughput_bank_late_$$seed.log; \
+	    repeat=$$work/throughput_bank_repeat_$$seed.log; \
+	    grep -Eq '^THROUGHPUT full late instant 1 port 0: .*, over (48|64)$$' $$full \
+	    && grep -Eq '^THROUGHPUT full late instant 1 port 1: .*, over (48|64)$$' $$full \
+	    && grep -Eq '^THROUGHPUT bank 0 late instant 1 port 0: .*, over 16$$' $$bank \
+	    && grep -Eq '^THROUGHPUT bank 0 late instant 1 port 1: .*, over 16$$' $$bank \
+	    && grep -q '^THROUGHPUT bank 0 repeat port 0: 14 of 14 instants over their drain time' $$repeat \
+	    && grep -q '^THROUGHPUT bank 0 repeat port 1: 14 of 14 instants over their drain time' $$repeat \
+	    && found=$$((found + 1)); \
+	  done; \
+	  if [ $$status -ne 0 ] && [ $$found -eq $(words $(TESTS_SEEDS)) ]; then \
+	    echo "throughput-late-release22: $$config drains the stored instants late after a late first grant in every seed, as it must"; \
+	  else \
+	    echo "throughput-late-release22: $$config did not fail as expected ($$found of $(words $(TESTS_SEEDS)) seeds)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
