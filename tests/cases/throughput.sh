@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Throughput behind waiting heads: the full-slot drain (full), one bank (bank) and 1,000 empty instants (empty)
 # Usage: throughput.sh WORK [SEED ...]; the simulator is WORK/obj/Vreconciler_tb (bench_build.sh). THROUGHPUT_CASES
-# picks some of the cases, for example THROUGHPUT_CASES=empty.
+# picks some of the cases, for example THROUGHPUT_CASES=empty, or the drains with a late first grant (full_late,
+# bank_late, and bank_repeat with the previous run's last grant repeated), which are not run unless named.
 set -euo pipefail
 
 work=$1
@@ -18,7 +19,7 @@ fi
 
 cases=(${THROUGHPUT_CASES:-full bank empty})
 for case in "${cases[@]}"; do
-  rm -f "$work"/throughput_"$case"_*.log
+  rm -f "$work"/throughput_"$case"_[0-9]*.log
 done
 status=0
 for seed in "${seeds[@]}"; do
@@ -37,6 +38,14 @@ for seed in "${seeds[@]}"; do
         expected=$(( ${domains:-8} - 8 ))
         results=$(grep -Ec '^THROUGHPUT bank [0-9]+: ' "$log" || true)
         ;;
+      full_late)
+        expected=1
+        results=$(grep -Ec '^THROUGHPUT full late: [0-9]+ words' "$log" || true)
+        ;;
+      bank_late|bank_repeat)
+        expected=1
+        results=$(grep -Ec "^THROUGHPUT bank 0 ${case#bank_}: [0-9]+ words" "$log" || true)
+        ;;
       *)
         expected=5
         results=$(grep -Ec '^THROUGHPUT empty .* cycles an instant, limit [0-9]+, (PASS|OVER)$' "$log" || true)
@@ -51,7 +60,8 @@ for seed in "${seeds[@]}"; do
       echo "$label: FAIL ($results of $expected results)"
       status=1
     fi
-    grep -E '^THROUGHPUT (full|bank [0-9]+)( port [01])?: |^THROUGHPUT empty .* cycles an instant' "$log" | sed 's/^/  /' || true
+    grep -E '^THROUGHPUT (full|bank [0-9]+)( late| repeat)?( port [01])?: |^THROUGHPUT empty .* cycles an instant' "$log" \
+      | sed 's/^/  /' || true
     grep -E '^THROUGHPUT .*, over [0-9]+$' "$log" | head -6 | sed 's/^/  /' || true
     grep -E '^ERROR' "$log" | head -8 | sed 's/^/  /' || true
   done
