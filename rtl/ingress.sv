@@ -163,6 +163,9 @@ module ingress
     logic        link_clear;
     logic [6:0]  link_used;
     logic        fifo_read;
+    logic        fifo_scan_read;
+    logic [5:0]  fifo_scan_address;
+    logic [6:0]  fifo_read_pointer;
     logic [63:0] fifo_data;
     logic        fifo_ready;
     logic [6:0]  fifo_write_pointer;
@@ -196,7 +199,10 @@ module ingress
       .clk           (clk),
       .core_clear    (fifo_clear),
       .read_valid    (fifo_read),
+      .scan_read     (fifo_scan_read),
+      .scan_address  (fifo_scan_address),
       .read_data     (fifo_data),
+      .read_pointer  (fifo_read_pointer),
       .read_ready    (fifo_ready),
       .write_pointer (fifo_write_pointer)
     );
@@ -212,6 +218,9 @@ module ingress
       .reset              (reset),
       .flush              (core_link_reset),
       .fifo_read          (fifo_read),
+      .fifo_scan_read     (fifo_scan_read),
+      .fifo_scan_address  (fifo_scan_address),
+      .fifo_read_pointer  (fifo_read_pointer),
       .fifo_data          (fifo_data),
       .fifo_ready         (fifo_ready),
       .fifo_write_pointer (fifo_write_pointer),

@@ -16,6 +16,9 @@ module lane
 
   // lane FIFO
   output logic                                  fifo_read,
+  output logic                                  fifo_scan_read,
+  output logic [5:0]                            fifo_scan_address,
+  input  logic [6:0]                            fifo_read_pointer,
   input  logic [63:0]                           fifo_data,
   input  logic                                  fifo_ready,
   input  logic [6:0]                            fifo_write_pointer,
@@ -175,9 +178,16 @@ module lane
   assign fifo_read = table_ready && fifo_ready && (!macro_valid || macro_to_flit) && !flush && !reset;
   assign fifo_clear = reset || flush;
 
+  // A look-ahead read overwrites the macro output, so the flit waiting there is kept aside first.
+  logic        macro_held;
+  logic [63:0] macro_hold;
+  logic [63:0] macro_data;
+
+  assign macro_data = macro_held ? macro_hold : fifo_data;
+
   always_ff @(posedge clk) begin
     if (macro_to_flit) begin
-      flit <= fifo_data;
+      flit <= macro_data;
       flit_is_header <= next_is_header;
     end
     if (reset || flush) begin
@@ -527,6 +537,9 @@ module lane
   logic [TIME_BITS-1:0] settle_time;
   logic                 newest_valid;
   logic                 settle_done;
+  logic                 settle_take;
+  logic                 settle_known;
+  logic [TIME_BITS-1:0] settle_gap;
 
   // grant tracked against its snapshot
   logic                 tracked_valid;
@@ -696,7 +709,13 @@ module lane
   // A tracked grant whose snapshot holds a waiting head stays tracked, so that it is allowed in
   // full as soon as the few updates behind the head in that snapshot are written.
   assign settle_done = settle_active && settle_count == 3'd0;
-  assign take_snapshot = settle_done && (!tracked_valid || full_allow);
+  assign settle_take = settle_done && (!tracked_valid || full_allow);
+
+  // A master may repeat a grant. One that the lane has already allowed outside an edge bound needs no
+  // snapshot, and tracking it would only hold the newest grant back behind a waiting head.
+  assign settle_gap = allow_time - settle_time;
+  assign settle_known = allow_valid && !allow_edge_valid && !settle_gap[TIME_BITS-1];
+  assign take_snapshot = settle_take && !settle_known;
   assign distance = tracked_pointer - retired;
 
   // A write pointer snapshot may end on a header whose value had not arrived, so one flit
@@ -719,6 +738,181 @@ module lane
   // release leave only the head domain's edges that it must leave, and any instant below the last
   // grant allowed in full. The bound holds until the tracked grant is allowed in full.
   assign head_allow = tracked_valid && map2_valid && map2_wait && !map2_remap && !out_valid && in_flight_clear;
+
+  // Look-ahead pairs
+  // Each grant, settled as for a snapshot, gives a pair of its time less one and the write pointer.
+  // Every update that lands below the grant lies in the FIFO below that pointer, and every later one
+  // lands at or above the grant. A grant that comes while one settles is settled next, as the
+  // newest. A pair with the grant of the last scan is dropped, since a master may repeat a grant.
+  logic                 pair_active;
+  logic [2:0]           pair_count;
+  logic [TIME_BITS-1:0] pair_time;
+  logic                 pair_newer;
+  logic                 pair_ready;
+  logic                 pair_same;
+  logic [TIME_BITS-1:0] pair_below;
+  logic [6:0]           pair_pointer;
+  logic                 pair_done;
+  logic                 scan_take;
+
+  assign pair_done = pair_active && pair_count == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      pair_active <= 1'b0;
+      pair_count <= '0;
+      pair_newer <= 1'b0;
+      pair_ready <= 1'b0;
+    end else begin
+      if (!pair_active || pair_done) begin
+        pair_active <= grant_valid || (pair_done && pair_newer);
+        pair_count <= SETTLE_CYCLES;
+        pair_newer <= 1'b0;
+      end else begin
+        pair_count <= pair_count - 3'd1;
+        if (grant_valid)
+          pair_newer <= 1'b1;
+      end
+      if (pair_done)
+        pair_ready <= 1'b1;
+      else if (scan_phase == SCAN_IDLE)
+        pair_ready <= 1'b0;
+    end
+    if (!pair_active || pair_done)
+      pair_time <= grant_valid ? grant_time : newest_time;
+    if (pair_done) begin
+      pair_below <= pair_time - 48'd1;
+      pair_pointer <= fifo_write_pointer;
+    end
+  end
+
+  // Look-ahead scan
+  // While the lane stalls, its idle FIFO read port reads the headers behind the macro output up to
+  // the pair's pointer, one a cycle, and we keep the lowest of their timestamps, of the headers in
+  // the read register and the macro output, and of the pair's grant less one. Each update lands above
+  // its own timestamp, so a waiting head's bound may rise to that time. Any flit that moves before
+  // the scan is done starts it again, and the result is kept until a newer pair's scan is done.
+  // Headers lie at even FIFO entries, since every update is two flits.
+  localparam logic [1:0] SCAN_IDLE = 2'd0;
+  localparam logic [1:0] SCAN_FLIT = 2'd1;
+  localparam logic [1:0] SCAN_MACRO = 2'd2;
+  localparam logic [1:0] SCAN_FIFO = 2'd3;
+
+  logic [1:0]           scan_phase;
+  logic                 scan_seen;
+  logic [TIME_BITS-1:0] scan_below;
+  logic [6:0]           scan_stop;
+  logic [6:0]           scan_pointer;
+  logic [6:0]           scan_left;
+  logic [6:0]           scan_span;
+  logic                 scan_none;
+  logic                 scan_restart;
+  logic                 scan_issue;
+  logic                 scan_returned;
+  logic                 scan_end;
+  logic                 scan_finish;
+  logic                 scan_source_valid;
+  logic [TIME_BITS-1:0] scan_source;
+  logic [TIME_BITS-1:0] scan_current;
+  logic [TIME_BITS-1:0] scan_lead;
+  logic [TIME_BITS-1:0] scan_low;
+  logic                 scan_result_valid;
+  logic [TIME_BITS-1:0] scan_result;
+
+  assign pair_same = scan_seen && pair_below == scan_below;
+  assign scan_take = scan_phase == SCAN_IDLE && pair_ready && !pair_same;
+  assign scan_restart = (fifo_read || macro_to_flit || flit_leaves) && scan_phase != SCAN_IDLE;
+  assign scan_span = scan_stop - fifo_read_pointer;
+  assign scan_left = scan_stop - scan_pointer;
+  assign scan_end = scan_none || scan_left == 7'd0 || scan_left == 7'h7f;
+  assign scan_issue = scan_phase == SCAN_FIFO && !scan_end && !scan_restart && !flush;
+  assign scan_finish = scan_phase == SCAN_FIFO && scan_end && !scan_returned && !scan_restart;
+  assign fifo_scan_read = scan_issue;
+  assign fifo_scan_address = scan_pointer[5:0];
+
+  always_comb begin
+    case (scan_phase)
+      SCAN_FLIT: begin
+        scan_source = flit[TIME_BITS-1:0];
+        scan_source_valid = flit_valid && flit_is_header;
+        scan_current = scan_below;
+      end
+      SCAN_MACRO: begin
+        scan_source = macro_data[TIME_BITS-1:0];
+        scan_source_valid = macro_valid && next_is_header;
+        scan_current = scan_low;
+      end
+      default: begin
+        scan_source = fifo_data[TIME_BITS-1:0];
+        scan_source_valid = scan_returned;
+        scan_current = scan_low;
+      end
+    endcase
+  end
+
+  assign scan_lead = scan_source - scan_current;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      scan_phase <= SCAN_IDLE;
+      scan_seen <= 1'b0;
+      scan_returned <= 1'b0;
+      scan_result_valid <= 1'b0;
+    end else begin
+      if (scan_take)
+        scan_seen <= 1'b1;
+      scan_returned <= scan_issue;
+      if (scan_take || scan_restart)
+        scan_phase <= SCAN_FLIT;
+      else if (scan_phase == SCAN_FLIT)
+        scan_phase <= SCAN_MACRO;
+      else if (scan_phase == SCAN_MACRO)
+        scan_phase <= SCAN_FIFO;
+      else if (scan_finish)
+        scan_phase <= SCAN_IDLE;
+      if (scan_finish)
+        scan_result_valid <= 1'b1;
+    end
+    if (scan_take) begin
+      scan_below <= pair_below;
+      scan_stop <= pair_pointer;
+    end
+    if (scan_phase != SCAN_IDLE && !scan_restart)
+      scan_low <= (scan_source_valid && scan_lead[TIME_BITS-1]) ? scan_source : scan_current;
+    if (scan_finish)
+      scan_result <= scan_low;
+    if (scan_phase == SCAN_MACRO) begin
+      scan_pointer <= fifo_read_pointer + {6'd0, fifo_read_pointer[0]};
+      scan_none <= scan_span[6] && scan_span != 7'h40;
+    end else if (scan_issue) begin
+      scan_pointer <= scan_pointer + 7'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_issue && macro_valid && !macro_held)
+      macro_hold <= fifo_data;
+    if (reset || flush || macro_to_flit)
+      macro_held <= 1'b0;
+    else if (scan_issue && macro_valid)
+      macro_held <= 1'b1;
+  end
+
+  // Lowest timestamp behind the waiting head, the head's own included. It is taken from the update
+  // that stays in the second stage, so it always belongs to the head that the candidate sees.
+  logic                 head_low_valid;
+  logic [TIME_BITS-1:0] head_low;
+  logic [TIME_BITS-1:0] head_low_lead;
+
+  assign head_low_lead = map2_time - scan_result;
+
+  always_ff @(posedge clk) begin
+    head_low <= head_low_lead[TIME_BITS-1] ? map2_time : scan_result;
+    if (reset)
+      head_low_valid <= 1'b0;
+    else
+      head_low_valid <= scan_result_valid && !map1_to_map2;
+  end
 
   // Head bound
   // The last edge of the head's domain that the release must leave is the one 16 periods below
@@ -749,11 +943,25 @@ module lane
   // last grant allowed in full, less one
   logic                 full_seen;
   logic [TIME_BITS-1:0] full_bound;
+  logic [TIME_BITS-1:0] tracked_below;
   logic [TIME_BITS-1:0] bound_gap;
   logic                 full_raise;
 
+  assign tracked_below = tracked_time - 48'd1;
   assign full_raise = full_allow && (!allow_valid || !tracked_lead[TIME_BITS-1] || allow_edge_valid);
   assign bound_gap = head_bound - full_bound;
+
+  // The bound is the largest of B, F - 1 and the lowest timestamp behind the head. The last is
+  // compared with both others at once, which keeps a single compare ahead of the register.
+  logic                 bound_head;
+  logic [TIME_BITS-1:0] low_over_head;
+  logic [TIME_BITS-1:0] low_over_full;
+  logic                 low_wins;
+
+  assign bound_head = !full_seen || !bound_gap[TIME_BITS-1];
+  assign low_over_head = head_bound - head_low;
+  assign low_over_full = full_bound - head_low;
+  assign low_wins = head_low_valid && (bound_head ? low_over_head[TIME_BITS-1] : low_over_full[TIME_BITS-1]);
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -761,7 +969,7 @@ module lane
     else if (full_raise)
       full_seen <= 1'b1;
     if (full_raise)
-      full_bound <= tracked_time - 48'd1;
+      full_bound <= tracked_below;
   end
 
   always_ff @(posedge clk) begin
@@ -769,7 +977,7 @@ module lane
       settle_active <= 1'b0;
       settle_count <= '0;
       newest_valid <= 1'b0;
-    end else if (take_snapshot) begin
+    end else if (settle_take) begin
       settle_active <= grant_valid || newest_valid;
       settle_count <= SETTLE_CYCLES;
       newest_valid <= 1'b0;
@@ -785,7 +993,7 @@ module lane
   end
 
   always_ff @(posedge clk) begin
-    if (take_snapshot)
+    if (settle_take)
       settle_time <= grant_valid ? grant_time : newest_time;
     else if (!settle_active)
       settle_time <= grant_time;
@@ -835,7 +1043,7 @@ module lane
 
   always_ff @(posedge clk) begin
     candidate_time <= newest_time;
-    candidate_edge <= (!full_seen || !bound_gap[TIME_BITS-1]) ? head_bound : full_bound;
+    candidate_edge <= low_wins ? head_low : (bound_head ? head_bound : full_bound);
     if (reset)
       candidate_valid <= 1'b0;
     else
@@ -891,6 +1099,7 @@ module lane
   assign work_next = flush || flush_ack || macro_valid || flit_valid || value_valid || lookup_valid || map1_valid || map2_valid
                    || out_valid
                    || (fifo_ready && table_ready) || settle_active || tracked_valid || candidate_valid
-                   || !in_flight_clear || !owed_clear || order_pulse || late_pulse || bad_pulse || early_valid;
+                   || !in_flight_clear || !owed_clear || order_pulse || late_pulse || bad_pulse || early_valid
+                   || pair_active || pair_ready || scan_phase != SCAN_IDLE;
 
 endmodule

@@ -12,7 +12,10 @@ module lane_fifo (
   input  logic        clk,
   input  logic        core_clear,
   input  logic        read_valid,
+  input  logic        scan_read,
+  input  logic [5:0]  scan_address,
   output logic [63:0] read_data,
+  output logic [6:0]  read_pointer,
   output logic        read_ready,
   output logic [6:0]  write_pointer
 );
@@ -100,6 +103,7 @@ module lane_fifo (
   end
 
   assign read_ready = write_pointer != read_binary;
+  assign read_pointer = read_binary;
 
   sram_2clk_64x64 u_store (
     .write_clk     (link_clk),
@@ -107,8 +111,8 @@ module lane_fifo (
     .write_address (write_binary[5:0]),
     .write_data    (write_data),
     .read_clk      (clk),
-    .read_enable   (read_valid),
-    .read_address  (read_binary[5:0]),
+    .read_enable   (read_valid || scan_read),
+    .read_address  (scan_read ? scan_address : read_binary[5:0]),
     .read_data     (read_data)
   );
 
