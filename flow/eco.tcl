@@ -29,9 +29,8 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   exit
 }
 
-# Detailed route of the prepared database, one openroad run for each attempt, since the router of
-# a run that has stopped keeps its state
-if {[info exists ::env(ECO_ATTEMPT)]} {
+# Detailed route of the prepared database, in an openroad run of its own
+if {[info exists ::env(ECO_ROUTE)]} {
   set_thread_count $route_threads
   read_db $results/7_3_eco_${round}_route_in.odb
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $tree_clock_layers
@@ -128,48 +127,16 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilizat
 detailed_placement -max_displacement $max_displacement
 puts "after the repair: [sta::max_slew_violation_count] pins over their slew limit on estimated wires"
 
-# Nets on a new, moved or resized cell lose their wires and are routed again.
-set touched {}
+# cells new, moved or resized
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    incr changed
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "$changed cells new, moved or resized; [dict size $touched] nets to route again"
-
-# Scan-enable nets lose their wires in every round. The router's access points for a scan flop's SE
-# pin change with the cells around it, and a kept SE wire then stops the route with DRT-1231 on a
-# flop that the round did not touch (run 19, and twice in the first round of run 31).
-set scan_enable {}
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![dict exists $touched [[$iterm getNet] getName]]} {
-    dict set scan_enable [[$iterm getNet] getName] [$iterm getNet]
-  }
-}
-dict for {name net} $scan_enable {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "[dict size $scan_enable] scan-enable nets lose their wires as well"
+puts "$changed cells new, moved or resized"
 
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
 
@@ -179,43 +146,24 @@ filler_placement $decap_and_fill
 global_connect
 check_placement -verbose
 
-# The router can still stop with DRT-1231 on a pin of a net that the round did not touch, whose kept
-# wire leaves the pin no access point. The named pins' nets then lose their wires and the route runs
-# again, at most five times.
-for {set attempt 1} {1} {incr attempt} {
-  write_db $results/7_3_eco_${round}_route_in.odb
-  set log $results/logs/eco_${round}_route_attempt_$attempt.log
-  set begin [clock seconds]
-  set failed [catch {exec env ECO_ATTEMPT=1 openroad -exit -no_init -threads $route_threads [info script] >& $log}]
-  puts "route attempt $attempt: [expr {[clock seconds] - $begin}] s, [expr {$failed ? "failed" : "done"}], log $log"
-  if {!$failed} {
-    break
+# Every signal net loses its wires and is routed again from its guides. A route over the kept wires
+# stopped with DRT-1231 on pins of nets that the round had not touched (run 31, five attempts), as did
+# a route of the unchanged routed database. Run 31's first round routed from its guides alone in
+# 40 minutes with no violation.
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
-  set channel [open $log]
-  set output [read $channel]
-  close $channel
-  set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $output]]
-  if {[llength $pins] == 0} {
-    puts [join [lrange [split $output "\n"] end-30 end] "\n"]
-    error "route attempt $attempt failed without DRT-1231"
-  }
-  if {$attempt >= 5} {
-    error "the route still stops with DRT-1231 after $attempt attempts"
-  }
-  foreach line $pins {
-    regexp {Pin (\S+) does not have} $line all pin
-    set slash [string last / $pin]
-    set owner [string range $pin 0 [expr {$slash - 1}]]
-    set term [string range $pin [expr {$slash + 1}] end]
-    set inst [$block findInst $owner]
-    if {$inst eq "NULL"} {
-      error "DRT-1231 names $pin, which has no instance"
-    }
-    set net [[$inst findITerm $term] getNet]
-    puts "route attempt $attempt: DRT-1231 on $pin, net [$net getName] loses its wires"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+}
+puts "$cleared nets lose their wires"
+write_db $results/7_3_eco_${round}_route_in.odb
+set log $results/logs/eco_${round}_route.log
+set begin [clock seconds]
+set failed [catch {exec env ECO_ROUTE=1 openroad -exit -no_init -threads $route_threads [info script] >& $log}]
+puts "route: [expr {[clock seconds] - $begin}] s, log $log"
+if {$failed} {
+  puts [exec tail -n 30 $log]
+  error "the route of ECO round $round failed"
 }

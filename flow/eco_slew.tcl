@@ -87,34 +87,27 @@ dict for {name pins} $loads {
 }
 detailed_placement -max_displacement $max_displacement
 
-# Nets on a new or moved cell lose their wires and are routed again.
-set touched {}
+# cells new or moved
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    incr changed
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "$changed cells new or moved; [dict size $touched] nets to route again"
+puts "$changed cells new or moved"
 
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_slew.rpt
 filler_placement $decap_and_fill
 global_connect
 check_placement -verbose
+
+# Every signal net is routed again from its guides, as in the timing ECO rounds (eco.tcl).
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 detailed_route -output_drc $reports/eco_slew_route_drc.rpt -verbose 1
 write_db $target
