@@ -755,6 +755,13 @@ module lane
   logic                 pair_done;
   logic                 scan_take;
 
+  localparam logic [1:0] SCAN_IDLE = 2'd0;
+  localparam logic [1:0] SCAN_FLIT = 2'd1;
+  localparam logic [1:0] SCAN_MACRO = 2'd2;
+  localparam logic [1:0] SCAN_FIFO = 2'd3;
+
+  logic [1:0]           scan_phase;
+
   assign pair_done = pair_active && pair_count == 3'd0;
 
   always_ff @(posedge clk) begin
@@ -793,12 +800,6 @@ module lane
   // its own timestamp, so a waiting head's bound may rise to that time. Any flit that moves before
   // the scan is done starts it again, and the result is kept until a newer pair's scan is done.
   // Headers lie at even FIFO entries, since every update is two flits.
-  localparam logic [1:0] SCAN_IDLE = 2'd0;
-  localparam logic [1:0] SCAN_FLIT = 2'd1;
-  localparam logic [1:0] SCAN_MACRO = 2'd2;
-  localparam logic [1:0] SCAN_FIFO = 2'd3;
-
-  logic [1:0]           scan_phase;
   logic                 scan_seen;
   logic [TIME_BITS-1:0] scan_below;
   logic [6:0]           scan_stop;
