@@ -568,11 +568,52 @@ reasoned, not checked by a model or a formal tool:
 - No deadlock: the tracked grant's snapshot holds the head, but the newest grant brings the head into the window, and
   once it maps the full allowance depends only on the lane's own snapshot and writes.
 
-One weakness was found by reasoning and is not mended. A run start under a waiting head keeps the lane's bound from
-the previous run until the head has been looked up again, about eight cycles. If the new run's instants below that old
-bound lie above the head's new last edge to leave, the release can leave a few of them in that time, and an update
-behind the head that lands there is dropped as late and counted. Release 2.1 has the same window. The head-order cases
-restart on the same plan, where the two bounds agree.
+Release 2.3
+-----------
+
+Release 2.3 mends two faults of release 2.2's waiting-head rule, each shown by a bench case that release 2.2's RTL fails
+in every seed at DOMAINS 12 and 16 and release 2.3's passes (Specification, Release and grant, Waiting head).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 32 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - A run start under a waiting head, with a new plan in which the head lands within the window: the bound B of the
+       old plan and the newest grant's allowance survive the run start, so the release crosses instants 0 to 13 before
+       any of the 13 updates behind the head is written. Six are counted late and seven leave 16 periods late (word 0
+       in instant 17). With PERIOD[0] = 20 the head still waits and the word due in instant 1 is dropped.
+     - Words lost or misplaced
+     - A run start ends the edge bound, and the allowance falls to F - 1 (or none) until the head's lookup in the new
+       plan takes a new one.
+     - ``make run-start-head`` (PERIOD[0] 100, 50, 20); ``make run-start-head-release22``
+   * - A late first grant: its snapshot holds the waiting head and about seven updates behind it, whose writes wait for
+       the bank that the release reads in every cycle of a one-bank instant. The bound stays at instant 0 until they
+       are written, so instant 1 takes 39 cycles and instant 2 36 where 16 are due (full drain: 61 to 63 where 48 are
+       due). With the previous run's grant repeated, every stored instant took 39 cycles.
+     - Throughput
+     - The lane reads ahead the headers behind the head up to a settled grant's pointer, and the bound rises to the
+       lowest of their timestamps, the head's and that grant less one. A repeated grant already allowed takes no
+       snapshot.
+     - ``make throughput-late``; ``make throughput-late-release22``
+
+A review with no part in the design worked cases through the look-ahead (see the results below). The following was
+reasoned, not checked by a model or a formal tool:
+
+- L from a finished scan stays safe for any later waiting head of the lane. Every update read into the lookup stage
+  before the scan started is ahead of any head that the scan's updates can form, and head_allow needs those written.
+  Every update behind such a head was in the read register, at the macro output or in the FIFO below the pair's pointer,
+  so its timestamp is in L, or it reached the pins after the pair's grant was sampled and lands at or above that grant.
+- A scan reads only entries between the read pointer and the pair's pointer, which the link side cannot overwrite,
+  and it starts again whenever a flit moves, so no header is skipped. The flit at the macro output is kept in its own
+  register before the first scan read overwrites the macro output.
+- A settled grant at or below the allowance that the lane holds outside an edge bound is already covered by that
+  allowance: every update that reached the pins after the allowance's own grant lands at or above that grant.
+- The run start ends the bound in the cycle in which the table reloads, g_eff clears its lane registers in the same
+  cycle, and no candidate from before the run start can set a new bound after it.
 
 Mutant survivors
 ----------------

@@ -342,12 +342,16 @@ The release uses G_eff, the least of four lane allowances, and a lane allows a g
   after the word has been released.
 - While the lane's head waits beyond the window, the lane allows the newest grant with an edge bound as soon as every
   update it read ahead of the head has been written or dropped. Under the bound the release leaves an instant only if
-  its time is at or below the bound. The bound is the later of the last edge of the head's domain that the release must
-  leave to bring the head into the window, 16 periods below the head's own edge, and the time just below the last
-  grant that the lane allowed in full. The lane reaches that edge at one period a cycle from the cycle in which the
-  head first waits. The bound holds until the lane allows the grant whose snapshot held the head in full, and the
-  allowance then becomes that grant. The updates behind the head are read only after it, and nothing is assumed of
-  their timestamps. While an update ahead of the head is still on its way to its bank, the head allows nothing.
+  its time is at or below the bound. The bound is the latest of the last edge of the head's domain that the release
+  must leave to bring the head into the window, 16 periods below the head's own edge, the time just below the last
+  grant that the lane allowed in full, and, once the lane has read their headers ahead, the lowest timestamp among the
+  head and the updates behind it that reached the pins by the sampling of a grant G_s, and G_s less one. The lane
+  reaches that edge at one period a cycle from the cycle in which the head first waits. The bound holds until the lane
+  allows the grant whose snapshot held the head in full, and the allowance then becomes that grant. The updates behind
+  the head are read only after it, and beyond their timestamps nothing is assumed of them. While an update ahead of the
+  head is still on its way to its bank, the head allows nothing. A run start ends the bound, and the allowance falls to
+  the time just below the last grant allowed in full, until the head, looked up again in the new plan, waits again or
+  maps.
 - An allowance never decreases, except behind a waiting head. There the end of the edge bound lowers it from the newest
   grant to the grant whose snapshot held the head, and an update behind the head that lands below that grant lowers it
   to the update's edge. G_eff exists once every lane has allowed a grant.

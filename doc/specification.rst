@@ -111,6 +111,8 @@ takes it. An update beyond the window waits in the second mapping stage, and the
 one stage earlier, in the first mapping stage, because a header enters the lookup stage only when that stage is empty
 and no header ahead of it waits or is about to. A waiting head that has to be mapped again therefore always finds the
 lookup and first mapping stages free. The previous timestamp is forgotten on a core or link reset and at a run start.
+While the lane stalls, its FIFO read port is idle, and the lane uses it to read ahead the headers of the grant it last
+settled (see Waiting head).
 
 **Mapper table.** The table holds P_d (16 bits), E_d (48 bits) and n_d (4 bits) for every domain, shared by the four lanes.
 It loads when it sees run (or the run start pulse) and is not yet loaded, and the lanes read their FIFOs only while it is
@@ -226,7 +228,8 @@ write pointer. The grant passes once the flits retired by the lane are within on
 on a header whose value has not arrived), or on a link flush. The lane then allows G once its count of updates in flight
 to each bank has reached zero, and a settled grant with nothing in flight is allowed at once. A lane keeps one settling
 grant, one newest pending grant and one tracked grant, and its allowance never decreases but in the cases behind a
-waiting head given below.
+waiting head given below. A master may repeat a grant, and a settled grant at or below an allowance that the lane holds
+outside an edge bound takes no snapshot, since the lane has already allowed it.
 
 **Early allowance.** When the grant comes shortly before an update, the snapshot holds that update. Holding G until the
 word is written would let the release enter the update's instant only after the bank write, and every empty instant that
@@ -267,7 +270,7 @@ register).
 **Waiting head.** While its head waits on the window, a lane allows the newest grant G_n with an edge bound, once every
 update ahead of the head has been written. The tracked grant stays tracked, because its snapshot holds the head. g_eff
 lets the release leave an instant only if its time is at or below the bound, as well as the next instant within G_n.
-The bound is the larger of two values:
+The bound is the largest of three values:
 
 - B, the last edge of the head's domain that the release must leave before the head can map. That edge lies 16
   periods below the head's own edge. B starts at the edge E_d that the head's first lookup read and grows by P_d in
@@ -278,6 +281,23 @@ The bound is the larger of two values:
   starts it again.
 - F - 1, where F is the last grant that the lane allowed in full. Every update that lands below F reached the pins
   before F was sampled, and the lane has written it.
+- L, the lowest of the head's own timestamp, the timestamps of the updates behind the head up to the write pointer of a
+  settled grant G_s, and G_s - 1, once the lane has read those headers. Each update lands on an edge later than its
+  own timestamp, and every update that reached the pins after G_s was sampled lands at or above G_s.
+
+The lane learns L by reading ahead. Each grant, settled as for a snapshot, gives a pair of G_s - 1 and the write pointer
+at that time. When the lane stalls, it takes the newest pair and reads the headers in its read register and at the macro
+output, and then every header in the FIFO up to the pair's pointer, one a cycle through the idle read port. Headers lie
+at even FIFO entries, because every update is two flits. A read ahead overwrites the macro output, so the flit waiting
+there is first kept in a register of its own. If any flit moves before the scan ends, the scan starts again, so that it
+covers every header behind the read register. The lowest timestamp is kept as L until the scan of a newer pair ends, and
+L from an older pair stays valid, since it is no higher than that pair's grant. A pair whose grant equals that of the
+last scan is dropped, and the scan of a repeated grant would give nothing new.
+
+A run start under an edge bound ends it. The head's bound belongs to the old plan, and the head is looked up again, so
+the allowance falls to F - 1, or to nothing if the lane has never allowed a grant in full, and no edge allowance is taken
+in that cycle. If the head still waits in the new plan, its lookup starts B again and the lane takes a new edge allowance.
+If it maps, the tracked grant is allowed once the updates of its snapshot are written.
 
 The bound holds until the lane allows the tracked grant in full. In that cycle the allowance falls from G_n to the
 tracked grant and the bound is cleared, and g_eff takes both at the same edge. Under the bound the lane allows the
@@ -308,16 +328,25 @@ the head had been read after a run start that came while the head waited, and la
 land on their edges, since the release stands in 1010 until the snapshot passes.
 
 The rule costs no throughput. A head that waits for a slot of a backlog, as in the drain of Throughput below, maps as
-soon as the release leaves the instant that holds that slot, and its tracked snapshot holds only the few updates that
-reached the pins within the settling time of its grant. The bound therefore ends a few cycles after the head maps. A
-head far beyond the grant, for which the release must cross many empty instants, has B running ahead of the release
-from the cycle in which it first waits, so the release still enters one instant a cycle.
+soon as the release leaves the instant that holds that slot. When its grant came early, the tracked snapshot holds only
+the few updates that reached the pins within the settling time, and the bound ends a few cycles after the head maps.
+When the grant came late, the snapshot can hold many updates behind the head, whose writes wait for a bank that the
+release reads in every cycle. L then lets the release drain every instant below the head's timestamp while those updates
+are still being written. A head far beyond the grant, for which the release must cross many empty instants, has B running
+ahead of the release from the cycle in which it first waits, so the release still enters one instant a cycle.
+
+In the worked example above, if G = 1200 is sampled while link 0's FIFO also holds an update with t = 1105 behind two
+updates with t = 1152 and 1154, the scan gives L = 1105. The release may leave instants up to 1100 and stands in 1110
+until that update has been read and written, so it leaves on its own edge. Without it, L = 1150 would let the release
+leave 1110 first.
 
 The protocol models (described in Protocol models) fixed these rules, which the RTL follows:
 
 1. A waiting head gives its lane's allowance the newest grant with an edge bound only while the lane's count of issued
-   but unwritten updates is zero, so every update ahead of the head has reached its bank. The bound is the larger of
-   the head domain's last edge that the release must leave and the last full allowance less one. The release leaves an
+   but unwritten updates is zero, so every update ahead of the head has reached its bank. The bound is the largest of
+   the head domain's last edge that the release must leave, the last full allowance less one and L, the lowest
+   timestamp among the head and the updates behind it up to a settled grant's pointer, that grant less one included,
+   once the lane has read them all. The release leaves an
    instant only at or below every lane's edge bound, and the bound holds until the lane allows its tracked grant in
    full, which lowers the allowance to that grant in the same cycle. Under the bound that happens once the snapshot
    has passed and every update still on its way to a bank lands at or above the tracked grant.
@@ -342,6 +371,8 @@ The protocol models (described in Protocol models) fixed these rules, which the 
 6. A lane may allow min(G, t) early under the same conditions one or two stages earlier, while the update is in the
    lookup or the first mapping stage and the second stage and the output register are empty. Outside an edge bound the
    allowance rises only.
+7. A run start ends an edge bound, and the allowance falls to the last full allowance less one, or to none. The lane
+   takes no edge allowance in that cycle, and a new one only after the head's lookup in the new plan.
 
 The models pass with these rules and fail when the landing-edge rule loses any one of its conditions, or the timestamp
 rule its wait for writes in flight (Protocol models, Early allowance).
@@ -486,10 +517,12 @@ need the same port for repeats. The links themselves deliver at most 4 x 781.25 
 so the figure is measured over the drain of a backlog of full slots spread evenly over all domains, with the links feeding
 later slots at full rate and the master granting each instant as soon as its updates are at the pins. ``make
 throughput`` runs that drain with instants 0 to 15 stored and instants 16 to 31 fed, the same drain in one bank, and
-1,000 empty instants crossed while heads wait beyond the window, at DOMAINS 12 and 16. On the RTL of commit 4752836 it
-measured 2.000 updates per cycle (each of instants 1 to 15 in 48 cycles, 64 at DOMAINS 16), one word a cycle in every
-bank, and the 1,000 empty instants in 1,014 cycles against 1,013 without a waiting head. The sign-off bench's workload
-run also measures 2.000.
+1,000 empty instants crossed while heads wait beyond the window, at DOMAINS 12 and 16. ``make throughput-late`` runs
+the full drain and the one-bank drain with the first grant sampled only after instants 15 and 16 are at the pins, and the
+one-bank drain again with the previous run's last grant repeated every 1 to 8 cycles until then. On the RTL of commit
+e561603 both measured 2.000 updates per cycle in the full drain (each of instants 1 to 15 in 48 cycles, 64 at DOMAINS
+16), one word a cycle in every bank, and the 1,000 empty instants in 1,014 cycles against 1,013 without a waiting head,
+in 8 seeds at both sizes. The sign-off bench's workload run also measures 2.000.
 
 The lanes take more than the links can send. A value leaves the lane's value queue in the cycle in which its header
 leaves the second mapping stage, and the next value arrives in that same cycle, so it goes into the queue's second
