@@ -753,6 +753,7 @@ module lane
   logic [TIME_BITS-1:0] pair_below;
   logic [6:0]           pair_pointer;
   logic                 pair_done;
+  logic                 pair_drop;
   logic                 scan_take;
 
   localparam logic [1:0] SCAN_IDLE = 2'd0;
@@ -782,7 +783,7 @@ module lane
       end
       if (pair_done)
         pair_ready <= 1'b1;
-      else if (scan_phase == SCAN_IDLE)
+      else if (scan_take || pair_drop)
         pair_ready <= 1'b0;
     end
     if (!pair_active || pair_done)
@@ -806,6 +807,7 @@ module lane
   logic [6:0]           scan_pointer;
   logic [6:0]           scan_left;
   logic [6:0]           scan_span;
+  logic [6:0]           scan_written;
   logic                 scan_none;
   logic                 scan_restart;
   logic                 scan_issue;
@@ -820,10 +822,13 @@ module lane
   logic                 scan_result_valid;
   logic [TIME_BITS-1:0] scan_result;
 
+  // A scan that starts again takes a newer pair if one is ready, so that its stop stays recent.
   assign pair_same = scan_seen && pair_below == scan_below;
-  assign scan_take = scan_phase == SCAN_IDLE && pair_ready && !pair_same;
+  assign scan_take = pair_ready && !pair_same && (scan_phase == SCAN_IDLE || scan_restart);
+  assign pair_drop = pair_ready && pair_same && (scan_phase == SCAN_IDLE || scan_restart);
   assign scan_restart = (fifo_read || macro_to_flit || flit_leaves) && scan_phase != SCAN_IDLE;
   assign scan_span = scan_stop - fifo_read_pointer;
+  assign scan_written = fifo_write_pointer - fifo_read_pointer;
   assign scan_left = scan_stop - scan_pointer;
   assign scan_end = scan_none || scan_left == 7'd0 || scan_left == 7'h7f;
   assign scan_issue = scan_phase == SCAN_FIFO && !scan_end && !scan_restart && !flush;
@@ -882,9 +887,11 @@ module lane
       scan_low <= (scan_source_valid && scan_lead[TIME_BITS-1]) ? scan_source : scan_current;
     if (scan_finish)
       scan_result <= scan_low;
+    // The scan reads only entries that are written and not yet read. A stop that the read pointer has
+    // passed, by however much, falls outside them.
     if (scan_phase == SCAN_MACRO) begin
       scan_pointer <= fifo_read_pointer + {6'd0, fifo_read_pointer[0]};
-      scan_none <= scan_span[6] && scan_span != 7'h40;
+      scan_none <= scan_span > scan_written;
     end else if (scan_issue) begin
       scan_pointer <= scan_pointer + 7'd2;
     end
