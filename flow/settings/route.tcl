@@ -13,8 +13,9 @@ set grt_hold_margin 10
 set grt_slew_margin 20
 set grt_cap_margin 10
 
-# Detailed routing threads, pinned so that runs repeat
-set route_threads 8
+# Detailed routing threads, pinned so that runs repeat. Every ECO round routes the whole block again from its
+# guides (40 minutes at 8 threads in run 31's probe), so the routes take 12 of the machine's 15 cores.
+set route_threads 12
 
 # Every row is filled, decap first, before detailed routing. The filler follows each neighbour's
 # threshold implant, so every flavour's decap and filler cells are offered.
