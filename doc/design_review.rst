@@ -600,8 +600,35 @@ in every seed at DOMAINS 12 and 16 and release 2.3's passes (Specification, Rele
        snapshot.
      - ``make throughput-late``; ``make throughput-late-release22``
 
-A review with no part in the design worked cases through the look-ahead (see the results below). The following was
-reasoned, not checked by a model or a formal tool:
+A review with no part in the design then worked cases through the two mends, by reasoning and with a copy of the bench
+that checks every scan read against the FIFO's unread entries and every scan result against the FIFO's contents, in the
+locked bench's runs and about 1,300 random trials with up to 45 updates behind a waiting head.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 32 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - A scan that keeps starting again under traffic keeps its pair's pointer while the read pointer runs more than 64
+       entries past it. The 7-bit span then wraps, and the scan reads entries at and beyond the write pointer, which the
+       link side may be writing. Every lane did so in the locked bench's workload run. The headers read there arrived
+       after the pair's grant, so L only fell, but the read itself is of a word in motion on link_clk.
+     - Undefined read
+     - The scan reads only written, unread entries (its stop is checked against the written span), and a restart takes
+       a newer pair.
+     - The review's read monitor finds 0 reads outside the unread entries in the workload, credits, stalls, errors,
+       resets and wrap runs and in 1,069 reads of a stress run (commit ddb1cf1); it is not part of the project's tests.
+
+The review found these safe: L from any finished scan for every later waiting head of the lane, across a run start; the
+early rules 5 and 6 and the full allowance under a bound that L has raised; the skip of a repeated grant; the run start
+against g_eff's clear; the kept macro flit, header parity, pointer wraps at 64 and 128 entries and a scan of 64 unread
+entries. It did not check timing, synthesis, gate-level simulation, DOMAINS 16, a link or core reset in each cycle of a
+scan, a link disabled while its headers are scanned, or the macro's own behaviour on a read of a word being written.
+L also relies on every timestamp in one FIFO lying within 2^47 of the others, as Interface (Time) requires. The following
+was reasoned, not checked by a model or a formal tool:
 
 - L from a finished scan stays safe for any later waiting head of the lane. Every update read into the lookup stage
   before the scan started is ahead of any head that the scan's updates can form, and head_allow needs those written.

@@ -289,10 +289,12 @@ The lane learns L by reading ahead. Each grant, settled as for a snapshot, gives
 at that time. When the lane stalls, it takes the newest pair and reads the headers in its read register and at the macro
 output, and then every header in the FIFO up to the pair's pointer, one a cycle through the idle read port. Headers lie
 at even FIFO entries, because every update is two flits. A read ahead overwrites the macro output, so the flit waiting
-there is first kept in a register of its own. If any flit moves before the scan ends, the scan starts again, so that it
-covers every header behind the read register. The lowest timestamp is kept as L until the scan of a newer pair ends, and
-L from an older pair stays valid, since it is no higher than that pair's grant. A pair whose grant equals that of the
-last scan is dropped, and the scan of a repeated grant would give nothing new.
+there is first kept in a register of its own. If any flit moves before the scan ends, the scan starts again, with a
+newer pair if one is ready, so that it covers every header behind the read register. It reads only entries that are
+written and not yet read, and a pair whose pointer the read pointer has passed gives no FIFO reads. The lowest timestamp
+is kept as L until the scan of a newer pair ends, and L from an older pair stays valid, since it is no higher than that
+pair's grant. A pair whose grant equals that of the last scan is dropped, so that a master that repeats a grant does not
+keep the scan busy.
 
 A run start under an edge bound ends it. The head's bound belongs to the old plan, and the head is looked up again, so
 the allowance falls to F - 1, or to nothing if the lane has never allowed a grant in full, and no edge allowance is taken
