@@ -78,9 +78,43 @@ $(TESTS_WORK)/release%/obj/Vreconciler_tb: $(TESTS_SRC)/applied $(TESTS_WORK)/re
 	RTL_FILES="$(subst rtl/,$(TESTS_WORK)/release$*/rtl/,$(TESTS_RTL))" BENCH_FILES="$(TESTS_BENCH)" \
 	  bash tests/cases/bench_build.sh $(TESTS_WORK)/release$*
 
-# Head order on the new release, every word at its own edge in both cases
+# Head order on the new release, every word at its own edge in cases A, B and F. F: an order error at 1105 behind a
+# second waiting head, which only the lane's look-ahead over the FIFO's headers sees, so it must leave in 1110 with
+# COUNT_LATE at 0.
 head-order: $(TESTS_WORK)/new/obj/Vreconciler_tb
-	bash tests/cases/head_order.sh $(TESTS_WORK)/new $(TESTS_SEEDS)
+	HEAD_CASES="a b f" bash tests/cases/head_order.sh $(TESTS_WORK)/new $(TESTS_SEEDS)
+
+# Sign-off's mutant of the look-ahead (scan_returned stuck at 0) drops every header that the scan reads from the FIFO,
+# and it survives sign-off's bench. The sed sticks it at 0 in every lane. Case F must fail on it in every seed, with
+# the order error's word out of 1110 or dropped as late.
+.PHONY: head-order-lookahead-mutant
+LOOKAHEAD_MUTANT := $(TESTS_WORK)/lookahead_mutant/rtl/lane.sv
+$(LOOKAHEAD_MUTANT): rtl/lane.sv
+	@mkdir -p $(dir $@)
+	sed "s/^      scan_returned <= scan_issue;$$/      scan_returned <= 1'b0;/" $< > $@
+	! cmp -s $< $@
+
+$(TESTS_WORK)/lookahead_mutant/obj/Vreconciler_tb: $(TESTS_SRC)/applied $(LOOKAHEAD_MUTANT) tests/cases/bench_build.sh
+	RTL_FILES="$(subst rtl/lane.sv,$(LOOKAHEAD_MUTANT),$(TESTS_RTL))" BENCH_FILES="$(TESTS_BENCH)" \
+	  bash tests/cases/bench_build.sh $(TESTS_WORK)/lookahead_mutant
+
+head-order-lookahead-mutant: $(TESTS_WORK)/lookahead_mutant/obj/Vreconciler_tb
+	@status=0; \
+	HEAD_CASES=f bash tests/cases/head_order.sh $(TESTS_WORK)/lookahead_mutant $(TESTS_SEEDS) \
+	  > $(TESTS_WORK)/head_order_lookahead_mutant.log 2>&1 || status=$$?; \
+	grep -E '^seed ' $(TESTS_WORK)/head_order_lookahead_mutant.log; \
+	found=0; \
+	for seed in $(TESTS_SEEDS); do \
+	  log=$(TESTS_WORK)/lookahead_mutant/head_order_f_$$seed.log; \
+	  grep -qx 'BENCH FAIL' $$log \
+	  && grep -Eq '^HEAD F [0-9]+ between order error: domain 1 group 0 t 1105, edge 1110, (never left|left in [0-9]+, MISS)$$' $$log \
+	  && found=$$((found + 1)); \
+	done; \
+	if [ $$status -ne 0 ] && [ $$found -eq $(words $(TESTS_SEEDS)) ]; then \
+	  echo "head-order-lookahead-mutant: case F fails on the mutant in every seed, as it must"; \
+	else \
+	  echo "head-order-lookahead-mutant: case F did not fail on the mutant ($$found of $(words $(TESTS_SEEDS)) seeds)"; exit 1; \
+	fi
 
 # Cases on the plan whose other domains' instants lie between the head domain's edges. C: an order error behind a
 # waiting head that lands on the head's own domain edge 1110, which must leave in 1110 or be counted late. D: a run

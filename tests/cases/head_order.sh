@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Head order cases A (run restart under a waiting head) and B (order error behind it), every grant gap, several seeds
 # Usage: head_order.sh WORK [SEED ...]; the simulator is WORK/obj/Vreconciler_tb (bench_build.sh). HEAD_CASES picks
-# other cases, for example HEAD_CASES=c for the order error on the head's own domain edge, or d and e for cases A and B
-# on instants that alternate between the head's domain and the others.
+# other cases, for example HEAD_CASES=c for the order error on the head's own domain edge, d and e for cases A and B
+# on instants that alternate between the head's domain and the others, or f for an order error behind a second waiting
+# head that the lane's look-ahead reads from the FIFO (four trials, not four grant gaps).
 set -euo pipefail
 
 work=$1
@@ -33,6 +34,8 @@ for seed in "${seeds[@]}"; do
         standing=$(sed -n 's/^HEAD .* lookup: .* with the release in \([0-9]*\)$/\1/p' "$log" | sort -u | tr '\n' ' ')
         echo "$label: PASS ($(grep -c '^HEAD .*, left in ' "$log") words at their edges, 4 grant gaps, first lookup" \
           "behind the head with the release in ${standing% } in $lookups gaps)"
+      elif [ "$case" = f ]; then
+        echo "$label: PASS ($(grep -c '^HEAD .*, left in ' "$log") words at their edges, 4 trials)"
       else
         echo "$label: PASS ($(grep -c '^HEAD .*, left in ' "$log") words at their edges, 4 grant gaps)"
       fi
