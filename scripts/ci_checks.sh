@@ -20,6 +20,9 @@ run_check() {
   tail -n 25 "build/ci/$name.log"
 }
 
+# Sign-off's extra bench must match the bench patch that it is made from
+run_check extra_bench make extra-bench-check
+
 # Sign-off's function checks run beside the project's own bench tests, each in a folder of its own.
 echo "=== function: signoff run signoff/reconciler.toml --only lock,design,bench,coverage,mutants"
 signoff run signoff/reconciler.toml --only lock,design,bench,coverage,mutants --out build/ci/function \

@@ -536,3 +536,14 @@ throughput-late-release22: $(TESTS_WORK)/release22/obj/Vreconciler_tb \
 	  fi; \
 	done; \
 	exit $$failed
+
+# Sign-off's extra bench is the patched bench with its probes of RTL names cut out, committed as $(EXTRA_BENCH).
+# extra-bench writes it again, and extra-bench-check fails when the committed file differs from a new one.
+.PHONY: extra-bench extra-bench-check
+EXTRA_BENCH := tests/reconciler_extra_tb.sv
+
+extra-bench:
+	$(PYTHON_EXE) tests/cases/extra_bench.py $(EXTRA_BENCH)
+
+extra-bench-check:
+	$(PYTHON_EXE) tests/cases/extra_bench.py --check $(EXTRA_BENCH)
