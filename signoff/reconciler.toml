@@ -46,3 +46,17 @@ reason = "the scan chains are swapped and stitched by the flow after placement"
 what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]"]
 reason = "The register port takes byte addresses of 32-bit registers and ignores the two low bits, as the interface states."
+
+# Project bench cases, from tests/bench.patch without its probes of RTL names
+[[extra_bench]]
+top = "reconciler_extra_tb"
+files = [
+  "models/fakeram_256x64.v",
+  "models/fakeram7_256x32.v",
+  "models/fakeregfile_64x64.v",
+  "models/fakeregfile_128x64.v",
+  "tb/reconciler_model.sv",
+  "tb/reconciler_stimulus.sv",
+  "tests/reconciler_extra_tb.sv"
+]
+plusargs = ["+test=head_order_f +seed=1", "+test=edge_carry +seed=1", "+test=latency_phase +seed=1"]
