@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: lock, design, bench, coverage and mutants; the head-order, latency, edge-carry, early-allowance, throughput and run-start tests; the flow through placement; early sign-off; floorplan targets; gated share
+# Landing checks: the extra bench against its patch; lock, design, bench, coverage and mutants; the head-order, latency, edge-carry, early-allowance, throughput and run-start tests; the flow through placement; early sign-off; floorplan targets; gated share
 set -uo pipefail
 
 passed=0
