@@ -645,10 +645,11 @@ was reasoned, not checked by a model or a formal tool:
 Mutant survivors
 ----------------
 
-Six mutants of sign-off's draw survive its testbench on the RTL of release 2.2 (flow run 31), the five of flow runs 29
-and 30 and one in the full allowance under a head's bound. The first three also survived on the RTL of releases 1.1 and
-1.2. Each row gives the reason
-sign-off's bench cannot see it, and the test outside that bench that catches it, if any.
+Sign-off's mutant run on the RTL of release 2.3 (commit ddb1cf1) draws 30 mutants over all modules and 20 in control
+logic. Its benches catch 27 and 18 of them: the locked testbench catches 25 and 17, and the extra bench, cut from the
+project's patched testbench without its probes of RTL names (``tests/reconciler_extra_tb.sv``, ``make extra-bench``),
+catches three more with one run each of head-order case F, edge_carry and latency_phase. Five survive. Each row gives
+the reason that no sign-off bench sees it, and the test outside them that catches it, if any.
 
 .. list-table::
    :header-rows: 1
@@ -682,23 +683,14 @@ sign-off's bench cannot see it, and the test outside that bench that catches it,
        is empty whenever the retry is due, except at a run restart with traffic still in the stages, which the
        specification excludes.
      - None.
-   * - lane.sv line 591, bit 7 of the remainder stuck at 0 in the lane's own compare for the landing edge
-     - The compare picks the quotient's last bit pair for the early allowance's landing edge. The mutant makes the
-       remainder look smaller, so the compare picks a lower pair and the edge comes out whole periods too low. The lane
-       then allows an edge below the word's own, which only delays the release, and the word still leaves at its edge.
-       Sign-off's bench never sends a grant just before an update, so the early allowance never decides a latency
-       there.
-     - ``make latency-phase-mutant`` runs the latency test with the mutant, and it fails (up to 20 cycles in the rows
-       that cross empty instants).
-   * - mapper_table.sv line 72, bit 18 of the high half's increment inverted
-     - The table loads the high half of E_d plus one only when the period's add carries out of the low 16 bits, so
-       the mutant moves E_d by 2^34 only when an edge crosses a multiple of 65,536. Sign-off's bench never maps an
-       update across such a crossing.
-     - ``make edge-carry-mutant`` runs the patched bench's edge_carry test, in which every domain's edges cross such a
-       multiple while updates are mapped, with the mutant, and it fails.
-   * - lane.sv line 713, ``tracked_passed || pass`` stuck at 0 in the full allowance under a head's bound
-     - The mutant leaves only the ordinary full allowance, which waits for every write of the snapshot. That delays the
-       release only when a bank is busy with the release's own reads while the heads' writes wait for it, which
-       sign-off's bench never arranges, and every word still leaves at its edge.
-     - ``make throughput-mutant`` runs the one-bank drain with the mutant, and it fails in every seed (the first stored
-       instant over its 16 cycles).
+   * - lane.sv line 732, ``tracked_passed || pass`` stuck at 0 in the full allowance under a head's bound
+     - The mutant leaves only the ordinary full allowance, which waits for every write of the snapshot. With the
+       look-ahead the bound already covers every instant below the head's timestamp, so the mutant delays only the
+       first instants above it, which no bench times, and every word still leaves at its edge.
+     - None since release 2.3. ``make throughput-mutant``, which caught it on release 2.2's RTL, no longer fails on it
+       (listed in signoff/pending).
+   * - lane.sv line 760, pair_newer stuck at 1
+     - The look-ahead's settle count never stops, so a new grant may wait up to three cycles before its pair is taken,
+       which delays the look-ahead's result. Beats shift by a cycle in some runs, but no word leaves on another edge and
+       no check of the benches fails, since the interface gives no cycle-exact figure for them.
+     - None.
