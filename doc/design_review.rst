@@ -646,7 +646,8 @@ Mutant survivors
 ----------------
 
 Sign-off's mutant run on the RTL of release 2.3 (commit ddb1cf1) draws 30 mutants over all modules and 20 in control
-logic. Its benches catch 27 and 18 of them: the locked testbench catches 25 and 17, and the extra bench, cut from the
+logic. Its benches catch 27 and 18 of them (90% and 90%, the landing checks of commit 23ac0f8): the locked testbench
+catches 25 and 17, which is what binds at a release, and the extra bench, cut from the
 project's patched testbench without its probes of RTL names (``tests/reconciler_extra_tb.sv``, ``make extra-bench``),
 catches three more with one run each of head-order case F, edge_carry and latency_phase. Five survive. Each row gives
 the reason that no sign-off bench sees it, and the test outside them that catches it, if any.
@@ -689,7 +690,7 @@ the reason that no sign-off bench sees it, and the test outside them that catche
        first instants above it, which no bench times, and every word still leaves at its edge.
      - None since release 2.3. ``make throughput-mutant``, which caught it on release 2.2's RTL, no longer fails on it
        (listed in signoff/pending).
-   * - lane.sv line 760, pair_newer stuck at 1
+   * - lane.sv line 768, pair_newer stuck at 1
      - The look-ahead's settle count never stops, so a new grant may wait up to three cycles before its pair is taken,
        which delays the look-ahead's result. Beats shift by a cycle in some runs, but no word leaves on another edge and
        no check of the benches fails, since the interface gives no cycle-exact figure for them.
