@@ -412,8 +412,10 @@ throughput-release21: $(TESTS_WORK)/release21/obj/Vreconciler_tb $(TESTS_WORK)/r
 	exit $$failed
 
 # Sign-off's mutant of the full allowance under a head's bound ('tracked_passed || pass' stuck at 0) survives its bench,
-# where no bank is busy with the release's reads while the heads' writes wait. The one-bank drain must fail on it,
-# with the first stored instant over its 16 cycles.
+# where no bank is busy with the release's reads while the heads' writes wait. On release 2.2's RTL the one-bank drain
+# failed on it, with the first stored instant over its 16 cycles. Since release 2.3's look-ahead the bound covers the
+# stored instants and the drain passes on the mutant, so this target fails; it stays out of the own checks and the
+# landing checks, and the survivor is listed in signoff/pending.
 .PHONY: throughput-mutant
 BOUND_MUTANT := $(TESTS_WORK)/bound_mutant/rtl/lane.sv
 $(BOUND_MUTANT): rtl/lane.sv
