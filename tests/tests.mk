@@ -1,8 +1,9 @@
 # Test runs of the patched testbench: head order behind a waiting head, latency at every launch phase, edge times
 # across a multiple of 2^16, and the early allowance's cases
 # The bench is tb/ with tests/bench.patch applied, in $(TESTS_SRC). The new release is tested on rtl/, releases 1.2 and
-# 1.3 on copies of release 1.1's RTL at $(TESTS_BASE) with the ECO patches of that commit applied, and releases 2.0,
-# 2.1 and 2.2 on their RTL at $(TESTS_BASE20), $(TESTS_BASE21) and $(TESTS_BASE22).
+# 1.3 on copies of release 1.1's RTL at $(TESTS_BASE) with the ECO patches of that commit applied, releases 2.0, 2.1
+# and 2.2 on their RTL at $(TESTS_BASE20), $(TESTS_BASE21) and $(TESTS_BASE22), and release 2.3's first look-ahead on
+# its RTL at $(TESTS_BASE23A).
 
 TESTS_WORK ?= build/tests
 TESTS_SRC := $(TESTS_WORK)/src
@@ -10,6 +11,7 @@ TESTS_BASE := 87dd6bc
 TESTS_BASE20 := 96dd489
 TESTS_BASE21 := 5897998
 TESTS_BASE22 := 4752836
+TESTS_BASE23A := e561603
 TESTS_SEEDS := 1 2 3 4 5 6 7 8
 TESTS_LATENCY_SEEDS := $(shell seq 1 16)
 
@@ -68,6 +70,13 @@ $(TESTS_WORK)/release22/applied:
 	rm -rf $(TESTS_WORK)/release22
 	mkdir -p $(TESTS_WORK)/release22
 	git archive $(TESTS_BASE22) rtl | tar -x -C $(TESTS_WORK)/release22
+	touch $@
+
+# Release 2.3's first look-ahead, before its scan was held to the written entries
+$(TESTS_WORK)/release23a/applied:
+	rm -rf $(TESTS_WORK)/release23a
+	mkdir -p $(TESTS_WORK)/release23a
+	git archive $(TESTS_BASE23A) rtl | tar -x -C $(TESTS_WORK)/release23a
 	touch $@
 
 # One simulator for each RTL
@@ -538,6 +547,41 @@ throughput-late-release22: $(TESTS_WORK)/release22/obj/Vreconciler_tb \
 	  fi; \
 	done; \
 	exit $$failed
+
+# Look-ahead reads against the FIFO's unread, written entries, by a probe of RTL names in the patched bench. Every
+# read of a lane's scan port must address an entry from the read pointer up to the write pointer seen on the core side,
+# and every finished scan must return the lowest timestamp of the pair's grant less one, the headers in the read
+# register and at the macro output, and the headers in the FIFO below the stop. Each run prints one line a lane and
+# fails on either fault. The runs are the locked bench's tests with traffic, the drains with a late first grant and
+# head-order case F, two seeds each.
+.PHONY: scan-window scan-window-release23a
+SCAN_WINDOW_TESTS := workload latency resets reset_min window errors credits wrap stalls ratioed gates limit_reload \
+  throughput_full_late throughput_bank_late throughput_bank_repeat head_order_f
+SCAN_WINDOW_SEEDS := 1 2
+
+scan-window: $(TESTS_WORK)/new/obj/Vreconciler_tb
+	SCAN_WINDOW_TESTS="$(SCAN_WINDOW_TESTS)" bash tests/cases/scan_window.sh $(TESTS_WORK)/new $(SCAN_WINDOW_SEEDS)
+
+# Release 2.3's first look-ahead kept a restarted scan's stop while the read pointer ran more than 64 entries past it,
+# so the 7-bit span wrapped and the scan read entries at and beyond the write pointer. The test must fail there, with
+# reads outside on every lane in the workload run of every seed.
+scan-window-release23a: $(TESTS_WORK)/release23a/obj/Vreconciler_tb
+	@status=0; \
+	SCAN_WINDOW_TESTS="$(SCAN_WINDOW_TESTS)" bash tests/cases/scan_window.sh $(TESTS_WORK)/release23a $(SCAN_WINDOW_SEEDS) \
+	  > $(TESTS_WORK)/scan_window_release23a.log 2>&1 || status=$$?; \
+	cat $(TESTS_WORK)/scan_window_release23a.log; \
+	found=0; \
+	for seed in $(SCAN_WINDOW_SEEDS); do \
+	  log=$(TESTS_WORK)/release23a/scan_window_workload_$$seed.log; \
+	  grep -qx 'BENCH FAIL' $$log \
+	  && [ $$(grep -Ec '^SCAN lane [0-3]: [0-9]+ reads, [1-9][0-9]* outside, ' $$log) -eq 4 ] \
+	  && found=$$((found + 1)); \
+	done; \
+	if [ $$status -ne 0 ] && [ $$found -eq $(words $(SCAN_WINDOW_SEEDS)) ]; then \
+	  echo "scan-window-release23a: every lane reads outside the unread entries in the workload run of every seed, as it must"; \
+	else \
+	  echo "scan-window-release23a: release 2.3's first look-ahead did not fail as expected ($$found of $(words $(SCAN_WINDOW_SEEDS)) seeds)"; exit 1; \
+	fi
 
 # Sign-off's extra bench is the patched bench with its probes of RTL names cut out, committed as $(EXTRA_BENCH).
 # extra-bench writes it again, and extra-bench-check fails when the committed file differs from a new one.
