@@ -619,8 +619,10 @@ locked bench's runs and about 1,300 random trials with up to 45 updates behind a
      - Undefined read
      - The scan reads only written, unread entries (its stop is checked against the written span), and a restart takes
        a newer pair.
-     - The review's read monitor finds 0 reads outside the unread entries in the workload, credits, stalls, errors,
-       resets and wrap runs and in 1,069 reads of a stress run (commit ddb1cf1); it is not part of the project's tests.
+     - ``make scan-window`` checks every scan read and every scan result in 16 bench tests with traffic, two seeds
+       each, and finds 0 reads outside and 0 wrong results on the RTL of commit ddb1cf1.
+       ``make scan-window-release23a`` fails on commit e561603, with reads outside on every lane in the workload run.
+       A stress run of 1,069 reads also found none outside (commit ddb1cf1).
 
 The review found these safe: L from any finished scan for every later waiting head of the lane, across a run start; the
 early rules 5 and 6 and the full allowance under a bound that L has raised; the skip of a repeated grant; the run start
