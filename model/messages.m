@@ -36,6 +36,29 @@ const
   BOUND_PASS_NEEDS_LANDING: true;
   BOUND_SNAPSHOT_COUNTS_FLIGHT: true;
 
+  -- A run start may come once per run under a waiting head, once nothing
+  -- else is queued or stored. It moves the table back to the first edges and
+  -- the release before the first instant, restarts the senders' order and
+  -- sends the head through the lookup again. A lane whose allowance carries
+  -- an edge bound drops the bound, and its allowance falls back to F - 1, or
+  -- to nothing without an F. Setting RUN_START_DROPS_EDGE false keeps the
+  -- newest grant and its bound across the run start, which passes, because
+  -- the run start keeps the plan.
+  RUN_START: true;
+  RUN_START_DROPS_EDGE: true;
+
+  -- The bound takes a third term L, the least of G_t - 1, the waiting head's
+  -- timestamp and the timestamps of the tracked snapshot's unread updates,
+  -- which here are none, since the FIFO holds the head alone. The lane learns
+  -- L at any step while the head waits under a tracked grant and keeps it
+  -- until the next snapshot. LOOK_AHEAD_HEAD_STAMP false leaves out the
+  -- head's timestamp, which must fail. LOOK_AHEAD_BELOW_GRANT false leaves
+  -- out the cap at G_t - 1, which passes here, because no update can queue
+  -- behind a waiting head.
+  LOOK_AHEAD: true;
+  LOOK_AHEAD_HEAD_STAMP: true;
+  LOOK_AHEAD_BELOW_GRANT: true;
+
 type
   Link: 0..LINKS-1;
   Domain: 0..DOMAINS-1;
@@ -90,6 +113,7 @@ type
     edgeBound: Time;
     headBound: Time;
     full: Time;
+    look: Time;
   end;
 
   WriteRequest: record
@@ -114,6 +138,7 @@ var
   word: array[Domain] of array[Slot] of array[Group] of UpdateId;
   instant: 1..LAST+1;
   released: array[Domain] of EdgeIndex;
+  runStarted: boolean;
 
 -- calendar and periods
 
@@ -312,6 +337,7 @@ begin
         lane[l].full := lane[l].settling;
       end;
       lane[l].edgeBound := 0;
+      undefine lane[l].look;
       if lane[l].arrived > 0 then
         TakeSnapshot(l, lane[l].arrived);
         lane[l].arrived := 0;
@@ -332,6 +358,11 @@ begin
         b := lane[l].headBound;
         if lane[l].full > 0 & lane[l].full - 1 > b then
           b := lane[l].full - 1;
+        end;
+        cover "an edge bound set by L above B and F - 1"
+          !LOOK_AHEAD | !isundefined(lane[l].look) & lane[l].look > b;
+        if !isundefined(lane[l].look) & lane[l].look > b then
+          b := lane[l].look;
         end;
         lane[l].edgeBound := b;
       end;
@@ -439,6 +470,22 @@ ruleset l: Link do
     Allow();
   end;
 
+  rule "lane's scan behind its waiting head ends"
+    LOOK_AHEAD & lane[l].head = WAITING & lane[l].settling > 0 & isundefined(lane[l].look)
+  ==>
+  var a: Time;
+  begin
+    a := LAST + 1;
+    if LOOK_AHEAD_BELOW_GRANT then
+      a := lane[l].settling - 1;
+    end;
+    if LOOK_AHEAD_HEAD_STAMP & update[fifo[l].entry[0].id].stamp < a then
+      a := update[fifo[l].entry[0].id].stamp;
+    end;
+    lane[l].look := a;
+    Allow();
+  end;
+
   rule "lane issues its head to the bank queue"
     lane[l].head = MAPPED
     & bankQueue[update[fifo[l].entry[0].id].domain].count < QUEUE_DEPTH
@@ -471,6 +518,14 @@ ruleset l: Link do
     undefine lane[l].headEdge;
     undefine lane[l].headBound;
     Allow();
+
+    -- L and the run start are idle once no head can reach a lane
+    if sender[0].made + sender[1].made = UPDATES & fifo[l].count = 0 then
+      undefine lane[l].look;
+      if forall k: Link do fifo[k].count = 0 end then
+        undefine runStarted;
+      end;
+    end;
   end;
 
 end;
@@ -557,6 +612,12 @@ begin
         lane[l].edgeBound > 0 & !isundefined(lane[l].headBound)
         & instant > lane[l].headBound & instant < lane[l].full
       end;
+  cover "the release leaves an instant above B and F - 1 and below L"
+    !LOOK_AHEAD
+    | exists l: Link do
+        lane[l].edgeBound > 0 & !isundefined(lane[l].headBound) & !isundefined(lane[l].look)
+        & instant > lane[l].headBound & instant >= lane[l].full & instant < lane[l].look
+      end;
   for d: Domain do
     if Due(d, instant) then
       released[d] := released[d] + 1;
@@ -583,6 +644,45 @@ begin
   end;
   undefine advanceWire[advanceCount-1];
   advanceCount := advanceCount - 1;
+end;
+
+-- A run start needs every beat handed over. The model also waits until no
+-- word is queued or stored, so that nothing of the old run is discarded.
+rule "run starts under a waiting head"
+  RUN_START
+  & (exists l: Link do lane[l].head = WAITING end)
+  & !runStarted
+  & (forall l: Link do lane[l].head != MAPPED end)
+  & (forall d: Domain do bankQueue[d].count = 0 end)
+  & (forall u: UpdateId do !update[u].made | update[u].state != QUEUED & update[u].state != WRITTEN end)
+==>
+begin
+  runStarted := true;
+
+  -- release and table back to the first edges
+  for d: Domain do
+    mapperTable[d] := 0;
+    released[d] := 0;
+  end;
+  undefine advanceWire;
+  advanceCount := 0;
+  instant := 1;
+
+  -- senders' order, head lookup and edge allowance
+  for l: Link do
+    sender[l].lastStamp := 0;
+    if lane[l].head = WAITING then
+      lane[l].head := EMPTY;
+      undefine lane[l].waitTable;
+      undefine lane[l].headBound;
+    end;
+    cover "a run start drops an edge allowance"
+      !RUN_START_DROPS_EDGE | lane[l].edgeBound > 0;
+    if RUN_START_DROPS_EDGE & lane[l].edgeBound > 0 then
+      lane[l].allowed := (lane[l].full > 0 ? lane[l].full - 1 : 0);
+      lane[l].edgeBound := 0;
+    end;
+  end;
 end;
 
 -- end of a run
@@ -621,7 +721,9 @@ begin
     lane[l].edgeBound := 0;
     undefine lane[l].headBound;
     lane[l].full := 0;
+    undefine lane[l].look;
   end;
+  runStarted := false;
   for u: UpdateId do
     undefine update[u];
     update[u].made := false;

@@ -92,6 +92,28 @@ const
   ORDER_RESTART: true;
   RESTART_LATE_IS_DROP: true;
 
+  -- A run start may come once per run under a waiting head, once every
+  -- beat has left and nothing else is on its way. It moves the table back to
+  -- the first edges, the release before the first instant, restarts every
+  -- link's order check and sends the head through the lookup again, where a
+  -- head that still waits starts B afresh. A lane whose allowance carries an
+  -- edge bound drops the bound, and its allowance falls back to F - 1, or to
+  -- nothing without an F. Setting RUN_START_DROPS_EDGE false keeps the
+  -- newest grant and its bound across the run start, which passes, because
+  -- the run start keeps the plan.
+  RUN_START: true;
+  RUN_START_DROPS_EDGE: true;
+
+  -- The bound takes a third term L, the least of G_t - 1, the waiting head's
+  -- timestamp and the timestamps of the tracked snapshot's updates that the
+  -- lane has not read. The lane learns L from a scan of its FIFO that ends at
+  -- any time while the head waits under a tracked grant, and keeps it until
+  -- the next snapshot. Setting one of the last two false leaves out the
+  -- head's timestamp or the cap at G_t - 1, which must fail.
+  LOOK_AHEAD: true;
+  LOOK_AHEAD_HEAD_STAMP: true;
+  LOOK_AHEAD_BELOW_GRANT: true;
+
   -- A snapshot that ends on a header whose value came later is one flit
   -- longer. Set it true to let the early rule treat the update of that header
   -- as outside the snapshot, as the pass does. The model knows such an
@@ -152,6 +174,7 @@ type
     full: Time;
     restarted: boolean;
     lateLimit: Time;
+    look: Time;
   end;
 
   Write: record
@@ -204,6 +227,7 @@ type
     read: array[Port] of Beat;
     fabricInstant: array[Port] of Instant;
     fabricPort: PortRecord;
+    runStarted: boolean;
   end;
 
 var
@@ -454,6 +478,104 @@ ruleset l: Lane do
     -- the head's own edge less a ring of periods
     u := s.lane[l].fifo[0];
     s.lane[l].lateLimit := EdgeTime(s.update[u].domain, LandingEdge(s.update[u].domain, s.update[u].stamp) - SLOTS);
+  end;
+end;
+
+-- The scan of the FIFO behind a waiting head ends while the head stalls the
+-- lane. Updates behind the head in the first two stages are read again once
+-- the head moves, so they count as unread.
+ruleset l: Lane do
+  rule "lane's scan behind its waiting head ends"
+    LOOK_AHEAD & isundefined(s.lane[l].look) & s.lane[l].settling > 0
+    & s.lane[l].stage[3].valid & s.lane[l].stage[3].result = WAIT
+  ==>
+  var a: Time;
+      u: UpdateId;
+  begin
+    a := LAST + 1;
+    if LOOK_AHEAD_BELOW_GRANT then
+      a := s.lane[l].settling - 1;
+    end;
+    if LOOK_AHEAD_HEAD_STAMP then
+      a := Least(a, s.update[s.lane[l].fifo[0]].stamp);
+    end;
+    for i: 1..FIFO_DEPTH-1 do
+      if i < s.lane[l].count & s.lane[l].retired + i < s.lane[l].mark then
+        u := s.lane[l].fifo[i];
+        if !s.update[u].bad then
+          cover "L taken from an update behind the head"
+            s.update[u].stamp < a;
+          a := Least(a, s.update[u].stamp);
+        end;
+      end;
+    end;
+    s.lane[l].look := a;
+  end;
+end;
+
+-- A run start needs every beat handed over. The model also waits until no
+-- word is stored or on its way, so that nothing of the old run is discarded.
+rule "run starts under a waiting head"
+  RUN_START
+  & (exists l: Lane do s.lane[l].headWait end)
+  & !s.runStarted
+  & (forall l: Lane do
+       s.lane[l].outstanding = 0
+       & (s.lane[l].headWait
+            ? !s.lane[l].stage[3].valid | s.lane[l].stage[3].result = WAIT
+            : !s.lane[l].stage[1].valid & !s.lane[l].stage[2].valid & !s.lane[l].stage[3].valid)
+     end)
+  & (forall d: Domain do
+       !s.hop[d].valid & s.queue[d].count = 0 & !s.bankWrite[d].valid
+       & (forall k: Slot do forall g: Group do isundefined(s.word[d][k][g]) end end)
+     end)
+  & (forall p: Port do !s.read[p].valid & s.portCredit[p] = PORT_CREDITS end)
+==>
+var u: UpdateId;
+begin
+  s.runStarted := true;
+
+  -- release and table back to the first edges
+  for d: Domain do
+    s.table[d] := 0;
+    s.edge[d] := 0;
+    for g: Group do
+      s.current[d][g] := false;
+      s.prepared[d][g] := false;
+      for k: Slot do
+        s.ring[d][k][g] := false;
+      end;
+    end;
+  end;
+  undefine s.advancePipe;
+  s.instant := 1;
+  undefine s.portOf;
+  undefine s.fabricPort;
+  for p: Port do
+    s.fabricInstant[p] := 1;
+  end;
+
+  -- lanes: order check, head lookup and edge allowance
+  for l: Lane do
+    if !isundefined(s.lane[l].lastStamp) then
+      s.lane[l].lastStamp := 0;
+    end;
+    if s.lane[l].headWait then
+      for i: 1..3 do
+        ClearStage(s.lane[l].stage[i]);
+      end;
+      s.lane[l].read := 0;
+      undefine s.lane[l].headBound;
+      s.lane[l].restarted := true;
+      u := s.lane[l].fifo[0];
+      s.lane[l].lateLimit := EdgeTime(s.update[u].domain, LandingEdge(s.update[u].domain, s.update[u].stamp) - SLOTS);
+    end;
+    cover "a run start drops an edge allowance"
+      !RUN_START_DROPS_EDGE | s.lane[l].edgeBound > 0;
+    if RUN_START_DROPS_EDGE & s.lane[l].edgeBound > 0 then
+      s.lane[l].allowed := (s.lane[l].full > 0 ? s.lane[l].full - 1 : 0);
+      s.lane[l].edgeBound := 0;
+    end;
   end;
 end;
 
@@ -773,6 +895,7 @@ begin
       s.lane[l].settling := o.lane[l].pending;
       s.lane[l].mark := (o.lane[l].pending > 0 ? o.lane[l].entered : 0);
       s.lane[l].pending := 0;
+      undefine s.lane[l].look;
     elsif partial then
       if landing >= a | bounded then a := landing; end;
     end;
@@ -813,6 +936,11 @@ begin
           elsif o.lane[l].full > bound then
             bound := o.lane[l].full;
           end;
+        end;
+        cover "an edge bound set by L above B and F - 1"
+          !LOOK_AHEAD | !isundefined(o.lane[l].look) & o.lane[l].look > bound;
+        if !isundefined(o.lane[l].look) & o.lane[l].look > bound then
+          bound := o.lane[l].look;
         end;
         s.lane[l].edgeBound := bound;
       end;
@@ -869,12 +997,21 @@ begin
     end;
     s.lane[l].below := below;
 
-    -- F is idle once no head can reach the lane
+    -- F, L and the order restart are idle once no head can reach the lane,
+    -- and F also once no bound can fall back to it
     if s.made = UPDATES & s.lane[l].count = 0 then
-      undefine s.lane[l].full;
+      if s.lane[l].edgeBound = 0 then
+        undefine s.lane[l].full;
+      end;
+      undefine s.lane[l].look;
+      s.lane[l].restarted := false;
+      undefine s.lane[l].lateLimit;
     end;
   end;
   s.grantCapture := 0;
+  if s.made = UPDATES & forall l: Lane do s.lane[l].count = 0 end then
+    undefine s.runStarted;
+  end;
 
   -- mapper table, one or two cycles behind the advance
   if tableMoves then
@@ -966,6 +1103,14 @@ begin
     | advance & (exists l: Lane do
                    o.lane[l].edgeBound > 0 & !isundefined(o.lane[l].headBound)
                    & o.instant > o.lane[l].headBound & o.instant < o.lane[l].full
+                 end);
+  cover "the release leaves an instant above B and F - 1 and below L"
+    !LOOK_AHEAD
+    | advance & (exists l: Lane do
+                   o.lane[l].edgeBound > 0 & !isundefined(o.lane[l].headBound)
+                   & !isundefined(o.lane[l].look)
+                   & o.instant > o.lane[l].headBound & o.instant >= o.lane[l].full
+                   & o.instant < o.lane[l].look
                  end);
   advance := advance
     & (!EDGE_BOUND_HOLDS_RELEASE
@@ -1074,6 +1219,7 @@ begin
     s.lane[l].edgeBound := 0;
     s.lane[l].full := 0;
   end;
+  s.runStarted := false;
   for d: Domain do
     s.table[d] := 0;
     ClearWrite(s.hop[d]);
