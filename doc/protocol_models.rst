@@ -25,7 +25,9 @@ domain, group and timestamp in nondecreasing order per link, including a
 repeat of one (domain, group, edge), as long as the grant promise holds. It
 may start an update only if its edge is at or after every grant already sent,
 and the rack master sends a grant G only once every update landing before G
-is at the pins.
+is at the pins. Once a run, while a head waits, a run start can take the
+table and the release back to the first instant of the same plan (Waiting
+head).
 
 Properties
 ----------
@@ -82,9 +84,10 @@ above it.
 A run ends when the release has passed the last instant and every queue is
 empty. The end rule checks the scoreboard and restarts the run, so the end
 state is not taken for a deadlock. Every other rule moves the model forward
-(sends, grants, allowances, writes and advances are bounded and never undone),
-so every path reaches either the end or a deadlock, and the deadlock check
-also rules out livelock.
+(sends, grants, allowances, writes and advances are bounded, and the run
+start, which takes the release back, comes at most once a run), so every path
+reaches either the end or a deadlock, and the deadlock check also rules out
+livelock.
 
 Messages that a state does not expect are errors: a flit with no FIFO entry
 free, a credit beyond the link's limit, a value flit where a header is
@@ -116,6 +119,11 @@ head). Allowances are taken as soon as their condition holds, and the model
 checks them after every event, a lane's issue included. A later allowance
 only holds the release back, so this is the hardest case for the checks.
 Credits come back as soon as the lane frees the entries.
+
+A run start and the end of a lane's scan behind its waiting head (Waiting
+head) are steps of their own, so each can come between any two others. The
+run start waits until nothing is queued or stored, and it sends the head
+through the lookup again in a later step.
 
 Release pipeline model
 ----------------------
@@ -164,6 +172,12 @@ in that cycle, for its closing beat. A word gets ``last`` only in the advance
 cycle, and each port without a word in that cycle sends an empty beat with
 ``last``. The fabric side checks framing, the edge of every word and repeats
 with its own bookkeeping, independent of the release's port record.
+
+The run start and the end of a lane's scan behind its waiting head (Waiting
+head) also act between cycles. The run start waits until every beat has
+left and nothing is stored or on its way to a bank, and it clears the
+lane's stages under a waiting head, so that the head is read again from the
+FIFO.
 
 Early allowance
 ~~~~~~~~~~~~~~~
@@ -241,12 +255,15 @@ allowance.
 Waiting head
 ~~~~~~~~~~~~
 
-The models have release 2.2's rule. While its head waits on the window and
-every update ahead of it is written, a lane allows the newest grant with an
-edge bound (switch ``HEAD_EDGE_BOUND``), and the release leaves an instant
-only if it is at or below every lane's edge bound. The bound is the larger of
-the head bound B and F - 1, where F is the last grant that the lane allowed
-in full (B alone before the first one). B starts at the head domain's edge
+The models have release 2.2's rule with two changes, the look-ahead term L
+and the end of the edge allowance at a run start, both described after the
+example below. While its head waits on the window and every update ahead of
+it is written, a lane allows the newest grant with an edge bound (switch
+``HEAD_EDGE_BOUND``), and the release leaves an instant only if it is at or
+below every lane's edge bound. The bound is the largest of the head bound B,
+F - 1, where F is the last grant that the lane allowed in full, and L, each
+once it exists (B alone before the first full allowance and the first
+scan). B starts at the head domain's edge
 that the head's first lookup read. It then steps by one period in every
 cycle in which ``t_head - B >= 3 P_d`` holds (16 periods in the design), so
 it stops on the last edge that the release must leave to bring the head into
@@ -289,11 +306,11 @@ The RTL steps B in every cycle from its own copy of ``t_head - 16 P_d`` and
 the second stage. The pipeline model steps it in every cycle until the head
 leaves the lane, from the head's own entry. With five instants B takes its
 only step in the head's first cycle in the third stage, which is always a
-cycle in which the head waits, so the run cannot tell the two rules apart. A
-scratch copy that stopped on a step in any other cycle explored the same
-13,232,452 states without an error. The message model steps B only while the
-head waits. Both rules bring B to the same last edge, which is all that the
-bound needs.
+cycle in which the head waits, so the run cannot tell the two rules apart.
+Before the run start and L were added, a scratch copy that stopped on a step
+in any other cycle explored the same 13,232,452 states without an error. The
+message model steps B only while the head waits. Both rules bring B to the
+same last edge, which is all that the bound needs.
 
 For example, G = 4 arrives and both lanes, still empty, allow it in full, so
 F = 4. U0 (domain 0, t = 3, edge 4) then enters lane 0, and G = 5 arrives,
@@ -301,6 +318,62 @@ which lane 0 tracks with U0 in its snapshot. U0 waits against ``E_0 = 1``, so
 B = 1, and lane 0 allows 5 with the bound ``max(1, 4 - 1) = 3``. The release
 leaves instants 1 to 3 while U0 maps again and stands in 4 until U0 is
 written. Release 2.1's bound of ``E_0 = 1`` held it in instant 2 until then.
+
+L is the least of G_t - 1, the waiting head's own timestamp and the
+timestamps of the updates of the tracked snapshot that the lane has not read
+yet (switch ``LOOK_AHEAD``). Each of those updates and the head land on an
+edge above their timestamps, and an update that reached the pins after G_t
+was sampled lands at or above G_t by the promise, so the release may leave
+every instant up to L. The RTL learns L by reading the headers behind the
+head with the FIFO's idle read port while the head stalls the lane. The scan
+starts again if a flit moves, and L then holds until the next snapshot. Both
+models end the scan in one step of its own, which can come at any time while
+the head waits under a tracked grant, and the bound takes L only from then
+on. In the pipeline model that step needs the wait result in the third
+stage, and the updates behind the head in the first two stages count as
+unread, because they are read again once the head moves. An update for a
+disabled domain has no timestamp there and is left out, which can only make
+L higher than the RTL's. The message model's FIFO holds the head alone, so
+there L is the least of G_t - 1 and the head's timestamp.
+
+For example, lane 0 tracks G = 5 with U0 (domain 0, t = 3, edge 4) in its
+snapshot, and F - 1 lies at or below 1. U0 waits against ``E_0 = 1``, so B =
+1, and the scan gives ``L = min(5 - 1, 3) = 3``. Lane 0 allows 5 with the
+bound 3, and the release leaves instants 1 to 3 and stands in 4 while U0 is
+mapped and written. With B alone it stands in 2 until U0's bank write lets
+lane 0 allow 5 in full. Since the updates behind a head follow it in time
+unless the order check restarts, their timestamps set L only after an order
+restart or a run start.
+
+A run start under a waiting head (switch ``RUN_START``) comes at most once a
+run, and only once every beat has left and no word is stored or on its way
+to a bank, so that nothing of the old run is discarded. It starts the same
+plan again. The table goes back to the first edges and the release before
+the first instant, the order check of every link restarts, and a waiting
+head goes through the lookup again, where B starts afresh if the head still
+waits. A lane whose allowance carries an edge bound drops the bound, and its
+allowance falls back to F - 1, or to nothing if the lane never allowed a
+grant in full (switch ``RUN_START_DROPS_EDGE``). The run start takes no edge
+allowance itself, and a new one comes only from the head's wait result after
+its new lookup. L is kept across the run start, as in the RTL. A late drop
+behind a head held across a run start is checked in the pipeline model as
+after an order restart below, and the message model reports every late drop
+as an error.
+
+With ``RUN_START_DROPS_EDGE`` false, so that the newest grant and its bound
+outlive the run start as before the change, neither model fails. Run to the
+end on one thread, the message model explored 37,348,999 states and the
+pipeline model, without the header slack, 19,343,543 states with four
+instants and 32,017,524 with five instants and one group, all without an
+error. The models start the same plan again at the same times, so every
+term of the kept bound still holds in the new run. B lies at or below the
+last edge of the head's domain that the release must leave, which the plan
+fixes, and a late drop at or below it is one that the specification allows.
+F - 1 and L rest on timestamps and on landing edges that the same plan
+leaves as they were. A kept bound can only be too high for a new run whose
+plan moves the head domain's edges, with another first edge or period,
+which neither model has. The change is therefore not a variant of
+``make model-faults``.
 
 With the switch ``ORDER_RESTART``, which ``make model`` sets, the order check
 of a link may restart once under a waiting head, as a run start does under a
@@ -326,22 +399,36 @@ parts changed (Results):
   (``FULL_CLEARS_BOUND`` false), or the bound cleared as soon as the head maps
   (``BOUND_HOLDS_TO_FULL`` false),
 * the full allowance at the pass taken with any write in flight
-  (``BOUND_PASS_NEEDS_LANDING`` false), which the message model also fails.
+  (``BOUND_PASS_NEEDS_LANDING`` false), which the message model also fails,
+* L without the head's own timestamp (``LOOK_AHEAD_HEAD_STAMP`` false), which
+  the message model also fails, or without the cap at G_t - 1
+  (``LOOK_AHEAD_BELOW_GRANT`` false).
+
+The message model passes without the cap (37,478,139 states on one thread,
+no error). The cap matters only for an update behind the head that reached
+the pins after G_t was sampled and lands below the head's timestamp. In the
+message model such an update is sent only once the head has left the FIFO,
+and a lane raises its allowance to a newer grant only while its head waits.
 
 Covers show that the new parts of the rule are reached: a full allowance that
 lowers the allowance under a bound, a full allowance at the pass under a
-bound with a write that lands at or above G_t still in flight, and the
-release leaving an instant above B and below F under a bound. The pipeline
-model also covers an early allowance that lowers the allowance under a bound
-and, with five instants, a step of B.
+bound with a write that lands at or above G_t still in flight, the release
+leaving an instant above B and below F under a bound, a run start that drops
+an edge allowance, a bound that L sets above B and F - 1, and the release
+leaving an instant above B and F - 1 and below L. The pipeline model also
+covers an early allowance that lowers the allowance under a bound, L taken
+from an update behind the head and, with five instants, a step of B. Every
+one of them is hit many thousand times in each run, so L is not rare at this
+size, although it comes from an update behind the head only after an order
+restart or a run start.
 
 Without the flag at a snapshot (``BOUND_SNAPSHOT_COUNTS_FLIGHT`` false)
-neither model fails. The flag never decides, because a lane takes a bound
-only while nothing is on its way, which clears the flag, and a new snapshot
-is taken only at the full allowance that clears the bound. Every update that
-the flag sees under a bound therefore left the second stage after the bound
-was taken and is compared with the same G_t. The models keep the flag, as the
-RTL does.
+neither model failed before the run start and L were added. The flag never
+decides, because a lane takes a bound only while nothing is on its way, which
+clears the flag, and a new snapshot is taken only at the full allowance that
+clears the bound. Every update that the flag sees under a bound therefore left
+the second stage after the bound was taken and is compared with the same G_t.
+The models keep the flag, as the RTL does.
 
 Release 2.0's bound of ``t_head - 14 P_d``, one period below the timestamp in
 the model's window of three slots, did not fail in release 2.1's pipeline
@@ -356,13 +443,20 @@ Results
 -------
 
 Runs on this host with rumur 2025.02.02, verifier C built with
-``cc -O2 -mcx16``. ``make model`` runs its four verifiers side by side with
-three threads each. The fault variants use one thread, so the search stays
-breadth first and gives the shortest trace, and they run without the early
-rule's header slack, which only widens the rule. The reported order restart
-runs on four threads with the slack, since one thread did not reach the drop
-within the 300 s limit. Other jobs shared the host during the fault runs, so
-their times vary by about ten percent.
+``cc -O2 -mcx16``. ``make model`` runs its verifiers two at a time with six
+threads each, the message model beside the pipeline model with the table two
+cycles late, then the two other pipeline runs. The fault variants use one thread, so
+the search stays breadth first and gives the shortest trace, and they run
+without the early rule's header slack, which only widens the rule. The
+pipeline variants of the older rules also run without the run start and L, and
+the variants of L with one group, because their traces need none of these. In
+a trial with six variants side by side, the larger model took nine of the
+sixteen older pipeline variants past the 300 s limit, and the pipeline
+variants of L needed 355 s and 388 s with two groups. The reported order
+restart runs on four threads with the slack, since one thread did not reach
+the drop within the 300 s limit. Other jobs shared the host during every run
+(load between about 6 and 20 on 15 cores), so the times vary by more than ten
+percent.
 
 .. list-table::
    :header-rows: 1
@@ -373,44 +467,44 @@ their times vary by about ten percent.
      - Time
      - Result
    * - messages
-     - 28,024,245
-     - 93,234,648
-     - 204 s
+     - 36,142,795
+     - 119,919,262
+     - 194 s
      - no error
    * - release_pipeline (table two cycles late)
-     - 19,340,827
-     - 43,292,783
-     - 143 s
+     - 39,140,137
+     - 95,939,745
+     - 219 s
      - no error
    * - release_pipeline (table one cycle late)
-     - 15,724,318
-     - 34,284,546
-     - 116 s
+     - 30,667,273
+     - 72,828,313
+     - 149 s
      - no error
    * - release_pipeline (five instants, one group)
-     - 13,232,452
-     - 31,443,662
-     - 92 s
+     - 30,288,450
+     - 78,986,303
+     - 139 s
      - no error
    * - messages, head wait as first planned
-     - 1,115,829
-     - 2,169,671
+     - 1,185,641
+     - 2,299,426
      - 12 s
      - bank write after its edge was released
    * - release_pipeline, late write sets its bit
      - 6,869,329
      - 13,291,069
-     - 127 s
+     - 137 s
      - pick read a word that was never written
    * - release_pipeline, allowance sees a write early
-     - 9,868,952
-     - 21,407,531
-     - 199 s
+     - 9,788,704
+     - 21,303,675
+     - 203 s
      - slot overwritten by a word of another edge
    * - release_pipeline, waiting head maps again only on an advance
-     - 6,576,113
+     - 6,575,577
      - 12,568,244
-     - 119 s
+     - 124 s
      - deadlock
    * - release_pipeline, early rule allows the grant over a lower landing edge
      - 599,774
@@ -418,9 +512,9 @@ their times vary by about ten percent.
      - 7 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, early rule with a write in flight
-     - 11,455,268
-     - 25,360,238
-     - 235 s
+     - 11,077,952
+     - 24,640,986
+     - 238 s
      - word released at another edge, update below the grant
    * - release_pipeline, early rule with the output register full
      - 1,108,822
@@ -430,78 +524,94 @@ their times vary by about ten percent.
    * - release_pipeline, early rule on an update that is not the last
      - 2,197,500
      - 3,029,329
-     - 27 s
+     - 29 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, timestamp step with a write in flight
-     - 10,263,683
-     - 21,994,361
-     - 204 s
+     - 10,182,295
+     - 21,889,713
+     - 210 s
      - slot overwritten by a word of another edge
    * - release_pipeline, waiting head bounded by its own timestamp
-     - 11,350,423
-     - 24,755,505
-     - 229 s
+     - 11,091,619
+     - 24,305,346
+     - 233 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, edge bound ignored by the release
-     - 12,008,859
-     - 26,069,693
-     - 245 s
+     - 11,708,383
+     - 25,558,310
+     - 251 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, F in place of F - 1
-     - 11,733,826
-     - 26,131,621
-     - 243 s
+     - 11,267,374
+     - 25,168,421
+     - 244 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, B one period past the last edge to leave (table one cycle late)
-     - 9,561,824
-     - 20,109,473
-     - 191 s
+     - 9,299,963
+     - 19,651,885
+     - 193 s
      - update behind a waiting head dropped as late above the edges the release must leave
    * - release_pipeline, allowance kept at the newest grant when the bound clears
-     - 12,037,340
-     - 27,154,999
-     - 253 s
+     - 11,451,486
+     - 25,806,047
+     - 250 s
      - bank write after its edge was released, update below the grant
    * - release_pipeline, bound kept when the allowance drops
      - 4,770,956
      - 8,253,238
-     - 72 s
+     - 76 s
      - lane allowance went backwards
    * - release_pipeline, bound cleared when the head maps
-     - 11,817,929
-     - 25,727,988
-     - 239 s
+     - 11,489,695
+     - 25,164,427
+     - 245 s
      - bank write after its edge was released, update below the grant
    * - messages, full allowance at the pass with any write in flight
-     - 8,956,460
-     - 21,357,608
-     - 116 s
+     - 9,623,788
+     - 22,910,789
+     - 130 s
      - bank write after its edge was released
    * - release_pipeline, full allowance at the pass with any write in flight (table one cycle late)
-     - 9,616,276
-     - 20,992,070
-     - 203 s
+     - 9,125,251
+     - 19,884,709
+     - 197 s
      - update never released, update below the grant
+   * - messages, L without the head's own timestamp (one group)
+     - 2,245,033
+     - 5,896,853
+     - 29 s
+     - bank write after its edge was released
+   * - release_pipeline, L without the head's own timestamp (one group)
+     - 4,796,873
+     - 11,252,072
+     - 93 s
+     - bank write after its edge was released, update below the grant
+   * - release_pipeline, L without the cap at G_t - 1 (one group)
+     - 5,268,845
+     - 12,275,830
+     - 101 s
+     - bank write after its edge was released, update below the grant
    * - release_pipeline, late drop behind a restarted head reported (four threads)
-     - 3,353,178
-     - 5,871,989
-     - 15 s
+     - 6,779,673
+     - 12,875,270
+     - 34 s
      - update dropped as late although the grant promise held
 
-In ``make model`` the four verifiers ran side by side for 204 s, the time of
-the longest, with their builds done (3 min 45 s in all). It fails if any run
-reports an error, a deadlock or a cover that is never hit, and every cover was
-hit. ``make model-faults`` rebuilds the eighteen variants from the switches at
-the top of each model and passes only if each fails with its own message. It
-took 50 min 46 s, and its slowest variants, the allowance kept at the newest
-grant (253 s) and the edge bound ignored by the release (245 s), come closest
-to the 300 s limit. The names of the sixteen older variants and their messages
-are unchanged. The pipeline variant of the full allowance at the pass runs
-with the table one cycle late, because with the table two cycles late it took
-261 s beside other jobs. Its first error is ``update never released``, not a
-write after its edge, because the shortest trace has the bank write in the
-advance cycle (Counterexamples). ``make model-order-restart`` passes only if
-it finds the late drop (36 s with its build). Its four threads do not search
+In ``make model`` the first pair of verifiers ran for 194 s and 219 s and
+the second for 149 s and 139 s, with their builds done (6 min 43 s in all).
+It fails if any run reports an error, a deadlock or a cover that is never
+hit, and every cover was hit. ``make model-faults`` rebuilds the twenty-one
+variants from the switches at the top of each model and passes only if each
+fails with its own message. It took 56 min 59 s, and its slowest variants,
+the edge bound ignored by the release (251 s) and the allowance kept at the
+newest grant (250 s), come closest to the 300 s limit. The names of the
+eighteen older variants and their messages are unchanged, and their traces
+fire the same rules as in release 2.2's runs. The pipeline variant of the full allowance at the pass runs with the
+table one cycle late, because with the table two cycles late it took 261 s
+beside other jobs. Its first error is ``update never released``, not a write
+after its edge, because the shortest trace has the bank write in the advance
+cycle (Counterexamples). ``make model-order-restart`` passes only if it
+finds the late drop (59 s with its build). Its four threads do not search
 breadth first, so its state count varies from run to run. With the header
 slack on, the variant with a write in flight did not end within the 300 s
 limit, which is why the variants run without it. The logs with the full
@@ -509,13 +619,24 @@ traces are in ``build/model``. We also removed the bypass into the prepared
 vector by hand once, and the pipeline model then failed with ``update never
 released`` (the case of the design review's finding R2).
 
-Two scratch copies dropped the flag at a snapshot
-(``BOUND_SNAPSHOT_COUNTS_FLIGHT`` false) and ran to the end on one thread
-without the 300 s limit. The message
-model explored 26,484,329 states in 566 s and the pipeline model, without the
-header slack, 11,788,209 states in 259 s, both without an error (Waiting
-head). They are not part of ``make model-faults``, which takes only variants
-that must fail.
+Before the run start and L were added, two scratch copies dropped the flag
+at a snapshot (``BOUND_SNAPSHOT_COUNTS_FLIGHT`` false) and ran to the end on
+one thread without the 300 s limit. The message model explored 26,484,329
+states in 566 s and the pipeline model, without the header slack, 11,788,209
+states in 259 s, both without an error (Waiting head). They are not part of
+``make model-faults``, which takes only variants that must fail, and neither
+are the runs with ``RUN_START_DROPS_EDGE`` false and, in the message model,
+with ``LOOK_AHEAD_BELOW_GRANT`` false, which pass (Waiting head).
+
+The run start and L roughly doubled every run of ``make model``, from
+28,024,245, 19,340,827, 15,724,318 and 13,232,452 states to the figures
+above. In the pipeline run with the table two cycles late, L alone gave
+25,334,898 states, the run start alone 28,442,795 and both 40,430,198. The
+model then undefines L, the order restart and the run start's flag once no
+head can reach a lane, and F once no bound can fall back to it either, which
+leaves 39,140,137. On three threads, beside the message model on three
+more, that run took 314 s. ``make model`` therefore runs two verifiers at a
+time on six threads each, which keeps its twelve threads.
 
 Release 2.2 added the head bound B and F to the pipeline model's lanes, which
 took it from release 2.1's 18,601,725 states to 19,578,305. Since B is never
@@ -524,8 +645,9 @@ and it undefines F once no update can reach the lane, which leaves 18,274,059.
 The full allowance at the pass added the flag to each lane of both models,
 and in the pipeline model also the marker of the cycle after an update leaves
 the second stage. The message model now also checks its allowances after each
-issue to a bank queue. This took the four runs of ``make model`` from 22,763,453, 18,274,059,
-14,784,394 and 12,562,800 states to the figures above.
+issue to a bank queue. This took the four runs of ``make model`` from
+22,763,453, 18,274,059, 14,784,394 and 12,562,800 states to 28,024,245,
+19,340,827, 15,724,318 and 13,232,452.
 
 With the early allowance and the drop added, the pipeline model first had
 12.8 million states (76 s), which left ``make model`` at about five minutes.
@@ -740,6 +862,31 @@ instant 4 in the cycle in which bank 0 writes U0. The bit of that write goes
 only into the ring array, so U0 is never released. With the rule, U0 sets the
 flag, and lane 0 allows 5 only after U0's bank write is counted.
 
+**L with one term left out.** Both traces have U0 (domain 0, t = 3, edge 4)
+waiting at the head of lane 0 against ``E_0 = 1``, so B = 1.
+
+1. Without the head's own timestamp (``LOOK_AHEAD_HEAD_STAMP`` false). The
+   message model finds this trace in 14 steps. G = 5 arrives with U0 in
+   lane 0's snapshot, and lane 1, which is empty, allows 5. Lane 0 allows 5
+   with the bound B = 1, and the scan then gives ``L = 5 - 1 = 4``, which
+   raises the bound to 4. The release leaves instants 1 and 2, U0 maps to 4
+   and is queued, and the release leaves 3 and 4 before bank 0 writes U0. The pipeline model finds the same
+   case in 21 steps, where lane 0 first allows 3 by the timestamp step.
+2. Without the cap at G_t - 1 (``LOOK_AHEAD_BELOW_GRANT`` false), pipeline
+   model, 21 steps. G = 2 arrives with U0 in lane 0's snapshot, lane 0
+   allows 2 by the timestamp step, and the release leaves instant 1. The scan
+   gives L = 3, U0's timestamp, and lane 0 takes the bound 3. Link 0's order
+   check restarts, U1 (domain 0, t = 1, edge 2) follows U0, which the promise
+   allows because 2 is not below the grant, and G = 3 arrives. Both lanes
+   allow 3, and the release leaves instant 2 while U1 is still behind the
+   head. Bank 0 writes U1 after that. With the cap, L = 1 and the release
+   stands in 2.
+
+The first trace shows that the grant alone says nothing about the head,
+which came before the sample of G_t. The second shows that the timestamps
+alone say nothing about an update that came after that sample, once the
+order check has restarted.
+
 Decisions the models fix
 ------------------------
 
@@ -803,6 +950,21 @@ model passes with them:
   both take the landing edge, or the tracked grant from the timestamp step,
   even below the allowance (Waiting head). Otherwise the timestamp step is
   taken only when it raises the allowance.
+
+The run start and L left these points open, and both models pass with
+them:
+
+* At a run start the allowance of a lane under an edge bound falls back to
+  F - 1, or to nothing, and the next edge allowance waits for the wait result
+  of the head's new lookup. Keeping the old bound and allowance does not fail
+  in the models, which start the same plan again (Waiting head).
+* L holds from the end of the scan to the next snapshot, across the head's
+  mapping and a run start, and a later head that waits under the same
+  tracked grant uses it too.
+* The models take L in one step from the tracked grant and snapshot in
+  force. The RTL must therefore take the cap and the write pointer of the
+  scan from one snapshot, and a scan that is under way when a snapshot is
+  taken must start again.
 
 Testbench cases
 ---------------
@@ -885,8 +1047,8 @@ because in a running run the settling time lets the update ahead leave the
 second stage before the snapshot is tracked. The last row is the patched bench's head_order_a and head_order_b tests
 (``make head-order``). The order restart trace above has no bench case, since
 its outcome is the drop that the specification lists. The five traces of
-release 2.2's head rule and the trace of the full allowance at the pass have
-no bench case yet.
+release 2.2's head rule, the trace of the full allowance at the pass and the
+two traces of L have no bench case yet.
 
 What the models leave out
 -------------------------
@@ -922,20 +1084,37 @@ in the snapshot only when it comes before that first cycle. It counts whole
 updates, so a snapshot never ends on a header alone, and the slack switch
 above stands in for that case. ``G_eff`` reaches the advance test in the cycle
 after the allowance register, without g_eff's lane register and the ready
-bit, which only makes the check harder. Flushes, disabled links and the
-remap at a run start are not modelled, so the early rule's retry condition
-reduces to its wait condition, and B is set only at a head's first lookup,
-where the RTL also sets it at a lookup after a run start. With two updates,
-at most one update of the snapshot is ahead of the one in the second stage.
+bit, which only makes the check harder. Flushes and disabled links are not
+modelled, and a run start only with nothing in the stages but a waiting
+head, so the early rule's retry condition reduces to its wait condition.
+With two updates, at most one update of the snapshot is ahead of the one in
+the second stage.
 
 For the full allowance at the pass under a bound, the pipeline model clears
 the flag as soon as its count of writes in flight is zero, a cycle before the
 RTL's count shows it, and its pass has no one-flit slack, since it counts
 whole updates. The message model has no output register, so a snapshot there
 counts only the lane's updates in bank queues, and a mapped head that is not
-yet queued is compared with the new grant when it is queued. The RTL's head
-rule also waits while a remap after a run start is pending, which neither
-model has.
+yet queued is compared with the new grant when it is queued.
+
+The run start starts the same plan again at the same times, comes at most
+once a run and only under a waiting head, and waits until nothing of the old
+run is stored or on its way, so neither model discards a word at a run
+start. A run start with words still stored, one without a waiting head and
+a new plan are not checked, and a plan that moves the head domain's edges is
+the case in which the edge allowance kept across a run start would fail
+(Waiting head). The pipeline model restarts the order check as the RTL does,
+and the message model restarts the senders' order. In both the head goes
+through the lookup again, so the head rule waits for that lookup, as in the
+RTL.
+
+For L, the message model has no update behind a waiting head, and the
+pipeline model at most one, so the case that L is meant for, a late first
+grant whose snapshot holds many updates behind the head, appears with one
+update at most. The pipeline model ends the scan only while the head's wait
+result is in the third stage, where the RTL can also end it while a waiting
+head is looked up again. That moves the cycle in which L is learned, not its
+value, since nothing behind the head is read in between.
 
 The RTL steps B from its own copy of ``t_head - 16 P_d`` and ``P_d``, and it
 goes on stepping after the head has left, up to the same last edge, until the
@@ -954,6 +1133,6 @@ which the runs with four instants check. The message model has only four instant
 so its step of B never fires.
 
 Neither model has resets, the register port, out-of-range domains, order
-errors (the pipeline model's order restart aside), the calendar's wrap at its
+errors (the pipeline model's order restart and the run start aside), the calendar's wrap at its
 length, the wrap of 48-bit time or more than five instants, and neither checks
 the duplicate counter.
