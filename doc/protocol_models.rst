@@ -336,6 +336,12 @@ disabled domain has no timestamp there and is left out, which can only make
 L higher than the RTL's. The message model's FIFO holds the head alone, so
 there L is the least of G_t - 1 and the head's timestamp.
 
+The models take L from the tracked grant's snapshot. The RTL takes it from
+the newest grant that has settled, which may be newer than the tracked one,
+and keeps it until the scan of a newer grant ends. That is safe by the same
+argument, with the newer grant's promise in place of G_t's, but it was
+reasoned, not modelled.
+
 For example, lane 0 tracks G = 5 with U0 (domain 0, t = 3, edge 4) in its
 snapshot, and F - 1 lies at or below 1. U0 waits against ``E_0 = 1``, so B =
 1, and the scan gives ``L = min(5 - 1, 3) = 3``. Lane 0 allows 5 with the
