@@ -600,6 +600,14 @@ in every seed at DOMAINS 12 and 16 and release 2.3's passes (Specification, Rele
        snapshot.
      - ``make throughput-late``; ``make throughput-late-release22``
 
+Both protocol models carry the two mends (Protocol models). ``make model`` passes with every cover hit (36.1 M,
+39.1 M, 30.7 M and 30.3 M states), and ``make model-faults`` fails all 21 variants, among them the bound's L without the
+head's own timestamp and without the cap at the grant less one. A variant that keeps the edge allowance across a run
+start does not fail there, because both models restart on the same plan, so the old bound stays at or below the head's
+last edge to leave. The bench's run-start cases, which change the plan, are what show that mend. The models also rest on
+the master's promise holding for the plan in force when a grant was sampled. Interface (Runs) does not say whether a new
+run may bring a plan whose edges lie below the grant in force, and F - 1 and the cap of L assume that it does not.
+
 A review with no part in the design then worked cases through the two mends, by reasoning and with a copy of the bench
 that checks every scan read against the FIFO's unread entries and every scan result against the FIFO's contents, in the
 locked bench's runs and about 1,300 random trials with up to 45 updates behind a waiting head.
