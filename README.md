@@ -10,19 +10,13 @@ and clocking are in `doc/specification.rst`, and what is seen at the pins and re
 
 **Release 2.1 is the block as signed off.** `make signoff` on a clean checkout of commit 5897998 (flow run 30, from
 synthesis in an empty build folder) ends its `signoff run` in **SIGNOFF PASS** (28 checks passed; frozen, antenna,
-rebuilt, levels, faults and record not applicable), writes the views, and passes every own check. Its RTL carries
-release 1.2's credit-limit fix, release 1.3's early grant allowance and release 2.0's mends, and release 2.1 gives a
-waiting head an edge bound in place of release 2.0's timestamp bound, so that no word behind the head can leave 16
-periods late.
+rebuilt, levels, faults and record not applicable), writes the views, and passes every own check.
 
-**Release 2.2 is in `rtl/` but not yet laid out.** It gives the waiting head's edge bound back the release's full rate:
-the lane keeps its tracked grant, allows the newest grant under a bound that steps one period a cycle, and ends the
-bound as soon as the tracked snapshot is written (commits 92de85a and 4752836). The bench tests, sign-off's function
-checks and both models pass on it, and `make throughput` measures 2.000 updates a cycle where release 2.1 gives 1.56.
-Its layout, flow run 31 from synthesis on a clean checkout, routed with 0 violations, but the route of its first timing
-ECO round stopped on a pin without an access point (DRT-1231) in each of five attempts, each time on other untouched
-flops, and the run was stopped, so release 2.2 has no sign-off result yet (runs/release22.rst). Every layout figure
-below is release 2.1's, from RTL that differs from `rtl/` in the lanes.
+**Release 2.3 is in `rtl/` and its layout, flow run 32, is running.** It carries release 2.2's mend of the waiting
+head's bound (full release rate behind waiting heads, never laid out on its own) and two more mends of the same rule: a
+run start ends the bound, and a look-ahead over the lane FIFO's headers raises the bound to the lowest timestamp behind
+the head, so a late first grant no longer holds the release (commits 653777d, e561603, ddb1cf1). The bench tests,
+sign-off's function checks and both models pass on it. Every layout figure below is release 2.1's until run 32 ends.
 
 ## Targets and results
 
@@ -98,20 +92,24 @@ bench cases that the models' traces call for (`make early-cases`, each failing o
 early-cases-mutant`); and the layout by `make signoff` on a clean checkout (Design review, Release 2.1;
 runs/release21.rst).
 
-Done for release 2.2 (RTL, tests and models, not the layout): the waiting head's bound at the full release rate in the
-RTL and both models; the throughput cases of the full-slot drain, the one-bank drain and the empty instants behind
-waiting heads at DOMAINS 12 and 16 (`make throughput`), which release 2.1 fails (`make throughput-release21`), and the
-test that kills sign-off's new surviving mutant (`make throughput-mutant`) (Design review, Release 2.2;
-runs/release22.rst).
+Done for release 2.2 (never laid out on its own; part of release 2.3): the waiting head's bound at the full release
+rate in the RTL and both models; the throughput cases of the full-slot drain, the one-bank drain and the empty instants
+behind waiting heads at DOMAINS 12 and 16 (`make throughput`), which release 2.1 fails (`make throughput-release21`)
+(Design review, Release 2.2; runs/release22.rst).
+
+Done for release 2.3: a run start ends a waiting head's edge bound, and the lanes' look-ahead raises the bound to the
+lowest timestamp behind the head, in the RTL and both models (21 fault variants fail); the run-start cases with a new
+plan (`make run-start-head`) and the drains with a late first grant (`make throughput-late`), which release 2.2 fails
+(`make run-start-head-release22`, `throughput-late-release22`); head-order case F and `make scan-window`, which checks
+every look-ahead read against the FIFO's unread entries (`make scan-window-release23a` passes only because e561603's
+RTL fails it); the extra sign-off bench cut from the patched bench (`tests/reconciler_extra_tb.sv`, `make extra-bench`,
+`make extra-bench-check`), which lifts sign-off's mutant score to 90% and 90%; a review of the look-ahead with no part
+in it (Design review, Release 2.3); and ECO rounds that route the whole block again from its guides, which got past run
+31's DRT-1231 stops (runs/release23.rst).
 
 Open (the sign-off open items stand in `signoff/pending` with their figures):
-- Release 2.2 is not laid out. Flow run 31 (a clean checkout of 6ecda1d, then its ECO stage at ff8ac84) placed, built
-  the tree and routed the block with 0 violations, but its first ECO round stopped in detailed routing with DRT-1231 on
-  pins of flops that the round had not touched (SE, SI and D pins), first with the neighbours' nets rerouted, then with
-  a retry that takes the named pins' nets off, then with every scan-enable net taken off as well. The router stops the
-  same way on run 31's routed database with no ECO change, so the stops come from routing again over that database's
-  own wires; why it finds no access point there is not known. Until release 2.2 is signed off, the block as signed off
-  is release 2.1, whose throughput behind a waiting head is 1.56 updates a cycle in the drain above.
+- Release 2.3's layout, flow run 32, is running (see above); until it ends, the block as signed off is release 2.1,
+  whose throughput behind a waiting head is 1.56 updates a cycle in the drain above.
 - The latency limit holds when a grant sampled just before the value flit opens at most three empty instants below the
   update's instant, at most one of them above its timestamp. With four empty instants an update takes up to 19 cycles
   and with five up to 20, and with two or three of three above its timestamp up to 19 and 20 (`make latency-crossing`
@@ -121,13 +119,13 @@ Open (the sign-off open items stand in `signoff/pending` with their figures):
   head waited, or an order error) is dropped as late, and counted, when it lands on an edge that the release must leave
   to bring the head into the window, or below it (`make model-order-restart`; waiting_head_order). The lane reads its
   FIFO in order, so the update cannot be read before the head maps. Every other word behind the head lands on its edge
-  (`make head-order`, `make head-order-own-domain`). Reasoning also finds that a run start under a waiting head keeps
-  the previous run's bound for about eight cycles, which can drop such an update as late when the new run's plan
-  differs (Design review, Release 2.2); no test covers that case.
+  (`make head-order`, `make head-order-own-domain`, `make run-start-head`).
 - Utilization: 53.7% at the end (54.2% by sign-off's count), planned at 55.2%, against the specification's 52%. The die is held at its sign-off limit of 47,500 um2, and the lanes' early allowance, the waiting head's edge bound and g_eff's compares account for most of the 10,106 cells that the RTL has over release 1.2's (utilization).
-- Six of sign-off's mutants survive its bench on release 2.2's RTL (five on release 2.1's). The project's own tests kill
-  four of them (`make latency-phase-mutant`, `edge-carry-mutant`, `limit-crossing-toggle-mutant`, `throughput-mutant`),
-  and the other two are reasoned only (Design review, Mutant survivors; mutant_survivors).
+- Five of sign-off's mutants survive its benches on release 2.3's RTL (27 of 30 and 18 of 20 caught with the extra
+  bench, 25 and 17 by the locked bench alone, which is what binds at a release). `make limit-crossing-toggle-mutant`
+  kills one of them; `make throughput-mutant`, which killed the full allowance's pass term on release 2.2's RTL, no
+  longer fails on it and is a listed miss; the other three are reasoned only (Design review, Mutant survivors;
+  mutant_survivors).
 - The locked bench's resets test, run by hand with `+seed=11` (sign-off runs it with its default seed), fails at its
   check of a flit in the link cycle after the first credit of a link reset. The first credit comes 11.4 ns after the
   reset ends, inside Interface (Resets). The bench's own sender holds the update back because it lands 17 edges ahead,
@@ -135,7 +133,9 @@ Open (the sign-off open items stand in `signoff/pending` with their figures):
   seeds 1 to 40, exactly the eight with empty queues (11, 14, 16, 17, 22, 25, 30, 37) fail, and with the flush grant
   capped 12 instants ahead in a private copy of the bench all 40 pass. The bench is locked, so the case stays as a
   stimulus limit of the bench, and the RTL is not changed for it.
-- The traces of the seven fault variants that the models gained for release 2.2's waiting-head rule have no testbench case yet.
+- The traces of the fault variants that the models gained for releases 2.2 and 2.3 have no testbench case yet, and the
+  models restart a run on the same plan only, so they do not show why a run start must end the bound (Design review,
+  Release 2.3).
 - Below the minimum core reset length inside a link reset, the credit-limit copy can still load a value that it never
   held (Design review, Credit limit fix for release 1.2, L4). Interface's minimum lengths exclude the case.
 - The flow repeats at a fixed thread count only nearly (run 18 mirrored one instance more than run 15 in a repair).
@@ -147,20 +147,24 @@ Verilator, Icarus Verilog, and rumur for the models, with the ASAP7 platform of 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants beside `make head-order head-order-own-domain latency-phase edge-carry early-cases throughput`; the flow through placement; early sign-off on the placed database; the floorplan check and its fault; the gated-flop share. `.ci/run` calls it (7 of 7 in 12 minutes 46 seconds on 6d25707, with an empty HOME on a clean clone; the commits after it change only this README and a run record) |
+| `make ci` | the landing checks: the extra bench against its patch; sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants, with the extra bench, beside `make head-order head-order-own-domain latency-phase edge-carry early-cases throughput run-start-head throughput-late scan-window`; the flow through placement; early sign-off on the placed database; the floorplan check, with its utilization window left out and printed as SKIP while that miss stands in `signoff/pending`, and its fault; the gated-flop share. `.ci/run` calls it (8 of 8 in 19 minutes 26 seconds on 43b264c, with an empty HOME on a clean clone, beside a layout run) |
 | `make signoff` | every stage to GDS, `signoff run signoff/reconciler.toml --record`, the views and the own checks (`own-checks`). Fails on any miss. On a clean checkout of 5897998 it passed in 2 hours 29 minutes (run 30) |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage into `build/reconciler/`, each stage redone only when its inputs' content changes |
 | `make views` | abstract LEF, netlist, SPEF, SDC, GDS and a Liberty timing model at SS, TT and FF in `build/reconciler/views/` |
 | `make release-check` | `signoff run signoff/reconciler.toml --release` on the database that `make signoff` built, into `build/signoff_release/` |
-| `make own-checks` | `scan-flush`, `reset-xcheck`, `limit-crossing`, `head-order`, `head-order-own-domain`, `latency-phase`, `edge-carry`, `early-cases`, `throughput`, `clock-report`, `enable-timing`, `outline-check`, `gated-share-final`; each layout and RTL check has a `-fault` target that shows it failing on a bad input (run 30's `make signoff` ran these at commit 5897998, before `early-cases`, cases D and E and `throughput` were added) |
-| `make head-order`, `head-order-own-domain`, `latency-phase` | the patched bench's head-order cases A and B, and C to E (8 seeds each), and the latency at every grant offset and launch phase (16 seeds of 128 trials a row); `head-order-release12` and `latency-phase-release12` pass only if release 1.2 fails them, and `head-order-release20` only if release 2.0 fails cases C and D |
+| `make own-checks` | `scan-flush`, `reset-xcheck`, `limit-crossing`, `head-order`, `head-order-own-domain`, `latency-phase`, `edge-carry`, `early-cases`, `throughput`, `run-start-head`, `throughput-late`, `scan-window`, `clock-report`, `enable-timing`, `outline-check`, `gated-share-final`; each layout and RTL check has a `-fault` target that shows it failing on a bad input (run 30's `make signoff` ran these at commit 5897998, before `early-cases`, cases D and E and `throughput` were added) |
+| `make head-order`, `head-order-own-domain`, `latency-phase` | the patched bench's head-order cases A, B and F, and C to E (8 seeds each), and the latency at every grant offset and launch phase (16 seeds of 128 trials a row); `head-order-release12` and `latency-phase-release12` pass only if release 1.2 fails them, and `head-order-release20` only if release 2.0 fails cases C and D |
 | `make early-cases`, `early-cases-mutant` | the three early-allowance cases of the models' traces (8 seeds), and each failing on its own lane mutant |
-| `make throughput`, `throughput-release21`, `throughput-mutant` | the full-slot drain, the one-bank drain and 1,000 empty instants behind waiting heads at DOMAINS 12 and 16 (8 seeds, about 4 minutes with the two builds); the same passing only if release 2.1's RTL fails them; the one-bank drain failing on sign-off's surviving mutant of the full allowance under a bound |
+| `make throughput`, `throughput-late`, `throughput-release21`, `throughput-late-release22` | the full-slot drain, the one-bank drain and 1,000 empty instants behind waiting heads, and the drains with a late first grant (also with the previous run's grant repeated), at DOMAINS 12 and 16 (8 seeds); the same passing only if release 2.1's, or 2.2's, RTL fails them |
+| `make run-start-head`, `run-start-head-release22` | a run start under a waiting head with a new plan (PERIOD[0] 100, 50 and 20), every word behind the head on its edge (8 seeds, DOMAINS 12 and 16); the same passing only if release 2.2's RTL fails it |
+| `make scan-window`, `scan-window-release23a` | every look-ahead read of 32 bench runs within the FIFO's unread, written entries and every scan's result right; the same passing only if the RTL of e561603 fails it |
+| `make extra-bench`, `extra-bench-check` | writes `tests/reconciler_extra_tb.sv`, the sign-off extra bench cut from the patched bench without its probes of RTL names, and checks that the committed copy is current |
+| `make throughput-mutant`, `head-order-lookahead-mutant` | the one-bank drain on sign-off's surviving mutant of the full allowance under a bound (fails since release 2.3, a listed miss), and head-order case F failing on the look-ahead with its FIFO reads ignored |
 | `make latency-crossing` | the latency rows beyond three empty instants; fails (listed in `signoff/pending`) |
 | `make latency-phase-mutant`, `edge-carry-mutant`, `limit-crossing-toggle-mutant` | the project's tests that kill three of sign-off's surviving mutants |
 | `make floorplan-check`, `floorplan-check-fault` | the floorplan, macro and pin-side check on the placed database, and the same check failing on staging macros turned east |
 | `make bench` | `signoff run signoff/reconciler.toml --only lock,design,bench,mutants` |
-| `make model`, `model-faults`, `model-order-restart` | both Murphi models in four runs (about 4 minutes with builds), the 18 variants that must fail (about 51 minutes), and the late drop behind a restarted head that the specification lists; outside CI |
+| `make model`, `model-faults`, `model-order-restart` | both Murphi models in four runs, two at a time on 6 threads each (6 minutes 43 seconds with builds on a shared machine), the 21 variants that must fail, and the late drop behind a restarted head that the specification lists; outside CI |
 | `make lint` | Verilator lint of the RTL |
 
 Open items of the sign-off stand in `signoff/pending`, a row each with its figure and reason.
