@@ -24,7 +24,8 @@ ROUTE_INPUTS := $(BUILD)/7_1_grt.odb $(FLOW)/detail_route.tcl $(FLOW)/settings/r
 ECO_INPUTS := $(BUILD)/7_2_route.odb $(FLOW)/eco.tcl $(FLOW)/settings/eco.tcl $(FLOW)/settings/route.tcl $(FLOW)/settings/cts.tcl $(FLOW)/settings/cts_repair.tcl \
   $(FLOW)/settings/detail_place.tcl $(FLOW)/settings/floorplan.tcl $(FLOW)/platform.tcl $(SDC_FUNC)
 ECO_SHIFT_INPUTS := $(BUILD)/7_3_eco.odb $(FLOW)/eco.tcl $(FLOW)/settings/eco.tcl $(FLOW)/settings/route.tcl $(FLOW)/settings/cts.tcl \
-  $(FLOW)/settings/cts_repair.tcl $(FLOW)/settings/detail_place.tcl $(FLOW)/settings/floorplan.tcl $(FLOW)/platform.tcl $(SDC_SHIFT)
+  $(FLOW)/settings/cts_repair.tcl $(FLOW)/settings/detail_place.tcl $(FLOW)/settings/floorplan.tcl $(FLOW)/platform.tcl $(SDC_SHIFT) \
+  $(SDC_FUNC)
 ECO_SLEW_INPUTS := $(BUILD)/7_4_eco_shift.odb $(FLOW)/eco_slew.tcl $(FLOW)/settings/eco.tcl $(FLOW)/settings/route.tcl \
   $(FLOW)/settings/cts.tcl $(FLOW)/settings/cts_repair.tcl $(FLOW)/settings/detail_place.tcl $(FLOW)/settings/floorplan.tcl \
   $(FLOW)/platform.tcl $(SDC_FUNC)
@@ -119,10 +120,12 @@ $(BUILD)/7_3_eco.odb: $(STAMPS)/eco.sha
 	$(call run_stage,7_3_eco_1,ECO_ROUND=1 ECO_FROM=7_2_route ECO_TO=7_3_eco_1 openroad -exit -no_init -threads 8 $(FLOW)/eco.tcl)
 	$(call run_stage,7_3_eco_2,ECO_ROUND=2 ECO_FROM=7_3_eco_1 ECO_TO=7_3_eco openroad -exit -no_init -threads 8 $(FLOW)/eco.tcl)
 
-# A last round on the shift constraints, since the func rounds do not time the paths that only shift
-# makes synchronous, such as a crossing into a synchronizer
+# A round on the shift constraints, since the func rounds do not time the paths that only shift makes
+# synchronous, such as a crossing into a synchronizer. It routes the whole block again, which can move func
+# hold by a few ps, so a last func round follows, and it passes the database through when func meets timing.
 $(BUILD)/7_4_eco_shift.odb: $(STAMPS)/eco_shift.sha
-	$(call run_stage,7_4_eco_shift,ECO_ROUND=3 ECO_FROM=7_3_eco ECO_TO=7_4_eco_shift SDC_FUNC=$(SDC_SHIFT) openroad -exit -no_init -threads 8 $(FLOW)/eco.tcl)
+	$(call run_stage,7_4_eco_shift,ECO_ROUND=3 ECO_FROM=7_3_eco ECO_TO=7_4_eco_3 SDC_FUNC=$(SDC_SHIFT) openroad -exit -no_init -threads 8 $(FLOW)/eco.tcl)
+	$(call run_stage,7_4_eco_func,ECO_ROUND=4 ECO_FROM=7_4_eco_3 ECO_TO=7_4_eco_shift openroad -exit -no_init -threads 8 $(FLOW)/eco.tcl)
 
 # Load pins that the extracted wires still leave over their slew limit get a buffer of their own.
 $(BUILD)/7_5_eco_slew.odb: $(STAMPS)/eco_slew.sha
