@@ -49,6 +49,23 @@ The project's own checks ran on run 30's final database and RTL:
    * - edge-carry
      - pass in 4 seeds
 
+Changes from release 2.1
+------------------------
+
+Release 2.3 replaces release 2.1 and its views. Release 2.2 was never laid out on its own, and its RTL is part of release
+2.3. The pins, their order and layers, the registers, the port constraints and the outline (209.90 x 226.26 um) are
+unchanged, but the layout is new, so every view must be taken from release 2.3.
+
+- Behind waiting heads the release keeps its full rate. In the drain of Interface (Performance at the ports) it gives
+  2.000 updates a cycle where release 2.1 gave 1.56, and it crosses empty instants behind a waiting head at one a cycle
+  where release 2.1 took ten cycles each. A first grant that comes late, after many updates behind a head have reached
+  the pins, no longer holds the release (Specification, Throughput).
+- A run start under a waiting head now ends the head's bound, so the words behind the head land on their edges in the
+  new run's plan. The lane allows nothing beyond its last full allowance until the head is looked up in the new plan.
+- Each lane now reads its FIFO's headers ahead while it stalls, through the FIFO macro's read port, which is otherwise
+  idle then. The macro's read port is therefore active in cycles where release 2.1 left it idle.
+- The latency figures are those of release 2.1 (Specification, Pipeline and latency).
+
 Changes from release 2.0
 ------------------------
 

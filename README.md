@@ -6,53 +6,56 @@ emulation runs are deterministic. It is one flat block, `reconciler`, in ASAP7, 
 and 18 SRAM macros (four lane FIFOs, four calendar banks, eight value banks, two egress staging buffers). Its function, floorplan
 and clocking are in `doc/specification.rst`, and what is seen at the pins and registers in `doc/interface.rst`.
 
-![Routed reconciler, release 2.1 (flow run 30): M3 (blue) and M4 (pink) wiring, macros hatched](runs/routed_release21.png)
+![Routed reconciler, release 2.3 (flow run 32): M3 (blue) and M4 (pink) wiring, macros hatched](runs/routed_release23.png)
 
-**Release 2.1 is the block as signed off.** `make signoff` on a clean checkout of commit 5897998 (flow run 30, from
-synthesis in an empty build folder) ends its `signoff run` in **SIGNOFF PASS** (28 checks passed; frozen, antenna,
-rebuilt, levels, faults and record not applicable), writes the views, and passes every own check.
+**Release 2.3 is laid out but not signed off.** Flow run 32, `make signoff` from synthesis on a clean checkout (RTL and
+flow of commit 847c282), routed the block and ends its `signoff run` in **SIGNOFF FAIL** on one check: hold in the
+shift mode at FF misses by 0.051 ps on one of 40,067 endpoints, the input cfg_wdata[8] to its port register. Every
+other check passes (27 passed; frozen, antenna, rebuilt, levels, faults and record not applicable), among them func
+setup and hold at every corner, DRC, LVS and IR drop. Release 2.3 carries release 2.2's mend of the waiting head's
+bound, never laid out on its own, and two more mends of the same rule: a run start ends the bound, and a look-ahead over
+the lane FIFO's headers raises it to the lowest timestamp behind the head, so a late first grant no longer holds the
+release (commits 653777d, e561603, ddb1cf1).
 
-**Release 2.3 is in `rtl/` and its layout, flow run 32, is running.** It carries release 2.2's mend of the waiting
-head's bound (full release rate behind waiting heads, never laid out on its own) and two more mends of the same rule: a
-run start ends the bound, and a look-ahead over the lane FIFO's headers raises the bound to the lowest timestamp behind
-the head, so a late first grant no longer holds the release (commits 653777d, e561603, ddb1cf1). The bench tests,
-sign-off's function checks and both models pass on it. Every layout figure below is release 2.1's until run 32 ends.
+**Release 2.1 is the block as last signed off.** `make signoff` on a clean checkout of commit 5897998 (flow run 30)
+ended in **SIGNOFF PASS** (28 checks passed) and passed every own check, but its lanes lose throughput behind waiting
+heads (1.56 updates a cycle in the drain below) and it has the run-start fault that release 2.3 mends.
 
 ## Targets and results
 
-The layout and sign-off figures come from flow run 30 at commit 5897998 (release 2.1). The throughput row and the bench
-tests are on the RTL of this commit (release 2.2), and the models are release 2.2's. Release 2.0 (run 29) is given for
+The layout and sign-off figures come from flow run 32 (release 2.3, RTL and flow of commit 847c282), and the bench
+tests and models are on this commit's RTL, which is the same. Release 2.1 (run 30, commit 5897998) is given for
 comparison.
 
-| Target | Specification | Release 2.1 (run 30) | Release 2.0 (run 29) | Source |
+| Target | Specification | Release 2.3 (run 32) | Release 2.1 (run 30) | Source |
 |---|---|---|---|---|
-| Throughput, drain of full slots with the links feeding later slots and each instant granted once its updates are at the pins | 2 updates per core cycle sustained; one word a cycle from one bank | release 2.2's RTL: 2.000 (48 cycles an instant, 64 at DOMAINS 16), one bank 1.000, 1,000 empty instants behind waiting heads in 1,014 cycles (1,013 without a head); release 2.1: 1.560 to 1.575 (60 to 65 cycles an instant), one bank 0.410 (39 cycles an instant), the empty instants in 10,005 cycles (open until release 2.2 is laid out) | not measured this way; the sign-off bench's workload run gives 2.000 | `make throughput`, `throughput-release21` |
+| Throughput, drain of full slots with the links feeding later slots and each instant granted once its updates are at the pins | 2 updates per core cycle sustained; one word a cycle from one bank | 2.000 (48 cycles an instant, 64 at DOMAINS 16), also with a late first grant; one bank 1.000, also with a late first grant and a repeated grant; 1,000 empty instants behind waiting heads in 1,014 cycles (1,013 without a head) | 1.560 to 1.575 (60 to 65 cycles an instant); one bank 0.410 (39 cycles an instant); the empty instants in 10,005 cycles | `make throughput`, `throughput-late`, `throughput-release21`, `throughput-late-release22` |
 | Latency, last flit at the pins to the word at a fabric port | at most 18 core cycles | 16; 15 to 17 at every grant offset and launch phase, 15 to 18 across up to three empty instants, at most one of them above the timestamp; 19 to 20 beyond that (open) | the same | sign-off bench; `make latency-phase`, `latency-crossing` |
-| Words behind a waiting head, out of order | each at its own edge (Interface, Links) | cases A to E land every word (8 seeds); one on an edge that the release must leave is dropped as late and counted (open) | cases A and B land every word; C and D fail in every seed | `make head-order`, `head-order-own-domain`, `head-order-release20`, `model-order-restart` |
-| Cells | about 50,000 (estimate) | 104,599 synthesized, 113,105 placed and routed | 103,539 synthesized, 112,553 placed and routed | sign-off size and placement |
-| Setup at SS, func | closed | +7.7 ps | +10.0 ps | sign-off slack |
-| Hold, func | closed at SS and FF | +35.3 ps at SS, +8.1 ps at FF | +32.2 ps at SS, +8.0 ps at FF | sign-off slack |
-| Shift mode | closed | setup +5.16 ns at SS; hold +13.6 ps at SS, +2.3 ps at FF | setup +5.22 ns at SS; hold +16.5 ps at SS, +7.7 ps at FF | sign-off slack |
-| core_clk insertion, from the corner pin | at most 350 ps | 330.0 ps at SS, 268.1 at TT, 237.2 at FF | 333.0 ps at SS, 271.8 at TT, 243.7 at FF | `make clock-report` |
-| core_clk skew | at most 80 ps | 46.7 ps at SS, 49.1 at TT, 54.3 at FF | 60.7 ps at SS, 56.7 at TT, 59.5 at FF | as above |
-| link_clk insertion and skew | at most 350 ps, 80 ps | 136.9 ps and 21.2 ps at SS | 134.4 ps and 20.2 ps at SS | as above |
-| Clock-pin slew (kit) | at most 60 ps at TT | 43.7 ps worst | 35.3 ps worst | sign-off clocks |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 0 pins over (the slew stage found none), every port buffered | 0 pins over after the slew ECO, every port buffered | sign-off electrical |
-| Gate enables against the gates' clock arrival | met at SS | met, at least 501.0 ps of slack (pair 3 gate) | met, at least 473.8 ps of slack | `make enable-timing` |
-| core_clk flops behind regional gates | at least 85% | 99.0% (16,563 of 16,733) | 98.9% (16,003 of 16,173) | `make gated-share-final` |
-| Utilization | 52% | 53.7% (54.2% by sign-off's count with taps; planned 55.2%) (open) | 53.3% (53.8% by sign-off's count) | `make outline-check`, sign-off placement |
+| Words behind a waiting head, out of order or after a run start | each at its own edge (Interface, Links) | cases A to F and the run-start cases land every word (8 seeds); one on an edge that the release must leave is dropped as late and counted (open) | cases A to E land every word; the run-start cases with a new plan pass there too | `make head-order`, `head-order-own-domain`, `run-start-head`, `model-order-restart` |
+| Cells | about 50,000 (estimate) | 120,332 synthesized, 132,953 placed and routed | 104,599 synthesized, 113,105 placed and routed | sign-off size and placement |
+| Setup at SS, func | closed | +15.1 ps (TT +137.5, FF +198.2) | +7.7 ps | sign-off slack |
+| Hold, func | closed at SS and FF | +30.3 ps at SS, +17.7 at TT, +6.6 at FF | +35.3 ps at SS, +8.1 ps at FF | sign-off slack |
+| Shift mode | closed | setup +5.18 ns at SS; hold +25.3 ps at SS, +12.3 at TT, **-0.051 ps at FF on cfg_wdata[8] (open)** | setup +5.16 ns at SS; hold +13.6 ps at SS, +2.3 ps at FF | sign-off slack |
+| core_clk insertion, from the corner pin | at most 350 ps | {{INS}} | 330.0 ps at SS, 268.1 at TT, 237.2 at FF | `make clock-report` |
+| core_clk skew | at most 80 ps | {{SKEW}} | 46.7 ps at SS, 49.1 at TT, 54.3 at FF | as above |
+| link_clk insertion and skew | at most 350 ps, 80 ps | {{LINK}} | 136.9 ps and 21.2 ps at SS | as above |
+| Clock-pin slew (kit) | at most 60 ps at TT | 35.5 ps worst | 43.7 ps worst | sign-off clocks |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 0 pins over (the slew stage found none), every port buffered | the same | sign-off electrical |
+| Gate enables against the gates' clock arrival | met at SS | {{ENABLE}} | met, at least 501.0 ps of slack (pair 3 gate) | `make enable-timing` |
+| core_clk flops behind regional gates | at least 85% | {{GATED}} | 99.0% (16,563 of 16,733) | `make gated-share-final` |
+| Utilization | 52% | {{UTIL}} (60.1% by sign-off's count with taps; planned 60.1%) (open) | 53.7% (54.2% by sign-off's count) | `make outline-check`, sign-off placement |
 | Outline | die at most 47,500 um2 | 47,492 um2 (die 209.90 x 226.26 um, core 205.58 x 221.94 um) | the same | sign-off goals |
 | Aspect | 1.0 to 1.3 | 1.080 | 1.080 | outline check |
-| SLVT share | at most 28% of cells | 5.1% (5,724 of 113,105) | 5.5% (6,232 of 112,553) | outline check |
+| SLVT share | at most 28% of cells | {{SLVT}} | 5.1% (5,724 of 113,105) | outline check |
 | Macro placement | from the data flow (Specification, Floorplan) | every macro's pins face its channel, staging in R0 | the same | `make floorplan-check`, `floorplan-check-fault` |
 | Signal layers | M1 to M7 | M2 to M7 routed, none above M7 | the same | sign-off routing |
-| Static IR drop | at most 3% per rail | 2.57% (18.0 mV) on VDD, 2.24% on VSS, at 94.5 mW on the workload run | 2.57% (18.0 mV) at 94.3 mW | sign-off ir and power |
+| Static IR drop | at most 3% per rail | 2.56% (17.9 mV), at 97.5 mW on the workload run | 2.57% (18.0 mV) at 94.5 mW | sign-off ir and power |
 | DRC, LVS, routing | clean | pass (0 DRC violations, LVS and routing pass) | pass | sign-off |
-| Equivalence | netlist equals the RTL | pass; not a full proof: 1 of 54,592 compare points (u_release.u_pick.next_count[6]) rests on 20,000 random cycles | pass; 3 of 52,928 points on random cycles | sign-off equiv and rtl |
-| Scan chains | eight, flush through each | all eight pass (2,788 to 2,789 flops on the core chains, 485 on link_clk, 138 on cfg_clk) | all eight pass | `make scan-flush` |
-| Four-state reset | no control output unknown | passes, all three cases | passes | `make reset-xcheck` |
-| Credit limit under the crossing model | the link side holds only a value that CREDIT_LIMIT has held | 8 seeds pass (the reloads and the reset steps) | 8 seeds pass | `make limit-crossing` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 86.7% and 95.0% | the same | sign-off coverage and mutants |
+| Equivalence | netlist equals the RTL | pass; not a full proof: 1 of 61,212 compare points (u_release.u_pick.next_count[1]) rests on 20,000 random cycles | pass; 1 of 54,592 points on random cycles | sign-off equiv and rtl |
+| Scan chains | eight, flush through each | {{SCAN}} | all eight pass | `make scan-flush` |
+| Four-state reset | no control output unknown | {{XCHECK}} | passes, all three cases | `make reset-xcheck` |
+| Credit limit under the crossing model | the link side holds only a value that CREDIT_LIMIT has held | {{LIMIT}} | 8 seeds pass | `make limit-crossing` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.6%; 90.0% and 90.0% with the extra bench (83.3% and 85.0% by the locked bench alone) | 100% and 100%; 86.7% and 95.0% | sign-off coverage and mutants |
 
 ## Releases
 
@@ -64,7 +67,8 @@ comparison.
 | 1.3 | not delivered | 22 to 27 | the grant allowance as an ECO on release 1.2's database | never routed to the end; its RTL is part of release 2.0 (runs/eco_release13.rst) |
 | 2.0 | 493431d | 28, 29 | the waiting head's bound, the early allowance's timestamp step and g_eff's per-lane compares, the mapper table's carry select, staging macros in R0; a new layout from synthesis | SIGNOFF PASS (28 checks) on run 29, every own check passes (runs/release20.rst) |
 | 2.1 | 878e25a | 30 | the waiting head's edge bound; a new layout from synthesis by `make signoff` on a clean checkout | SIGNOFF PASS (28 checks) on run 30, every own check passes (runs/release21.rst) |
-| 2.2 | the commit of this README (RTL of 4752836) | 31 | the waiting head's bound without its throughput cost; the ECO rounds' route retry on DRT-1231 | not laid out yet: run 31 routed, its first ECO round stopped on DRT-1231 in every attempt (runs/release22.rst) |
+| 2.2 | 4752836 (RTL only) | 31 | the waiting head's bound without its throughput cost | never laid out on its own: run 31's first ECO round stopped on DRT-1231 in every attempt (runs/release22.rst); its RTL is part of release 2.3 |
+| 2.3 | 847c282 (RTL of ddb1cf1) | 32 | a run start ends the waiting head's bound; the lanes' look-ahead raises it to the lowest timestamp behind the head; ECO rounds route the whole block again from its guides | SIGNOFF FAIL on one check: shift hold at FF misses by 0.051 ps on one endpoint; every other check passes (runs/release23.rst) |
 
 The ECO stages of releases 1.2 and 1.3 (`eco/`, `eco.mk`, `flow/eco_cones.py`, `flow/eco_edit.tcl`, `flow/eco_except.py`,
 `flow/eco_final.tcl`, `flow/eco_route.tcl`, `signoff/reconciler_eco.toml`, `signoff/reconciler_eco13.toml`,
@@ -108,8 +112,12 @@ in it (Design review, Release 2.3); and ECO rounds that route the whole block ag
 31's DRT-1231 stops (runs/release23.rst).
 
 Open (the sign-off open items stand in `signoff/pending` with their figures):
-- Release 2.3's layout, flow run 32, is running (see above); until it ends, the block as signed off is release 2.1,
-  whose throughput behind a waiting head is 1.56 updates a cycle in the drain above.
+- Release 2.3 is not signed off. Sign-off's slack check fails on one shift-mode hold endpoint at FF, the input
+  cfg_wdata[8] to u_cfg_port.wdata_pin[8], by 0.051 ps (shift_hold_port). The flow's own timing of the same database
+  gives that path +5.22 ps, so sign-off times this input path some 5 ps tighter than the ECO rounds do, and the shift
+  round's margin of 8 ps was not enough once its whole-block route had moved the wires. The path's port buffer is
+  already the slowest flavour, so no threshold swap can mend it without new wires. Until a further round mends it, the
+  block as last signed off is release 2.1.
 - The latency limit holds when a grant sampled just before the value flit opens at most three empty instants below the
   update's instant, at most one of them above its timestamp. With four empty instants an update takes up to 19 cycles
   and with five up to 20, and with two or three of three above its timestamp up to 19 and 20 (`make latency-crossing`
@@ -120,7 +128,11 @@ Open (the sign-off open items stand in `signoff/pending` with their figures):
   to bring the head into the window, or below it (`make model-order-restart`; waiting_head_order). The lane reads its
   FIFO in order, so the update cannot be read before the head maps. Every other word behind the head lands on its edge
   (`make head-order`, `make head-order-own-domain`, `make run-start-head`).
-- Utilization: 53.7% at the end (54.2% by sign-off's count), planned at 55.2%, against the specification's 52%. The die is held at its sign-off limit of 47,500 um2, and the lanes' early allowance, the waiting head's edge bound and g_eff's compares account for most of the 10,106 cells that the RTL has over release 1.2's (utilization).
+- Utilization: {{UTIL}} at the end of run 32 (60.1% by sign-off's count), planned at 60.1%, against the specification's
+  52%, so `make outline-check` (band 49 to 57%) and the floorplan check's window (49 to 55%, 58.2% at placement) fail;
+  the landing checks leave that window out and print it as SKIP. The die is held at its sign-off limit of 47,500 um2,
+  DOMAINS is at its minimum of 12, and the lanes' look-ahead added most of the 10,637 cells that release 2.3's RTL has
+  over release 2.2's (utilization).
 - Five of sign-off's mutants survive its benches on release 2.3's RTL (27 of 30 and 18 of 20 caught with the extra
   bench, 25 and 17 by the locked bench alone, which is what binds at a release). `make limit-crossing-toggle-mutant`
   kills one of them; `make throughput-mutant`, which killed the full allowance's pass term on release 2.2's RTL, no
