@@ -6,17 +6,20 @@ drives two fabric ports on its east edge, and has the time grant and the registe
 scan_clk enter at the south-west corner, next to the chip PLL. Pins, protocols, registers and reset behaviour are
 specified in Interface, and the floorplan and clock plan in Specification.
 
-The block is routed and passes the sign-off command. Release 2.1 is laid out from synthesis in flow run 30, a ``make
-signoff`` of commit 5897998 on a clean checkout, and its sign-off on that run's database ended with
+The block is routed, and release 2.3 is laid out from synthesis in flow run 32, a ``make signoff`` on a clean checkout
+(RTL and flow of commit 847c282). Its sign-off on that run's database ended with
 
 .. code-block:: text
 
-   SIGNOFF PASS reconciler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL reconciler (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
 
-Release 2.2 changes the lanes' grant allowance behind a waiting head, so that the release keeps its full rate there
-(Specification, Release and grant, Waiting head). Its RTL is not laid out yet, so every view and figure in these notes
-is release 2.1's. Release 2.1 drains at 1.56 updates a cycle, not 2, when the links feed later slots while lanes' heads
-wait beyond the window (Specification, Throughput).
+The one miss is hold in the shift mode at FF, by 0.051 ps on the input cfg_wdata[8] to its port register. Until it is
+mended, release 2.3 is not signed off, and release 2.1 (flow run 30, commit 5897998, SIGNOFF PASS with 28 checks) is
+the release last signed off. Run 32's ``make views`` wrote release 2.3's views, but the Liberty tables, clock figures
+and power figures further below were read from run 30's views and reports and have not been read again from run 32's.
+A chip that takes release 2.3's views before the shift miss is mended should time cfg_wdata[8] in scan shift with that
+miss in mind.
 
 The project's own checks ran on run 30's final database and RTL:
 
