@@ -376,8 +376,20 @@ after detailed routing, with hold at FF. Cells are placed standard cells without
      - 0
      - not run
      - `Release 2.2 <release22.rst>`_
+   * - 32
+     - ddb1cf1 (release 2.3) from synthesis, ``make signoff`` on a fresh clone with an empty build folder; route threads
+       of d3b0441, and from the shift round on 847c282 (a func round after it), in the same build
+     - sign-off: SIGNOFF FAIL on one shift hold endpoint at FF (-0.051 ps); every other check passes
+     - 132,953 (120,332 synthesized, Yosys)
+     - 60.1% by sign-off's count, planned 60.1%
+     - +15.1 / 0.0 (sign-off, SS)
+     - +149.0 at placement
+     - +6.6 ps at FF func; shift -0.051 ps at FF
+     - 0
+     - 0
+     - `Release 2.3 <release23.rst>`_
 
 The placed picture of run 7 is placed.png (macros hatched, cells blue), and the routed picture is routed.png, written by the
 flow's final stage (flow/layout_image.py) for release 1.1. routed_release12.png is run 20's, written by the ECO's own finishing
 stage; run 21 wrote both pictures again byte for byte. routed_release20.png is run 29's, written by the flow's final
-stage. routed_release21.png is run 30's, written by the flow's final stage.
+stage. routed_release21.png is run 30's, written by the flow's final stage. routed_release23.png is run 32's, written by the flow's final stage.

@@ -124,11 +124,27 @@ route, which did not fit the session.
    mutants all / control                    86.7% / 95.0%           90.0% / 90.0% (extra bench)
    DRC, LVS, routing                        pass                    pass
 
-{{OWN}}
+The own checks of ``make signoff`` on run 32's final database and this RTL: scan-flush passes on all eight chains
+(3,132 to 3,133 flops on the core chains, 485 and 138 on link_clk and cfg_clk), reset-xcheck in all three cases,
+limit-crossing in 8 seeds, head-order (A, B, F), head-order-own-domain (C to E), latency-phase, edge-carry, early-cases,
+throughput, run-start-head, throughput-late and scan-window pass, enable-timing passes (at least 500.3 ps, egress
+gate) and gated-share 99.1%. Two fail:
+
+.. code-block:: text
+
+   core_clk SS insertion latest 351.4 ps (at most 350.0) FAIL: u_release.u_g_eff.lane_time[166]$_DFFE_PP_/CLK
+   core_clk SS skew 60.9 ps (at most 80.0) pass          (TT 285.6 ps and 60.6 ps, FF 256.0 ps and 68.6 ps pass)
+   utilization 59.6% (18654.6 um2 cells and 8520.5 um2 macros in 45626.0 um2 of core, specification 52%,
+   band 49 to 57%) FAIL
+
+The insertion grew from run 30's 330.0 ps with 19,848 more placed cells and with the ECO rounds' routes, which now
+route the clock nets again with the rest. Run 32's views were written (``make views``). Local CI (.ci/run on a clean
+clone of c273495, empty HOME, the lock beside it) passed 8 of 8 in 16 minutes 47 seconds.
 
 What stays open
 ---------------
 
-Release 2.3 is not signed off until the shift-mode hold of cfg_wdata[8] is mended, and its utilization misses the
-specification's 52% and the own checks' bands. Both stand in signoff/pending (shift_hold_port, utilization), as do the
-late drop behind a waiting head, the latency rows beyond three empty instants and the mutant survivors.
+Release 2.3 is not signed off until the shift-mode hold of cfg_wdata[8] is mended and core_clk's insertion at SS is
+brought under 350 ps, and its utilization misses the specification's 52% and the own checks' bands. These stand in
+signoff/pending (shift_hold_port, clock_insertion, utilization), as do the late drop behind a waiting head, the latency
+rows beyond three empty instants and the mutant survivors.

@@ -3,19 +3,19 @@ reconciler,bench_drain_end_ns,5663
 reconciler,bench_drain_start_ns,4817
 reconciler,bench_latency_cycles,16
 reconciler,bench_updates_per_cycle,2
-reconciler,cell_area_um2,15996.1
+reconciler,cell_area_um2,18654.6
 reconciler,core_area_um2,45626
 reconciler,die_area_um2,47491.5
 reconciler,excepted_endpoints,368
 reconciler,exceptions,18
-reconciler,hold_slack_ns,0.00227
+reconciler,hold_slack_ns,-5.1e-05
 reconciler,max_delays_ns,12.456
 reconciler,period_ns,1.176
-reconciler,power_mw,94.4655
-reconciler,setup_slack_ns,0.007675
-reconciler,synth_cells,104599
-reconciler,timed_endpoints,72264
-reconciler,wire_length_um,832334
+reconciler,power_mw,97.4505
+reconciler,setup_slack_ns,0.015073
+reconciler,synth_cells,120332
+reconciler,timed_endpoints,80504
+reconciler,wire_length_um,955344
 reconciler-eco,bench_drain_end_ns,5668
 reconciler-eco,bench_drain_start_ns,4822
 reconciler-eco,bench_latency_cycles,16

@@ -12,7 +12,9 @@ and clocking are in `doc/specification.rst`, and what is seen at the pins and re
 flow of commit 847c282), routed the block and ends its `signoff run` in **SIGNOFF FAIL** on one check: hold in the
 shift mode at FF misses by 0.051 ps on one of 40,067 endpoints, the input cfg_wdata[8] to its port register. Every
 other check passes (27 passed; frozen, antenna, rebuilt, levels, faults and record not applicable), among them func
-setup and hold at every corner, DRC, LVS and IR drop. Release 2.3 carries release 2.2's mend of the waiting head's
+setup and hold at every corner, DRC, LVS and IR drop. Of the own checks, `clock-report` fails on core_clk's insertion at
+SS (351.4 ps against 350) and `outline-check` on the utilization (59.6% against the band of 49 to 57%); every other own
+check passes. Release 2.3 carries release 2.2's mend of the waiting head's
 bound, never laid out on its own, and two more mends of the same rule: a run start ends the bound, and a look-ahead over
 the lane FIFO's headers raises it to the lowest timestamp behind the head, so a late first grant no longer holds the
 release (commits 653777d, e561603, ddb1cf1).
@@ -36,25 +38,25 @@ comparison.
 | Setup at SS, func | closed | +15.1 ps (TT +137.5, FF +198.2) | +7.7 ps | sign-off slack |
 | Hold, func | closed at SS and FF | +30.3 ps at SS, +17.7 at TT, +6.6 at FF | +35.3 ps at SS, +8.1 ps at FF | sign-off slack |
 | Shift mode | closed | setup +5.18 ns at SS; hold +25.3 ps at SS, +12.3 at TT, **-0.051 ps at FF on cfg_wdata[8] (open)** | setup +5.16 ns at SS; hold +13.6 ps at SS, +2.3 ps at FF | sign-off slack |
-| core_clk insertion, from the corner pin | at most 350 ps | {{INS}} | 330.0 ps at SS, 268.1 at TT, 237.2 at FF | `make clock-report` |
-| core_clk skew | at most 80 ps | {{SKEW}} | 46.7 ps at SS, 49.1 at TT, 54.3 at FF | as above |
-| link_clk insertion and skew | at most 350 ps, 80 ps | {{LINK}} | 136.9 ps and 21.2 ps at SS | as above |
+| core_clk insertion, from the corner pin | at most 350 ps | **351.4 ps at SS (open)**, 285.6 at TT, 256.0 at FF | 330.0 ps at SS, 268.1 at TT, 237.2 at FF | `make clock-report` |
+| core_clk skew | at most 80 ps | 60.9 ps at SS, 60.6 at TT, 68.6 at FF | 46.7 ps at SS, 49.1 at TT, 54.3 at FF | as above |
+| link_clk insertion and skew | at most 350 ps, 80 ps | 160.7 ps and 38.8 ps at SS | 136.9 ps and 21.2 ps at SS | as above |
 | Clock-pin slew (kit) | at most 60 ps at TT | 35.5 ps worst | 43.7 ps worst | sign-off clocks |
 | Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 0 pins over (the slew stage found none), every port buffered | the same | sign-off electrical |
-| Gate enables against the gates' clock arrival | met at SS | {{ENABLE}} | met, at least 501.0 ps of slack (pair 3 gate) | `make enable-timing` |
-| core_clk flops behind regional gates | at least 85% | {{GATED}} | 99.0% (16,563 of 16,733) | `make gated-share-final` |
-| Utilization | 52% | {{UTIL}} (60.1% by sign-off's count with taps; planned 60.1%) (open) | 53.7% (54.2% by sign-off's count) | `make outline-check`, sign-off placement |
+| Gate enables against the gates' clock arrival | met at SS | met, at least 500.3 ps of slack (egress gate) | met, at least 501.0 ps of slack (pair 3 gate) | `make enable-timing` |
+| core_clk flops behind regional gates | at least 85% | 99.1% (18,623 of 18,793) | 99.0% (16,563 of 16,733) | `make gated-share-final` |
+| Utilization | 52% | 59.6% (60.1% by sign-off's count with taps; planned 60.1%) (open) | 53.7% (54.2% by sign-off's count) | `make outline-check`, sign-off placement |
 | Outline | die at most 47,500 um2 | 47,492 um2 (die 209.90 x 226.26 um, core 205.58 x 221.94 um) | the same | sign-off goals |
 | Aspect | 1.0 to 1.3 | 1.080 | 1.080 | outline check |
-| SLVT share | at most 28% of cells | {{SLVT}} | 5.1% (5,724 of 113,105) | outline check |
+| SLVT share | at most 28% of cells | 5.5% (7,318 of 132,953) | 5.1% (5,724 of 113,105) | outline check |
 | Macro placement | from the data flow (Specification, Floorplan) | every macro's pins face its channel, staging in R0 | the same | `make floorplan-check`, `floorplan-check-fault` |
 | Signal layers | M1 to M7 | M2 to M7 routed, none above M7 | the same | sign-off routing |
 | Static IR drop | at most 3% per rail | 2.56% (17.9 mV), at 97.5 mW on the workload run | 2.57% (18.0 mV) at 94.5 mW | sign-off ir and power |
 | DRC, LVS, routing | clean | pass (0 DRC violations, LVS and routing pass) | pass | sign-off |
 | Equivalence | netlist equals the RTL | pass; not a full proof: 1 of 61,212 compare points (u_release.u_pick.next_count[1]) rests on 20,000 random cycles | pass; 1 of 54,592 points on random cycles | sign-off equiv and rtl |
-| Scan chains | eight, flush through each | {{SCAN}} | all eight pass | `make scan-flush` |
-| Four-state reset | no control output unknown | {{XCHECK}} | passes, all three cases | `make reset-xcheck` |
-| Credit limit under the crossing model | the link side holds only a value that CREDIT_LIMIT has held | {{LIMIT}} | 8 seeds pass | `make limit-crossing` |
+| Scan chains | eight, flush through each | all eight pass (3,132 to 3,133 flops on the core chains, 485 on link_clk, 138 on cfg_clk) | all eight pass | `make scan-flush` |
+| Four-state reset | no control output unknown | passes, all three cases | passes, all three cases | `make reset-xcheck` |
+| Credit limit under the crossing model | the link side holds only a value that CREDIT_LIMIT has held | 8 seeds pass (the reloads and the reset steps) | 8 seeds pass | `make limit-crossing` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.6%; 90.0% and 90.0% with the extra bench (83.3% and 85.0% by the locked bench alone) | 100% and 100%; 86.7% and 95.0% | sign-off coverage and mutants |
 
 ## Releases
@@ -128,7 +130,11 @@ Open (the sign-off open items stand in `signoff/pending` with their figures):
   to bring the head into the window, or below it (`make model-order-restart`; waiting_head_order). The lane reads its
   FIFO in order, so the update cannot be read before the head maps. Every other word behind the head lands on its edge
   (`make head-order`, `make head-order-own-domain`, `make run-start-head`).
-- Utilization: {{UTIL}} at the end of run 32 (60.1% by sign-off's count), planned at 60.1%, against the specification's
+- core_clk's insertion at SS is 351.4 ps on run 32's final database against the 350 ps limit (`make clock-report`
+  fails; clock_insertion). The latest sink is a g_eff lane register behind the release gate, and the ECO rounds' routes
+  of the whole block, clock nets included, and the 19,848 more cells than release 2.1 lengthened the tree's leaves
+  (run 30: 330.0 ps). TT and FF (285.6 and 256.0 ps) and the skew at every corner pass.
+- Utilization: 59.6% at the end of run 32 (60.1% by sign-off's count), planned at 60.1%, against the specification's
   52%, so `make outline-check` (band 49 to 57%) and the floorplan check's window (49 to 55%, 58.2% at placement) fail;
   the landing checks leave that window out and print it as SKIP. The die is held at its sign-off limit of 47,500 um2,
   DOMAINS is at its minimum of 12, and the lanes' look-ahead added most of the 10,637 cells that release 2.3's RTL has
@@ -160,7 +166,7 @@ Verilator, Icarus Verilog, and rumur for the models, with the ASAP7 platform of 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks: the extra bench against its patch; sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants, with the extra bench, beside `make head-order head-order-own-domain latency-phase edge-carry early-cases throughput run-start-head throughput-late scan-window`; the flow through placement; early sign-off on the placed database; the floorplan check, with its utilization window left out and printed as SKIP while that miss stands in `signoff/pending`, and its fault; the gated-flop share. `.ci/run` calls it (8 of 8 in 19 minutes 26 seconds on 43b264c, with an empty HOME on a clean clone, beside a layout run) |
-| `make signoff` | every stage to GDS, `signoff run signoff/reconciler.toml --record`, the views and the own checks (`own-checks`). Fails on any miss. On a clean checkout of 5897998 it passed in 2 hours 29 minutes (run 30) |
+| `make signoff` | every stage to GDS, `signoff run signoff/reconciler.toml --record`, the views and the own checks (`own-checks`). Fails on any miss. On a clean checkout (run 32, release 2.3) it ended in SIGNOFF FAIL on one shift hold endpoint, wrote the views, and failed `clock-report` and `outline-check`; on a clean checkout of 5897998 it passed in 2 hours 29 minutes (run 30) |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage into `build/reconciler/`, each stage redone only when its inputs' content changes |
 | `make views` | abstract LEF, netlist, SPEF, SDC, GDS and a Liberty timing model at SS, TT and FF in `build/reconciler/views/` |
 | `make release-check` | `signoff run signoff/reconciler.toml --release` on the database that `make signoff` built, into `build/signoff_release/` |
