@@ -21,7 +21,7 @@ release (commits 653777d, e561603, ddb1cf1).
 
 **Release 2.1 is the block as last signed off.** `make signoff` on a clean checkout of commit 5897998 (flow run 30)
 ended in **SIGNOFF PASS** (28 checks passed) and passed every own check, but its lanes lose throughput behind waiting
-heads (1.56 updates a cycle in the drain below) and it has the run-start fault that release 2.3 mends.
+heads (1.56 updates a cycle in the drain below).
 
 ## Targets and results
 
