@@ -740,10 +740,10 @@ module lane
   assign head_allow = tracked_valid && map2_valid && map2_wait && !map2_remap && !out_valid && in_flight_clear;
 
   // Look-ahead pairs
-  // Each grant, settled as for a snapshot, gives a pair of its time less one and the write pointer.
-  // Every update that lands below the grant lies in the FIFO below that pointer, and every later one
-  // lands at or above the grant. A grant that comes while one settles is settled next, as the
-  // newest. A pair with the grant of the last scan is dropped, since a master may repeat a grant.
+  // Each grant, settled as for a snapshot, gives its time less one. Every update that reached the pins before the
+  // pair settled and lands below the grant lies in the FIFO below the write pointer of that cycle, and every later one
+  // lands at or above the grant. A grant that comes while one settles is settled next, as the newest. A pair with the
+  // grant of the last result is dropped, since a master may repeat a grant.
   logic                 pair_active;
   logic [2:0]           pair_count;
   logic [TIME_BITS-1:0] pair_time;
@@ -752,14 +752,15 @@ module lane
   logic                 pair_same;
   logic [TIME_BITS-1:0] pair_below;
   logic [6:0]           pair_pointer;
+  logic                 pair_passed;
+  logic                 pair_last_read;
   logic                 pair_done;
   logic                 pair_drop;
-  logic                 scan_take;
+  logic                 scan_deliver;
 
-  localparam logic [1:0] SCAN_IDLE = 2'd0;
-  localparam logic [1:0] SCAN_FLIT = 2'd1;
-  localparam logic [1:0] SCAN_MACRO = 2'd2;
-  localparam logic [1:0] SCAN_FIFO = 2'd3;
+  localparam logic [1:0] SCAN_FLIT = 2'd0;
+  localparam logic [1:0] SCAN_MACRO = 2'd1;
+  localparam logic [1:0] SCAN_FIFO = 2'd2;
 
   logic [1:0]           scan_phase;
 
@@ -783,7 +784,7 @@ module lane
       end
       if (pair_done)
         pair_ready <= 1'b1;
-      else if (scan_take || pair_drop)
+      else if (scan_deliver || pair_drop)
         pair_ready <= 1'b0;
     end
     if (!pair_active || pair_done)
@@ -792,47 +793,71 @@ module lane
       pair_below <= pair_time - 48'd1;
       pair_pointer <= fifo_write_pointer;
     end
+    if (reset || flush || pair_done)
+      pair_passed <= 1'b0;
+    else if (pair_last_read)
+      pair_passed <= 1'b1;
   end
 
-  // Look-ahead scan
-  // While the lane stalls, its idle FIFO read port reads the headers behind the macro output up to
-  // the pair's pointer, one a cycle, and we keep the lowest of their timestamps, of the headers in
-  // the read register and the macro output, and of the pair's grant less one. Each update lands above
-  // its own timestamp, so a waiting head's bound may rise to that time. Any flit that moves before
-  // the scan is done starts it again, and the result is kept until a newer pair's scan is done.
-  // Headers lie at even FIFO entries, since every update is two flits.
+  // Look-ahead pass
+  // The pass takes the lowest timestamp of the headers in the read register and at the macro output, and then of every
+  // header in the FIFO from the read pointer on, read one a cycle through the idle read port. A header that the lane
+  // itself reads at the pass's pointer is taken from that read, so the pass never falls behind the lane, and it keeps
+  // reading headers as they are written. A pair is answered once the pass has caught up with the write pointer, with
+  // the lower of the pass's lowest and the pair's grant less one. Each update lands above its own timestamp, so a
+  // waiting head's bound may rise to that time. The pass starts afresh after each answer and whenever it comes within
+  // a header of the write pointer after the lane read on, so that its lowest stays recent. It runs before any grant comes, so a late first grant is
+  // answered within a few cycles. Headers lie at even FIFO entries, since every update is two flits.
   logic                 scan_seen;
   logic [TIME_BITS-1:0] scan_below;
-  logic [6:0]           scan_stop;
   logic [6:0]           scan_pointer;
+  logic [6:0]           scan_start;
   logic [6:0]           scan_left;
-  logic [6:0]           scan_span;
-  logic [6:0]           scan_written;
-  logic                 scan_none;
+  logic [6:0]           scan_gap;
+  logic [6:0]           pair_gap;
+  logic                 scan_covers;
+  logic                 scan_near;
+  logic                 scan_fresh;
+  logic                 scan_moved;
   logic                 scan_restart;
   logic                 scan_issue;
+  logic                 scan_fold;
   logic                 scan_returned;
-  logic                 scan_end;
-  logic                 scan_finish;
+  logic                 scan_caught_up;
+  logic                 scan_idle;
   logic                 scan_source_valid;
   logic [TIME_BITS-1:0] scan_source;
-  logic [TIME_BITS-1:0] scan_current;
   logic [TIME_BITS-1:0] scan_lead;
+  logic                 scan_low_valid;
   logic [TIME_BITS-1:0] scan_low;
   logic                 scan_result_valid;
   logic [TIME_BITS-1:0] scan_result;
 
-  // A scan that starts again takes a newer pair if one is ready, so that its stop stays recent.
+  assign scan_left = fifo_write_pointer - scan_pointer;
+  assign scan_caught_up = scan_phase == SCAN_FIFO && !scan_returned && (scan_left == 7'd0 || scan_left == 7'h7f);
+  assign scan_moved = fifo_read_pointer != scan_start;
+  assign scan_near = scan_phase == SCAN_FIFO && (scan_left == 7'd0 || scan_left == 7'd1 || scan_left == 7'h7f);
+
+  // The pass covers a pair once it has read every header below the pair's pointer, or the lane has read past that
+  // pointer. The first is counted from the read pointer. The second is a flag, because a lane that streams for a
+  // whole FIFO's length past the pointer would wrap the count.
+  assign scan_gap = scan_pointer - fifo_read_pointer;
+  assign pair_gap = pair_pointer - fifo_read_pointer;
+  assign scan_covers = scan_phase == SCAN_FIFO && !scan_returned && (pair_passed || pair_gap <= scan_gap);
+
   assign pair_same = scan_seen && pair_below == scan_below;
-  assign scan_take = pair_ready && !pair_same && (scan_phase == SCAN_IDLE || scan_restart);
-  assign pair_drop = pair_ready && pair_same && (scan_phase == SCAN_IDLE || scan_restart);
-  assign scan_restart = (fifo_read || macro_to_flit || flit_leaves) && scan_phase != SCAN_IDLE;
-  assign scan_span = scan_stop - fifo_read_pointer;
-  assign scan_written = fifo_write_pointer - fifo_read_pointer;
-  assign scan_left = scan_stop - scan_pointer;
-  assign scan_end = scan_none || scan_left == 7'd0 || scan_left == 7'h7f;
-  assign scan_issue = scan_phase == SCAN_FIFO && !scan_end && !scan_restart && !flush;
-  assign scan_finish = scan_phase == SCAN_FIFO && scan_end && !scan_returned && !scan_restart;
+  assign scan_deliver = pair_ready && !pair_same && scan_covers && !flush;
+  assign pair_drop = pair_ready && pair_same;
+  assign scan_fresh = scan_deliver || (scan_near && scan_moved && !pair_ready);
+
+  // A flit that moves from the macro output into the read register while the register is read would be missed, so
+  // the pass starts again. The flit that leaves the register has gone into the stages, ahead of the new start.
+  assign pair_last_read = pair_ready && fifo_read && fifo_read_pointer + 7'd1 == pair_pointer;
+  assign scan_restart = scan_phase == SCAN_FLIT && macro_to_flit;
+  assign scan_issue = scan_phase == SCAN_FIFO && scan_left != 7'd0 && scan_left != 7'h7f && !fifo_read && !flush;
+  assign scan_fold = fifo_read && ((scan_phase == SCAN_MACRO && !fifo_read_pointer[0])
+                                   || (scan_phase == SCAN_FIFO && fifo_read_pointer == scan_pointer));
+  assign scan_idle = scan_caught_up && !scan_moved && !pair_ready;
   assign fifo_scan_read = scan_issue;
   assign fifo_scan_address = scan_pointer[5:0];
 
@@ -841,58 +866,56 @@ module lane
       SCAN_FLIT: begin
         scan_source = flit[TIME_BITS-1:0];
         scan_source_valid = flit_valid && flit_is_header;
-        scan_current = scan_below;
       end
       SCAN_MACRO: begin
         scan_source = macro_data[TIME_BITS-1:0];
         scan_source_valid = macro_valid && next_is_header;
-        scan_current = scan_low;
       end
       default: begin
-        scan_source = fifo_data[TIME_BITS-1:0];
+        scan_source = scan_returned ? fifo_data[TIME_BITS-1:0] : pair_below;
         scan_source_valid = scan_returned;
-        scan_current = scan_low;
       end
     endcase
   end
 
-  assign scan_lead = scan_source - scan_current;
+  // An answer waits for a cycle in which no read returns, so the compare is free for the pair's grant less one.
+  assign scan_lead = scan_source - scan_low;
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin
-      scan_phase <= SCAN_IDLE;
+      scan_phase <= SCAN_FLIT;
       scan_seen <= 1'b0;
       scan_returned <= 1'b0;
+      scan_low_valid <= 1'b0;
       scan_result_valid <= 1'b0;
     end else begin
-      if (scan_take)
+      scan_returned <= scan_issue || scan_fold;
+      if (scan_deliver) begin
         scan_seen <= 1'b1;
-      scan_returned <= scan_issue;
-      if (scan_take || scan_restart)
-        scan_phase <= SCAN_FLIT;
-      else if (scan_phase == SCAN_FLIT)
-        scan_phase <= SCAN_MACRO;
-      else if (scan_phase == SCAN_MACRO)
-        scan_phase <= SCAN_FIFO;
-      else if (scan_finish)
-        scan_phase <= SCAN_IDLE;
-      if (scan_finish)
         scan_result_valid <= 1'b1;
+      end
+      if (scan_fresh || scan_restart) begin
+        scan_phase <= SCAN_FLIT;
+        scan_low_valid <= 1'b0;
+      end else begin
+        if (scan_phase == SCAN_FLIT && !scan_restart)
+          scan_phase <= SCAN_MACRO;
+        else if (scan_phase == SCAN_MACRO)
+          scan_phase <= SCAN_FIFO;
+        if (scan_source_valid)
+          scan_low_valid <= 1'b1;
+      end
     end
-    if (scan_take) begin
+    if (scan_source_valid && !scan_restart && (!scan_low_valid || scan_lead[TIME_BITS-1]))
+      scan_low <= scan_source;
+    if (scan_deliver) begin
       scan_below <= pair_below;
-      scan_stop <= pair_pointer;
+      scan_result <= (!scan_low_valid || scan_lead[TIME_BITS-1]) ? pair_below : scan_low;
     end
-    if (scan_phase != SCAN_IDLE && !scan_restart)
-      scan_low <= (scan_source_valid && scan_lead[TIME_BITS-1]) ? scan_source : scan_current;
-    if (scan_finish)
-      scan_result <= scan_low;
-    // The scan reads only entries that are written and not yet read. A stop that the read pointer has
-    // passed, by however much, falls outside them.
     if (scan_phase == SCAN_MACRO) begin
-      scan_pointer <= fifo_read_pointer + {6'd0, fifo_read_pointer[0]};
-      scan_none <= scan_span > scan_written;
-    end else if (scan_issue) begin
+      scan_start <= fifo_read_pointer;
+      scan_pointer <= fifo_read_pointer + {6'd0, fifo_read_pointer[0]} + {5'd0, scan_fold, 1'b0};
+    end else if (scan_issue || scan_fold) begin
       scan_pointer <= scan_pointer + 7'd2;
     end
   end
@@ -1108,6 +1131,6 @@ module lane
                    || out_valid
                    || (fifo_ready && table_ready) || settle_active || tracked_valid || candidate_valid
                    || !in_flight_clear || !owed_clear || order_pulse || late_pulse || bad_pulse || early_valid
-                   || pair_active || pair_ready || scan_phase != SCAN_IDLE;
+                   || pair_active || pair_ready || !scan_idle;
 
 endmodule

@@ -83,9 +83,24 @@ $(TESTS_WORK)/release23a/applied:
 $(TESTS_WORK)/new/obj/Vreconciler_tb: $(TESTS_SRC)/applied $(wildcard rtl/*.sv) design.json tests/cases/bench_build.sh
 	RTL_FILES="$(TESTS_RTL)" BENCH_FILES="$(TESTS_BENCH)" bash tests/cases/bench_build.sh $(TESTS_WORK)/new
 
+# Releases before 2.4 have no look-ahead pass, so their bench leaves out its probes. Release 2.3's first look-ahead
+# takes the bench patch of its own time, whose probes read its scan.
 $(TESTS_WORK)/release%/obj/Vreconciler_tb: $(TESTS_SRC)/applied $(TESTS_WORK)/release%/applied tests/cases/bench_build.sh
-	RTL_FILES="$(subst rtl/,$(TESTS_WORK)/release$*/rtl/,$(TESTS_RTL))" BENCH_FILES="$(TESTS_BENCH)" \
+	CUT_LOOKAHEAD=1 RTL_FILES="$(subst rtl/,$(TESTS_WORK)/release$*/rtl/,$(TESTS_RTL))" BENCH_FILES="$(TESTS_BENCH)" \
 	  bash tests/cases/bench_build.sh $(TESTS_WORK)/release$*
+
+TESTS_SRC23A := $(TESTS_WORK)/src23a
+TESTS_PATCH23A := 6ff5ea7
+$(TESTS_SRC23A)/applied:
+	rm -rf $(TESTS_SRC23A)
+	mkdir -p $(TESTS_SRC23A)
+	git archive $(TESTS_PATCH23A) tb | tar -x -C $(TESTS_SRC23A)
+	git show $(TESTS_PATCH23A):tests/bench.patch | patch -p1 --no-backup-if-mismatch -d $(TESTS_SRC23A)
+	touch $@
+
+$(TESTS_WORK)/release23a/obj/Vreconciler_tb: $(TESTS_SRC23A)/applied $(TESTS_WORK)/release23a/applied tests/cases/bench_build.sh
+	RTL_FILES="$(subst rtl/,$(TESTS_WORK)/release23a/rtl/,$(TESTS_RTL))" \
+	  BENCH_FILES="$(subst $(TESTS_SRC)/,$(TESTS_SRC23A)/,$(TESTS_BENCH))" bash tests/cases/bench_build.sh $(TESTS_WORK)/release23a
 
 # Head order on the new release, every word at its own edge in cases A, B and F. F: an order error at 1105 behind a
 # second waiting head, which only the lane's look-ahead over the FIFO's headers sees, so it must leave in 1110 with
@@ -100,7 +115,7 @@ head-order: $(TESTS_WORK)/new/obj/Vreconciler_tb
 LOOKAHEAD_MUTANT := $(TESTS_WORK)/lookahead_mutant/rtl/lane.sv
 $(LOOKAHEAD_MUTANT): rtl/lane.sv
 	@mkdir -p $(dir $@)
-	sed "s/^      scan_returned <= scan_issue;$$/      scan_returned <= 1'b0;/" $< > $@
+	sed "s/^      scan_returned <= scan_issue || scan_fold;$$/      scan_returned <= 1'b0;/" $< > $@
 	! cmp -s $< $@
 
 $(TESTS_WORK)/lookahead_mutant/obj/Vreconciler_tb: $(TESTS_SRC)/applied $(LOOKAHEAD_MUTANT) tests/cases/bench_build.sh
@@ -550,9 +565,9 @@ throughput-late-release22: $(TESTS_WORK)/release22/obj/Vreconciler_tb \
 
 # Look-ahead reads against the FIFO's unread, written entries, by a probe of RTL names in the patched bench. Every
 # read of a lane's scan port must address an entry from the read pointer up to the write pointer seen on the core side,
-# and every finished scan must return the lowest timestamp of the pair's grant less one, the headers in the read
-# register and at the macro output, and the headers in the FIFO below the stop. Each run prints one line a lane and
-# fails on either fault. The runs are the locked bench's tests with traffic, the drains with a late first grant and
+# and every answer to a pair must lie at or below the pair's grant less one and every unread header, in the read
+# register, at the macro output and in the FIFO below the pair's pointer. Each run prints one line a lane and fails on
+# either fault. The runs are the locked bench's tests with traffic, the drains with a late first grant and
 # head-order case F, two seeds each.
 .PHONY: scan-window scan-window-release23a
 SCAN_WINDOW_TESTS := workload latency resets reset_min window errors credits wrap stalls ratioed gates limit_reload \
@@ -593,3 +608,36 @@ extra-bench:
 
 extra-bench-check:
 	$(PYTHON_EXE) tests/cases/extra_bench.py --check $(EXTRA_BENCH)
+
+# Look-ahead pass on one lane (tests/cases/lane_pass_tb.sv): a, an answer with a read still returning across the
+# pair's pointer, which must give the grant less one; b, a backlog read ahead of the head while flits stream, which
+# must not stay in the pass's lowest; c, a lane that streams a whole FIFO past the pair's pointer and then idles, which
+# must answer and let its clock gate close; and eight random runs with order breaks, in which every answer must lie at
+# or below the grant less one and every header still held in the read register, the macro output and the FIFO.
+.PHONY: lane-pass lane-pass-mutants
+lane-pass:
+	bash tests/cases/lane_pass.sh $(TESTS_WORK)/lane_pass rtl/lane.sv
+
+# Each mutant undoes one of those three rules and must fail its scenario: returning (an answer while a read returns),
+# stale (a restart in the read register phase keeps the lowest) and wrapped (no flag for a pair the lane read past).
+LANE_PASS_MUTANTS := returning stale wrapped
+LANE_PASS_SED_returning := s/^  assign scan_covers = scan_phase == SCAN_FIFO \&\& !scan_returned \&\& /  assign scan_covers = scan_phase == SCAN_FIFO \&\& /
+LANE_PASS_SED_stale := s/^      if (scan_fresh || scan_restart) begin$$/      if (scan_fresh) begin/
+LANE_PASS_SED_wrapped := s/^    else if (pair_last_read)$$/    else if (1'b0)/
+LANE_PASS_FAILS_returning := scenario=r
+LANE_PASS_FAILS_stale := scenario=b
+LANE_PASS_FAILS_wrapped := scenario=c
+
+lane-pass-mutants:
+	@failed=0; \
+	$(foreach mutant,$(LANE_PASS_MUTANTS), \
+	  work=$(TESTS_WORK)/lane_pass_$(mutant); mkdir -p $$work; \
+	  sed "$(LANE_PASS_SED_$(mutant))" rtl/lane.sv > $$work/lane.sv; \
+	  if cmp -s rtl/lane.sv $$work/lane.sv; then echo "lane-pass-mutants: $(mutant) changed nothing"; failed=1; fi; \
+	  bash tests/cases/lane_pass.sh $$work $$work/lane.sv > $$work/verdicts.log 2>&1 && status=0 || status=1; \
+	  if [ $$status -ne 0 ] && grep -q '^+$(LANE_PASS_FAILS_$(mutant)).*LANE FAIL' $$work/verdicts.log; then \
+	    echo "lane-pass-mutants: $(mutant) fails, as it must: $$(grep -c 'LANE FAIL' $$work/verdicts.log) of $$(grep -c 'LANE' $$work/verdicts.log) runs"; \
+	  else \
+	    echo "lane-pass-mutants: $(mutant) did not fail as expected"; failed=1; \
+	  fi;) \
+	exit $$failed

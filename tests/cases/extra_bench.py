@@ -16,7 +16,7 @@ PATCH = "tests/bench.patch"
 SCRIPT = "tests/cases/extra_bench.py"
 TOP = "reconciler_extra_tb"
 
-PROBES_BEGIN = re.compile(r"^\s*// RTL probes begin$")
+PROBES_BEGIN = re.compile(r"^\s*// RTL probes begin(, look-ahead)?$")
 PROBES_END = re.compile(r"^\s*// RTL probes end$")
 INSTANCE = re.compile(r"^\s*reconciler\s+dut\s*\(")
 HIERARCHICAL = re.compile(r"\bdut\s*\.")
