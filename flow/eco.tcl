@@ -64,6 +64,12 @@ foreach corner {SS FF} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
+
+# The SDC's port loads are timed wrongly until the parasitics are read again after them. Without it the
+# round saw +5.2 ps of shift hold at FF on an input port path that sign-off timed at -0.05 ps (run 32).
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $tree_clock_layers
@@ -129,11 +135,13 @@ puts "after the repair: [sta::max_slew_violation_count] pins over their slew lim
 
 # cells new, moved or resized
 set changed 0
+set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
   if {![dict exists $before $name] || [dict get $before $name] ne $now} {
     incr changed
+    dict set changed_cells $name 1
   }
 }
 puts "$changed cells new, moved or resized"
@@ -150,20 +158,50 @@ check_placement -verbose
 # stopped with DRT-1231 on pins of nets that the round had not touched (run 31, five attempts), as did
 # a route of the unchanged routed database. Run 31's first round routed from its guides alone in
 # 40 minutes with no violation.
-set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+# Clock nets whose cells all stayed keep the tree's wires, since routing them again among every signal net
+# lengthened them (run 32's insertion at SS rose to 351.4 ps). If that route fails, they lose them too.
+proc clear_wires {block keep_clocks} {
+  global changed_cells
+  set cleared 0
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {$keep_clocks && [$net getSigType] eq "CLOCK"} {
+      set moved 0
+      foreach iterm [$net getITerms] {
+        if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+          set moved 1
+          break
+        }
+      }
+      if {!$moved} {
+        incr kept
+        continue
+      }
+    }
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
+  puts "$cleared nets lose their wires, $kept clock nets keep theirs"
 }
-puts "$cleared nets lose their wires"
-write_db $results/7_3_eco_${round}_route_in.odb
-set log $results/logs/eco_${round}_route.log
-set begin [clock seconds]
-set failed [catch {exec env ECO_ROUTE=1 openroad -exit -no_init -threads $route_threads [info script] >& $log}]
-puts "route: [expr {[clock seconds] - $begin}] s, log $log"
-if {$failed} {
+
+foreach keep_clocks {1 0} {
+  if {!$keep_clocks} {
+    puts "the route with the clock wires kept failed, so every signal net is routed again"
+  }
+  clear_wires $block $keep_clocks
+  write_db $results/7_3_eco_${round}_route_in.odb
+  set log $results/logs/eco_${round}_route_$keep_clocks.log
+  set begin [clock seconds]
+  set failed [catch {exec env ECO_ROUTE=1 openroad -exit -no_init -threads $route_threads [info script] >& $log}]
+  puts "route: [expr {[clock seconds] - $begin}] s, log $log"
+  if {!$failed} {
+    break
+  }
   puts [exec tail -n 30 $log]
-  error "the route of ECO round $round failed"
+  if {!$keep_clocks} {
+    error "the route of ECO round $round failed"
+  }
 }

@@ -37,6 +37,10 @@ foreach corner {SS FF} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
+# port loads are timed rightly only once the parasitics are read after the SDC
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $tree_clock_layers
 

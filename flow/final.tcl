@@ -30,6 +30,10 @@ foreach corner {SS FF} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
+# port loads are timed rightly only once the parasitics are read after the SDC
+foreach corner {SS FF} {
+  read_spef -corner $corner $results/8_final.spef
+}
 
 set report [open $reports/final.txt w]
 puts $report "Slack on extracted parasitics, func constraints (ps)"

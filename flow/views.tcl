@@ -47,5 +47,7 @@ close $sdc_out
 read_sdc $sdc_views
 file delete $sdc_views
 set_propagated_clock [all_clocks]
+# port loads are timed rightly only once the parasitics are read after the SDC
+read_spef $results/8_final.spef
 set_input_transition 10 [all_inputs]
 write_timing_model -library_name reconciler_$corner $views/reconciler_$corner.lib
