@@ -4833,6 +4833,7 @@ module reconciler_extra_tb;
   longint throughput_last_word [2][MAX_INSTANTS];
   int throughput_words [2][MAX_INSTANTS];
   bit throughput_empty_close [2][MAX_INSTANTS];
+  int throughput_bank_words [MAX_INSTANTS][8];
 
   always @(posedge core_clk) begin : throughput_monitor
     int k;
@@ -4862,6 +4863,8 @@ module reconciler_extra_tb;
       throughput_closed[p] = 0;
       throughput_pending[p] = 0;
     end
+    foreach (throughput_bank_words[j, b])
+      throughput_bank_words[j][b] = 0;
     throughput_watch = 1;
   endfunction
 
@@ -4879,43 +4882,39 @@ module reconciler_extra_tb;
     sampled = throughput_grant_cycle;
   endtask
 
-  // Every due word of the instant, each with a timestamp in the period below its edge, dealt to the four links in
-  // turn in timestamp order
-  function automatic void throughput_stage(int instant);
+  // Every due word of the instant, or each with the given chance, with a timestamp in the period below its edge,
+  // dealt to the four links in turn in timestamp order. The words are counted by bank for the drain time.
+  function automatic void throughput_stage(int instant, int percent = 100);
     staged_t words [$];
     staged_t entry;
     for (int d = 0; d < 16; d++)
       if (model.inst_mask[instant][d] && model.r_domain_enable[d])
-        for (int g = 0; g < 8; g++) begin
-          entry.link = 0;
-          entry.domain = d;
-          entry.group = g;
-          entry.relative = stim.time_for(instant, d);
-          entry.update_class = CLASS_RELEASE;
-          words.push_back(entry);
-        end
+        for (int g = 0; g < 8; g++)
+          if (stim.chance(0, percent)) begin
+            entry.link = 0;
+            entry.domain = d;
+            entry.group = g;
+            entry.relative = stim.time_for(instant, d);
+            entry.update_class = CLASS_RELEASE;
+            words.push_back(entry);
+            throughput_bank_words[instant][d % 8]++;
+          end
     words.sort() with (item.relative + 64'sh4000_0000_0000_0000);
     foreach (words[i])
       stim.stage(i % 4, words[i].domain, words[i].group, words[i].relative, CLASS_RELEASE);
   endfunction
 
-  // Drain time of an instant at two reads a cycle from two different banks (Specification, Throughput)
+  // Drain time of an instant's staged words at two reads a cycle from two different banks (Specification, Throughput)
   function automatic int throughput_due_cycles(int instant);
-    int bank_words [8];
     int total;
     int fullest;
     total = 0;
     fullest = 0;
-    for (int b = 0; b < 8; b++)
-      bank_words[b] = 0;
-    for (int d = 0; d < 16; d++)
-      if (model.inst_mask[instant][d] && model.r_domain_enable[d]) begin
-        bank_words[d % 8] += 8;
-        total += 8;
-      end
-    for (int b = 0; b < 8; b++)
-      if (bank_words[b] > fullest)
-        fullest = bank_words[b];
+    for (int b = 0; b < 8; b++) begin
+      total += throughput_bank_words[instant][b];
+      if (throughput_bank_words[instant][b] > fullest)
+        fullest = throughput_bank_words[instant][b];
+    end
     return ((total + 1) / 2 > fullest) ? (total + 1) / 2 : fullest;
   endfunction
 
@@ -5129,9 +5128,10 @@ module reconciler_extra_tb;
   endtask
 
   // Late first grant on a stored backlog. Instants 0 to stored - 1 are sent with no grant, LATE_REST cycles after the
-  // last of them is at the pins the links go on from instant stored to last at full rate, and LATE_GRANT cycles after
-  // that the first grant opens instant LATE_FIRST. It waits longer if a word below that instant is not at the pins yet.
-  // Each later grant is the next instant, sent once its words are at the pins.
+  // last of them is at the pins the links go on from instant stored to last at full rate, and the given delay after
+  // that the first grant opens the given instant (LATE_GRANT cycles and instant LATE_FIRST in cases 3 and 4). It waits
+  // longer if a word below that instant is not at the pins yet. Each later grant is the next instant, sent once its
+  // words are at the pins.
   localparam int LATE_REST = 400;
   localparam int LATE_GRANT = 24;
   localparam int LATE_FIRST = 17;
@@ -5160,7 +5160,8 @@ module reconciler_extra_tb;
     repeat_busy = 0;
   endtask
 
-  task automatic throughput_late_feed(string label, int stored, int last, bit repeat_last, output longint granted);
+  task automatic throughput_late_feed(string label, int stored, int last, int first, int delay, int percent,
+                                      bit repeat_last, output longint granted);
     logic [47:0] previous;
     longint fed;
     previous = model.grant_time;
@@ -5174,7 +5175,7 @@ module reconciler_extra_tb;
       join_none
     end
     for (int j = 0; j < stored; j++)
-      throughput_stage(j);
+      throughput_stage(j, percent);
     stim.flush_staged();
     wait_links_idle(20000);
     wait_core(LATE_REST);
@@ -5182,17 +5183,17 @@ module reconciler_extra_tb;
       fail("bench: an instant closed before the first grant");
 
     for (int j = stored; j <= last; j++)
-      throughput_stage(j);
+      throughput_stage(j, percent);
     stim.flush_staged();
     fed = throughput_cycle;
-    wait_core(LATE_GRANT);
-    while (stim.grant_bound() < model.inst_time[LATE_FIRST])
+    wait_core(delay);
+    while (stim.grant_bound() < model.inst_time[first])
       @(posedge core_clk);
     repeat_on = 0;
     wait (!repeat_busy);
-    throughput_grant(stim.absolute(model.inst_time[LATE_FIRST]), granted);
+    throughput_grant(stim.absolute(model.inst_time[first]), granted);
     $display("THROUGHPUT %s: first grant (instant %0d) sampled %0d cycles after the feed of instant %0d started", label,
-             LATE_FIRST, granted - fed, stored);
+             first, granted - fed, stored);
     grant_goal = model.inst_time[last + 1];
     grant_auto = 1;
     wait_closed(last, 60000);
@@ -5204,7 +5205,7 @@ module reconciler_extra_tb;
     longint granted;
     stim.plan_uniform(stim.domains, THROUGHPUT_PERIOD, 48'h0000_0600_0000 + 48'(stim.random_range(0, 0, 4095) *
                       THROUGHPUT_PERIOD));
-    throughput_late_feed("full late", THROUGHPUT_STORED, LATE_FULL_LAST, 0, granted);
+    throughput_late_feed("full late", THROUGHPUT_STORED, LATE_FULL_LAST, LATE_FIRST, LATE_GRANT, 100, 0, granted);
     check_group("throughput full late: every word once, at its edge");
     throughput_report("full late", THROUGHPUT_STORED, LATE_FULL_LAST, granted);
     check_group("throughput full late: instants 1 to 15 at two words a cycle");
@@ -5233,13 +5234,53 @@ module reconciler_extra_tb;
       grant_auto = 0;
       stim.plan_start = model.grant_time + 48'(64 * BANK_PERIOD);
     end
-    throughput_late_feed(label, BANK_STORED, LATE_BANK_LAST, repeat_last, granted);
+    throughput_late_feed(label, BANK_STORED, LATE_BANK_LAST, LATE_FIRST, LATE_GRANT, 100, repeat_last, granted);
     if (repeat_last)
       $display("THROUGHPUT %s: the previous run's last grant repeated %0d times before the first grant", label,
                repeat_count);
     check_group({"throughput ", label, ": every word once, at its edge"});
     throughput_report(label, BANK_STORED, LATE_BANK_LAST, granted);
     check_group({"throughput ", label, ": one word a cycle"});
+    check_counters({"throughput ", label});
+    check_credits({"throughput ", label});
+    check_group({"throughput ", label, ": counters and credits"});
+  endtask
+
+  // Case 5: the first grant of a run with no grant since the core reset comes +grant_delay cycles after the feed of
+  // instant 15 starts, and opens an instant whose words below are then in the lane FIFOs behind waiting heads. With
+  // one bank, domains 0 and 8 at period 16 are granted to instant 24 (284 cycles unless given). With two, domains 3
+  // and 8 at period 64 send each group with a chance of 85 percent and are granted to instant 20 (40 cycles unless
+  // given). Each stored instant must drain in max(ceil(W / 2), c_max) cycles of its own words at any delay.
+  localparam int DELAY_BANK_FIRST = 24;
+  localparam int DELAY_BANK_GRANT = 284;
+  localparam int DELAY_PAIR_PERIOD = 64;
+  localparam int DELAY_PAIR_FIRST = 20;
+  localparam int DELAY_PAIR_GRANT = 40;
+  localparam int DELAY_PAIR_PERCENT = 85;
+
+  task automatic test_throughput_delay(bit pair);
+    longint granted;
+    int period;
+    int delay;
+    string label;
+    period = pair ? DELAY_PAIR_PERIOD : BANK_PERIOD;
+    delay = pair ? DELAY_PAIR_GRANT : DELAY_BANK_GRANT;
+    void'($value$plusargs("grant_delay=%d", delay));
+    label = pair ? "banks 0 and 3" : "bank 0";
+    label = $sformatf("%s delay %0d", label, delay);
+    for (int d = 0; d < 16; d++) begin
+      stim.plan_period[d] = (d == 8 || d == (pair ? 3 : 0)) ? period : 0;
+      stim.plan_offset[d] = 0;
+    end
+    stim.plan_start = 48'h0000_0700_0000 + 48'(stim.random_range(0, 0, 4095) * period);
+    stim.build_calendar();
+    if (model.grant_seen)
+      fail({"bench: throughput ", label, ", a grant before the first one"});
+    throughput_late_feed(label, BANK_STORED, LATE_BANK_LAST, pair ? DELAY_PAIR_FIRST : DELAY_BANK_FIRST, delay,
+                         pair ? DELAY_PAIR_PERCENT : 100, 0, granted);
+    check_group({"throughput ", label, ": every word once, at its edge"});
+    throughput_report(label, BANK_STORED, LATE_BANK_LAST, granted);
+    check_group({"throughput ", label, ": each stored instant in its drain time"});
     check_counters({"throughput ", label});
     check_credits({"throughput ", label});
     check_group({"throughput ", label, ": counters and credits"});
@@ -5592,9 +5633,12 @@ module reconciler_extra_tb;
 
   initial begin : run_throughput_late
     wait (started);
-    if (test_name inside {"throughput_full_late", "throughput_bank_late", "throughput_bank_repeat"}) begin
+    if (test_name inside {"throughput_full_late", "throughput_bank_late", "throughput_bank_repeat",
+                          "throughput_bank_delay", "throughput_pair_delay"}) begin
       if (test_name == "throughput_full_late")
         test_throughput_full_late();
+      else if (test_name inside {"throughput_bank_delay", "throughput_pair_delay"})
+        test_throughput_delay(test_name == "throughput_pair_delay");
       else
         test_throughput_bank_late(test_name == "throughput_bank_repeat");
       finish_run();
@@ -5642,7 +5686,8 @@ module reconciler_extra_tb;
     pace_window = !(test_name inside {"workload", "window", "credits", "head_order_a", "head_order_b", "head_order_c",
                                     "head_order_d", "head_order_e", "head_order_f",
                                     "throughput_full", "throughput_bank", "throughput_empty", "throughput_full_late",
-                                    "throughput_bank_late", "throughput_bank_repeat", "run_start_head"});
+                                    "throughput_bank_late", "throughput_bank_repeat", "throughput_bank_delay",
+                                    "throughput_pair_delay", "run_start_head"});
     backlog_mode = test_name inside {"resets", "reset_min", "gates"};
     started = 1;
     if (!(test_name inside {"workload", "latency", "latency_grant", "resets", "reset_min", "window", "errors", "credits", "wrap", "stalls",
@@ -5651,7 +5696,8 @@ module reconciler_extra_tb;
                             "head_order_e", "head_order_f", "latency_phase",
                             "latency_cross", "edge_carry", "early_in_flight", "early_output", "early_behind",
                             "throughput_full", "throughput_bank", "throughput_empty", "throughput_full_late",
-                            "throughput_bank_late", "throughput_bank_repeat", "run_start_head"})) begin
+                            "throughput_bank_late", "throughput_bank_repeat", "throughput_bank_delay",
+                            "throughput_pair_delay", "run_start_head"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end

@@ -502,13 +502,23 @@ run-start-head-release22: $(TESTS_WORK)/release22/obj/Vreconciler_tb \
 # Full: every domain at period 64 with instants 0 to 15 stored, each of instants 1 to 15 within 48 cycles (64 at
 # DOMAINS 16). Bank: domains 0 and 8 alone at period 16 with instants 0 to 14 stored, each of instants 1 to 14 within 16
 # cycles, also with the previous run's last grant repeated every 1 to 8 cycles until the first grant.
-THROUGHPUT_LATE_CASES := full_late bank_late bank_repeat
+# The delay cases leave the first grant further behind the feed, to an instant whose words below wait in the lane FIFOs
+# behind heads beyond the window, with no grant since the core reset. Bank delay: domains 0 and 8 at period 16 granted
+# to instant 24, each of instants 1 to 14 within 16 cycles. Pair delay: domains 3 and 8 at period 64, each group sent
+# with a chance of 85 percent, granted to instant 20, each of instants 1 to 14 within max(ceil(W / 2), c_max) cycles of
+# its own words. The first delay of each list is the stated case. The grant still waits for the words below its
+# instant to reach the pins, so in the bank delay case delays from 8 to 60 cycles all give the earliest legal grant,
+# sampled 80 or 81 cycles after the feed starts. Release 2.3's RTL fails both delay cases, so this target fails on it.
+THROUGHPUT_LATE_CASES := full_late bank_late bank_repeat bank_delay pair_delay
+THROUGHPUT_BANK_DELAYS := 284 8 120 333
+THROUGHPUT_PAIR_DELAYS := 40 120 284
 
 throughput-late: $(foreach config,$(THROUGHPUT_CONFIGS),$(TESTS_WORK)/$(config)/obj/Vreconciler_tb)
 	@status=0; \
 	for config in $(THROUGHPUT_CONFIGS); do \
-	  THROUGHPUT_CASES="$(THROUGHPUT_LATE_CASES)" bash tests/cases/throughput.sh $(TESTS_WORK)/$$config $(TESTS_SEEDS) \
-	    || status=1; \
+	  THROUGHPUT_CASES="$(THROUGHPUT_LATE_CASES)" THROUGHPUT_BANK_DELAYS="$(THROUGHPUT_BANK_DELAYS)" \
+	    THROUGHPUT_PAIR_DELAYS="$(THROUGHPUT_PAIR_DELAYS)" bash tests/cases/throughput.sh $(TESTS_WORK)/$$config \
+	    $(TESTS_SEEDS) || status=1; \
 	done; \
 	exit $$status
 
@@ -523,7 +533,7 @@ throughput-late-release22: $(TESTS_WORK)/release22/obj/Vreconciler_tb \
 	for config in release22 release22_domains16; do \
 	  work=$(TESTS_WORK)/$$config; \
 	  status=0; \
-	  THROUGHPUT_CASES="$(THROUGHPUT_LATE_CASES)" bash tests/cases/throughput.sh $$work $(TESTS_SEEDS) \
+	  THROUGHPUT_CASES="full_late bank_late bank_repeat" bash tests/cases/throughput.sh $$work $(TESTS_SEEDS) \
 	    > $$work/throughput_late.log 2>&1 || status=$$?; \
 	  grep -E '^seed ' $$work/throughput_late.log; \
 	  found=0; \
