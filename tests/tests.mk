@@ -2,8 +2,8 @@
 # across a multiple of 2^16, and the early allowance's cases
 # The bench is tb/ with tests/bench.patch applied, in $(TESTS_SRC). The new release is tested on rtl/, releases 1.2 and
 # 1.3 on copies of release 1.1's RTL at $(TESTS_BASE) with the ECO patches of that commit applied, releases 2.0, 2.1
-# and 2.2 on their RTL at $(TESTS_BASE20), $(TESTS_BASE21) and $(TESTS_BASE22), and release 2.3's first look-ahead on
-# its RTL at $(TESTS_BASE23A).
+# and 2.2 on their RTL at $(TESTS_BASE20), $(TESTS_BASE21) and $(TESTS_BASE22), release 2.3's first look-ahead on its
+# RTL at $(TESTS_BASE23A), and release 2.3 on its RTL at $(TESTS_BASE23).
 
 TESTS_WORK ?= build/tests
 TESTS_SRC := $(TESTS_WORK)/src
@@ -12,6 +12,7 @@ TESTS_BASE20 := 96dd489
 TESTS_BASE21 := 5897998
 TESTS_BASE22 := 4752836
 TESTS_BASE23A := e561603
+TESTS_BASE23 := ddb1cf1
 TESTS_SEEDS := 1 2 3 4 5 6 7 8
 TESTS_LATENCY_SEEDS := $(shell seq 1 16)
 
@@ -77,6 +78,13 @@ $(TESTS_WORK)/release23a/applied:
 	rm -rf $(TESTS_WORK)/release23a
 	mkdir -p $(TESTS_WORK)/release23a
 	git archive $(TESTS_BASE23A) rtl | tar -x -C $(TESTS_WORK)/release23a
+	touch $@
+
+# Release 2.3 as it went into flow run 32
+$(TESTS_WORK)/release23/applied:
+	rm -rf $(TESTS_WORK)/release23
+	mkdir -p $(TESTS_WORK)/release23
+	git archive $(TESTS_BASE23) rtl | tar -x -C $(TESTS_WORK)/release23
 	touch $@
 
 # One simulator for each RTL
@@ -356,8 +364,8 @@ $(TESTS_WORK)/domains16/obj/Vreconciler_tb: $(TESTS_SRC)/applied $(TESTS_WORK)/d
 	RTL_FILES="$(subst rtl/,$(TESTS_WORK)/domains16/rtl/,$(TESTS_RTL))" BENCH_FILES="$(TESTS_BENCH)" \
 	  bash tests/cases/bench_build.sh $(TESTS_WORK)/domains16
 
-$(TESTS_WORK)/release21_domains16/applied $(TESTS_WORK)/release22_domains16/applied: \
-  $(TESTS_WORK)/release%_domains16/applied: $(TESTS_WORK)/release%/applied
+$(TESTS_WORK)/release21_domains16/applied $(TESTS_WORK)/release22_domains16/applied \
+  $(TESTS_WORK)/release23_domains16/applied: $(TESTS_WORK)/release%_domains16/applied: $(TESTS_WORK)/release%/applied
 	rm -rf $(TESTS_WORK)/release$*_domains16/rtl
 	mkdir -p $(TESTS_WORK)/release$*_domains16
 	cp -r $(TESTS_WORK)/release$*/rtl $(TESTS_WORK)/release$*_domains16/
@@ -452,7 +460,7 @@ throughput-mutant: $(TESTS_WORK)/bound_mutant/obj/Vreconciler_tb
 # link 3 when run is cleared, the next run starts at S = T + 700 with PERIOD[0] at 100, 50 or 20, and 13 updates behind
 # the head land on instants 1 to 13 under the grant S + 140, sampled with run clear. Each word must leave in its own
 # instant, with COUNT_LATE at 0.
-.PHONY: run-start-head run-start-head-release22 throughput-late throughput-late-release22
+.PHONY: run-start-head run-start-head-release22 throughput-late throughput-late-release22 throughput-late-release23
 run-start-head: $(foreach config,$(THROUGHPUT_CONFIGS),$(TESTS_WORK)/$(config)/obj/Vreconciler_tb)
 	@status=0; \
 	for config in $(THROUGHPUT_CONFIGS); do \
@@ -553,6 +561,39 @@ throughput-late-release22: $(TESTS_WORK)/release22/obj/Vreconciler_tb \
 	    echo "throughput-late-release22: $$config drains the stored instants late after a late first grant in every seed, as it must"; \
 	  else \
 	    echo "throughput-late-release22: $$config did not fail as expected ($$found of $(words $(TESTS_SEEDS)) seeds)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# On release 2.3, at both sizes in every seed, the bank delay case with the first grant 284 cycles after the feed takes
+# 39 cycles for each of instants 1 to 8 and 29 for instant 9, each closed by an empty beat, where 16 are due (224 words
+# in 421 cycles). The pair delay case with the first grant 40 cycles after the feed takes 19 to 24 cycles for each of
+# instants 1 to 5, where 6 to 8 are due, and instants 6 and 7 run over in some seeds. Both must fail in every seed with
+# instant 1 over on both ports.
+throughput-late-release23: $(TESTS_WORK)/release23/obj/Vreconciler_tb \
+  $(TESTS_WORK)/release23_domains16/obj/Vreconciler_tb
+	@failed=0; \
+	for config in release23 release23_domains16; do \
+	  work=$(TESTS_WORK)/$$config; \
+	  status=0; \
+	  THROUGHPUT_CASES="bank_delay pair_delay" THROUGHPUT_BANK_DELAYS=284 THROUGHPUT_PAIR_DELAYS=40 \
+	    bash tests/cases/throughput.sh $$work $(TESTS_SEEDS) > $$work/throughput_delay.log 2>&1 || status=$$?; \
+	  grep -E '^seed ' $$work/throughput_delay.log; \
+	  found=0; \
+	  for seed in $(TESTS_SEEDS); do \
+	    bank=$$work/throughput_bank_delay_284_$$seed.log; \
+	    pair=$$work/throughput_pair_delay_40_$$seed.log; \
+	    grep -qx 'BENCH FAIL' $$bank \
+	    && [ $$(grep -Ec '^THROUGHPUT bank 0 delay 284 instant 1 port [01]: .*, over 16$$' $$bank) -eq 2 ] \
+	    && grep -qx 'BENCH FAIL' $$pair \
+	    && [ $$(grep -Ec '^THROUGHPUT banks 0 and 3 delay 40 instant 1 port [01]: .*, over [0-9]+$$' $$pair) -eq 2 ] \
+	    && found=$$((found + 1)); \
+	  done; \
+	  if [ $$status -ne 0 ] && [ $$found -eq $(words $(TESTS_SEEDS)) ]; then \
+	    echo "throughput-late-release23: $$config drains the stored instants late in both delay cases in every seed, as it must"; \
+	  else \
+	    echo "throughput-late-release23: $$config did not fail as expected ($$found of $(words $(TESTS_SEEDS)) seeds)"; \
 	    failed=1; \
 	  fi; \
 	done; \
