@@ -644,19 +644,83 @@ was reasoned, not checked by a model or a formal tool:
   before the scan started is ahead of any head that the scan's updates can form, and head_allow needs those written.
   Every update behind such a head was in the read register, at the macro output or in the FIFO below the pair's pointer,
   so its timestamp is in L, or it reached the pins after the pair's grant was sampled and lands at or above that grant.
-- A scan reads only entries between the read pointer and the pair's pointer, which the link side cannot overwrite,
-  and it starts again whenever a flit moves, so no header is skipped. The flit at the macro output is kept in its own
-  register before the first scan read overwrites the macro output.
 - A settled grant at or below the allowance that the lane holds outside an edge bound is already covered by that
   allowance: every update that reached the pins after the allowance's own grant lands at or above that grant.
 - The run start ends the bound in the cycle in which the table reloads, g_eff clears its lane registers in the same
   cycle, and no candidate from before the run start can set a new bound after it.
 
+Release 2.4
+-----------
+
+Release 2.4 mends a fault of release 2.3's look-ahead. The scan started only when a settled grant's pair was ready and
+began again whenever a flit moved, so with a first grant far behind the feed it ended after the release had needed L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 32 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - Domains 0 and 8 alone at period 16, instants 0 to 14 stored, the lane FIFOs full of instants 16 to 23 behind
+       waiting heads, the first grant (instant 24) 284 cycles after the feed: instants 1 to 8 take 39 cycles where 16
+       are due (224 words in 421 cycles). Two domains in two banks at period 64 with a grant 40 cycles late: 19 to 24
+       cycles where 6 to 8 are due.
+     - Throughput
+     - A pass over the lane's unread headers runs at all times and answers a pair once it has read every header below
+       the pair's pointer (Specification, Waiting head).
+     - ``make throughput-late`` (delays 8 to 333 and 40 to 284); ``make throughput-late-release23``
+
+A review with no part in the pass worked cases through its first form, by reasoning and with a lane-level bench (one
+lane, its FIFO and a link writer) in three built cases and eight random runs of 20,000 cycles with order breaks and
+random grants. It found three faults, all mended before the pass was laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 32 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - A pair answered while a read ahead still returned: the compare that forms the answer then held the returning
+       header, so the answer dropped either the grant less one or the pass's lowest. With a head at 1250, headers from
+       1260 and grants 1100 and 1200, the lane allowed an edge bound of 1250 where 1199 was due, so an update sent after
+       1200 with an order break at 1205 could be dropped as late. Six of the eight random runs met it.
+     - Words lost
+     - An answer waits for a cycle in which no read returns.
+     - ``make lane-pass`` (case a and the random runs); its mutant ``returning`` fails
+   * - A pass that restarts in its first step while the lane streams kept the lowest of everything streamed past, so a
+       backlog read ahead of the head gave L = 1000 where 1260 was due.
+     - Throughput
+     - A restart in the first step clears the lowest. The flit that leaves the read register has gone into the stages,
+       ahead of the new start.
+     - ``make lane-pass`` (case b); its mutant ``stale`` fails
+   * - A lane that streams a whole FIFO's length past a pair's pointer and then idles: the 7-bit distance wraps, the
+       pair is never answered, and the lane's clock gate stays open until the next grant.
+     - Power
+     - A flag records that the lane has read past the pair's pointer.
+     - ``make lane-pass`` (case c); its mutant ``wrapped`` fails
+
+The review found these safe by reasoning and in the lane bench: nothing slips between the register steps and the FIFO
+reads, including a read by the lane in either step and an odd read pointer; the pass's pointer stays even and at or
+above the read pointer, and it reads only written, unread entries; the kept macro flit; an update ahead of the pass's
+start is written before any bound that uses L; an older answer stays safe; the clock gate's enable settles within four
+cycles of an idle pass. It did not simulate the chip-level case of the first fault, a flush or core reset during a
+pass, a link reset racing the write pointer, or four-state and gate-level runs. These were reasoned, not checked by a
+model or a formal tool:
+
+- L from any answer stays safe for every later waiting head of the lane. Every header that the lane still holds and
+  that reached the pins before the pair's grant was sampled was in the read register, at the macro output or in the
+  FIFO when the pass read it, or has gone into the stages since the pass began, and head_allow needs those written.
+- A header that the lane reads at the pass's pointer is folded in from that read, so the lane never overtakes the pass.
+
 Mutant survivors
 ----------------
 
-Sign-off's mutant run on the RTL of release 2.3 (commit ddb1cf1) draws 30 mutants over all modules and 20 in control
-logic. Its benches catch 27 and 18 of them (90% and 90%, the landing checks of commit 23ac0f8): the locked testbench
+Sign-off's mutant run on the RTL of release 2.4 (commit fd09424) draws 30 mutants over all modules and 20 in control
+logic. Its benches catch 27 and 18 of them (90% and 90%, the landing checks of commit 413e173): the locked testbench
 catches 25 and 17, which is what binds at a release, and the extra bench, cut from the
 project's patched testbench without its probes of RTL names (``tests/reconciler_extra_tb.sv``, ``make extra-bench``),
 catches three more with one run each of head-order case F, edge_carry and latency_phase. Five survive. Each row gives
@@ -688,7 +752,7 @@ the reason that no sign-off bench sees it, and the test outside them that catche
        only that bit would need a credit more than 40 link cycles later against the old limit, but that credit needs a
        flit on the link, and the flit's arrival wakes the region first. This is reasoned, not shown by a run.
      - None.
-   * - lane.sv line 161, the retry term without map1_valid
+   * - lane.sv line 164, the retry term without map1_valid
      - The term differs only when a waiting head must be mapped again while the first mapping stage is full. A header
        enters the lookup stage only when no header ahead of it waits or is about to (Specification, Units), so the stage
        is empty whenever the retry is due, except at a run restart with traffic still in the stages, which the
@@ -700,7 +764,7 @@ the reason that no sign-off bench sees it, and the test outside them that catche
        first instants above it, which no bench times, and every word still leaves at its edge.
      - None since release 2.3. ``make throughput-mutant``, which caught it on release 2.2's RTL, no longer fails on it
        (listed in signoff/pending).
-   * - lane.sv line 768, pair_newer stuck at 1
+   * - lane.sv line 769, pair_newer stuck at 1
      - The look-ahead's settle count never stops, so a new grant may wait up to three cycles before its pair is taken,
        which delays the look-ahead's result. Beats shift by a cycle in some runs, but no word leaves on another edge and
        no check of the benches fails, since the interface gives no cycle-exact figure for them.

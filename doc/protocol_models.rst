@@ -324,12 +324,16 @@ timestamps of the updates of the tracked snapshot that the lane has not read
 yet (switch ``LOOK_AHEAD``). Each of those updates and the head land on an
 edge above their timestamps, and an update that reached the pins after G_t
 was sampled lands at or above G_t by the promise, so the release may leave
-every instant up to L. The RTL learns L by reading the headers behind the
-head with the FIFO's idle read port while the head stalls the lane. The scan
-starts again if a flit moves, and L then holds until the next snapshot. Both
-models end the scan in one step of its own, which can come at any time while
-the head waits under a tracked grant, and the bound takes L only from then
-on. In the pipeline model that step needs the wait result in the third
+every instant up to L. The RTL learns L from a pass over the lane's unread
+headers that runs at all times, through the FIFO's idle read port, and takes
+L once the pass has read every header below a settled grant's pointer
+(Specification, Waiting head). Both models end the scan in one step of its
+own, which can come at any time while the head waits under a tracked grant,
+and the bound takes L only from then on. The RTL's L can come before the
+head waits and can be lower than the models' value, since the pass also keeps
+headers that the lane has written since it read them. A lower L only holds
+the release back more, so the models were not changed for the pass and were
+not run again for it. In the pipeline model that step needs the wait result in the third
 stage, and the updates behind the head in the first two stages count as
 unread, because they are read again once the head moves. An update for a
 disabled domain has no timestamp there and is left out, which can only make
@@ -968,9 +972,8 @@ them:
   mapping and a run start, and a later head that waits under the same
   tracked grant uses it too.
 * The models take L in one step from the tracked grant and snapshot in
-  force. The RTL must therefore take the cap and the write pointer of the
-  scan from one snapshot, and a scan that is under way when a snapshot is
-  taken must start again.
+  force. The RTL must therefore take the cap and the pointer that the pass
+  must cover from one settled grant.
 
 Testbench cases
 ---------------

@@ -285,16 +285,24 @@ The bound is the largest of three values:
   settled grant G_s, and G_s - 1, once the lane has read those headers. Each update lands on an edge later than its
   own timestamp, and every update that reached the pins after G_s was sampled lands at or above G_s.
 
-The lane learns L by reading ahead. Each grant, settled as for a snapshot, gives a pair of G_s - 1 and the write pointer
-at that time. When the lane stalls, it takes the newest pair and reads the headers in its read register and at the macro
-output, and then every header in the FIFO up to the pair's pointer, one a cycle through the idle read port. Headers lie
-at even FIFO entries, because every update is two flits. A read ahead overwrites the macro output, so the flit waiting
-there is first kept in a register of its own. If any flit moves before the scan ends, the scan starts again, with a
-newer pair if one is ready, so that it covers every header behind the read register. It reads only entries that are
-written and not yet read, and a pair whose pointer the read pointer has passed gives no FIFO reads. The lowest timestamp
-is kept as L until the scan of a newer pair ends, and L from an older pair stays valid, since it is no higher than that
-pair's grant. A pair whose grant equals that of the last scan is dropped, so that a master that repeats a grant does not
-keep the scan busy.
+The lane learns L by reading ahead, with a pass over its unread headers that runs at all times, grant or not. The pass
+reads the header in the read register, then the one at the macro output together with the read pointer, and then
+every header in the FIFO from that pointer on, one a cycle through the idle read port, following the write pointer as
+flits arrive. Headers lie at even FIFO entries, because every update is two flits. A header that the lane itself reads
+at the pass's pointer is taken from that read, so the pass never falls behind the lane. A flit that moves from the macro
+output into the read register during the first step would be missed, so the pass then starts again. A read ahead
+overwrites the macro output, so the flit waiting there is first kept in a register of its own. The pass keeps the
+lowest timestamp that it has read.
+
+Each grant, settled as for a snapshot, gives a pair of G_s - 1 and the write pointer at that time. Once the pass has
+read every header below the pair's pointer, or the lane has read past that pointer, the lane takes L as the lower of
+the pass's lowest and G_s - 1, in a cycle in which no read ahead returns. The pass then starts afresh. It also starts
+afresh when it comes within a header of the write pointer after the lane has read on since it began, so that its lowest
+stays recent. A header that the pass read and the lane has written since only lowers L, which is safe. An update
+that was already in the lookup or mapping stages when the pass began is the head or has been written by the time the
+bound is taken. L is kept until the next pair is answered, and a pair whose grant equals that of the last answer is
+dropped, so that a master that repeats a grant does not restart the pass. Because the pass has usually read the
+whole FIFO before a grant comes, a first grant at any delay is answered within a few cycles.
 
 A run start under an edge bound ends it. The head's bound belongs to the old plan, and the head is looked up again, so
 the allowance falls to F - 1, or to nothing if the lane has never allowed a grant in full, and no edge allowance is taken
@@ -332,9 +340,9 @@ land on their edges, since the release stands in 1010 until the snapshot passes.
 The rule costs no throughput. A head that waits for a slot of a backlog, as in the drain of Throughput below, maps as
 soon as the release leaves the instant that holds that slot. When its grant came early, the tracked snapshot holds only
 the few updates that reached the pins within the settling time, and the bound ends a few cycles after the head maps.
-When the grant came late, the snapshot can hold many updates behind the head, whose writes wait for a bank that the
-release reads in every cycle. L then lets the release drain every instant below the head's timestamp while those updates
-are still being written. A head far beyond the grant, for which the release must cross many empty instants, has B running
+When the grant came late, at any delay, the snapshot can hold many updates behind the head, whose writes wait for a
+bank that the release reads in every cycle. L then lets the release drain every instant below the head's timestamp
+while those updates are still being written. A head far beyond the grant, for which the release must cross many empty instants, has B running
 ahead of the release from the cycle in which it first waits, so the release still enters one instant a cycle.
 
 In the worked example above, if G = 1200 is sampled while link 0's FIFO also holds an update with t = 1105 behind two
@@ -521,10 +529,15 @@ later slots at full rate and the master granting each instant as soon as its upd
 throughput`` runs that drain with instants 0 to 15 stored and instants 16 to 31 fed, the same drain in one bank, and
 1,000 empty instants crossed while heads wait beyond the window, at DOMAINS 12 and 16. ``make throughput-late`` runs
 the full drain and the one-bank drain with the first grant sampled only after instants 15 and 16 are at the pins, and the
-one-bank drain again with the previous run's last grant repeated every 1 to 8 cycles until then. On the RTL of commit
-e561603 both measured 2.000 updates per cycle in the full drain (each of instants 1 to 15 in 48 cycles, 64 at DOMAINS
-16), one word a cycle in every bank, and the 1,000 empty instants in 1,014 cycles against 1,013 without a waiting head,
-in 8 seeds at both sizes. The sign-off bench's workload run also measures 2.000.
+one-bank drain again with the previous run's last grant repeated every 1 to 8 cycles until then. It also runs two drains
+whose first grant comes long after the links went on, with the lane FIFOs full behind waiting heads and no grant since
+the core reset. In the first, domains 0 and 8 at period 16 are granted to instant 24 between 8 and 333 cycles after the
+feed starts, and each of instants 1 to 14 must drain in 16 cycles. In the second, domains 3 and 8 at period 64, each
+group sent with a chance of 85%, are granted to instant 20 after 40 to 284 cycles, and each instant must drain in
+max(ceil(W / 2), c_max) cycles of its own words. Both commands pass at both sizes in 8 seeds on the RTL of commit
+fd09424: 2.000 updates per cycle in the full drain (each of instants 1 to 15 in 48 cycles, 64 at DOMAINS 16), one word
+a cycle in every bank at every grant delay, every instant of the two-bank drain in its due cycles, and the 1,000 empty
+instants in 1,014 cycles against 1,013 without a waiting head. The sign-off bench's workload run also measures 2.000.
 
 The lanes take more than the links can send. A value leaves the lane's value queue in the cycle in which its header
 leaves the second mapping stage, and the next value arrives in that same cycle, so it goes into the queue's second
