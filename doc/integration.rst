@@ -6,100 +6,58 @@ drives two fabric ports on its east edge, and has the time grant and the registe
 scan_clk enter at the south-west corner, next to the chip PLL. Pins, protocols, registers and reset behaviour are
 specified in Interface, and the floorplan and clock plan in Specification.
 
-The block is routed, and release 2.3 is laid out from synthesis in flow run 32, a ``make signoff`` on a clean checkout
-(RTL and flow of commit 847c282). Its sign-off on that run's database ended with
+The block is routed, and release 2.4 is laid out from synthesis in flow run 33, a ``make signoff`` on a clean checkout
+(RTL and flow of commit 413e173, whose RTL is that of fd09424). Its sign-off on that run's database ended with
 
 .. code-block:: text
 
-   SIGNOFF FAIL reconciler (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt,
-   levels, faults, record
+   SIGNOFF PASS reconciler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The one miss is hold in the shift mode at FF, by 0.051 ps on the input cfg_wdata[8] to its port register. Until it is
-mended, release 2.3 is not signed off, and release 2.1 (flow run 30, commit 5897998, SIGNOFF PASS with 28 checks) is
-the release last signed off. Run 32's ``make views`` wrote release 2.3's views, but the Liberty tables, clock figures
-and power figures further below were read from run 30's views and reports and have not been read again from run 32's.
-A chip that takes release 2.3's views before the shift miss is mended should time cfg_wdata[8] in scan shift with that
-miss in mind.
+Two of the project's own checks fail on that database: core_clk's insertion at SS is 352.1 ps against the 350 ps
+limit, and the utilization is 59.4% against 52%. The views, Liberty tables, clock figures and power figures below are
+those of run 33.
 
-The project's own checks ran on run 30's final database and RTL:
-
-.. list-table:: Own checks of flow run 30
+.. list-table:: Own checks of flow run 33
    :header-rows: 1
    :widths: 30 70
 
    * - Check
      - Result
    * - clock-report
-     - pass at SS, TT and FF, core_clk's latest sink at 330.0 ps at SS (at most 350) with 46.7 ps of skew (at most 80)
+     - fails at SS: core_clk's latest sink at 352.1 ps (at most 350), skew 57.2 ps; TT (287.9 ps) and FF (255.5 ps)
+       pass, and link_clk passes at every corner
    * - enable-timing
-     - pass, every one of the 7 regional gates, worst enable slack 501.0 ps (pair 3 gate)
+     - pass, every one of the 7 regional gates, worst enable slack 502.0 ps (pair 3 gate)
    * - outline-check
-     - pass, utilization 53.7%, aspect 1.080, SLVT 5.1% of cells
+     - fails on utilization, 59.4% (band 49 to 57%); aspect 1.080 and SLVT 5.7% of cells pass
    * - gated-share
-     - pass, 99.0% of core_clk flops behind the regional gates (at least 85%)
-   * - floorplan-check
-     - pass, every macro's pins facing its channel, the staging macros in R0 (landing checks, placed database)
+     - pass, 99.1% of core_clk flops behind the regional gates (at least 85%)
    * - scan-flush
      - pass, 8 chains with 0 mismatches
-   * - reset-xcheck
-     - pass in each case (minimum, longest and repeated)
-   * - limit-crossing
-     - pass for each of the 8 seeds
-   * - head-order
-     - pass, cases A and B in 8 seeds, and case C in 8 seeds
-   * - latency-phase
-     - pass, at most 18 core cycles in every row
-   * - edge-carry
-     - pass in 4 seeds
+   * - reset-xcheck, limit-crossing
+     - pass in each case and each of the 8 seeds
+   * - head-order, head-order-own-domain, run-start-head, early-cases, edge-carry, latency-phase
+     - pass, the latency at most 18 core cycles in every row
+   * - throughput, throughput-late, scan-window, lane-pass
+     - pass at DOMAINS 12 and 16, the drains with a late first grant at every delay
 
 Changes from release 2.1
 ------------------------
 
-Release 2.3 replaces release 2.1 and its views. Release 2.2 was never laid out on its own, and its RTL is part of release
-2.3. The pins, their order and layers, the registers, the port constraints and the outline (209.90 x 226.26 um) are
-unchanged, but the layout is new, so every view must be taken from release 2.3.
+Release 2.4 replaces release 2.1, the release last signed off before it, and its views. Releases 2.2 and 2.3 were
+never signed off, and their RTL is part of release 2.4. The pins, their order and layers, the registers, the port
+constraints and the outline (209.90 x 226.26 um) are unchanged, but the layout is new, so every view must be taken from
+release 2.4.
 
 - Behind waiting heads the release keeps its full rate. In the drain of Interface (Performance at the ports) it gives
-  2.000 updates a cycle where release 2.1 gave 1.56, and it crosses empty instants behind a waiting head at one a cycle
-  where release 2.1 took ten cycles each. A first grant that comes late, after many updates behind a head have reached
-  the pins, no longer holds the release (Specification, Throughput).
-- A run start under a waiting head now ends the head's bound, so the words behind the head land on their edges in the
-  new run's plan. The lane allows nothing beyond its last full allowance until the head is looked up in the new plan.
-- Each lane now reads its FIFO's headers ahead while it stalls, through the FIFO macro's read port, which is otherwise
-  idle then. The macro's read port is therefore active in cycles where release 2.1 left it idle.
+  2.000 updates a cycle where release 2.1 gave 1.56, it crosses empty instants behind a waiting head at one a cycle
+  where release 2.1 took ten cycles each, and a first grant at any delay after the links start feeding no longer holds
+  the release (Specification, Throughput).
+- A run start under a waiting head ends the head's bound, so the words behind the head land on their edges in the new
+  run's plan. The lane allows nothing beyond its last full allowance until the head is looked up in the new plan.
+- Each lane reads its FIFO's headers ahead through the FIFO macro's read port whenever the port is idle, so the port is
+  active in cycles where release 2.1 left it idle, once for each header in the FIFO after the lane stops reading.
 - The latency figures are those of release 2.1 (Specification, Pipeline and latency).
-
-Changes from release 2.0
-------------------------
-
-Release 2.1 replaces release 2.0 and its views. The pins, their order and layers, the registers, the port constraints
-and the outline (209.90 x 226.26 um) are unchanged, but the layout is new, so every view must be taken from release 2.1.
-
-- Behind a head that waits beyond the window, an update with a lower timestamp, read after a run start that came while
-  the head waited or after an order error, now lands on its own edge unless that edge is one the release had to leave to
-  bring the head into the window, in which case it is dropped as late and counted (Interface, Links, Drops and errors).
-  Release 2.0 could send such a word 16 periods late, uncounted, when other domains' instants lay between the head
-  domain's edges.
-- The latency figures are those of release 2.0 (Specification, Pipeline and latency).
-
-Changes from release 1.2
-------------------------
-
-Release 2.0 replaced release 1.2 and its views. Release 1.3, the grant allowance as an ECO on release 1.2's layout, was
-never delivered. Its rule is part of release 2.0.
-
-- The pins, their order and layers, the registers and the port constraints are unchanged. The outline is not: the die is
-  209.90 x 226.26 um (47,492 um2) against release 1.2's 209.63 x 225.99 um, and the pins move with the edges.
-- Updates queued behind a waiting head with a lower timestamp, after a run start that came while the head waited or
-  after an order error, now land on their edges in the cases that Interface (Links, Drops and errors) describes.
-  Release 1.2 could send such a word 16 periods late without counting it, and drop the ones after it as late.
-- With a grant of an update's instant sampled up to two core cycles before its value flit, or a grant of the next
-  instant sampled with it, the latency is at most 17 core cycles at any phase of the flit against link_clk, and 18 when
-  the grant also opens up to three empty instants below the update's, at most one of them above its timestamp
-  (Specification, Pipeline and latency). Release 1.2 took up to 22 and 25 cycles there. More empty instants add a cycle
-  each.
-- The egress staging macros stand in R0, with their pins toward the egress logic and away from the fabric pins.
-- Software must program every calendar delta as at least 1 (Interface, Time), which release 1.2 needed as well.
 
 Views
 -----
@@ -156,7 +114,7 @@ comes from a flop. The port arcs therefore do not rest on the macros' timing vie
 part, since the tree is loaded by the macros' clock pins, whose capacitance comes from the typical view at every corner.
 There is no model of the shift mode, which the chip times with the shift SDC.
 
-.. list-table:: Liberty models of flow run 30 (ps, worst bit of each group, outputs at 4 fF)
+.. list-table:: Liberty models of flow run 33 (ps, worst bit of each group, outputs at 4 fF)
    :header-rows: 1
    :widths: 28 12 18 14 14 14
 
@@ -169,51 +127,50 @@ There is no model of the shift mode, which the chip times with the shift SDC.
    * - linkN_flit, linkN_valid
      - link_clk
      - setup / hold
-     - 126.9 / -4.7
-     - 72.1 / 9.0
-     - 40.6 / 20.7
+     - 149.9 / -5.3
+     - 86.6 / 8.9
+     - 50.5 / 22.2
    * - linkN_credit
      - link_clk
      - clock to output
-     - 286.9
-     - 206.3
-     - 161.9
+     - 325.9
+     - 232.3
+     - 179.0
    * - fabP_data, fabP_domain, fabP_group, fabP_last, fabP_empty, fabP_valid
      - core_clk
      - clock to output
-     - 567.0
-     - 414.8
-     - 334.7
+     - 581.6
+     - 433.3
+     - 353.6
    * - fabP_ready
      - core_clk
      - setup / hold
-     - 142.7 / 130.0
-     - 103.3 / 118.8
-     - 87.6 / 122.6
+     - 129.0 / 201.8
+     - 74.5 / 168.0
+     - 43.8 / 154.3
    * - grant_time, grant_valid
      - core_clk
      - setup / hold
-     - 196.0 / 122.4
-     - 137.9 / 106.8
-     - 105.2 / 101.3
+     - 123.5 / 184.5
+     - 77.0 / 155.0
+     - 55.7 / 142.3
    * - cfg_req, cfg_write, cfg_addr, cfg_wdata
      - cfg_clk
      - setup / hold
-     - 83.3 / 28.3
-     - 47.4 / 33.2
-     - 25.1 / 44.5
+     - 71.8 / 52.3
+     - 39.6 / 54.3
+     - 20.1 / 65.2
    * - cfg_ack, cfg_rdata
      - cfg_clk
      - clock to output
-     - 412.0
-     - 301.1
-     - 238.2
+     - 413.1
+     - 312.2
+     - 262.6
 
-The figures were printed by ``runs/probes/liberty_table.py`` from the three models that run 30's ``make views`` wrote,
+The figures were printed by ``runs/probes/liberty_table.py`` from the three models that run 33's ``make views`` wrote,
 one OpenROAD session a corner, at the 4 fF load of the constraints, taking the worse of rise and fall and the worst bit
-of each group. Against release 2.0's models (run 29), the grant inputs' setup moved most (196.0 ps at SS against
-128.4 ps), and the register port's clock to output fell from 467.2 to 412.0 ps, since the new layout placed the
-registers and built the trees afresh. A chip that meets the port budgets of the constraints has room for both.
+of each group. The models are written with the SPEF read again after the SDC, so that the SDC's port loads are timed on
+the extracted wires. A chip that meets the port budgets of the constraints has room for every arc.
 
 Constraints by mode
 -------------------
@@ -411,7 +368,7 @@ At each corner it also writes the trunk report, ``build/reconciler/reports/trunk
 trunk report. For each regional gate it gives the latency at the gate's clock pin and, for the sinks behind it, their
 number, the earliest and latest arrival and the leaf skew, with one more line for the ungated flops.
 
-.. list-table:: Clock arrival in flow run 30's routed database (ps from the clock pin)
+.. list-table:: Clock arrival in flow run 33's routed database (ps from the clock pin)
    :header-rows: 1
    :widths: 14 10 19 19 19 19
 
@@ -423,53 +380,53 @@ number, the earliest and latest arrival and the leaf skew, with one more line fo
      - Mean register arrival
    * - core_clk
      - SS
-     - 283.3
-     - 330.0
-     - 46.7
-     - 279.4
+     - 294.8
+     - 352.1
+     - 57.2
+     - 293.2
    * - core_clk
      - TT
-     - 219.0
-     - 268.1
-     - 49.1
-     - 221.9
+     - 225.1
+     - 287.9
+     - 62.8
+     - 232.8
    * - core_clk
      - FF
-     - 183.0
-     - 237.2
-     - 54.3
-     - 191.9
+     - 188.3
+     - 255.5
+     - 67.2
+     - 201.3
    * - link_clk
      - SS
-     - 115.7
-     - 136.9
-     - 21.2
-     - 114.3
+     - 117.1
+     - 135.0
+     - 17.9
+     - 113.5
    * - link_clk
      - TT
-     - 88.6
-     - 107.7
-     - 19.1
-     - 89.4
+     - 90.4
+     - 106.1
+     - 15.7
+     - 88.8
    * - link_clk
      - FF
-     - 74.3
-     - 92.3
-     - 17.9
-     - 76.5
+     - 76.6
+     - 91.0
+     - 14.3
+     - 76.2
    * - cfg_clk
      - SS, TT, FF
      -
      -
      -
-     - 126.4, 108.8, 101.7
+     - 142.1, 123.9, 116.7
 
 The earliest sink, latest sink and skew are late arrivals (with the 1.05 derate), as ``make clock-report`` gives them on
-run 30's final database, which also wrote the trunk reports. The mean register arrival is the reference of the port
-budgets (above), midway between early and late, and comes from the sign-off command's own clock figures of run 30 (its
-clock arrival of each clock in the func mode at each corner). core_clk's latest sink is within its 350 ps limit at every
-corner, at 330.0 ps at SS, and its skew within 80 ps. The fabric must still balance to the figures in this table, not to
-the limit.
+run 33's final database, which also wrote the trunk reports. The mean register arrival is the reference of the port
+budgets (above), midway between early and late, and comes from the sign-off command's own clock figures of run 33 (its
+clock arrival of each clock in the func mode at each corner). core_clk's latest sink at SS, a lane 2 flop behind the
+ingress gate, is 2.1 ps over the 350 ps limit, and the release gate's latest is at 349.8 ps. TT, FF and the skew at
+every corner are within their limits. The fabric must balance to the figures in this table, not to the limit.
 
 Resets and the link partner
 ---------------------------
@@ -541,18 +498,18 @@ The requirements limit the static IR drop to 3% of the supply on each rail, and 
 between the levels, since their drops add. The sign-off ir check feeds each rail over the block's M9 straps and measures
 the drop inside the block alone, at the typical corner (0.7 V, so 3% is 21 mV), on the power of the workload run.
 
-.. list-table:: Power and static IR drop of flow run 30 (sign-off power and ir, TT)
+.. list-table:: Power and static IR drop of flow run 33 (sign-off power and ir, TT)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Power on the workload run
-     - 94.5 mW
+     - 97.1 mW
    * - of which standard cells
-     - 23.0 mW
+     - 25.6 mW
    * - of which the macros, their own Liberty power and the requirements' figures
-     - 71.4 mW
+     - 71.5 mW
    * - Worst drop of the two rails
      - 18.0 mV (2.57%) on VDD, 15.7 mV (2.24%) on VSS, both at the lane 1 FIFO
    * - Left for the chip grid within 3% (21 mV)
@@ -560,10 +517,10 @@ the drop inside the block alone, at the typical corner (0.7 V, so 3% is 21 mV), 
 
 The requirements count 3.0 mW per 256x64 bank, 2.0 per 128x64 buffer, 1.8 per 256x32 bank and 1.5 per 64x64 FIFO, and
 the sign-off adds these to each macro instance on top of the macro model's own power. The standard cells' power comes
-from the activity of the testbench's workload run. Run 30's figures are the sign-off's report figures, and the split by
+from the activity of the testbench's workload run. Run 33's figures are the sign-off's report figures, and the split by
 rail and the place come from its ir items.
 
-So the block, as built in run 30, takes about 2.6% of the 3% limit on its worse rail, and the chip grid has about 0.4% left.
+So the block, as built in run 33, takes about 2.6% of the 3% limit on its worse rail, and the chip grid has about 0.4% left.
 
 What is estimated
 -----------------
@@ -575,7 +532,7 @@ rest on estimates:
   delays a 10% derate for that reason.
 * The clock tree arcs of the Liberty models and the clock arrivals above, in the part that comes from the macros'
   clock pin capacitance, which is the typical value at every corner. The latest link_clk sink at every corner is a lane
-  FIFO's write clock pin, and the latest core_clk sink at SS and TT is a lane FIFO's read clock pin.
+  FIFO's write clock pin.
 * The IR drop, whose macro currents are the requirements' figures per macro added to the typical model's own power,
   not a measured SRAM current.
 * The cell power behind the IR drop, which comes from the activity of the testbench's sustained workload run (the run

@@ -388,8 +388,20 @@ after detailed routing, with hold at FF. Cells are placed standard cells without
      - 0
      - 0
      - `Release 2.3 <release23.rst>`_
+   * - 33
+     - 413e173 (release 2.4, RTL of fd09424) from synthesis, ``make signoff`` on a fresh clone with an empty build folder
+     - sign-off: SIGNOFF PASS (28 checks); own checks fail on core_clk's insertion at SS (352.1 ps) and utilization
+     - 132,333 (120,150 synthesized, Yosys)
+     - 59.4%, 59.9% by sign-off's count, 58.1% at placement
+     - +5.3 / 0.0 (sign-off, SS)
+     - +146.1 at placement
+     - +1.9 ps at FF func; shift +0.98 ps at FF
+     - 0
+     - 0
+     - `Release 2.4 <release24.rst>`_
 
 The placed picture of run 7 is placed.png (macros hatched, cells blue), and the routed picture is routed.png, written by the
 flow's final stage (flow/layout_image.py) for release 1.1. routed_release12.png is run 20's, written by the ECO's own finishing
 stage; run 21 wrote both pictures again byte for byte. routed_release20.png is run 29's, written by the flow's final
-stage. routed_release21.png is run 30's, written by the flow's final stage. routed_release23.png is run 32's, written by the flow's final stage.
+stage. routed_release21.png is run 30's, written by the flow's final stage. routed_release23.png is run 32's, written by the flow's final stage. routed_release24.png is run
+33's, written by the flow's final stage.

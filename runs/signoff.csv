@@ -3,19 +3,19 @@ reconciler,bench_drain_end_ns,5663
 reconciler,bench_drain_start_ns,4817
 reconciler,bench_latency_cycles,16
 reconciler,bench_updates_per_cycle,2
-reconciler,cell_area_um2,18654.6
+reconciler,cell_area_um2,18588.5
 reconciler,core_area_um2,45626
 reconciler,die_area_um2,47491.5
 reconciler,excepted_endpoints,368
 reconciler,exceptions,18
-reconciler,hold_slack_ns,-5.1e-05
+reconciler,hold_slack_ns,0.000978
 reconciler,max_delays_ns,12.456
 reconciler,period_ns,1.176
-reconciler,power_mw,97.4505
-reconciler,setup_slack_ns,0.015073
-reconciler,synth_cells,120332
-reconciler,timed_endpoints,80504
-reconciler,wire_length_um,955344
+reconciler,power_mw,97.0866
+reconciler,setup_slack_ns,0.005322
+reconciler,synth_cells,120150
+reconciler,timed_endpoints,80520
+reconciler,wire_length_um,945505
 reconciler-eco,bench_drain_end_ns,5668
 reconciler-eco,bench_drain_start_ns,4822
 reconciler-eco,bench_latency_cycles,16
