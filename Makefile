@@ -64,7 +64,7 @@ release-check: final
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff_release/reconciler
 
 own-checks: scan-flush reset-xcheck limit-crossing head-order head-order-own-domain latency-phase edge-carry early-cases throughput \
-  run-start-head throughput-late scan-window lane-pass \
+  run-start-head run-start-status throughput-late scan-window lane-pass \
   clock-report enable-timing outline-check gated-share-final
 
 gated-share-final: final

@@ -1031,3 +1031,10 @@ never fall below the one held. Release 1.1's RTL stays as it was, and release 1.
 applied to copies in the build folder. On the patched RTL and bench the coverage check again gave 100% of lines and
 branches with the same three exclusions, the credit limit's with a reason that holds for the fix (sign-off of the
 ECO's configuration, flow runs 20 and 21).
+
+The patched bench's run_start_status test (``make run-start-status``, 8 seeds at DOMAINS 12 and 16) holds the grant
+below START_TIME after three run starts: the first after power-up, one after a run stopped while the release stood at
+an instant from 6 to 12 of a 16-instant calendar, and one after a core reset in such a run. It reads STATUS three times
+before the release enters instant 0 and once after a grant at START_TIME lets it enter, and each read must give instant 0
+(Interface, Runs). ``make run-start-status-mutant`` shows it failing when the calendar keeps, across a reset or run start,
+the indices of the instants that followed the previous run's last one.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: the extra bench against its patch; lock, design, bench, coverage and mutants; the head-order, latency, edge-carry, early-allowance, throughput, run-start, look-ahead window and lane pass tests; the flow through placement; early sign-off; floorplan targets; gated share
+# Landing checks: the extra bench against its patch; lock, design, bench, coverage and mutants; the head-order, latency, edge-carry, early-allowance, throughput, run-start head and status, look-ahead window and lane pass tests; the flow through placement; early sign-off; floorplan targets; gated share
 set -uo pipefail
 
 passed=0
@@ -28,7 +28,7 @@ echo "=== function: signoff run signoff/reconciler.toml --only lock,design,bench
 signoff run signoff/reconciler.toml --only lock,design,bench,coverage,mutants --out build/ci/function \
   > build/ci/function.log 2>&1 &
 function_pid=$!
-run_check tests make head-order head-order-own-domain latency-phase edge-carry early-cases throughput run-start-head throughput-late scan-window lane-pass
+run_check tests make head-order head-order-own-domain latency-phase edge-carry early-cases throughput run-start-head run-start-status throughput-late scan-window lane-pass
 if wait $function_pid; then
   passed=$((passed + 1))
   echo "PASS function"

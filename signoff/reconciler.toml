@@ -59,4 +59,4 @@ files = [
   "tb/reconciler_stimulus.sv",
   "tests/reconciler_extra_tb.sv"
 ]
-plusargs = ["+test=head_order_f +seed=1", "+test=edge_carry +seed=1", "+test=latency_phase +seed=1"]
+plusargs = ["+test=head_order_f +seed=1", "+test=edge_carry +seed=1", "+test=latency_phase +seed=1", "+test=run_start_status +seed=1"]

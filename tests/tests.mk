@@ -520,6 +520,55 @@ run-start-head-release22: $(TESTS_WORK)/release22/obj/Vreconciler_tb \
 	done; \
 	exit $$failed
 
+# STATUS across run starts, at DOMAINS 12 and 16: three run starts with the grant held below START_TIME, the first after
+# power-up, one after a run stopped at an instant from 6 to 12 of a 16-instant calendar, and one after a core reset in
+# such a run. STATUS must read instant 0 in three reads before the release enters instant 0 and in one read after a
+# grant at START_TIME lets it enter (Interface, Runs).
+.PHONY: run-start-status run-start-status-mutant
+run-start-status: $(foreach config,$(THROUGHPUT_CONFIGS),$(TESTS_WORK)/$(config)/obj/Vreconciler_tb)
+	@status=0; \
+	for config in $(THROUGHPUT_CONFIGS); do \
+	  bash tests/cases/run_start_status.sh $(TESTS_WORK)/$$config $(TESTS_SEEDS) || status=1; \
+	done; \
+	exit $$status
+
+# The calendar's clear of the next two instants' indices at a reset or run start, with its OR made an AND: the
+# instants that followed the previous run's last one stay in those registers, and the release stands on one of them
+# until it enters instant 0. The test must fail on it in every seed, in the run starts after a stop and after a core
+# reset, and pass in the run start after power-up, where the registers hold the simulator's initial zeros. The reset
+# term of that clear cannot be seen at the ports on its own: the release advances only after a run start, which clears
+# both registers too.
+STATUS_MUTANT := $(TESTS_WORK)/status_mutant/rtl/calendar.sv
+$(STATUS_MUTANT): rtl/calendar.sv
+	@mkdir -p $(dir $@)
+	sed '/^    if (reset | cfg_run_start) begin$$/{N;s/^    if (reset | cfg_run_start) begin\n      next_index <= /    if (reset \& cfg_run_start) begin\n      next_index <= /}' $< > $@
+	test "$$(diff $< $@ | grep -c '^[<>]')" -eq 2
+
+$(TESTS_WORK)/status_mutant/obj/Vreconciler_tb: $(TESTS_SRC)/applied $(STATUS_MUTANT) $(wildcard rtl/*.sv) design.json \
+  tests/cases/bench_build.sh
+	RTL_FILES="$(subst rtl/calendar.sv,$(STATUS_MUTANT),$(TESTS_RTL))" BENCH_FILES="$(TESTS_BENCH)" \
+	  bash tests/cases/bench_build.sh $(TESTS_WORK)/status_mutant
+
+run-start-status-mutant: $(TESTS_WORK)/status_mutant/obj/Vreconciler_tb
+	@status=0; \
+	work=$(TESTS_WORK)/status_mutant; \
+	bash tests/cases/run_start_status.sh $$work $(TESTS_SEEDS) > $$work/run_start_status.log 2>&1 || status=$$?; \
+	cat $$work/run_start_status.log; \
+	found=0; \
+	for seed in $(TESTS_SEEDS); do \
+	  log=$$work/run_start_status_$$seed.log; \
+	  grep -qx 'BENCH FAIL' $$log \
+	  && grep -Eq '^RUNSTATUS first run after power-up: STATUS.instant 0, 0 and 0 before instant 0, 0 in it, PASS$$' $$log \
+	  && grep -Eq '^RUNSTATUS run started again after a stop at instant [0-9]+: STATUS.instant [1-9][0-9]*, .* FAIL$$' $$log \
+	  && grep -Eq '^RUNSTATUS run started after a core reset at instant [0-9]+: STATUS.instant [1-9][0-9]*, .* FAIL$$' $$log \
+	  && found=$$((found + 1)); \
+	done; \
+	if [ $$status -ne 0 ] && [ $$found -eq $(words $(TESTS_SEEDS)) ]; then \
+	  echo "run-start-status-mutant: the test fails on the mutant after a stop and after a core reset in every seed, as it must"; \
+	else \
+	  echo "run-start-status-mutant: the test did not fail as expected ($$found of $(words $(TESTS_SEEDS)) seeds)"; exit 1; \
+	fi
+
 # Drains with a late first grant, at DOMAINS 12 and 16. The grant of instant 17 comes 24 cycles after the links go on
 # past the stored instants, or later once every word below it is at the pins, and each later grant follows its words.
 # Full: every domain at period 64 with instants 0 to 15 stored, each of instants 1 to 15 within 48 cycles (64 at
