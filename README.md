@@ -27,6 +27,7 @@ comparison.
 | Throughput, drain of full slots with the links feeding later slots and each instant granted once its updates are at the pins | 2 updates per core cycle sustained; one word a cycle from one bank | 2.000 (48 cycles an instant, 64 at DOMAINS 16), also with a late first grant; one bank 1.000, also with a repeated grant and with the first grant 8 to 333 cycles behind the feed; two banks with the first grant 40 to 284 cycles behind, every instant in its due cycles; 1,000 empty instants behind waiting heads in 1,014 cycles (1,013 without a head) | 1.560 to 1.575 (60 to 65 cycles an instant); one bank 0.410 (39 cycles an instant); the empty instants in 10,005 cycles | `make throughput`, `throughput-late`, `throughput-release21`, `throughput-late-release22`, `throughput-late-release23` |
 | Latency, last flit at the pins to the word at a fabric port | at most 18 core cycles | 16; 15 to 17 at every grant offset and launch phase, 15 to 18 across up to three empty instants, at most one of them above the timestamp; 19 to 20 beyond that (open) | the same | sign-off bench; `make latency-phase`, `latency-crossing` |
 | Words behind a waiting head, out of order or after a run start | each at its own edge (Interface, Links) | cases A to F and the run-start cases land every word (8 seeds); one on an edge that the release must leave is dropped as late and counted (open) | cases A to E land every word | `make head-order`, `head-order-own-domain`, `run-start-head`, `model-order-restart` |
+| STATUS after a run start | instant 0 before and after the release enters instant 0 (Interface, Runs) | instant 0 in every read, after power-up, after a stop and after a core reset in a run (8 seeds, DOMAINS 12 and 16, commit 6c71f4e) | not run | `make run-start-status` |
 | Cells | about 50,000 (estimate) | 120,150 synthesized, 132,333 placed and routed | 104,599 synthesized, 113,105 placed and routed | sign-off size and placement |
 | Setup at SS, func | closed | +5.3 ps (TT +136.3, FF +207.3) | +7.7 ps | sign-off slack |
 | Hold, func | closed at SS and FF | +35.8 ps at SS, +18.5 at TT, +1.9 at FF | +35.3 ps at SS, +8.1 ps at FF | sign-off slack |
@@ -140,16 +141,17 @@ Verilator, Icarus Verilog, and rumur for the models, with the ASAP7 platform of 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: the extra bench against its patch; sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants, with the extra bench, beside `make head-order head-order-own-domain latency-phase edge-carry early-cases throughput run-start-head throughput-late scan-window lane-pass`; the flow through placement; early sign-off on the placed database; the floorplan check, with its utilization window left out and printed as SKIP while that miss stands in `signoff/pending`, and its fault; the gated-flop share. `.ci/run` calls it (8 of 8 in 23 minutes 48 seconds on 413e173, with an empty HOME on a clean clone, beside a layout run; the commits after it change only documents, run records and `signoff/pending`) |
+| `make ci` | the landing checks: the extra bench against its patch; sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants, with the extra bench, beside `make head-order head-order-own-domain latency-phase edge-carry early-cases throughput run-start-head run-start-status throughput-late scan-window lane-pass`; the flow through placement; early sign-off on the placed database; the floorplan check, with its utilization window left out and printed as SKIP while that miss stands in `signoff/pending`, and its fault; the gated-flop share. `.ci/run` calls it (8 of 8 in 27 minutes 24 seconds on 6c71f4e, with an empty HOME on a clean clone; sign-off's mutants there gave the same 27 of 30 and 18 of 20 with the extra bench, which now holds run_start_status) |
 | `make signoff` | every stage to GDS, `signoff run signoff/reconciler.toml --record`, the views and the own checks (`own-checks`). Fails on any miss. On a clean checkout of 413e173 (run 33, release 2.4) it ended in SIGNOFF PASS, wrote the views, and failed `clock-report` and `outline-check` in 3 hours 37 minutes; on a clean checkout of 5897998 it passed in 2 hours 29 minutes (run 30) |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage into `build/reconciler/`, each stage redone only when its inputs' content changes |
 | `make views` | abstract LEF, netlist, SPEF, SDC, GDS and a Liberty timing model at SS, TT and FF in `build/reconciler/views/` |
 | `make release-check` | `signoff run signoff/reconciler.toml --release` on the database that `make signoff` built, into `build/signoff_release/` |
-| `make own-checks` | `scan-flush`, `reset-xcheck`, `limit-crossing`, `head-order`, `head-order-own-domain`, `latency-phase`, `edge-carry`, `early-cases`, `throughput`, `run-start-head`, `throughput-late`, `scan-window`, `lane-pass`, `clock-report`, `enable-timing`, `outline-check`, `gated-share-final`; each layout and RTL check has a `-fault` target that shows it failing on a bad input (run 33's `make signoff` ran all of them at commit 413e173) |
+| `make own-checks` | `scan-flush`, `reset-xcheck`, `limit-crossing`, `head-order`, `head-order-own-domain`, `latency-phase`, `edge-carry`, `early-cases`, `throughput`, `run-start-head`, `run-start-status`, `throughput-late`, `scan-window`, `lane-pass`, `clock-report`, `enable-timing`, `outline-check`, `gated-share-final`; each layout and RTL check has a `-fault` target that shows it failing on a bad input (run 33's `make signoff` ran all of them at commit 413e173 but `run-start-status`, which came later and ran in the landing checks on 6c71f4e) |
 | `make head-order`, `head-order-own-domain`, `latency-phase` | the patched bench's head-order cases A, B and F, and C to E (8 seeds each), and the latency at every grant offset and launch phase (16 seeds of 128 trials a row); `head-order-release12` and `latency-phase-release12` pass only if release 1.2 fails them, and `head-order-release20` only if release 2.0 fails cases C and D |
 | `make early-cases`, `early-cases-mutant` | the three early-allowance cases of the models' traces (8 seeds), and each failing on its own lane mutant |
 | `make throughput`, `throughput-late`, `throughput-release21`, `throughput-late-release22`, `throughput-late-release23` | the full-slot drain, the one-bank drain and 1,000 empty instants behind waiting heads, and the drains with a late first grant (also with the previous run's grant repeated, and with the first grant 8 to 333 cycles behind the feed in one bank and 40 to 284 in two), at DOMAINS 12 and 16 (8 seeds); the same passing only if release 2.1's, 2.2's or 2.3's RTL fails them |
 | `make run-start-head`, `run-start-head-release22` | a run start under a waiting head with a new plan (PERIOD[0] 100, 50 and 20), every word behind the head on its edge (8 seeds, DOMAINS 12 and 16); the same passing only if release 2.2's RTL fails it |
+| `make run-start-status`, `run-start-status-mutant` | STATUS read three times before and once after the release enters instant 0, following a run start after power-up, after a stop and after a core reset in a run (8 seeds, DOMAINS 12 and 16); the same test failing at DOMAINS 12, after the stop and after the core reset in every seed (`runs/run_start_status.rst`), when the calendar keeps the next instants' indices across a reset or run start |
 | `make scan-window`, `scan-window-release23a` | every look-ahead read of 32 bench runs within the FIFO's unread, written entries, and every answer at or below the pair's grant less one and every unread header below its pointer; reads outside the window failing on the RTL of e561603 |
 | `make lane-pass`, `lane-pass-mutants` | the look-ahead pass on one lane in three built cases and eight random runs, and each of its three mends undone failing its case |
 | `make extra-bench`, `extra-bench-check` | writes `tests/reconciler_extra_tb.sv`, the sign-off extra bench cut from the patched bench without its probes of RTL names, and checks that the committed copy is current |
