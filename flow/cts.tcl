@@ -493,6 +493,57 @@ proc region_spread {nets} {
   return $spread
 }
 
+# Gates and line starts whose sinks all clock well ahead of the latest sink load their shared driver
+# with a smaller first cell, so that the root and the latest region's gate drive less and its lines
+# start earlier. A unit that the swap brings within early_guard of the new latest takes its first
+# cell back.
+proc latest_of {spread} {
+  set latest 0.0
+  dict for {label values} $spread {
+    set latest [expr {max($latest, [lindex $values 1])}]
+  }
+  return $latest
+}
+set unit_nets [dict map {label entry} $units {[lindex $entry 0] getNet}]
+set latest_before [latest_of [region_spread $region_nets]]
+set early_swaps {}
+dict for {label values} [region_spread $region_nets] {
+  if {$label ne "ungated" && $latest_before - [lindex $values 1] > $early_gate_margin} {
+    set gate [driver_of [dict get $region_nets $label]]
+    dict set early_swaps gate_$label [list $gate [[$gate getMaster] getName] $label]
+    $gate swapMaster [$db findMaster $early_gate_cell]
+  }
+}
+dict for {label values} [region_spread $unit_nets] {
+  if {$latest_before - [lindex $values 1] > $early_line_margin} {
+    set start [$block findInst clk_line_${label}_0]
+    dict set early_swaps line_$label [list $start [[$start getMaster] getName] $label]
+    $start swapMaster [$db findMaster $early_line_buffer]
+  }
+}
+estimate_parasitics -placement
+for {set round 0} {$round < 4} {incr round} {
+  set regions [region_spread $region_nets]
+  set lines [region_spread $unit_nets]
+  set latest_after [latest_of $regions]
+  set reverted 0
+  dict for {key entry} $early_swaps {
+    lassign $entry inst master label
+    set high [lindex [dict get [expr {[string match gate_* $key] ? $regions : $lines}] $label] 1]
+    if {$high > $latest_after - $early_guard} {
+      $inst swapMaster [$db findMaster $master]
+      dict unset early_swaps $key
+      incr reverted
+    }
+  }
+  if {$reverted == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts [format "early first cells: %d swapped (%s), latest %.1f ps before, %.1f ps after" [dict size $early_swaps] \
+  [join [dict keys $early_swaps] " "] $latest_before [latest_of [region_spread $region_nets]]]
+
 # Balance the spine lines by delay buffers ahead of each early line's spine, until every line's
 # earliest sink is within the skew goal of the latest sink before any buffer. Lines are not pulled
 # to a common middle, since the latest line would then be delayed too. The delay buffers stand at

@@ -42,8 +42,12 @@ foreach master $macro_masters {
   lappend macro_libs $lib_dir/$master.lib
 }
 
-# Kit cells the flow leaves alone
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# Kit cells the flow leaves alone. The fractional drives xp5, xp67 and x1p5 are in use: they carry the
+# logic off the critical paths in about a seventh less area (13,208 against 15,346 um2 synthesized
+# with every xp and x1p cell left out). The weakest, xp33 and xp25, stay out. With them the synthesis
+# falls to 12,866 um2, but the placement repair buffers their nets for slew, so the placed area comes
+# out the same, and setup at placement misses by 29 ps against 8 ps without them.
+set dont_use_cells {*xp33*_ASAP7* *xp25*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}

@@ -40,7 +40,7 @@ tail -n 25 build/ci/function.log
 
 run_check flow make place
 run_check early signoff run signoff/reconciler.toml --early build/reconciler/5_place.odb
-run_check floorplan env FLOORPLAN_SKIP_UTILIZATION=1 make floorplan-check
+run_check floorplan make floorplan-check
 run_check floorplan_fault make floorplan-check-fault
 run_check gated_share openroad -exit -no_init scripts/gated_share.tcl
 

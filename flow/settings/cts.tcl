@@ -56,3 +56,12 @@ set clock_pin_slew_limit 45.0
 
 # Test clock muxes are moved beside their clock pins.
 set mux_offset 1.5
+
+# Smaller first cells for regions and lines well ahead of the latest sink: a regional gate whose
+# latest sink is early_gate_margin ahead takes ICGx5 (2.2 fF of clock pin against ICGx8DC's 5.9 fF)
+# and a line early_line_margin ahead starts with BUFx12 (1.2 fF against BUFx24's 2.3 fF).
+set early_gate_cell ICGx5_ASAP7_75t_SL
+set early_gate_margin 10.0
+set early_line_buffer BUFx12_ASAP7_75t_SL
+set early_line_margin 20.0
+set early_guard 4.0
