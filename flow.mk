@@ -29,7 +29,9 @@ ECO_SHIFT_INPUTS := $(BUILD)/7_3_eco.odb $(FLOW)/eco.tcl $(FLOW)/settings/eco.tc
 ECO_SLEW_INPUTS := $(BUILD)/7_4_eco_shift.odb $(FLOW)/eco_slew.tcl $(FLOW)/settings/eco.tcl $(FLOW)/settings/route.tcl \
   $(FLOW)/settings/cts.tcl $(FLOW)/settings/cts_repair.tcl $(FLOW)/settings/detail_place.tcl $(FLOW)/settings/floorplan.tcl \
   $(FLOW)/platform.tcl $(SDC_FUNC)
-FINAL_INPUTS := $(BUILD)/7_5_eco_slew.odb $(FLOW)/final.tcl $(FLOW)/gds.sh $(FLOW)/layout_image.py $(FLOW)/platform.tcl $(SDC_FUNC)
+ECO_PIN_INPUTS := $(BUILD)/7_5_eco_slew.odb $(FLOW)/eco_pin.tcl $(FLOW)/settings/route.tcl $(FLOW)/settings/cts.tcl \
+  $(FLOW)/settings/floorplan.tcl $(FLOW)/platform.tcl
+FINAL_INPUTS := $(BUILD)/7_6_eco_pin.odb $(FLOW)/final.tcl $(FLOW)/gds.sh $(FLOW)/layout_image.py $(FLOW)/platform.tcl $(SDC_FUNC)
 
 .PHONY: synth floorplan pdn scan place cts grt route eco final views FORCE
 FORCE:
@@ -42,7 +44,7 @@ place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
 grt: $(BUILD)/7_1_grt.odb
 route: $(BUILD)/7_2_route.odb
-eco: $(BUILD)/7_5_eco_slew.odb
+eco: $(BUILD)/7_6_eco_pin.odb
 final: $(BUILD)/8_final.gds
 views: $(BUILD)/views/reconciler_FF.lib
 
@@ -85,7 +87,9 @@ $(STAMPS)/eco_shift.sha: $(BUILD)/7_3_eco.odb FORCE
 	$(call stamp,$(ECO_SHIFT_INPUTS))
 $(STAMPS)/eco_slew.sha: $(BUILD)/7_4_eco_shift.odb FORCE
 	$(call stamp,$(ECO_SLEW_INPUTS))
-$(STAMPS)/final.sha: $(BUILD)/7_5_eco_slew.odb FORCE
+$(STAMPS)/eco_pin.sha: $(BUILD)/7_5_eco_slew.odb FORCE
+	$(call stamp,$(ECO_PIN_INPUTS))
+$(STAMPS)/final.sha: $(BUILD)/7_6_eco_pin.odb FORCE
 	$(call stamp,$(FINAL_INPUTS))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
@@ -130,6 +134,11 @@ $(BUILD)/7_4_eco_shift.odb: $(STAMPS)/eco_shift.sha
 # Load pins that the extracted wires still leave over their slew limit get a buffer of their own.
 $(BUILD)/7_5_eco_slew.odb: $(STAMPS)/eco_slew.sha
 	$(call run_stage,7_5_eco_slew,openroad -exit -no_init -threads 8 $(FLOW)/eco_slew.tcl)
+
+# An M1 spacing marker between two abutting cells' pins, which the routes above cannot clear, is cleared by
+# moving one cell a site apart; only its nets are routed again. With no marker the database passes through.
+$(BUILD)/7_6_eco_pin.odb: $(STAMPS)/eco_pin.sha
+	$(call run_stage,7_6_eco_pin,openroad -exit -no_init -threads 8 $(FLOW)/eco_pin.tcl)
 
 $(BUILD)/8_final.gds: $(STAMPS)/final.sha
 	$(call run_stage,8_1_final,openroad -exit -no_init -threads 4 $(FLOW)/final.tcl)

@@ -6,7 +6,7 @@ set results $::env(RESULTS)
 set reports $results/reports
 set_thread_count 4
 
-read_db $results/7_5_eco_slew.odb
+read_db $results/7_6_eco_pin.odb
 global_connect
 
 # The database and DEF are written before extraction, which drops the router's patches.
