@@ -29,7 +29,7 @@ ECO_SHIFT_INPUTS := $(BUILD)/7_3_eco.odb $(FLOW)/eco.tcl $(FLOW)/settings/eco.tc
 ECO_SLEW_INPUTS := $(BUILD)/7_4_eco_shift.odb $(FLOW)/eco_slew.tcl $(FLOW)/settings/eco.tcl $(FLOW)/settings/route.tcl \
   $(FLOW)/settings/cts.tcl $(FLOW)/settings/cts_repair.tcl $(FLOW)/settings/detail_place.tcl $(FLOW)/settings/floorplan.tcl \
   $(FLOW)/platform.tcl $(SDC_FUNC)
-ECO_PIN_INPUTS := $(BUILD)/7_5_eco_slew.odb $(FLOW)/eco_pin.tcl $(FLOW)/settings/route.tcl $(FLOW)/settings/cts.tcl \
+ECO_PIN_INPUTS := $(BUILD)/7_5_eco_slew.odb $(FLOW)/eco_pin.tcl $(FLOW)/eco_pin_route.tcl $(FLOW)/settings/route.tcl $(FLOW)/settings/cts.tcl \
   $(FLOW)/settings/floorplan.tcl $(FLOW)/platform.tcl
 FINAL_INPUTS := $(BUILD)/7_6_eco_pin.odb $(FLOW)/final.tcl $(FLOW)/gds.sh $(FLOW)/layout_image.py $(FLOW)/platform.tcl $(SDC_FUNC)
 

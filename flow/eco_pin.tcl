@@ -181,10 +181,45 @@ global_connect
 check_placement -verbose
 puts "[llength $moves] cells moved, [llength $touched] nets routed again"
 
-detailed_route -output_drc $reports/eco_pin_route_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
-puts "detailed route after the pin-spacing ECO: $violations violations"
-if {$violations > 0} {
-  error "the pin-spacing ECO left $violations violations"
+# The router can stop with DRT-1231 on the pin of a cell that this stage did not touch, whose kept wires leave it
+# no access point. That pin's net loses its wires too and the route runs again, at most three times, each attempt
+# in a fresh openroad run on the prepared database, since a router that has stopped keeps its state.
+set attempt_db $results/7_6_eco_pin_in.odb
+file mkdir $results/logs
+for {set attempt 1} {1} {incr attempt} {
+  write_db $attempt_db
+  set log $results/logs/7_6_eco_pin_attempt_$attempt.log
+  set failed [catch {exec env ECO_PIN_ROUTE=$attempt_db openroad -exit -no_init -threads $route_threads \
+    $flow_dir/eco_pin_route.tcl >& $log}]
+  set handle [open $log]
+  set output [read $handle]
+  close $handle
+  if {!$failed} {
+    break
+  }
+  set pins [lsort -unique [lmap {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {set pin}]]
+  if {[llength $pins] == 0} {
+    puts [join [lrange [split $output "\n"] end-30 end] "\n"]
+    error "detailed route attempt $attempt failed without DRT-1231"
+  }
+  if {$attempt >= 3} {
+    error "detailed route still stops with DRT-1231 after $attempt attempts"
+  }
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set owner [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $owner]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {"\\" ""} $owner]]
+    }
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, which has no instance"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    puts "attempt $attempt: DRT-1231 on $pin, net [$net getName] loses its wires"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
-write_db $target
+puts "routed after [expr {$attempt - 1}] retries"
