@@ -628,6 +628,12 @@ The tree is built by the flow's own script down to the clock pins, with every cl
 * Each gate drives one line to every spine of its region: BUFx24 buffers at most 175 um apart, the first beside the
   gate. A line from the root to a gate in its region and another from the gate to the spines would each start with a
   buffer, which costs a stage on every path.
+* Once the lines stand, a gate whose region's latest sink is at least 10 ps ahead of the block's latest becomes an ICGx5
+  (2.2 fF of clock pin against ICGx8DC's 5.9 fF), and a line whose latest sink is at least 20 ps ahead starts with a
+  BUFx12 (1.2 fF of input against BUFx24's 2.3 fF). The root and the latest region's gate then drive less, and the
+  latest lines start earlier. A gate or line that the change brings within 4 ps of the new latest takes its first cell
+  back. On release 2.4's placement this moved the latest sink at the tree stage from 333.9 to 314.6 ps, with the
+  release and pair gates as ICGx5, and 59 lines with a BUFx12 first cell.
 * The flops of a region are cut into leaf clusters of at most 20 within 30 um (width plus height), each driven by a
   BUFx12f at its middle, and each macro clock pin gets a BUFx12f at the pin. Leaves are then split recursively across the
   longer side of their spread into groups of at most eight, at most 60 um across, each with a BUFx24 branch at its
@@ -671,7 +677,7 @@ The stages cost, at SS with the 5% late derate, on the routed and extracted data
      - BUFx12f into eight heads over 16.5 um
    * - regional gate
      - 21 to 33
-     - ICGx8DC, 4 to 14 lines
+     - ICGx8DC, 4 to 14 lines (run 15, before the early gates took ICGx5)
    * - line stage
      - 28 plus 0.0015 L² for L um
      - 16 ps of wire at 101 um, 33 at 148, 45 at 172

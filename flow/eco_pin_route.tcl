@@ -1,6 +1,7 @@
 # Detailed route of the pin-spacing stage's prepared database, one attempt (called by eco_pin.tcl)
 set flow_dir [file dirname [info script]]
 source $flow_dir/platform.tcl
+source $flow_dir/settings/floorplan.tcl
 source $flow_dir/settings/cts.tcl
 source $flow_dir/settings/route.tcl
 
