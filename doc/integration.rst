@@ -14,8 +14,11 @@ The block is routed, and release 2.4 is laid out from synthesis in flow run 33, 
    SIGNOFF PASS reconciler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Two of the project's own checks fail on that database: core_clk's insertion at SS is 352.1 ps against the 350 ps
-limit, and the utilization is 59.4% against 52%. The views, Liberty tables, clock figures and power figures below are
-those of run 33.
+limit, and the utilization is 59.4% against 52%, so release 2.4 is not signed off, and release 2.1 (run 30, commit
+5897998) is the block last signed off. The views, Liberty tables, clock figures and power figures below are those of
+run 33, the last finished layout. The flow in the tree has changed since (fractional-drive cells, smaller first cells
+on the tree's early gates and lines, a pin-spacing ECO stage), and flow run 34 with it did not reach a final database,
+so no view of it exists (runs/release24_run34.rst).
 
 .. list-table:: Own checks of flow run 33
    :header-rows: 1
@@ -44,7 +47,7 @@ those of run 33.
 Changes from release 2.1
 ------------------------
 
-Release 2.4 replaces release 2.1, the release last signed off before it, and its views. Releases 2.2 and 2.3 were
+Release 2.4 is to replace release 2.1, the block last signed off, and its views, once it is signed off. Releases 2.2 and 2.3 were
 never signed off, and their RTL is part of release 2.4. The pins, their order and layers, the registers, the port
 constraints and the outline (209.90 x 226.26 um) are unchanged, but the layout is new, so every view must be taken from
 release 2.4.

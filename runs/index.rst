@@ -399,6 +399,20 @@ after detailed routing, with hold at FF. Cells are placed standard cells without
      - 0
      - 0
      - `Release 2.4 <release24.rst>`_
+   * - 34
+     - 498f086 (release 2.4's RTL of fd09424, fractional-drive cells, smaller first tree cells) from synthesis, ``make
+       signoff`` on a fresh clone with an empty build folder; from the pin-spacing stage on 2560768, bb857b2 and 455a4a8
+       in the same build
+     - slew stage; the pin-spacing stage stopped with DRT-1231 and then did not finish its second attempt before the
+       session ended
+     - 133,548 (120,727 synthesized, Yosys)
+     - 54.8% on the slew-stage database, 53.0% at placement
+     - -27.9 / -28.4 (extracted, SS, slew-stage database, by the final stage run by hand)
+     - not read apart
+     - +6.6 ps at FF func (slew-stage database)
+     - 0
+     - 1 (M1 spacing between two abutting cells' pins)
+     - `Release 2.4 laid out again <release24_run34.rst>`_
 
 The placed picture of run 7 is placed.png (macros hatched, cells blue), and the routed picture is routed.png, written by the
 flow's final stage (flow/layout_image.py) for release 1.1. routed_release12.png is run 20's, written by the ECO's own finishing

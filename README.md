@@ -8,19 +8,23 @@ and clocking are in `doc/specification.rst`, and what is seen at the pins and re
 
 ![Routed reconciler, release 2.4 (flow run 33): M3 (blue) and M4 (pink) wiring, macros hatched](runs/routed_release24.png)
 
-**Release 2.4 is signed off by the sign-off command, with two own checks open.** Flow run 33, `make signoff` from
-synthesis on a clean checkout of commit 413e173 (RTL of fd09424), ends its `signoff run` in **SIGNOFF PASS** (28
-checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), with setup and hold closed in both
-modes at every corner. Of the project's own checks, `clock-report` fails on core_clk's insertion at SS (352.1 ps against
-350) and `outline-check` on the utilization (59.4% against the band of 49 to 57%); every other own check passes. The
-views were written. So the block does not yet meet every target of the hand-off, and these two stand in
+**Release 2.4 is not signed off.** Release 2.1 (run 30, commit 5897998) is the block last signed off. Flow run 33,
+`make signoff` from synthesis on a clean checkout of commit 413e173 (RTL of fd09424), is the last finished layout of
+release 2.4: it ends its `signoff run` in **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults
+and record not applicable), with setup and hold closed in both modes at every corner, and the views were written, but
+two of the project's own checks fail on it: `clock-report` on core_clk's insertion at SS (352.1 ps against 350) and
+`outline-check` on the utilization (59.4% against the specification's 52%). The flow has since been changed for both
+causes (fractional-drive cells in the mapping, smaller first cells on the tree's early gates and lines, and a
+pin-spacing ECO stage). Flow run 34 laid release 2.4 out with it from synthesis but did not finish: on its routed
+slew-stage database the insertion at SS is 334.3 ps and the utilization 54.8%, still above 52%, and that database
+still holds one routing marker and one setup path at -27.9 ps at SS (runs/release24_run34.rst). Both items stay in
 `signoff/pending`.
 
 ## Targets and results
 
-The layout and sign-off figures come from flow run 33 (release 2.4, commit 413e173), and the bench tests are on its
-RTL, which is that of fd09424. Release 2.1 (run 30, commit 5897998), the release signed off before it, is given for
-comparison.
+The layout and sign-off figures come from flow run 33 (release 2.4, commit 413e173), the last finished layout, and the
+bench tests are on its RTL, which is that of fd09424. Run 34's figures on its unfinished database are in the insertion
+and utilization rows. Release 2.1 (run 30, commit 5897998), the block last signed off, is given for comparison.
 
 | Target | Specification | Release 2.4 (run 33) | Release 2.1 (run 30) | Source |
 |---|---|---|---|---|
@@ -32,14 +36,14 @@ comparison.
 | Setup at SS, func | closed | +5.3 ps (TT +136.3, FF +207.3) | +7.7 ps | sign-off slack |
 | Hold, func | closed at SS and FF | +35.8 ps at SS, +18.5 at TT, +1.9 at FF | +35.3 ps at SS, +8.1 ps at FF | sign-off slack |
 | Shift mode | closed | setup +5.21 ns at SS; hold +32.9 ps at SS, +16.8 at TT, +0.98 at FF | setup +5.16 ns at SS; hold +13.6 ps at SS, +2.3 ps at FF | sign-off slack |
-| core_clk insertion, from the corner pin | at most 350 ps | **352.1 ps at SS (open)**, 287.9 at TT, 255.5 at FF | 330.0 ps at SS, 268.1 at TT, 237.2 at FF | `make clock-report` |
+| core_clk insertion, from the corner pin | at most 350 ps | **352.1 ps at SS (open)**, 287.9 at TT, 255.5 at FF; run 34's routed slew-stage database (not finished): 334.3 ps at SS, 273.5 at TT, 242.6 at FF, skew at most 71.7 ps | 330.0 ps at SS, 268.1 at TT, 237.2 at FF | `make clock-report` |
 | core_clk skew | at most 80 ps | 57.2 ps at SS, 62.8 at TT, 67.2 at FF | 46.7 ps at SS, 49.1 at TT, 54.3 at FF | as above |
 | link_clk insertion and skew | at most 350 ps, 80 ps | 135.0 ps and 17.9 ps at SS | 136.9 ps and 21.2 ps at SS | as above |
 | Clock-pin slew (kit) | at most 60 ps at TT | 43.6 ps worst | 43.7 ps worst | sign-off clocks |
 | Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 0 pins over (the slew stage found none), every port buffered | the same | sign-off electrical |
 | Gate enables against the gates' clock arrival | met at SS | met, at least 502.0 ps of slack (pair 3 gate) | met, at least 501.0 ps of slack (pair 3 gate) | `make enable-timing` |
 | core_clk flops behind regional gates | at least 85% | 99.1% (18,627 of 18,797) | 99.0% (16,563 of 16,733) | `make gated-share-final` |
-| Utilization | 52% | **59.4% (open)** (59.9% by sign-off's count with taps; 58.1% at placement) | 53.7% (54.2% by sign-off's count) | `make outline-check`, sign-off placement |
+| Utilization | 52% | **59.4% (open)** (59.9% by sign-off's count with taps; 58.1% at placement); run 34's routed slew-stage database (not finished): **54.8% (open)**, 53.0% at placement | 53.7% (54.2% by sign-off's count) | `make outline-check`, sign-off placement |
 | Outline | die at most 47,500 um2 | 47,492 um2 (die 209.90 x 226.26 um, core 205.58 x 221.94 um) | the same | sign-off goals |
 | Aspect | 1.0 to 1.3 | 1.080 | 1.080 | outline check |
 | SLVT share | at most 28% of cells | 5.7% (7,609 of 132,333) | 5.1% (5,724 of 113,105) | outline check |
@@ -66,6 +70,7 @@ comparison.
 | 2.2 | 4752836 (RTL only) | 31 | the waiting head's bound without its throughput cost | never laid out to the end (runs/release22.rst); its RTL is part of release 2.4 |
 | 2.3 | 847c282 (RTL of ddb1cf1) | 32 | a run start ends the waiting head's bound; the lanes read ahead the headers behind the head | SIGNOFF FAIL on one shift hold endpoint (runs/release23.rst); its RTL is part of release 2.4 |
 | 2.4 | 413e173 (RTL of fd09424) | 33 | the look-ahead runs at all times, so a first grant at any delay is answered at once; the flow reads the parasitics again after the SDC and keeps the clock wires through its ECO routes | SIGNOFF PASS (28 checks) on run 33; own checks fail on insertion at SS (352.1 ps) and utilization (59.4%) (runs/release24.rst) |
+| 2.4 | 455a4a8 (flow; RTL of fd09424) | 34 | fractional-drive cells in the mapping; smaller first cells on the tree's early gates and lines; a pin-spacing ECO stage after the slew stage | not finished: the pin-spacing stage was still routing when the session ended; on the slew-stage database insertion 334.3 ps at SS, utilization 54.8%, SS setup -27.9 ps on one path (runs/release24_run34.rst) |
 
 The ECO stages of releases 1.2 and 1.3 (`eco/`, `eco.mk`, `flow/eco_cones.py`, `flow/eco_edit.tcl`, `flow/eco_except.py`,
 `flow/eco_final.tcl`, `flow/eco_route.tcl`, `signoff/reconciler_eco.toml`, `signoff/reconciler_eco13.toml`,
@@ -90,20 +95,29 @@ pointer (Specification, Release and grant, Waiting head). Each of its faults fou
 release before the mend fails (`-release20`, `-release21`, `-release22`, `-release23` targets), and the look-ahead's
 own cases run on one lane in `make lane-pass`, whose three mends each fail when undone (`make lane-pass-mutants`).
 Reviews with no part in the designs worked cases through each change (Design review, Release 2.0 to 2.4). Release 2.4
-is laid out once from synthesis by `make signoff` on a clean checkout and passes the sign-off command.
+is laid out once from synthesis by `make signoff` on a clean checkout and passes the sign-off command (run 33), but
+not the own checks of insertion and utilization, so it is not signed off.
 
 Open (the sign-off open items stand in `signoff/pending` with their figures):
 - core_clk's insertion at SS is 352.1 ps on run 33's final database against the 350 ps limit (`make clock-report` fails;
-  clock_insertion). The latest sink is a lane 2 flop behind the ingress gate, and the release gate's latest stands at
-  349.8 ps. Three attempts missed it (run 32's whole-block routes, run 33 with the tree's wires kept, two trials of the
-  leaf and branch settings), so it stays listed with its cause: the tree of 19,228 more placed cells than release 2.1
-  (330.0 ps). TT and FF (287.9 and 255.5 ps) and the skew at every corner pass.
-- Utilization: 59.4% at the end of run 33 (59.9% by sign-off's count) against the specification's 52%, and above release
-  2.1's 53.7%, so `make outline-check` (band 49 to 57%) and the floorplan check's window (49 to 55%, 58.1% at placement)
-  fail; the landing checks leave that window out and print it as SKIP. The die is held at its sign-off limit of 47,500
-  um2, DOMAINS is at its minimum of 12, and the lanes' mends since release 2.1 bring most of the 15,533 cells (Yosys's
-  count) that release 2.4's RTL has over release 2.1's (utilization). The lock's die-area limit was derived from release 1.1's cell
-  area and no longer leaves room for 52%; no locked limit was changed.
+  clock_insertion). The tree stage now gives a regional gate whose sinks all clock 10 ps or more ahead of the latest an
+  ICGx5, and such a line (20 ps) a BUFx12 first cell, so that the root and the ingress gate drive less (Specification,
+  Tree). On run 34's routed and extracted slew-stage database `make clock-report`'s script gives 334.3 ps at SS, 273.5
+  at TT and 242.6 at FF, with skew at most 71.7 ps, but run 34 did not reach a final database, so no finished layout
+  shows it yet.
+- Utilization: 59.4% on run 33's final database against the specification's 52%. With the kit's xp5, xp67 and x1p5
+  drives in the mapping (xp33 and xp25 stay out), release 2.4 synthesizes to 13,208 um2 of cells against 15,346, and
+  run 34 gives 53.0% at placement and 54.8% on its routed slew-stage database, which `make outline-check` (band 49 to
+  57%) and the floorplan check's window (49 to 55%, now held again in the landing checks) pass, but which is still
+  above 52% (utilization). The die is held at its sign-off limit of 47,500 um2 and DOMAINS is at its minimum of 12. Of
+  the cells, 7,078.6 um2 are the 19,420 scan flops and about 1,700 um2 buffers of the slew repair and the tree; a
+  further cut needs a change of structure, such as clock gates in place of enable multiplexers, which is not made.
+  The lock's die-area limit was derived from release 1.1's cell area and no longer leaves room for 52%; no locked
+  limit was changed.
+- Run 34 stopped in its pin-spacing stage, which clears an M1 spacing marker between two abutting cells' pins that its
+  routes kept; the stage's route had stopped once with DRT-1231 on an untouched flop's pin and was in its second
+  attempt. Its slew-stage database also misses setup at SS by 27.9 ps on one ingress path, since the slew stage routes
+  every signal net again after the last timing round. `make signoff` at 455a4a8 has therefore not been run to the end.
 - The latency limit holds when a grant sampled just before the value flit opens at most three empty instants below the
   update's instant, at most one of them above its timestamp. With four empty instants an update takes up to 19 cycles
   and with five up to 20, and with two or three of three above its timestamp up to 19 and 20 (`make latency-crossing`
@@ -141,8 +155,8 @@ Verilator, Icarus Verilog, and rumur for the models, with the ASAP7 platform of 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: the extra bench against its patch; sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants, with the extra bench, beside `make head-order head-order-own-domain latency-phase edge-carry early-cases throughput run-start-head run-start-status throughput-late scan-window lane-pass`; the flow through placement; early sign-off on the placed database; the floorplan check, with its utilization window left out and printed as SKIP while that miss stands in `signoff/pending`, and its fault; the gated-flop share. `.ci/run` calls it (8 of 8 in 27 minutes 24 seconds on 6c71f4e, with an empty HOME on a clean clone; sign-off's mutants there gave the same 27 of 30 and 18 of 20 with the extra bench, which now holds run_start_status) |
-| `make signoff` | every stage to GDS, `signoff run signoff/reconciler.toml --record`, the views and the own checks (`own-checks`). Fails on any miss. On a clean checkout of 413e173 (run 33, release 2.4) it ended in SIGNOFF PASS, wrote the views, and failed `clock-report` and `outline-check` in 3 hours 37 minutes; on a clean checkout of 5897998 it passed in 2 hours 29 minutes (run 30) |
+| `make ci` | the landing checks: the extra bench against its patch; sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants, with the extra bench, beside `make head-order head-order-own-domain latency-phase edge-carry early-cases throughput run-start-head run-start-status throughput-late scan-window lane-pass`; the flow through placement; early sign-off on the placed database; the floorplan check with its utilization window, and its fault; the gated-flop share. `.ci/run` calls it (8 of 8 in 23 minutes on 498f086, with an empty HOME on a clean clone, the floorplan check's window passing at 53.5%; sign-off's mutants there passed as on 6c71f4e, 27 of 30 and 18 of 20 with the extra bench) |
+| `make signoff` | every stage to GDS, `signoff run signoff/reconciler.toml --record`, the views and the own checks (`own-checks`). Fails on any miss. On a clean checkout of 498f086 (run 34) it reached the end of the slew stage after about 4 hours 35 minutes and was continued at later commits into the pin-spacing stage, which did not finish (runs/release24_run34.rst); on a clean checkout of 413e173 (run 33, release 2.4) it ended in SIGNOFF PASS, wrote the views, and failed `clock-report` and `outline-check` in 3 hours 37 minutes; on a clean checkout of 5897998 it passed in 2 hours 29 minutes (run 30) |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage into `build/reconciler/`, each stage redone only when its inputs' content changes |
 | `make views` | abstract LEF, netlist, SPEF, SDC, GDS and a Liberty timing model at SS, TT and FF in `build/reconciler/views/` |
 | `make release-check` | `signoff run signoff/reconciler.toml --release` on the database that `make signoff` built, into `build/signoff_release/` |
