@@ -14,8 +14,8 @@ release 2.4: it ends its `signoff run` in **SIGNOFF PASS** (28 checks passed; fr
 and record not applicable), with setup and hold closed in both modes at every corner, and the views were written, but
 two of the project's own checks fail on it: `clock-report` on core_clk's insertion at SS (352.1 ps against 350) and
 `outline-check` on the utilization (59.4% against the specification's 52%). The flow has since been changed for both
-causes (fractional-drive cells in the mapping, smaller first cells on the tree's early gates and lines, and a
-pin-spacing ECO stage). Flow run 34 laid release 2.4 out with it from synthesis but did not finish: on its routed
+causes (fractional-drive cells in the mapping, smaller first cells on the tree's early gates and lines) and has gained
+a pin-spacing ECO stage. Flow run 34 laid release 2.4 out with it from synthesis but did not finish: on its routed
 slew-stage database the insertion at SS is 334.3 ps and the utilization 54.8%, still above 52%, and that database
 still holds one routing marker and one setup path at -27.9 ps at SS (runs/release24_run34.rst). Both items stay in
 `signoff/pending`.
