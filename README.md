@@ -155,7 +155,7 @@ Verilator, Icarus Verilog, and rumur for the models, with the ASAP7 platform of 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: the extra bench against its patch; sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants, with the extra bench, beside `make head-order head-order-own-domain latency-phase edge-carry early-cases throughput run-start-head run-start-status throughput-late scan-window lane-pass`; the flow through placement; early sign-off on the placed database; the floorplan check with its utilization window, and its fault; the gated-flop share. `.ci/run` calls it (8 of 8 in 23 minutes on 498f086, with an empty HOME on a clean clone, the floorplan check's window passing at 53.5%; sign-off's mutants there passed as on 6c71f4e, 27 of 30 and 18 of 20 with the extra bench) |
+| `make ci` | the landing checks: the extra bench against its patch; sign-off of lock (not applicable where no lock is found beside the checkout), design, bench, coverage and mutants, with the extra bench, beside `make head-order head-order-own-domain latency-phase edge-carry early-cases throughput run-start-head run-start-status throughput-late scan-window lane-pass`; the flow through placement; early sign-off on the placed database; the floorplan check with its utilization window, and its fault; the gated-flop share. `.ci/run` calls it (8 of 8 in 23 minutes on 498f086 and in 26 minutes on 455a4a8, with an empty HOME on a clean clone, the floorplan check's window passing at 53.5%; sign-off's mutants there passed as on 6c71f4e, 27 of 30 and 18 of 20 with the extra bench) |
 | `make signoff` | every stage to GDS, `signoff run signoff/reconciler.toml --record`, the views and the own checks (`own-checks`). Fails on any miss. On a clean checkout of 498f086 (run 34) it reached the end of the slew stage after about 4 hours 35 minutes and was continued at later commits into the pin-spacing stage, which did not finish (runs/release24_run34.rst); on a clean checkout of 413e173 (run 33, release 2.4) it ended in SIGNOFF PASS, wrote the views, and failed `clock-report` and `outline-check` in 3 hours 37 minutes; on a clean checkout of 5897998 it passed in 2 hours 29 minutes (run 30) |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to that stage into `build/reconciler/`, each stage redone only when its inputs' content changes |
 | `make views` | abstract LEF, netlist, SPEF, SDC, GDS and a Liberty timing model at SS, TT and FF in `build/reconciler/views/` |
